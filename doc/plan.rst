@@ -1,0 +1,509 @@
+NTN PUSCH repetition combiner
+=============================
+
+The combiner sits in the uplink of a LEO satellite gNB baseband. A UE in a
+non-terrestrial cell repeats its PUSCH over a bundle of 4 to 32 slots with
+DMRS bundling, and the combiner adds the repetitions coherently while it tracks
+the Doppler frequency and its rate. It takes the post-FFT subcarriers of two
+receive ports on four ingress lanes, derotates every subcarrier by the phase
+that its UE's loop predicts, accumulates the bundle in SRAM, and on the final
+slot streams the joint channel estimate and the combined data symbols to the
+equalizer. The correlation of each slot's DMRS against the running joint
+estimate feeds one shared second-order loop, which corrects phase, frequency,
+frequency rate and the timing-advance ramp of every UE.
+
+The block is built in ASAP7 at 1.0625 GHz (slow corner, 0.63 V, 100 C). The
+partition ``combiner_lane`` is hardened once and placed four times under the
+top ``pusch_combiner``. The partitions run on the switched rail ``VDD_CMB``
+and the top on the always-on rail ``VDD``.
+
+The ports, packets and registers are specified in the interface description.
+This document gives the behaviour behind them, the arithmetic that the
+reference model repeats bit for bit, and the implementation plan.
+
+Data flow
+---------
+
+Each ingress lane carries one subcarrier of both receive ports per beat on
+``clk_fe``. Subcarrier ``k`` of the carrier travels on lane ``k mod 4`` as the
+lane's subcarrier ``j = k div 4``, so one resource block gives each lane three
+subcarriers. Lane 0 also carries configuration packets between the beats.
+
+1. Each lane is written into its CDC FIFO on ``clk_fe``. The FIFO stores
+   ``tdata`` in a ``fakeregfile_64x64`` and ``tlast`` and ``tuser`` in a
+   flip-flop array beside it, both under the same Gray pointers.
+2. The distributor on ``clk_core`` looks at the head of every lane. A data
+   beat is taken from all four lanes in the same cycle, so the four
+   partitions stay in lockstep. A configuration beat at the head of lane 0
+   is taken alone and passed to the configuration parser. A configuration
+   beat on lanes 1 to 3 is taken alone and dropped.
+3. The distributor numbers every data beat with its symbol and subcarrier
+   index and the context set of its slot, and sends it to all four
+   partitions through the same number of pipeline stages.
+4. Each partition matches the beat against its contexts, derotates both
+   ports, correlates DMRS beats, and accumulates the beat into its banks. On
+   the final slot of a bundle it streams the result.
+5. The four result streams cross the clamps and the channel pipeline to the
+   merge at the east edge, which packs one subcarrier of each lane into one
+   256-bit beat.
+6. While slot ``s+1`` runs, the scheduler collects the correlation reports of
+   slot ``s``, updates the loop, and preloads the contexts of slot ``s+2``.
+
+Throughput is one subcarrier per partition per ``clk_core`` cycle. Ingress
+delivers at most one beat per lane per ``clk_fe`` cycle (983.04 MHz), so the
+core has 7.5% of spare cycles, which absorb configuration beats and the
+partitions' bank conflicts never appear as stalls.
+
+Slots, symbols and bundles
+--------------------------
+
+The source marks the beats. ``sym_start`` is set on the first beat of every
+symbol, and ``slot_start`` is also set on the first beat of symbol 0 of every
+slot. Inside a slot the symbols are numbered 0, 1, 2 and so on by their
+``sym_start`` marks, and inside a symbol the beats are numbered from 0 by
+subcarrier. A slot has 14 symbols. Beats of symbols 14 and 15 match no
+context, and both counters saturate (at 15 and 1023).
+
+The lanes are aligned at every slot start. After a reset, after a BIST run,
+after wake-up, and whenever the four lane heads disagree in ``sym_start`` or
+``slot_start``, the distributor enters resynchronization. It then discards
+the data beats of each lane separately until that lane's head is a slot start,
+and resumes when all four heads are slot starts. A disagreement also sets the
+sticky flag ``lane_misalign``. Configuration beats are still taken during
+resynchronization.
+
+The top counts slots. The number of the first slot after reset is 0, and
+every later slot start adds one modulo 1024, unless a ``SLOTNUM`` packet has
+been committed since the previous slot start, in which case the slot takes
+that number. A context-set bit toggles at every slot start, and every beat
+carries it to the partitions. Contexts built for the next slot are loaded
+into the set that the next slot will use.
+
+An allocation entry describes one bundle of one UE. Slot ``t`` is slot
+``pos = (t - start) mod 1024`` of the bundle, and the entry is active in slot
+``t`` when ``pos < L``. Position 0 is the first pass, position ``L-1`` the
+final pass, and every other position a middle pass. An entry becomes invalid
+when its final slot has been preloaded or when it is released.
+
+Rows and bank words
+-------------------
+
+A context with ``P`` resource blocks covers the lane subcarriers
+``j0 = 3 * prb_first`` to ``j1 = 3 * (prb_first + P) - 1``, so ``N = 3P``
+subcarriers and ``W = ceil(N / 2)`` words a row. A bank word holds two
+subcarriers, the even one (``j - j0`` even) in bits 63:0 and the odd one in
+bits 127:64. Each half holds port 0 I, port 0 Q, port 1 I and port 1 Q as
+16-bit two's complement numbers, from the low bits up.
+
+With ``D`` DMRS symbols in the slot, a context uses ``15 - D`` rows from its
+bank base ``B``. Data symbols take rows 0 to ``13 - D`` in symbol order, and
+the joint estimate takes the last row. Data symbol ``n`` is row
+``n - (DMRS symbols before n)``. The word of beat ``j`` in a row starting at
+``R`` is ``w = R + (j - j0) div 2``, taken modulo 1024. Word ``w`` is in bank
+``w mod 4`` at bank address ``w div 4``, so consecutive words are interleaved
+over the four banks.
+
+Phase and derotation
+--------------------
+
+Phases are 24-bit unsigned numbers in units of 1/2^24 turn and wrap modulo
+2^24. A context holds the slot phase ``theta``, the phase step per symbol ``f``
+and the ramp per subcarrier ``rho``. The beat of symbol ``n`` at lane
+subcarrier ``j`` of lane ``l`` has carrier subcarrier ``k = 4j + l`` and phase::
+
+    phi = (theta + n * f + k * rho) mod 2^24
+
+The phase is rounded to ten bits, ``p = ((phi + 2^13) div 2^14) mod 1024``,
+with quadrant ``q = p div 256`` and index ``i = p mod 256``. The sine table has
+257 entries, ``T[m] = round(32767 * sin(pi * m / 512))`` for ``m`` from 0 to
+256, rounded half away from zero. Cosine ``c`` and sine ``s`` are:
+
+==  ===========  ===========
+q   s            c
+==  ===========  ===========
+0   T[i]         T[256 - i]
+1   T[256 - i]   -T[i]
+2   -T[i]        -T[256 - i]
+3   -T[256 - i]  T[i]
+==  ===========  ===========
+
+Each port sample ``(I, Q)`` is multiplied by ``c - js``::
+
+    I' = sat16((I * c + Q * s + 2^14) >> 15)
+    Q' = sat16((Q * c - I * s + 2^14) >> 15)
+
+Here and below ``>>`` is an arithmetic shift (floor division by a power of
+two) and ``sat16`` limits a value to -32768 to 32767. The saturation is needed
+because a rotation can grow a full-scale sample by the square root of 2.
+
+Accumulation
+------------
+
+A data beat contributes ``x = y' >> sd`` to its word half, where ``y'`` is the
+derotated sample (all four components) and ``sd = ceil(log2 L)``. A DMRS beat
+contributes ``y' >> se`` to the joint-estimate word of its subcarrier, where
+``se = ceil(log2(L * D))``. Every add is ``sat16(old + x)`` for each
+component.
+
+The first touch of a word in a bundle writes without reading. A data word is
+touched once a slot, so its first touch is the first pass. A joint-estimate
+word is touched by every DMRS symbol, so its first touch is the first DMRS
+symbol of the first pass. A first touch writes the contribution of both beats
+of the word, and the odd half of a word that has only one beat (the last word
+of a row with ``N`` odd) is written as zero. Every later touch reads the word,
+adds the contribution of its beats, and writes it back.
+
+The result is exactly that of processing the beats one at a time in stream
+order, each seeing every update of the beats before it. This holds for every
+context width, every bank base, overlapping bank regions, and re-reads of a
+word soon after its write (two DMRS symbols of one small context on adjacent
+symbols). How the partition keeps this is described under Partition pipeline.
+
+On the final pass a data beat streams ``old + x`` (saturated, both ports) as
+a data output beat. The DMRS beats of the last DMRS symbol of the slot stream
+the finished joint estimate of their subcarriers. DMRS beats of earlier DMRS
+symbols stream nothing. First and middle passes stream nothing.
+
+Correlation and reports
+-----------------------
+
+A DMRS beat that is not a first touch correlates its derotated sample ``y'``
+against the joint estimate ``h`` of its subcarrier as it stands before this
+beat's contribution. Over the two ports::
+
+    cI = sum over p of (y'I * hI + y'Q * hQ)
+    cQ = sum over p of (y'Q * hI - y'I * hQ)
+
+A DMRS beat at ``j > j0`` also forms the differential product with the
+derotated sample of subcarrier ``j - 1`` of the same symbol and context, which
+is the beat before it::
+
+    dI = sum over p of (y'I(j) * y'I(j-1) + y'Q(j) * y'Q(j-1))
+    dQ = sum over p of (y'Q(j) * y'I(j-1) - y'I(j) * y'Q(j-1))
+
+Each of the four sums is shifted right by 10 and added into a 40-bit
+accumulator of its context. The partition keeps one set of accumulators for
+each context set. Each accumulator pair has a flag that is set by its first
+term, so the report says whether a reference existed (``ref``). The DMRS
+beats are taken to be descrambled by the front end, so ``y'`` of a DMRS beat
+is the channel itself.
+
+The accumulators and flags of a set are cleared by the slot start beat that
+selects that set, before its own terms are added. When that beat has passed
+the correlator, the sums of the other set are final and the partition pulses
+``rpt_valid``. The top reads them on ``rpt_sel`` and ``rpt_data`` while the
+next slot runs.
+
+Loop
+----
+
+The loop state of each allocation entry holds ``theta``, ``f``, ``r`` (the
+change of ``f`` per slot) and ``rho``, each 24 bits and wrapping modulo 2^24.
+The stored state is the prediction for the next slot that will be preloaded.
+It is written by a ``STATE`` packet, and otherwise only by the scheduler's
+pass.
+
+The pass runs once a slot. It starts when the slot start beat of slot ``S`` is
+distributed, handles the reports of slot ``S - 1``, and preloads the contexts
+of slot ``S + 1``.
+
+1. The pass waits for ``rpt_valid`` of all four partitions.
+2. For every context ``c`` that was loaded for slot ``S - 1``, whose entry
+   ``e`` has not been written by a packet since that context was preloaded,
+   the four lanes' sums are added (42 bits). If any lane's correlation flag
+   is set, ``e_phi = angle(C)`` updates the state::
+
+       theta += e_phi >> kp
+       f     += e_phi >> kf
+       r     += e_phi >> kr
+
+   If any lane's differential flag is set, ``e_tau = angle(D)`` updates the
+   ramp, ``rho += e_tau >> (kt + 2)``. The extra shift by 2 is there because
+   adjacent lane subcarriers are four carrier subcarriers apart. A report
+   of an entry that has been rewritten is dropped, so that a new UE never
+   starts from the old UE's frequency.
+3. The contexts of the set for slot ``S + 1`` are cleared. Valid entries are
+   visited in increasing entry order. For each entry active in slot
+   ``S + 1``, the scheduler checks that the entry was started (preloaded for
+   its first pass), unless this is its first pass. An entry that should have
+   started and did not is invalidated and sets ``bundle_lost``. The first
+   ``ALLOCS`` active entries get contexts 0 to ``ALLOCS - 1`` in order, and
+   any further entry sets ``alloc_overflow`` and gets no context. A context
+   carries the state as stored, and the state is then advanced by one
+   slot::
+
+       theta += 14 * f
+       f     += r
+
+The update from the DMRS of slot ``s`` therefore takes effect in the contexts
+of slot ``s + 2``. Reset sets the gains to ``kp = 2``, ``kf = 7``, ``kr = 12`` and
+``kt = 2``. Because ``f`` is a step per symbol, a correction of ``f`` moves the
+phase 14 times as far in one slot, and the loop acts two slots late, so the
+gains must keep ``2^-kp + 14 * 2^-kf`` well under one half. The reset gains give
+0.36, and gains of ``kp = 1`` and ``kf = 3`` were seen to diverge in the model.
+
+The loop's effect depends only on the slot index and the beat stream, never on
+cycle timing. The slot start beat of slot ``S + 1`` is held in the distributor
+until the pass of slot ``S`` has ended and every committed packet has been
+written. A pass takes about ``40 + 20 * A + 2 * V + 4 * M`` cycles for ``A``
+reported contexts, ``V`` valid entries and ``M`` preloaded contexts, so a slot of
+at least 14 x 24 beats a lane never waits with 8 allocations and 16 valid
+entries. The workload's throughput window assumes this.
+
+Angle
+-----
+
+``angle(x, y)`` is a vectoring CORDIC with a 24-bit result in turns.
+
+1. If both inputs are zero, the angle is 0.
+2. Let ``sh`` be the smallest shift for which ``x >> sh`` and ``y >> sh`` both lie
+   in -2^23 to 2^23 - 1, and take those two values.
+3. If ``x`` is negative, negate both and start with ``z = 2^23``, else with
+   ``z = 0``.
+4. For ``i`` from 0 to 15, with ``x`` and ``y`` taken before the step: if
+   ``y >= 0`` then ``x += y >> i``, ``y -= x >> i``, ``z += A[i]``, else ``x -= y >> i``,
+   ``y += x >> i``, ``z -= A[i]``. The values need 27 bits.
+5. The result is ``z`` modulo 2^24, read as a signed number.
+
+``A[i] = round(2^24 * atan(2^-i) / (2 pi))``:
+
+===  =======  ===  =====  ===  ====  ===  ===
+i    A[i]     i    A[i]   i    A[i]  i    A[i]
+===  =======  ===  =====  ===  ====  ===  ===
+0    2097152  4    166669  8   10430  12  652
+1    1238021  5    83416   9   5215   13  326
+2    654136   6    41718   10  2608   14  163
+3    332050   7    20860   11  1304   15  81
+===  =======  ===  =====  ===  ====  ===  ===
+
+Configuration timing
+--------------------
+
+The error flags that an output beat carries are those that stood when the
+slot start beat of its slot was distributed. Every flag raised during slot ``S``
+(by a packet, a beat or the pass) therefore first shows on the beats of slot
+``S + 1``, whatever the cycle timing. The merge keeps one snapshot for each
+context set, taken when the slot start beat of that set is distributed, and
+picks it by the set bit that every result beat carries.
+
+A configuration packet is committed only at its ``tlast`` beat with the right
+length and a known type. A data beat at lane 0's head while a packet is open
+drops the packet and sets ``cfg_malformed``. Committed packets wait in a queue
+of four and are written to the tables only while no pass runs. When the queue
+is full and lane 0's head is a configuration beat, the distributor waits until
+a pass ends. A packet whose ``tlast`` precedes the slot start beat of slot ``S``
+in lane 0's stream is therefore seen by the pass of slot ``S``, and a later
+packet by the next pass.
+
+An ``ALLOC`` packet is rejected with ``alloc_range`` when ``L`` is outside 4 to
+32, ``D`` is outside 1 to 3, ``P`` is 0, ``j1`` exceeds 1023, or
+``B + (15 - D) * W`` exceeds 1024.
+
+Overlapping allocations are legal. A beat is taken by the lowest-numbered
+matching context, and a context that loses beats to another one leaves its
+words untouched there. Overlapping bank regions are legal and follow the
+stream-order rule.
+
+Resets
+------
+
+Each reset pin is synchronized into each clock domain by a synchronizer
+that synchronizes assertion as well as release, so no flip-flop in a running
+domain ever sees a reset change outside its own clock edge.
+
+===========================  ======================================================
+event                        outcome
+===========================  ======================================================
+``rst_fe_n`` alone           Both sides of every FIFO are flushed, ``s_axis_*_tready``
+                             falls at a ``clk_fe`` edge and stays low while the
+                             reset is held. The core keeps its tables, contexts and
+                             loop state. The distributor resynchronizes at the next
+                             slot start.
+``rst_core_n`` alone         The whole core domain is reset, including the
+                             allocation valid bits, and both sides of every FIFO are
+                             flushed. ``m_axis_tvalid`` falls at a ``clk_core``
+                             edge. The sequencer restarts in its sleep state and
+                             wakes the partitions when ``pwr_sleep_req`` is low.
+                             ``s_axis_*_tready`` stays low until the core side is
+                             running again.
+===========================  ======================================================
+
+No port accepts a transfer while the logic behind it is in reset. The ready
+and valid outputs are gated with the same synchronized reset that the logic
+behind them uses, so the last transfer completes on the edge before the reset
+takes effect. A transfer offered in the first cycle after the reset ends is
+accepted normally. Beats of the slot in progress that were not yet taken when
+a reset flushed the FIFOs are lost, so a bundle that spans a reset gives
+results that depend on the reset's timing.
+
+Every flip-flop other than the reset synchronizers has a synchronous reset,
+because ASAP7 has no scan flip-flop with an asynchronous reset. Every clock
+gate passes its clock while its domain is in reset, and the partition ignores
+the stall during its reset, so that every flip-flop sees the reset.
+
+Power sequence
+--------------
+
+The sequencer runs on ``clk_core`` and ``VDD``, and its reset state is
+``SLEEP``.
+
+=============  ===========================================================  ===========
+state          action and exit                                              ack
+=============  ===========================================================  ===========
+``RUN``        normal traffic; leaves on ``pwr_sleep_req`` high             0
+``STOP``       the distributor finishes the slot in progress and stops      0
+               before the next slot start; leaves when it has stopped and
+               no pass runs
+``TRANSIT``    waits 32 cycles for the beats in the top's pipeline          0
+``DRAIN``      waits until every ``pwr_idle`` is high                       0
+``ISOLATE``    asserts isolation, then closes the partition clock gates     0
+``SLEEP``      isolated, gated and in reset; leaves on ``pwr_sleep_req``    1
+               low
+``WAKE``       partition reset asserted and clock gates open for 16         1
+               cycles
+``RELEASE``    partition reset released, then isolation released            1
+=============  ===========================================================  ===========
+
+In ``SLEEP`` the distributor still reads every lane, discards data beats and
+parses configuration packets, and no pass runs. Entering ``SLEEP`` clears the
+started mark of every entry, so a bundle that was in progress is dropped with
+``bundle_lost`` at its next pass. After ``RELEASE`` the distributor
+resynchronizes at the next slot start. A change of ``pwr_sleep_req`` during a
+sequence waits until the sequence ends.
+
+The legal power states and transitions are RUN to SLEEP (through ``STOP``,
+``TRANSIT``, ``DRAIN`` and ``ISOLATE``) and SLEEP to RUN (through ``WAKE`` and
+``RELEASE``). ``VDD_CMB`` may be off only while ``pwr_sleep_ack`` is high and
+``pwr_sleep_req`` is high.
+
+Every partition output passes one clamp in the top. Valid, data, user and
+report outputs clamp to 0. ``pwr_idle``, ``bist_done`` and ``bist_fail`` clamp to
+1, so the sequencer sees a drained partition and a BIST run on a sleeping
+partition reports a failure. Both rails are 0.7 V, so no level shifters are
+needed.
+
+BIST
+----
+
+A rising edge of ``bist_start`` starts BIST when no power sequence is running,
+and otherwise when the sequence ends. A sleep request during BIST waits until
+BIST ends. BIST stops the distributor and holds ``s_axis_*_tready`` low.
+
+Each partition runs March C- on its four banks in parallel. The top runs March
+C- on the loop state and allocation memories, and tests each FIFO with a
+write-all pass from ``clk_fe`` and a read-all pass on ``clk_core`` for each of
+the backgrounds all zeros, all ones, 0x5555... and 0xAAAA.... Each of the 22
+macros has a status flip-flop, ``bist_fail`` is their OR, and ``bist_done``
+rises when all have finished. Both hold until the next start.
+
+BIST overwrites every memory, so at its end every allocation entry is invalid,
+the FIFOs are flushed, and the partitions get the wake reset if they are
+powered.
+
+Test
+----
+
+In ``test_mode`` isolation is released, every clock gate passes its clock,
+and every synchronized reset is taken from its pin. Scan is inserted after
+synthesis. Each chain stays in one power domain and one clock domain: four
+chains in each partition, two on ``clk_core`` in the top and one on ``clk_fe``
+in the top, 19 in all. A partition's chains leave it through its clamps.
+
+Partition pipeline
+------------------
+
+=====================  ====================================================  =======
+unit                   content                                               cycles
+=====================  ====================================================  =======
+input and context      input register, context match, row and word address   2
+phase generator        ``theta + n * f + k * rho``                           2
+sine and cosine        quarter-wave table                                    2
+derotator              eight 16 x 16 products, rounding, saturation          3
+accumulator            bank read, forwarding, add, write-back                5 max
+DMRS correlator        products on the accumulator's read data               3
+output                 output register                                       1
+=====================  ====================================================  =======
+
+The read of a word is issued with its first beat. The read data are captured
+in the next cycle whether or not the pipeline is stalled, because the macro
+does not hold its output. The write-back is ready three cycles after the read
+and is issued in the first cycle in which its bank has no read, which the
+schedule check in the model shows to be at most five cycles after the read
+for every context width and bank base. Every read within that window of a
+write to the same word takes the newest value from the write-back registers.
+
+The stall from the merge freezes every pipeline stage with one clock gate,
+while the read-data capture and the write-back queue keep running.
+
+Sizes and margins
+-----------------
+
+Each partition holds two context sets of ``ALLOCS`` contexts, with ``ALLOCS = 8``
+(accepted 6 to 10). The estimate is 26,000 cells a partition and 15,000 in
+the top. The measured counts of the first synthesis replace these figures in
+the README.
+
+Clocks and budgets
+------------------
+
+================  =========  ============================  ===================
+clock             period     uncertainty (setup, hold)     source
+================  =========  ============================  ===================
+``clk_core``      941 ps     28 ps, 8 ps                   southwest corner
+``clk_fe``        1017 ps    30 ps, 8 ps                   west edge
+scan shift        10 ns      as above                      both clocks
+================  =========  ============================  ===================
+
+The two clocks are asynchronous. Each crossing is a Gray pointer, a
+synchronized reset or a handshake bit through a two-flop synchronizer, and is
+bounded by a maximum delay of one destination period.
+
+=========================  ===========================================
+path                       budget at the slow corner
+=========================  ===========================================
+ingress pin to flip-flop   1017 - 460 - 30 = 527 ps, no logic before it
+egress flip-flop to pin    941 - 375 - 28 = 538 ps, straight from flops
+``m_axis_tready`` to flop  941 - 460 - 28 = 453 ps
+handshake pins             941 - 470 - 28 = 443 ps, registered at the pins
+=========================  ===========================================
+
+Every internal path has 941 ps less 28 ps of uncertainty, with 5% OCV on cells
+and nets and 10% on the macros, which have only a typical view. At most 25% of
+the cells are SLVT.
+
+The ``clk_core`` insertion delay budget is 595 ps: trunk 280 ps, partition
+clock gate and pin 40 ps, partition tree 230 ps, margin 45 ps. Every sink is
+within 100 ps of the others, and the registers on the port paths of each clock
+lie within 30 ps of their mean arrival.
+
+Floorplan
+---------
+
+The die is about 640 x 222 um. The four partitions sit in a row along the
+north edge at x = 25, 175, 325 and 475 um, with 10 um channels between them.
+A partition is about 140 x 117 um at 53% utilization. The top fills the
+south strip, the channels and a 25 um margin at the west and east edges.
+
+Inside a partition the four banks stand in one row along its north edge as two
+face-to-face pairs, the west bank of each pair mirrored (MY), so both pin
+edges face the channel that holds the pair's read-modify-write logic. The
+derotator and correlator sit between the banks and the south pins.
+
+In the top, the four FIFOs sit at the west edge beside the ingress pins, the
+loop state and allocation memories sit in the middle of the south strip, and
+the merge sits at the east edge. Each partition's clock gate and clamps sit
+directly south of it. Ingress enters on the west, egress leaves on the east,
+the handshake and test pins sit on the south, and ``clk_core`` enters at the
+southwest corner. Partitions route on M1 to M6 and the top on M1 to M7, with
+M8 and M9 for power.
+
+Power grid
+----------
+
+Bumps sit on a 50 um grid (x = 20 + 50n, y = 10 + 50n). Over the partitions
+they carry ``VDD_CMB`` and ``VSS``, elsewhere ``VDD`` and ``VSS``. The static
+drop limit of 3% at 1.25 times the peak workload is 2.4% at the workload's own
+power, shared as 0.4% inside a partition and 2.0% in the top. For the drop
+analysis each SRAM adds 2.4 mW (256x128), 1.6 mW (256x64) or 1.0 mW (64x64),
+and every figure that rests on these powers or on the macros' typical-only
+timing is an estimate.
