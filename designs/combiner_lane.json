@@ -19,6 +19,7 @@
     "rtl/lane/lane_csa_tree.sv",
     "rtl/lane/lane_delay.sv",
     "rtl/lane/lane_derotator.sv",
+    "rtl/lane/lane_gated_register.sv",
     "rtl/lane/lane_output.sv",
     "rtl/lane/lane_phase.sv",
     "rtl/lane/lane_prefix_adder.sv",

@@ -336,8 +336,10 @@ accepted normally. Beats of the slot in progress that were not yet taken when
 a reset flushed the FIFOs are lost, so a bundle that spans a reset gives
 results that depend on the reset's timing.
 
-Every flip-flop other than the reset synchronizers has a synchronous reset,
-because ASAP7 has no scan flip-flop with an asynchronous reset. Every clock
+Every control flip-flop (valid bits, pointers, counters, states and flags)
+has a synchronous reset, because ASAP7 has no scan flip-flop with an
+asynchronous reset. Data registers that are always qualified by a valid bit
+have no reset, to save about one gate a bit. Every clock
 gate passes its clock while its domain is in reset, and the partition ignores
 the stall during its reset, so that every flip-flop sees the reset.
 

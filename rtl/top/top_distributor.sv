@@ -1,0 +1,213 @@
+// Lane distributor
+module top_distributor (
+    input  logic                 clk,
+    input  logic                 rst_n,
+    input  logic                 fe_rst_n,
+    input  logic                 test_mode,
+
+    // FIFO heads
+    input  logic [3:0]           head_valid,
+    input  logic [3:0][63:0]     head_data,
+    input  logic                 head_last,
+    input  logic [3:0][2:0]      head_user,
+    output logic [3:0]           pop,
+
+    // operating mode
+    input  logic                 hold_slot,
+    input  logic                 discard,
+    input  logic                 freeze,
+    input  logic                 stall,
+    input  logic                 pass_busy,
+    output logic                 stopped,
+
+    // configuration beats to the parser
+    input  logic                 cfg_ready,
+    input  logic                 cfg_pending,
+    output logic                 cfg_valid,
+    output logic [63:0]          cfg_data,
+    output logic                 cfg_last,
+    output logic                 cfg_cut,
+    input  logic                 slot_number_load,
+    input  logic [9:0]           slot_number_value,
+
+    // slot events
+    output logic                 slot_start,
+    output logic [9:0]           slot_number,
+    output logic                 next_set,
+
+    // beats to the partitions
+    output logic                 beat_valid,
+    output logic [3:0][63:0]     beat_data,
+    output logic [3:0]           beat_sym,
+    output logic [9:0]           beat_sc,
+    output logic                 beat_slot_start,
+    output logic                 beat_set,
+
+    // error pulses
+    output logic                 err_wrong_lane,
+    output logic                 err_misalign
+);
+
+    logic        aligned;
+    logic [3:0]  data_head;
+    logic [3:0]  cfg_head;
+    logic [3:0]  sym_flag;
+    logic [3:0]  slot_flag;
+    logic        all_data;
+    logic        agree;
+    logic        take;
+    logic        take_slot;
+    logic [3:0]  drop;
+    logic        sleep_drop;
+    logic        sleep_slot;
+    logic        cfg_take;
+    logic [3:0]  sym_next;
+    logic [9:0]  sc_next;
+    logic [9:0]  slot_next;
+    logic        data_load;
+    logic        data_clock;
+
+    // Classify the heads
+    for (genvar lane = 0; lane < 4; lane++) begin : g_head
+        assign data_head[lane] = head_valid[lane] & ~head_user[lane][2];
+        assign cfg_head[lane]  = head_valid[lane] & head_user[lane][2];
+        assign sym_flag[lane]  = head_user[lane][0];
+        assign slot_flag[lane] = head_user[lane][1];
+    end
+
+    assign all_data = &data_head;
+    assign agree = (sym_flag == {4{sym_flag[0]}}) && (slot_flag == {4{slot_flag[0]}});
+
+    // Take a data beat from all four lanes together
+    always_comb begin
+        take = 1'b0;
+        if (aligned && all_data && agree && !discard && !freeze && !stall) begin
+            if (slot_flag[0])
+                take = !hold_slot && !pass_busy && !cfg_pending;
+            else
+                take = 1'b1;
+        end
+    end
+
+    assign take_slot = take & slot_flag[0];
+    assign err_misalign = aligned && all_data && !agree && !discard && !freeze;
+
+    // Drop data beats of all four lanes together while asleep, so the lanes
+    // stay in step while lane 0 waits on configuration beats. A slot start
+    // waits for the committed packets, because it takes a SLOTNUM number.
+    assign sleep_drop = discard && !freeze && all_data && !(slot_flag[0] && cfg_pending);
+    assign sleep_slot = sleep_drop & slot_flag[0];
+
+    // Drop data beats lane by lane up to the slot start while resynchronizing
+    always_comb begin
+        drop = '0;
+        if (sleep_drop)
+            drop = data_head;
+        else if (!discard && !aligned && !freeze)
+            drop = data_head & ~slot_flag;
+    end
+
+    // Take configuration beats alone
+    assign cfg_take = cfg_head[0] && cfg_ready && !freeze;
+    assign err_wrong_lane = |cfg_head[3:1] && !freeze;
+    assign cfg_valid = cfg_take;
+    assign cfg_data = head_data[0];
+    assign cfg_last = head_last;
+    assign cfg_cut = data_head[0];
+
+    always_comb begin
+        pop = {4{take}} | drop;
+        pop[0] = pop[0] | cfg_take;
+        if (!freeze)
+            pop[3:1] = pop[3:1] | cfg_head[3:1];
+    end
+
+    assign stopped = !aligned || (all_data && (&slot_flag));
+
+    // Resynchronize until every head is a slot start
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            aligned <= 1'b0;
+        else if (!fe_rst_n || discard || freeze || err_misalign)
+            aligned <= 1'b0;
+        else if (!aligned && all_data && (&slot_flag))
+            aligned <= 1'b1;
+    end
+
+    // Number the beat from the previous one
+    always_comb begin
+        sym_next = beat_sym;
+        sc_next  = beat_sc;
+        if (slot_flag[0]) begin
+            sym_next = '0;
+            sc_next  = '0;
+        end else if (sym_flag[0]) begin
+            if (beat_sym != 4'd15)
+                sym_next = beat_sym + 4'd1;
+            sc_next = '0;
+        end else if (beat_sc != 10'd1023) begin
+            sc_next = beat_sc + 10'd1;
+        end
+    end
+
+    // Count slots
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            slot_next <= '0;
+        else if (slot_number_load)
+            slot_next <= slot_number_value;
+        else if (take_slot || sleep_slot)
+            slot_next <= slot_next + 10'd1;
+    end
+
+    // Register the slot event
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            slot_start  <= 1'b0;
+            slot_number <= '0;
+            next_set    <= 1'b0;
+        end else begin
+            slot_start <= take_slot;
+            if (take_slot) begin
+                slot_number <= slot_next;
+                next_set    <= beat_set;
+            end
+        end
+    end
+
+    // Register the beat and hold it while stalled. The set starts at 1, so
+    // the first slot after reset uses set 0.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            beat_valid      <= 1'b0;
+            beat_sym        <= '0;
+            beat_sc         <= '0;
+            beat_slot_start <= 1'b0;
+            beat_set        <= 1'b1;
+        end else if (!stall) begin
+            beat_valid      <= take;
+            beat_slot_start <= take_slot;
+            if (take) begin
+                beat_sym  <= sym_next;
+                beat_sc   <= sc_next;
+                if (take_slot)
+                    beat_set <= ~beat_set;
+            end
+        end
+    end
+
+    // Load the samples through a clock gate, since they follow beat_valid
+    assign data_load = take || !rst_n;
+
+    cmb_clock_gate u_data_gate (
+        .clk       (clk),
+        .enable    (data_load),
+        .test_mode (test_mode),
+        .gclk      (data_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+        beat_data <= head_data;
+    end
+
+endmodule

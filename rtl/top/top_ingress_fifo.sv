@@ -1,0 +1,258 @@
+// Ingress CDC FIFO
+module top_ingress_fifo (
+    // write side on clk_fe
+    input  logic        clk_fe,
+    input  logic        write_rst_n,
+    input  logic        write_flush,
+    input  logic [63:0] s_tdata,
+    input  logic        s_tvalid,
+    output logic        s_tready,
+    input  logic        s_tlast,
+    input  logic [2:0]  s_tuser,
+    input  logic        bist_write_sel,
+    input  logic        bist_write_enable,
+    input  logic [5:0]  bist_write_address,
+    input  logic [63:0] bist_write_data,
+
+    // read side on clk_core
+    input  logic        clk_core,
+    input  logic        read_rst_n,
+    input  logic        read_flush,
+    output logic        head_valid,
+    output logic [63:0] head_data,
+    output logic        head_last,
+    output logic [2:0]  head_user,
+    input  logic        pop,
+    input  logic        bist_read_sel,
+    input  logic        bist_read_enable,
+    input  logic [5:0]  bist_read_address,
+    output logic [63:0] read_data,
+
+    input  logic        test_mode
+);
+
+    localparam int DEPTH = 64;
+
+    logic [63:0] beat_data;
+    logic        beat_valid;
+    logic        beat_last;
+    logic [2:0]  beat_user;
+    logic        ready;
+    logic        ready_seen;
+    logic        write;
+    logic [6:0]  write_pointer;
+    logic [6:0]  write_gray;
+    logic [6:0]  read_gray_sync;
+    logic [6:0]  read_pointer_sync;
+    logic [6:0]  read_gray_binary;
+    logic [6:0]  used;
+    logic [6:0]  write_pointer_next;
+    logic [3:0]  side_array [DEPTH];
+
+    logic [6:0]  read_pointer;
+    logic [6:0]  read_gray;
+    logic [6:0]  write_gray_sync;
+    logic [6:0]  read_pointer_next;
+    logic        empty;
+    logic        read;
+    logic        in_flight;
+    logic [3:0]  side_read;
+    logic        head_full;
+    logic [63:0] next_data;
+    logic        next_last;
+    logic [2:0]  next_user;
+    logic        next_full;
+    logic        head_load;
+    logic        next_load;
+    logic        head_from_next;
+    logic        head_clock;
+    logic        next_clock;
+
+    // Capture the pins with no logic in front
+    always_ff @(posedge clk_fe) begin
+        beat_data  <= s_tdata;
+        beat_valid <= s_tvalid;
+        beat_last  <= s_tlast;
+        beat_user  <= s_tuser;
+    end
+
+    // Gate tready with the same reset and flush as the logic behind it
+    assign s_tready = ready & write_rst_n & ~write_flush;
+    assign write = beat_valid & ready_seen;
+    assign write_pointer_next = write_pointer + 7'd1;
+
+    // Convert the synchronized read pointer
+    for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : g_gray_binary
+        assign read_gray_binary[bit_index] = ^read_gray_sync[6:bit_index];
+    end
+
+    assign used = write_pointer - read_pointer_sync;
+
+    // Keep room for the beat in the input register and one more from the
+    // pin, because tready reaches the source a cycle late.
+    always_ff @(posedge clk_fe) begin
+        if (!write_rst_n || write_flush) begin
+            ready             <= 1'b0;
+            ready_seen        <= 1'b0;
+            write_pointer     <= '0;
+            write_gray        <= '0;
+            read_pointer_sync <= '0;
+        end else begin
+            ready_seen        <= ready;
+            read_pointer_sync <= read_gray_binary;
+            ready             <= ({6'd0, write} + used) <= 7'(DEPTH - 2);
+            if (write) begin
+                write_pointer <= write_pointer_next;
+                write_gray    <= write_pointer_next ^ (write_pointer_next >> 1);
+            end
+        end
+    end
+
+    // Store tlast and tuser beside the macro, each word through its own
+    // clock gate
+    for (genvar index = 0; index < DEPTH; index++) begin : g_side
+        logic       side_load;
+        logic       side_clock;
+        logic [3:0] side_word;
+
+        assign side_load = (write && write_pointer[5:0] == 6'(index)) || !write_rst_n;
+
+        cmb_clock_gate u_clock_gate (
+            .clk       (clk_fe),
+            .enable    (side_load),
+            .test_mode (test_mode),
+            .gclk      (side_clock)
+        );
+
+        always_ff @(posedge side_clock) begin
+            side_word <= {beat_last, beat_user};
+        end
+
+        assign side_array[index] = side_word;
+    end
+
+    cmb_regfile_64x64 u_regfile (
+        .wclk       (clk_fe),
+        .wen        (write),
+        .waddr      (write_pointer[5:0]),
+        .wdata      (beat_data),
+        .rclk       (clk_core),
+        .ren        (read),
+        .raddr      (read_pointer[5:0]),
+        .rdata      (read_data),
+        .bist_wsel  (bist_write_sel),
+        .bist_wen   (bist_write_enable),
+        .bist_waddr (bist_write_address),
+        .bist_wdata (bist_write_data),
+        .bist_rsel  (bist_read_sel),
+        .bist_ren   (bist_read_enable),
+        .bist_raddr (bist_read_address)
+    );
+
+    // Synchronize the Gray pointers
+    for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : g_pointer_sync
+        cmb_sync u_write_sync (
+            .clk   (clk_core),
+            .rst_n (read_rst_n),
+            .d     (write_gray[bit_index]),
+            .q     (write_gray_sync[bit_index])
+        );
+
+        cmb_sync u_read_sync (
+            .clk   (clk_fe),
+            .rst_n (write_rst_n),
+            .d     (read_gray[bit_index]),
+            .q     (read_gray_sync[bit_index])
+        );
+    end
+
+    assign empty = read_gray == write_gray_sync;
+    assign read_pointer_next = read_pointer + 7'd1;
+
+    // Read when the head and next registers can take the word a cycle later
+    always_comb begin
+        if (pop)
+            read = !empty && !(next_full && in_flight);
+        else
+            read = !empty && !next_full && !(head_full && in_flight);
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (!read_rst_n || read_flush) begin
+            read_pointer <= '0;
+            read_gray    <= '0;
+            in_flight    <= 1'b0;
+        end else begin
+            in_flight <= read;
+            if (read) begin
+                read_pointer <= read_pointer_next;
+                read_gray    <= read_pointer_next ^ (read_pointer_next >> 1);
+            end
+        end
+    end
+
+    // Read the side array with the macro
+    always_ff @(posedge clk_core) begin
+        if (read)
+            side_read <= side_array[read_pointer[5:0]];
+    end
+
+    // Shift the prefetched words toward the head
+    always_ff @(posedge clk_core) begin
+        if (!read_rst_n || read_flush) begin
+            head_full <= 1'b0;
+            next_full <= 1'b0;
+        end else if (pop) begin
+            if (next_full)
+                next_full <= in_flight;
+            else
+                head_full <= in_flight;
+        end else if (in_flight) begin
+            if (!head_full)
+                head_full <= 1'b1;
+            else
+                next_full <= 1'b1;
+        end
+    end
+
+    // Move the words with their full bits, which qualify them. The head
+    // takes the next word or the macro's word, the next word only the macro's.
+    assign head_load = (pop && (next_full || in_flight)) || (!pop && in_flight && !head_full) || !read_rst_n;
+    assign next_load = (in_flight && (pop ? next_full : head_full)) || !read_rst_n;
+    assign head_from_next = pop && next_full;
+
+    cmb_clock_gate u_head_gate (
+        .clk       (clk_core),
+        .enable    (head_load),
+        .test_mode (test_mode),
+        .gclk      (head_clock)
+    );
+
+    cmb_clock_gate u_next_gate (
+        .clk       (clk_core),
+        .enable    (next_load),
+        .test_mode (test_mode),
+        .gclk      (next_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+        if (head_from_next) begin
+            head_data <= next_data;
+            head_last <= next_last;
+            head_user <= next_user;
+        end else begin
+            head_data <= read_data;
+            head_last <= side_read[3];
+            head_user <= side_read[2:0];
+        end
+    end
+
+    always_ff @(posedge next_clock) begin
+        next_data <= read_data;
+        next_last <= side_read[3];
+        next_user <= side_read[2:0];
+    end
+
+    assign head_valid = head_full;
+
+endmodule
