@@ -42,6 +42,14 @@ module combiner_lane #(
     output logic [3:0]  scan_out
 );
 
+    // Register the reset once at the pin, so its tree inside the
+    // partition has a whole cycle rather than what the channel leaves.
+    logic rst_n;
+
+    always_ff @(posedge clk_core) begin
+        rst_n <= rst_core_n;
+    end
+
     // The scan chains are stitched after synthesis
     assign scan_out = scan_in;
 
@@ -49,7 +57,7 @@ module combiner_lane #(
     logic advance;
     logic clk_pipe;
 
-    assign advance = !in_stall || !rst_core_n;
+    assign advance = !in_stall || !rst_n;
 
     cmb_clock_gate u_pipe_gate (
         .clk       (clk_core),
@@ -92,7 +100,7 @@ module combiner_lane #(
     ) u_context (
         .clk              (clk_pipe),
         .clk_free         (clk_core),
-        .rst_n            (rst_core_n),
+        .rst_n            (rst_n),
         .test_mode        (test_mode),
         .in_valid         (in_valid),
         .in_data          (in_data),
@@ -156,7 +164,7 @@ module combiner_lane #(
 
     lane_sincos u_sincos (
         .clk      (clk_pipe),
-        .rst_n    (rst_core_n),
+        .rst_n    (rst_n),
         .phase    (phase),
         .cos_neg  (cos_neg),
         .cos_two  (cos_two),
@@ -177,14 +185,14 @@ module combiner_lane #(
         .RESET  (1'b0)
     ) u_sample_delay (
         .clk   (clk_pipe),
-        .rst_n (rst_core_n),
+        .rst_n (rst_n),
         .din   (sample_0),
         .dout  (sample_6)
     );
 
     lane_derotator u_derotator (
         .clk      (clk_pipe),
-        .rst_n    (rst_core_n),
+        .rst_n    (rst_n),
         .sample   (sample_6),
         .cos_neg  (cos_neg),
         .cos_two  (cos_two),
@@ -204,7 +212,7 @@ module combiner_lane #(
     logic [3:0]            valid_delay;
 
     always_ff @(posedge clk_pipe) begin
-        if (!rst_core_n)
+        if (!rst_n)
             valid_delay <= '0;
         else
             valid_delay <= {valid_delay[2:0], beat_valid};
@@ -221,7 +229,7 @@ module combiner_lane #(
         .RESET  (1'b0)
     ) u_descriptor_delay (
         .clk   (clk_pipe),
-        .rst_n (rst_core_n),
+        .rst_n (rst_n),
         .din   (descriptor),
         .dout  (descriptor_9)
     );
@@ -286,7 +294,7 @@ module combiner_lane #(
     lane_accumulator u_accumulator (
         .clk               (clk_pipe),
         .clk_free          (clk_core),
-        .rst_n             (rst_core_n),
+        .rst_n             (rst_n),
         .advance           (advance),
         .beat_valid        (read_valid),
         .beat_slot_start   (read_slot_start),
@@ -346,7 +354,7 @@ module combiner_lane #(
 
     lane_bank_port u_bank_port (
         .clk           (clk_core),
-        .rst_n         (rst_core_n),
+        .rst_n         (rst_n),
         .advance       (advance),
         .read_request  (read_request),
         .read_word     (read_address),
@@ -365,7 +373,7 @@ module combiner_lane #(
 
     lane_bist u_bist (
         .clk          (clk_core),
-        .rst_n        (rst_core_n),
+        .rst_n        (rst_n),
         .bist_start   (bist_start),
         .bank_data    (bank_data),
         .bist_select  (bist_select),
@@ -391,7 +399,7 @@ module combiner_lane #(
     ) u_correlator (
         .clk               (clk_pipe),
         .clk_free          (clk_core),
-        .rst_n             (rst_core_n),
+        .rst_n             (rst_n),
         .advance           (advance),
         .test_mode         (test_mode),
         .result_valid      (result_valid),
@@ -419,7 +427,7 @@ module combiner_lane #(
         .ALLOCS (ALLOCS)
     ) u_report (
         .clk             (clk_core),
-        .rst_n           (rst_core_n),
+        .rst_n           (rst_n),
         .advance         (advance),
         .correlation     (correlation),
         .difference      (difference),
@@ -440,7 +448,7 @@ module combiner_lane #(
 
     lane_output u_output (
         .clk               (clk_core),
-        .rst_n             (rst_core_n),
+        .rst_n             (rst_n),
         .advance           (advance),
         .result_valid      (result_valid),
         .result_set        (result_set),

@@ -17,7 +17,7 @@ module lane_report #(
     output logic [80:0]                  rpt_data
 );
 
-    // Select set, kind and context
+    // Select set, kind and context; a sum without a reference reads as zero
     logic [80:0] selected;
     logic [79:0] selected_sum;
     logic        selected_ref;
