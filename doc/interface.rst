@@ -178,7 +178,7 @@ port                  dir    width  meaning
 ``in_sc``             in     10     lane subcarrier index
 ``in_slot_start``     in     1      first beat of a slot
 ``in_set``            in     1      context set of the beat
-``in_stall``          in     1      freeze; no beat is taken and nothing advances
+``in_stall``          in     1      freeze from the next cycle; registered at the pin
 ``ctx_valid``         in     1      context word valid
 ``ctx_set``           in     1      context set
 ``ctx_index``         in     4      context number

@@ -440,10 +440,24 @@ while the read-data capture and the write-back queue keep running.
 Sizes and margins
 -----------------
 
-Each partition holds two context sets of ``ALLOCS`` contexts, with ``ALLOCS = 8``
-(accepted 6 to 10). The estimate is 26,000 cells a partition and 15,000 in
-the top. The measured counts of the first synthesis replace these figures in
-the README.
+Each partition holds two context sets of ``ALLOCS`` contexts, with
+``ALLOCS = 8`` (accepted 6 to 10). The plan's estimate was 26,000 cells a
+partition and 15,000 in the top. The first full-size synthesis gave about
+56,500 cells a partition and 33,000 in the top (Yosys with the ASAP7
+Liberty, before scan and repair), so the corrected planned size is 57,000
+cells a partition and 33,000 in the top, about 261,000 in all. The partition
+is larger than planned because its storage alone is about 5,000 flip-flops
+(two context sets of 152 bits and two sets of 160-bit sums for each context)
+and it has 24 multipliers of 16 by 16 bits, 16 of them in the correlator.
+Each context costs about 1,800 cells, so ``ALLOCS = 6`` would save about
+3,600 cells a partition, and 8 is kept because the workload and the review
+case of eight one-PRB allocations need it.
+
+A partition's standard cells take about 12,900 um2 after synthesis and its
+four banks 5,616 um2 plus their halos. At 53% utilization the core needs
+12,900 / 0.53 + 7,000 = 31,300 um2, which is the 190 x 170 um outline.
+The 190 um width leaves a 10 um channel in a 200 um pitch, four bump
+pitches.
 
 Clocks and budgets
 ------------------
@@ -481,10 +495,10 @@ lie within 30 ps of their mean arrival.
 Floorplan
 ---------
 
-The die is about 640 x 222 um. The four partitions sit in a row along the
-north edge at x = 25, 175, 325 and 475 um, with 10 um channels between them.
-A partition is about 140 x 117 um at 53% utilization. The top fills the
-south strip, the channels and a 25 um margin at the west and east edges.
+The die is 840 x 280 um, 3 to 1. The four partitions (190 x 170 um) sit in a
+row along the north edge at x = 25, 225, 425 and 625 um, with 10 um channels
+between them. The top fills the 110 um south strip, the channels and a 25 um
+margin at the west and east edges.
 
 Inside a partition the four banks stand in one row along its north edge as two
 face-to-face pairs, the west bank of each pair mirrored (MY), so both pin

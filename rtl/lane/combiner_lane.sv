@@ -57,7 +57,18 @@ module combiner_lane #(
     logic advance;
     logic clk_pipe;
 
-    assign advance = !in_stall || !rst_n;
+    // Register the stall at the pin. The top sends it one cycle early, so
+    // the partition still freezes in step with the distributor.
+    logic stall;
+
+    always_ff @(posedge clk_core) begin
+        if (!rst_n)
+            stall <= 1'b0;
+        else
+            stall <= in_stall;
+    end
+
+    assign advance = !stall || !rst_n;
 
     cmb_clock_gate u_pipe_gate (
         .clk       (clk_core),

@@ -83,6 +83,7 @@ module top_cordic (
     // each stage, which needs starts of one kind to be an odd number of cycles apart.
     for (genvar c = 0; c < 2; c++) begin : core
         logic               load;
+        logic               turn_down;
         logic               add_busy_q;
         logic [3:0]         add_step_q;
         logic signed [26:0] add_x_q;
@@ -94,12 +95,22 @@ module top_cordic (
         logic [3:0]         shift_step_q;
         logic signed [26:0] shift_x_q;
         logic signed [26:0] shift_y_q;
-        logic signed [26:0] shift_x_step_q;
-        logic signed [26:0] shift_y_step_q;
+        logic [26:0]        shift_x_term_q;
+        logic [26:0]        shift_y_term_q;
+        logic               shift_x_carry_q;
+        logic               shift_y_carry_q;
         logic [23:0]        shift_z_q;
+        logic [23:0]        shift_z_term_q;
+        logic               shift_z_carry_q;
         logic               shift_zero_q;
+        logic [26:0]        x_sum;
+        logic [26:0]        y_sum;
+        logic [23:0]        z_sum;
+        logic signed [26:0] x_step;
+        logic signed [26:0] y_step;
 
-        assign load = load_valid_q && (load_kind_q == 1'(c));
+        assign load      = load_valid_q && (load_kind_q == 1'(c));
+        assign turn_down = !add_y_q[26];
 
         // Track the two angles
         always_ff @(posedge clk) begin
@@ -114,21 +125,8 @@ module top_cordic (
             end
         end
 
-        // Shift by the step
-        always_ff @(posedge clk) begin
-            if (add_busy_q) begin
-                shift_step_q   <= add_step_q;
-                shift_x_q      <= add_x_q;
-                shift_y_q      <= add_y_q;
-                shift_z_q      <= add_z_q;
-                shift_zero_q   <= add_zero_q;
-                shift_x_step_q <= add_y_q >>> add_step_q;
-                shift_y_step_q <= add_x_q >>> add_step_q;
-            end
-        end
-
         always_comb begin
-            case (shift_step_q)
+            case (add_step_q)
                 4'd0:    atan[c] = 24'd2097152;
                 4'd1:    atan[c] = 24'd1238021;
                 4'd2:    atan[c] = 24'd654136;
@@ -148,6 +146,32 @@ module top_cordic (
             endcase
         end
 
+        // Shift by the step and set the signs of the terms
+        // A subtraction is an add of the inverted term with a carry in, so the add stage has no choice.
+        // The carry enters as the low bit of a one-bit-wider add, which keeps a single adder.
+        assign x_step = add_y_q >>> add_step_q;
+        assign y_step = add_x_q >>> add_step_q;
+
+        always_ff @(posedge clk) begin
+            if (add_busy_q) begin
+                shift_step_q    <= add_step_q;
+                shift_x_q       <= add_x_q;
+                shift_y_q       <= add_y_q;
+                shift_zero_q    <= add_zero_q;
+                shift_x_term_q  <= turn_down ? x_step : ~x_step;
+                shift_x_carry_q <= !turn_down;
+                shift_y_term_q  <= turn_down ? ~y_step : y_step;
+                shift_y_carry_q <= turn_down;
+                shift_z_q       <= add_z_q;
+                shift_z_term_q  <= turn_down ? atan[c] : ~atan[c];
+                shift_z_carry_q <= !turn_down;
+            end
+        end
+
+        assign x_sum = 27'(({shift_x_q, 1'b1} + {shift_x_term_q, shift_x_carry_q}) >> 1);
+        assign y_sum = 27'(({shift_y_q, 1'b1} + {shift_y_term_q, shift_y_carry_q}) >> 1);
+        assign z_sum = 24'(({shift_z_q, 1'b1} + {shift_z_term_q, shift_z_carry_q}) >> 1);
+
         // Pre-rotate by a half turn, or add
         always_ff @(posedge clk) begin
             if (load) begin
@@ -165,15 +189,9 @@ module top_cordic (
             end else if (shift_busy_q) begin
                 add_step_q <= shift_step_q + 4'd1;
                 add_zero_q <= shift_zero_q;
-                if (shift_y_q[26]) begin
-                    add_x_q <= shift_x_q - shift_x_step_q;
-                    add_y_q <= shift_y_q + shift_y_step_q;
-                    add_z_q <= shift_z_q - atan[c];
-                end else begin
-                    add_x_q <= shift_x_q + shift_x_step_q;
-                    add_y_q <= shift_y_q - shift_y_step_q;
-                    add_z_q <= shift_z_q + atan[c];
-                end
+                add_x_q    <= x_sum;
+                add_y_q    <= y_sum;
+                add_z_q    <= z_sum;
             end
         end
 

@@ -37,10 +37,10 @@ module top_sched_fields (
     logic        prb_count_ok_q;
 
     logic [11:0] j1_q;
-    logic [13:0] rows_q;
+    logic [9:0]  rows_q;
+    logic [13:0] rows_end_q;
     logic [6:0]  estimate_terms_q;
 
-    logic [14:0] row_end;
     logic [2:0]  shift_of_terms;
 
     logic [9:0]  estimate_base_q;
@@ -96,14 +96,19 @@ module top_sched_fields (
 
     assign j0 = j0_q;
 
-    // Stage 2: last subcarrier, data rows and L * D - 1
-    // The row count assumes D is 1 to 3; any other D fails the range check.
+    // Stage 2: last subcarrier, rows before and after the joint estimate, and L * D - 1
+    // The row counts assume D is 1 to 3; any other D fails the range check.
     always_ff @(posedge clk) begin
         j1_q <= {2'd0, prb_end_q} + {1'b0, prb_end_q, 1'b0} - 12'd1;
         case (dmrs_count_q[1:0])
-            2'd1:    rows_q <= {1'b0, width, 3'd0} + {2'd0, width, 2'd0} + {4'd0, width};
-            2'd2:    rows_q <= {1'b0, width, 3'd0} + {2'd0, width, 2'd0};
-            default: rows_q <= {1'b0, width, 3'd0} + {3'd0, width, 1'b0} + {4'd0, width};
+            2'd1:    rows_q <= 10'({1'b0, width, 3'd0} + {2'd0, width, 2'd0} + {4'd0, width});
+            2'd2:    rows_q <= 10'({1'b0, width, 3'd0} + {2'd0, width, 2'd0});
+            default: rows_q <= 10'({1'b0, width, 3'd0} + {3'd0, width, 1'b0} + {4'd0, width});
+        endcase
+        case (dmrs_count_q[1:0])
+            2'd1:    rows_end_q <= {1'b0, width, 3'd0} + {2'd0, width, 2'd0} + {3'd0, width, 1'b0};
+            2'd2:    rows_end_q <= {1'b0, width, 3'd0} + {2'd0, width, 2'd0} + {4'd0, width};
+            default: rows_end_q <= {1'b0, width, 3'd0} + {2'd0, width, 2'd0};
         endcase
         case (dmrs_count_q[1:0])
             2'd1:    estimate_terms_q <= {2'd0, length_m1_q};
@@ -124,13 +129,11 @@ module top_sched_fields (
         end
     end
 
-    assign row_end = {5'd0, base} + {1'b0, rows_q} + {5'd0, width};
-
     // Stage 3: joint-estimate row and the range check
     always_ff @(posedge clk) begin
-        estimate_base_q  <= base + rows_q[9:0];
+        estimate_base_q  <= base + rows_q;
         estimate_shift_q <= shift_of_terms;
-        end_ok_q         <= row_end <= 15'd1024;
+        end_ok_q         <= ({5'd0, base} + {1'b0, rows_end_q}) <= 15'd1024;
         shape_ok_q       <= (length_m1_q >= 5'd3)
                             && (dmrs_count_q != 4'd0)
                             && (dmrs_count_q <= 4'd3)

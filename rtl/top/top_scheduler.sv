@@ -104,21 +104,32 @@ module top_scheduler #(
     logic [3:0]     report_index_q;
     logic [4:0]     gap_q;
     logic [4:0]     select_q;
-    logic [2:0]     select_count_q;
+    logic           select_kind_q;
+    logic [1:0]     select_lane_q;
+    logic           select_fix_q;
     logic           issuing_q;
     logic           report_wanted;
     logic           issue_phase;
     logic           front_done;
     logic [1:0]     in_flight_q;
-    logic [7:0]     tag_pipe_q [0:RPT_LATENCY-1];
+    logic [8:0]     tag_pipe_q [0:RPT_LATENCY-1];
+    logic [8:0]     report_tag;
 
     logic [80:0]    lane_q;
-    logic [7:0]     lane_tag_q;
+    logic [8:0]     lane_tag_q;
     logic           lane_first;
-    logic [41:0]    sum_i_q;
-    logic [41:0]    sum_q_q;
+    logic [20:0]    low_i_q;
+    logic [20:0]    low_q_q;
+    logic [20:0]    high_i_q;
+    logic [20:0]    high_q_q;
+    logic           carry_i_q;
+    logic           carry_q_q;
+    logic [20:0]    high_i_sum;
+    logic [20:0]    high_q_sum;
+    logic [41:0]    sum_i;
+    logic [41:0]    sum_q;
     logic           sum_ref_q;
-    logic [7:0]     sum_tag_q;
+    logic [6:0]     sum_tag_q;
 
     logic           angle_start;
     logic           phase_start;
@@ -308,8 +319,9 @@ module top_scheduler #(
 
     // Update the valid and started marks
     assign table_index  = (phase_q == PACKET) ? packet_entry_q : e_entry;
-    assign drop_valid   = release_entry || (flush && lost) || (emit_step_q[4] && e_final);
-    assign mark_started = emit_step_q[4];
+    // An active entry at its final position is dropped even when it gets no context.
+    assign drop_valid   = release_entry || (flush && (lost || e_final));
+    assign mark_started = place;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -400,12 +412,15 @@ module top_scheduler #(
                          && report_wanted && (gap_q == 5'd0);
 
     // Issue the selects
-    // A context holds its C select for four cycles and then its D select, one lane a cycle.
-    // Contexts start one CORDIC run apart, so the loop needs no queue.
+    // A context holds its C select for four cycles, one lane a cycle, then its D select. A fifth
+    // cycle after each adds the last carry of the split accumulator. Contexts start one CORDIC run
+    // apart, so the loop needs no queue.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             select_q       <= 5'd0;
-            select_count_q <= 3'd0;
+            select_kind_q  <= 1'b0;
+            select_lane_q  <= 2'd0;
+            select_fix_q   <= 1'b0;
             issuing_q      <= 1'b0;
             report_index_q <= 4'd0;
             gap_q          <= 5'd0;
@@ -414,16 +429,26 @@ module top_scheduler #(
                 gap_q <= gap_q - 5'd1;
             end
             if (reports_ready) begin
-                select_count_q <= 3'd0;
                 issuing_q      <= 1'b0;
                 report_index_q <= 4'd0;
                 gap_q          <= 5'd0;
             end else if (phase_q == REPORT) begin
                 if (issuing_q) begin
-                    select_count_q <= select_count_q + 3'd1;
-                    issuing_q      <= select_count_q != 3'd7;
+                    if (select_fix_q) begin
+                        issuing_q     <= !select_kind_q;
+                        select_kind_q <= 1'b1;
+                        select_lane_q <= 2'd0;
+                        select_fix_q  <= 1'b0;
+                    end else if (select_lane_q == 2'd3) begin
+                        select_fix_q <= 1'b1;
+                    end else begin
+                        select_lane_q <= select_lane_q + 2'd1;
+                    end
                 end else if (issue_phase) begin
                     select_q       <= {pass_set_q, report_index_q};
+                    select_kind_q  <= 1'b0;
+                    select_lane_q  <= 2'd0;
+                    select_fix_q   <= 1'b0;
                     issuing_q      <= 1'b1;
                     gap_q          <= 5'(CORDIC_PERIOD - 1);
                     report_index_q <= report_index_q + 4'd1;
@@ -434,7 +459,7 @@ module top_scheduler #(
         end
     end
 
-    assign rpt_sel = {select_q[4], select_count_q[2], select_q[3:0]};
+    assign rpt_sel = {select_q[4], select_kind_q, select_q[3:0]};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -449,62 +474,79 @@ module top_scheduler #(
     assign report_done = (phase_q == REPORT) && front_done && (in_flight_q == 2'd0);
 
     // Delay the select tags to the report data
-    // A tag holds valid, kind, context and lane.
+    // A tag holds valid, kind, context, carry cycle and lane.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             for (int k = 0; k < RPT_LATENCY; k++) begin
-                tag_pipe_q[k] <= 8'd0;
+                tag_pipe_q[k] <= 9'd0;
             end
         end else begin
-            tag_pipe_q[0] <= {issuing_q, select_count_q[2], select_q[3:0], select_count_q[1:0]};
+            tag_pipe_q[0] <= {issuing_q, select_kind_q, select_q[3:0], select_fix_q, select_lane_q};
             for (int k = 1; k < RPT_LATENCY; k++) begin
                 tag_pipe_q[k] <= tag_pipe_q[k - 1];
             end
         end
     end
 
+    assign report_tag = tag_pipe_q[RPT_LATENCY - 1];
+
     // Take one lane a cycle
     // The reports cross the die from all four partitions, so they are registered before the add.
     always_ff @(posedge clk) begin
-        case (tag_pipe_q[RPT_LATENCY - 1][1:0])
-            2'd0:    lane_q <= rpt_data[0];
-            2'd1:    lane_q <= rpt_data[1];
-            2'd2:    lane_q <= rpt_data[2];
-            default: lane_q <= rpt_data[3];
-        endcase
+        if (report_tag[2]) begin
+            lane_q <= 81'd0;
+        end else begin
+            case (report_tag[1:0])
+                2'd0:    lane_q <= rpt_data[0];
+                2'd1:    lane_q <= rpt_data[1];
+                2'd2:    lane_q <= rpt_data[2];
+                default: lane_q <= rpt_data[3];
+            endcase
+        end
     end
 
-    // Add up the lanes
-    assign lane_first = lane_tag_q[1:0] == 2'd0;
+    // Add up the lanes in two halves
+    // The carry of the low half reaches the high half one cycle later, as the low bit of a
+    // one-bit-wider add.
+    assign lane_first = !lane_tag_q[2] && (lane_tag_q[1:0] == 2'd0);
+    assign high_i_sum = 21'(({lane_first ? 21'd0 : high_i_q, 1'b1}
+                             + {{2{lane_q[39]}}, lane_q[39:21], carry_i_q && !lane_first}) >> 1);
+    assign high_q_sum = 21'(({lane_first ? 21'd0 : high_q_q, 1'b1}
+                             + {{2{lane_q[79]}}, lane_q[79:61], carry_q_q && !lane_first}) >> 1);
 
     always_ff @(posedge clk) begin
-        sum_i_q   <= (lane_first ? 42'd0 : sum_i_q) + {{2{lane_q[39]}}, lane_q[39:0]};
-        sum_q_q   <= (lane_first ? 42'd0 : sum_q_q) + {{2{lane_q[79]}}, lane_q[79:40]};
+        {carry_i_q, low_i_q} <= {1'b0, lane_first ? 21'd0 : low_i_q} + {1'b0, lane_q[20:0]};
+        {carry_q_q, low_q_q} <= {1'b0, lane_first ? 21'd0 : low_q_q} + {1'b0, lane_q[60:40]};
+        high_i_q  <= high_i_sum;
+        high_q_q  <= high_q_sum;
         sum_ref_q <= (!lane_first && sum_ref_q) || lane_q[80];
     end
 
+    assign sum_i = {high_i_q, low_i_q};
+    assign sum_q = {high_q_q, low_q_q};
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            lane_tag_q <= 8'd0;
-            sum_tag_q  <= 8'd0;
+            lane_tag_q <= 9'd0;
+            sum_tag_q  <= 7'd0;
         end else begin
-            lane_tag_q <= tag_pipe_q[RPT_LATENCY - 1];
-            sum_tag_q  <= lane_tag_q;
+            lane_tag_q <= report_tag;
+            sum_tag_q  <= lane_tag_q[8:2];
         end
     end
 
     // Run the two angles
-    assign angle_start = sum_tag_q[7] && (sum_tag_q[1:0] == 2'd3);
-    assign phase_start = angle_start && !sum_tag_q[6];
-    assign ramp_start  = angle_start && sum_tag_q[6];
+    assign angle_start = sum_tag_q[6] && sum_tag_q[0];
+    assign phase_start = angle_start && !sum_tag_q[5];
+    assign ramp_start  = angle_start && sum_tag_q[5];
 
     top_cordic u_cordic (
         .clk         (clk),
         .rst_n       (rst_n),
         .start       (angle_start),
-        .kind        (sum_tag_q[6]),
-        .x_in        (sum_i_q),
-        .y_in        (sum_q_q),
+        .kind        (sum_tag_q[5]),
+        .x_in        (sum_i),
+        .y_in        (sum_q),
         .phase_done  (phase_done),
         .phase_angle (phase_angle),
         .ramp_done   (ramp_done),
@@ -515,7 +557,7 @@ module top_scheduler #(
     always_comb begin
         report_entry = 8'd0;
         for (int c = 0; c < 2 * ALLOCS; c++) begin
-            if (ctx_in_pass[c] && (sum_tag_q[5:2] == 4'(c % ALLOCS))) begin
+            if (ctx_in_pass[c] && (sum_tag_q[4:1] == 4'(c % ALLOCS))) begin
                 report_entry = ctx_entry_q[c];
             end
         end

@@ -14,7 +14,8 @@ module top_stall (
 
     // Delay every copy by the same two cycles. The first register of each
     // chain is placed halfway to its destinations, so the far ones meet
-    // timing and the near ones still see the same latency.
+    // timing and the near ones still see the same latency. The partitions
+    // register the stall at their pins, so they get it after one cycle.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             distributor_delay  <= 1'b0;
@@ -29,7 +30,7 @@ module top_stall (
             lane_delay         <= {4{stall}};
             first_stage_stall  <= lane_delay;
             second_stage_stall <= lane_delay;
-            lane_stall         <= lane_delay;
+            lane_stall         <= {4{stall}};
         end
     end
 

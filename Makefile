@@ -1,0 +1,39 @@
+# pusch_combiner build and checks
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+JOBS    ?= 8
+
+TOP  = signoff/pusch_combiner.toml
+LANE = signoff/combiner_lane.toml
+
+.PHONY: help cases model-check bench early ci signoff
+
+help:
+	@echo "make cases        regenerate tests/cases from the reference model"
+	@echo "make model-check  model self-test and bank schedule check"
+	@echo "make bench        sign-off of the RTL testbench (lock, design, bench, mutants)"
+	@echo "make ci           what continuous integration runs"
+	@echo "make lane-place   partition through placement (see flow/flow.mk)"
+	@echo "make top-place    top through placement"
+
+# Stimulus and expected output
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+# Model checks
+model-check:
+	$(PYTHON) -m model.selftest
+	$(PYTHON) -m model.bank_schedule
+
+# Testbench on the RTL
+bench:
+	$(SIGNOFF) run $(TOP) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/bench
+
+# Constraints of both levels before routing
+early: ci-place top-synth
+	$(SIGNOFF) run $(LANE) -j $(JOBS) --early $(LANE_PLACED_ODB) --out build/signoff/lane_early
+	$(SIGNOFF) run $(TOP) -j $(JOBS) --early $(TOP_SYNTH_V) --out build/signoff/top_early
+
+ci: model-check bench ci-place early floorplan-check
+
+include flow/flow.mk

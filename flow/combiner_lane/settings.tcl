@@ -1,0 +1,28 @@
+# combiner_lane layout settings
+set design combiner_lane
+set vt_list {LVT RVT}
+set macro_views {fakeram_256x128}
+set block_views {}
+
+# outline
+set die_area {0 0 190.0 170.0}
+set core_area {1.08 1.08 188.92 168.92}
+
+# banks
+set bank_master fakeram_256x128
+set bank_channel 20.0
+set macro_halo 2.0
+set row_min_width 14.0
+set tap_distance 30
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+set pin_layer M5
+
+# scan: chain indices by clock
+set scan_chains {clk_core {0 1 2 3}}
+
+# placement
+set place_density 0.62

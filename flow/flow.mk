@@ -1,0 +1,124 @@
+# Physical design flow: synthesis through ORFS, then the project's own stages
+
+FLOW_DIR      := $(CURDIR)/flow
+FLOW_OUT      := $(CURDIR)/build/flow
+NUM_CORES     ?= 4
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW_RTL       = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+LANE_OUT := $(FLOW_OUT)/combiner_lane
+TOP_OUT  := $(FLOW_OUT)/pusch_combiner
+
+# Run ORFS synthesis of one level. The platform sets DONT_USE_CELLS itself,
+# so the list goes on make's command line.
+define flow_synth
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+	    WORK_HOME=$(FLOW_OUT)/$(1)/orfs NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	    $(FLOW_OUT)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v
+	python3 $(FLOW_DIR)/scripts/netlist.py $(FLOW_OUT)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v \
+	    $(FLOW_OUT)/$(1)/synth.v combiner_lane
+endef
+
+# Run one of the project's stages in openroad, with its log.
+define flow_stage
+	@mkdir -p $(FLOW_OUT)/$(1)/logs
+	@echo "flow: $(1) $(3)"
+	@FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_OUT)/$(1) NUM_CORES=$(NUM_CORES) $(4) \
+	    openroad -no_init -exit -threads $(NUM_CORES) $(2) > $(FLOW_OUT)/$(1)/logs/$(3).log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/$(1)/logs/$(3).log; echo "flow: $(1) $(3) failed"; exit 1; }
+	@grep -E '^(stage|floorplan|macros|pins|scan|global|global_ci|place|views|selftest):|^\[ERROR' $(FLOW_OUT)/$(1)/logs/$(3).log || true
+endef
+
+.PHONY: lane-synth lane-floorplan lane-place lane-views lane-check-floorplan
+.PHONY: top-synth top-floorplan top-place top-check-floorplan
+.PHONY: ci-place ci-check-floorplan check-floorplan-selftest
+
+# combiner_lane
+lane-synth: $(LANE_OUT)/synth.v
+lane-floorplan: $(LANE_OUT)/pdn.odb
+lane-place: $(LANE_OUT)/place.odb
+lane-views: $(LANE_OUT)/views/combiner_lane.lef
+
+$(LANE_OUT)/synth.v: $(call FLOW_RTL,designs/combiner_lane.json) $(FLOW_DIR)/combiner_lane/config.mk \
+                     $(FLOW_DIR)/sdc/combiner_lane_func.sdc
+	$(call flow_synth,combiner_lane)
+
+$(LANE_OUT)/floorplan.odb: $(LANE_OUT)/synth.v $(FLOW_DIR)/scripts/floorplan.tcl $(FLOW_DIR)/combiner_lane/settings.tcl
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/floorplan.tcl,floorplan)
+$(LANE_OUT)/macros.odb: $(LANE_OUT)/floorplan.odb $(FLOW_DIR)/combiner_lane/macros.tcl
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/combiner_lane/macros.tcl,macros)
+$(LANE_OUT)/pins.odb: $(LANE_OUT)/macros.odb $(FLOW_DIR)/combiner_lane/pins.tcl
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/combiner_lane/pins.tcl,pins)
+$(LANE_OUT)/pdn.odb: $(LANE_OUT)/pins.odb $(FLOW_DIR)/combiner_lane/pdn.tcl
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/combiner_lane/pdn.tcl,pdn)
+$(LANE_OUT)/scan.odb: $(LANE_OUT)/pdn.odb $(FLOW_DIR)/scripts/scan.tcl
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/scan.tcl,scan)
+$(LANE_OUT)/global.odb: $(LANE_OUT)/scan.odb $(FLOW_DIR)/scripts/global.tcl $(FLOW_DIR)/sdc/combiner_lane_func.sdc
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/global.tcl,global)
+$(LANE_OUT)/place.odb: $(LANE_OUT)/global.odb $(FLOW_DIR)/scripts/place.tcl
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/place.tcl,place)
+
+# Write each corner's view in a session of its own.
+$(LANE_OUT)/views/combiner_lane.lef: $(LANE_OUT)/place.odb $(FLOW_DIR)/scripts/views.tcl
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/views.tcl,views_slow,VIEW_CORNER=SS)
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/views.tcl,views_typ,VIEW_CORNER=TT)
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/views.tcl,views_fast,VIEW_CORNER=FF)
+
+lane-check-floorplan: $(LANE_OUT)/place.odb
+	CHECK_LEVEL=combiner_lane openroad -no_init -exit scripts/check_floorplan.tcl
+
+ci-check-floorplan: $(LANE_OUT)/global_ci.odb
+	CHECK_LEVEL=combiner_lane CHECK_INPUT=$(LANE_OUT)/global_ci.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+# pusch_combiner
+top-synth: $(TOP_OUT)/synth.v
+top-floorplan: $(TOP_OUT)/pdn.odb
+top-place: $(TOP_OUT)/place.odb
+
+$(TOP_OUT)/synth.v: $(call FLOW_RTL,design.json) $(FLOW_DIR)/pusch_combiner/config.mk \
+                    $(FLOW_DIR)/sdc/pusch_combiner_func.sdc
+	$(call flow_synth,pusch_combiner)
+
+$(TOP_OUT)/floorplan.odb: $(TOP_OUT)/synth.v $(LANE_OUT)/views/combiner_lane.lef \
+                          $(FLOW_DIR)/scripts/floorplan.tcl $(FLOW_DIR)/pusch_combiner/settings.tcl
+	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/floorplan.tcl,floorplan)
+$(TOP_OUT)/macros.odb: $(TOP_OUT)/floorplan.odb $(FLOW_DIR)/pusch_combiner/macros.tcl
+	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/pusch_combiner/macros.tcl,macros)
+$(TOP_OUT)/pins.odb: $(TOP_OUT)/macros.odb $(FLOW_DIR)/pusch_combiner/pins.tcl
+	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/pusch_combiner/pins.tcl,pins)
+$(TOP_OUT)/pdn.odb: $(TOP_OUT)/pins.odb $(FLOW_DIR)/pusch_combiner/pdn.tcl
+	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/pusch_combiner/pdn.tcl,pdn)
+$(TOP_OUT)/scan.odb: $(TOP_OUT)/pdn.odb $(FLOW_DIR)/scripts/scan.tcl
+	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/scan.tcl,scan)
+$(TOP_OUT)/global.odb: $(TOP_OUT)/scan.odb $(FLOW_DIR)/scripts/global.tcl $(FLOW_DIR)/sdc/pusch_combiner_func.sdc
+	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/global.tcl,global)
+$(TOP_OUT)/place.odb: $(TOP_OUT)/global.odb $(FLOW_DIR)/scripts/place.tcl
+	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/place.tcl,place)
+
+top-check-floorplan: $(TOP_OUT)/place.odb
+	CHECK_LEVEL=pusch_combiner openroad -no_init -exit scripts/check_floorplan.tcl
+
+# CI: the partition through global placement by wirelength
+ci-place: $(LANE_OUT)/global_ci.odb
+
+$(LANE_OUT)/global_ci.odb: $(LANE_OUT)/scan.odb $(FLOW_DIR)/scripts/global.tcl
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/global.tcl,global_ci,FLOW_GLOBAL_CI=1)
+
+# The check must fail on a partition whose first bank is turned R180.
+check-floorplan-selftest: $(LANE_OUT)/global_ci.odb
+	@mkdir -p $(LANE_OUT)/selftest
+	cd $(CURDIR) && FLOW_LEVEL=combiner_lane FLOW_OUT=$(LANE_OUT) openroad -no_init -exit \
+	    $(FLOW_DIR)/scripts/rotated_bank.tcl > $(LANE_OUT)/selftest/rotate.log 2>&1
+	@if CHECK_LEVEL=combiner_lane CHECK_INPUT=$(LANE_OUT)/selftest/rotated.def \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(LANE_OUT)/selftest/check.log 2>&1; then \
+	    echo "check-floorplan-selftest: FAIL, the rotated bank passed"; exit 1; \
+	else \
+	    grep "FAIL" $(LANE_OUT)/selftest/check.log; echo "check-floorplan-selftest: PASS, the rotated bank was caught"; \
+	fi
+
+# names for the project's Makefile
+LANE_PLACED_ODB := $(LANE_OUT)/global_ci.odb
+TOP_SYNTH_V     := $(TOP_OUT)/synth.v
+
+.PHONY: floorplan-check
+floorplan-check: ci-check-floorplan check-floorplan-selftest

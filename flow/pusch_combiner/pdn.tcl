@@ -1,0 +1,62 @@
+# pusch_combiner power grid
+source [file dirname [info script]]/../scripts/open.tcl
+open_stage pins
+
+set block [ord::get_db_block]
+
+# supplies
+# The partitions' own supply pins (VDD inside them) join VDD_CMB. The first
+# rule that matches a pin wins, so the partition rules come first.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    regsub -all {[][\\.*+?^$(){}|]} [$inst getName] {\\&} quoted
+    add_global_connection -net VDD_CMB -inst_pattern "^$quoted\$" -pin_pattern {^VDD$} -power
+}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_CMB
+
+# M8 and M9 have no resistance in the platform's setup.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# top grid
+# VSS is shared. M1 to M7 carry VDD over the south strip, the margins and the
+# channels. M8 and M9 carry all three nets in turn, 5 um apart, so each
+# 16 um bump finds its own net below it, and they are the top's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 15.0 -offset 2.5 -nets {VDD VSS VDD_CMB}
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 15.0 -offset 2.5 -nets {VDD VSS VDD_CMB}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Space the cuts above M6 apart: pdngen's default via arrays break the
+# deck's cut spacing on V6 to V8.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# partitions
+# VDD_CMB and VSS straps on M7 join the partitions' M6 pins to M8.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master -grid_over_boundary
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0 -nets {VDD_CMB VSS}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.078
+
+# memories
+define_pdn_grid -name memories -voltage_domains CORE -macro \
+    -cells [list $fifo_master $state_master $allocation_master] -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# Connectivity of each net is left to the sign-off grid check: on the whole
+# top, check_power_grid takes over ten minutes a net.
+save_stage pdn

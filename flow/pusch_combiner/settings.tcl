@@ -1,0 +1,32 @@
+# pusch_combiner layout settings
+set design pusch_combiner
+set vt_list {LVT RVT}
+set macro_views {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
+set block_views {combiner_lane}
+
+# outline
+set die_area {0 0 840.0 280.0}
+set core_area {1.08 1.08 838.92 278.92}
+
+# macros
+set partition_master combiner_lane
+set partition_x {25 225 425 625}
+set fifo_master fakeregfile_64x64
+set state_master fakeram_256x128
+set allocation_master fakeram_256x64
+set memory_channel 20.0
+set macro_halo 2.0
+set row_min_width 14.0
+set tap_distance 30
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set power_layers {M8 M9}
+
+# scan: chain indices by clock
+set scan_chains {clk_core {16 17} clk_fe {18}}
+
+# placement
+set place_density 0.55
