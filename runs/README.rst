@@ -10,9 +10,18 @@ count yet.
 run                             commit         stage reached   WNS (ps)   TNS (ns)    hold    overflow  DRC    cells     area (um2)
 ==============================  =============  ==============  =========  ==========  ======  ========  =====  ========  ============
 lane_place_1                    a7d4727        placement       -268.6     -42.3       +26.3   not run   none   79,178    17,749
+lane_place_2                    0c30ccf        placement       -140.4     -16.0       +17.7   not run   none   78,957    17,729
 ==============================  =============  ==============  =========  ==========  ======  ========  =====  ========  ============
 
 Records:
 
 * ``lane_place_1.rst``: the partition's first placement on its measured
   outline, and the stall path that it found.
+* ``lane_place_2.rst``: the same with the stall registered at the pin, and
+  the report-select path that is now the worst.
+
+The picture ``combiner_lane_placed.png`` is written by
+``flow/scripts/picture.tcl`` from the placed database of ``lane_place_2``
+(``PICTURE_DB=... PICTURE_PNG=... QT_QPA_PLATFORM=offscreen openroad -no_init
+-exit flow/scripts/picture.tcl``, with ``FLOW_LEVEL`` and ``FLOW_OUT`` set as
+for the flow's stages).

@@ -33,8 +33,8 @@ All eleven bench runs still pass with the change (commit 0c30ccf).
 =====================  ==============  ==================
 figure                 before          after
 =====================  ==============  ==================
-worst setup slack      -268.6 ps       see lane_place_2
-register paths         +29.8 ps        unchanged RTL
+worst setup slack      -268.6 ps       -140.4 ps (lane_place_2)
+worst path             in_stall port   rpt_sel port
 =====================  ==============  ==================
 
 Not checked in this run: clock tree, routing, hold at the fast corner.

@@ -1,0 +1,9 @@
+# Placement density view
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+gui::set_heatmap Placement GridX 2
+gui::set_heatmap Placement GridY 2
+gui::fit
+save_image -resolution 0.4 $::env(PICTURE_PNG)

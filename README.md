@@ -11,8 +11,8 @@ top (`pusch_combiner`), with 22 SRAM macros.
 
 ![combiner_lane after placement, cell density](runs/combiner_lane_placed.png)
 
-The picture is the partition after its first placement (run
-`lane_place_1`): the four banks stand along the north edge as two pairs facing
+The picture is the partition after its second placement (run
+`lane_place_2`): the four banks stand along the north edge as two pairs facing
 each other, and the logic fills the rest.
 
 The design is not signed off. This state is the trial netlist: the RTL and
@@ -29,14 +29,14 @@ described in [runs/](runs/README.rst).
 | throughput | at least 3.99 subcarriers per cycle | 4.00 | bench `workload` |
 | bench | every run passes | 11 of 11 | `make bench` |
 | mutants | 26 of 30, and 14 of 20 in control logic | passed, 7 survivors listed below | `make bench` |
-| `clk_core` setup at placement, partition | no worse than -47 ps | -268.6 ps (stall port path), register paths +29.8 ps | `lane_place_1` (commit a7d4727) |
+| `clk_core` setup at placement, partition | no worse than -47 ps | -140.4 ps (report-select port path); -268.6 ps before the stall fix | `lane_place_2`, `lane_place_1` (commit a7d4727) |
 | `clk_core` setup at placement, top | no worse than -47 ps | not yet placed on the measured floorplan | |
-| hold at placement, partition | not negative | +26.3 ps, ideal clocks | `lane_place_1` |
+| hold at placement, partition | not negative | +17.7 ps, ideal clocks | `lane_place_2` |
 | cells a partition | 26,000 estimated | 83,138 after synthesis (56,500 in a quick Yosys count) | `lane_place_1` |
 | cells in the top | 15,000 estimated | 32,900 in a quick Yosys count | |
 | `ALLOCS` | 8, accepted 6 to 10 | 8 | |
-| partition utilization | 53% at the start | 54.3% at the floorplan, 56% after placement | `lane_place_1` |
-| SLVT share | at most 25% | 0% (partition) | `lane_place_1` |
+| partition utilization | 53% at the start | 54.3% at the floorplan, 56% after placement | `lane_place_2` |
+| SLVT share | at most 25% | 0% (partition) | `lane_place_2` |
 | die | about 3 to 1 | 840 x 280 um planned | |
 | channels | at most 12 um | 10 um planned | |
 | insertion delay, skew | 595 ps, 100 ps | not measured (no clock tree yet) | |
@@ -55,8 +55,8 @@ Known weaknesses:
   a better test.
 - The bench cannot see X on outputs (Verilator is two-state), test mode and
   scan, a sleep request during BIST, or both resets together.
-- The partition's `in_stall` fix has not been placed yet, so its placed slack
-  is the figure before the fix.
+- The partition's placed slack misses by 140 ps on the `rpt_sel` port path,
+  which needs the same pin register as `in_stall` got.
 
 ## Using it
 
