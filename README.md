@@ -30,13 +30,13 @@ described in [runs/](runs/README.rst).
 | bench | every run passes | 11 of 11 | `make bench` |
 | mutants | 26 of 30, and 14 of 20 in control logic | passed, 7 survivors listed below | `make bench` |
 | `clk_core` setup at placement, partition | no worse than -47 ps | -140.4 ps (report-select port path); -268.6 ps before the stall fix | `lane_place_2`, `lane_place_1` (commit a7d4727) |
-| `clk_core` setup at placement, top | no worse than -47 ps | not yet placed on the measured floorplan | |
+| `clk_core` setup at placement, top | no worse than -47 ps | -347.3 ps (core reset into `m_axis_tvalid`) | `top_place_1` |
 | hold at placement, partition | not negative | +17.7 ps, ideal clocks | `lane_place_2` |
 | cells a partition | 26,000 estimated | 83,138 after synthesis (56,500 in a quick Yosys count) | `lane_place_1` |
-| cells in the top | 15,000 estimated | 32,900 in a quick Yosys count | |
+| cells in the top | 15,000 estimated | 44,118 after synthesis, 46,166 placed | `top_place_1` |
 | `ALLOCS` | 8, accepted 6 to 10 | 8 | |
 | partition utilization | 53% at the start | 54.3% at the floorplan, 56% after placement | `lane_place_2` |
-| SLVT share | at most 25% | 0% (partition) | `lane_place_2` |
+| SLVT share | at most 25% | 0% at both levels | `lane_place_2`, `top_place_1` |
 | die | about 3 to 1 | 840 x 280 um planned | |
 | channels | at most 12 um | 10 um planned | |
 | insertion delay, skew | 595 ps, 100 ps | not measured (no clock tree yet) | |
@@ -56,7 +56,12 @@ Known weaknesses:
 - The bench cannot see X on outputs (Verilator is two-state), test mode and
   scan, a sleep request during BIST, or both resets together.
 - The partition's placed slack misses by 140 ps on the `rpt_sel` port path,
-  which needs the same pin register as `in_stall` got.
+  which needs the same pin register as `in_stall` got, then on `lane_id` into
+  the phase multiply (-95 ps).
+- The top's placed slack misses by 347 ps on the core reset gating
+  `m_axis_tvalid` and by 253 ps on the pass-busy path into the FIFO reads.
+- The top instantiates `combiner_lane` with a parameter override, which the
+  sign-off's rule for hardened blocks does not allow.
 
 ## Using it
 
