@@ -26,7 +26,7 @@ define flow_stage
 	@FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_OUT)/$(1) NUM_CORES=$(NUM_CORES) $(4) \
 	    openroad -no_init -exit -threads $(NUM_CORES) $(2) > $(FLOW_OUT)/$(1)/logs/$(3).log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/$(1)/logs/$(3).log; echo "flow: $(1) $(3) failed"; exit 1; }
-	@grep -E '^(stage|floorplan|macros|pins|scan|global|global_ci|place|views|selftest|cts|route|finish|eco):|^\[ERROR' $(FLOW_OUT)/$(1)/logs/$(3).log || true
+	@grep -E '^(stage|floorplan|macros|pins|scan|global|global_ci|place|views|selftest|cts|route|finish|eco|relink|grid):|^\[ERROR' $(FLOW_OUT)/$(1)/logs/$(3).log || true
 endef
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-check-floorplan
@@ -79,8 +79,13 @@ $(LANE_OUT)/views/final.done: $(LANE_OUT)/final.gds $(FLOW_DIR)/scripts/views.tc
 	@touch $@
 
 # An ECO round on the routed layout writes a new final layout and its views.
+# It repairs on the parasitics that sign-off extracted from the routed layout
+# (LANE_ECO_SPEF, a folder with SS.spef and FF.spef).
+LANE_ECO_SPEF ?= $(CURDIR)/build/signoff/combiner_lane_route/parasitics
+TOP_ECO_SPEF  ?= $(CURDIR)/build/signoff/pusch_combiner_route/parasitics
+
 lane-eco: $(LANE_OUT)/final.gds
-	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/eco.tcl,eco)
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/eco.tcl,eco,ECO_SPEF_DIR=$(LANE_ECO_SPEF))
 	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/finish.tcl,finish_eco,FINISH_SOURCE=eco)
 	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/views.tcl,views_slow,VIEW_CORNER=SS)
 	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/views.tcl,views_typ,VIEW_CORNER=TT)
@@ -136,6 +141,15 @@ $(TOP_OUT)/route.odb: $(TOP_OUT)/cts.odb $(FLOW_DIR)/scripts/route.tcl
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/route.tcl,route)
 $(TOP_OUT)/final.gds: $(TOP_OUT)/route.odb $(FLOW_DIR)/scripts/finish.tcl $(LANE_OUT)/final.gds
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/finish.tcl,finish)
+
+# The top's ECO round starts from its layout relinked to the partition's
+# current views, and ends with a new final layout.
+.PHONY: top-eco
+top-eco: $(TOP_OUT)/final.gds
+	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/relink.tcl,relink_def,RELINK_STEP=def)
+	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/relink.tcl,relink_db,RELINK_STEP=db)
+	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/eco.tcl,eco,ECO_START=relinked ECO_SPEF_DIR=$(TOP_ECO_SPEF))
+	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/finish.tcl,finish_eco,FINISH_SOURCE=eco)
 
 top-check-floorplan: $(TOP_OUT)/place.odb
 	CHECK_LEVEL=pusch_combiner openroad -no_init -exit scripts/check_floorplan.tcl

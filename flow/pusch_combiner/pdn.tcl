@@ -56,6 +56,8 @@ define_pdn_grid -name memories -voltage_domains CORE -macro \
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
+source $::flow_root/scripts/grid_trim.tcl
+trim_grid_slivers M7 0.044
 
 # Connectivity of each net is left to the sign-off grid check: on the whole
 # top, check_power_grid takes over ten minutes a net.

@@ -29,5 +29,8 @@ set power_layers {M8 M9}
 set scan_chains {clk_core {16 17} clk_fe {18}}
 set scan_out_gated 1
 
+# ECO: output ports that get a buffer at their pin
+set eco_buffered_ports {scan_out*}
+
 # placement
 set place_density 0.55

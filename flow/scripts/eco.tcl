@@ -1,12 +1,26 @@
 # Timing ECO on the routed layout
 source [file dirname [info script]]/corners.tcl
-open_corners final
+set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "final"}]
+open_corners $start
 read_built_sdc func
 
 # Repair reads the extracted parasitics of the routed nets; placement
-# estimates on the routed layout stop it (EST-0104).
-foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/final.spef
+# estimates on the routed layout stop it (EST-0104). With ECO_SPEF_DIR set,
+# they are the sign-off run's own extraction of each corner (SS.spef,
+# FF.spef), which counts the cuts' resistance: the flow's own SPEF read the
+# partition's setup 15.6 ps better than sign-off did (lane_route_2 against
+# lane_signoff_2).
+if {[info exists ::env(ECO_SPEF_DIR)]} {
+    foreach {corner kit_corner} {slow SS fast FF} {
+        set spef $::env(ECO_SPEF_DIR)/$kit_corner.spef
+        if {![file exists $spef]} { error "eco: no $spef" }
+        read_spef -corner $corner $spef
+    }
+    puts "eco: parasitics from $::env(ECO_SPEF_DIR)"
+} else {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out_dir/final.spef
+    }
 }
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
@@ -43,11 +57,36 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# port buffers
+# Buffer the output ports that leave straight from logic, such as the top's
+# scan outputs behind their test-mode gates, next to their pins.
+if {[info exists eco_buffered_ports]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {![string match $eco_buffered_ports [$bterm getName]]} continue
+        set pin [$bterm getBBox]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [[$bterm getNet] getName] -location [list $x $y] \
+            -buffer_name port_buffer_$count -net_name port_net_$count
+        incr count
+    }
+    puts "eco: $count port buffers"
+}
+
 # repair
 # As after the tree, setup and hold are repaired with the scan enable low.
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 300 -verbose
-repair_timing -hold -hold_margin 12 -verbose
+# Slew is repaired with a margin under Liberty's 320 ps, since sign-off
+# found 25 pins at 354 ps where the flow saw one (lane_signoff_2). The hold
+# margin of 8 ps covers the 4 to 6 ps by which hold inside a partition
+# reads worse in flat timing than alone.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 10 -max_iterations 300 -verbose
+if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 10 -verbose} message]} {
+    puts "eco: hold repair stopped: $message"
+}
 
 # Lock the untouched cells while legalizing, so only new and resized
 # cells move.
