@@ -109,7 +109,7 @@ top-synth: $(TOP_OUT)/synth.v
 top-floorplan: $(TOP_OUT)/pdn.odb
 top-place: $(TOP_OUT)/place.odb
 
-$(TOP_OUT)/synth.v: $(call FLOW_RTL,design.json) $(FLOW_DIR)/pusch_combiner/config.mk \
+$(TOP_OUT)/synth.v: $(call FLOW_RTL,design.json) $(FLOW_DIR)/pusch_combiner/config.mk $(FLOW_DIR)/pusch_combiner/canonicalize.tcl \
                     $(FLOW_DIR)/sdc/pusch_combiner_func.sdc
 	$(call flow_synth,pusch_combiner)
 
@@ -148,7 +148,7 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/route.odb $(FLOW_DIR)/scripts/finish.tcl $(LANE
 top-eco: $(TOP_OUT)/final.gds
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/relink.tcl,relink_def,RELINK_STEP=def)
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/relink.tcl,relink_db,RELINK_STEP=db)
-	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/eco.tcl,eco,ECO_START=relinked ECO_SPEF_DIR=$(TOP_ECO_SPEF))
+	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/eco.tcl,eco,ECO_START=relinked ECO_SPEF_DIR=$(TOP_ECO_SPEF) ECO_SKIP_HOLD=1)
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/finish.tcl,finish_eco,FINISH_SOURCE=eco)
 
 top-check-floorplan: $(TOP_OUT)/place.odb

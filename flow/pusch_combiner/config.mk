@@ -20,6 +20,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
+# register names as in the RTL
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/pusch_combiner/canonicalize.tcl
+
 # module names stay on the cells
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0

@@ -76,6 +76,8 @@ if {[info exists eco_buffered_ports]} {
     puts "eco: $count port buffers"
 }
 
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+
 # repair
 # As after the tree, setup and hold are repaired with the scan enable low.
 # Slew is repaired with a margin under Liberty's 320 ps, since sign-off
@@ -83,8 +85,13 @@ if {[info exists eco_buffered_ports]} {
 # margin of 8 ps covers the 4 to 6 ps by which hold inside a partition
 # reads worse in flat timing than alone.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 10 -max_iterations 300 -verbose
-if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 10 -verbose} message]} {
+repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -max_iterations 300 -verbose
+# ECO_SKIP_HOLD leaves hold alone where the misses need thousands of
+# buffers: at the top, 4,000 of them moved neighbours until detailed routing
+# found a pin with no access point (DRT-1231).
+if {[info exists ::env(ECO_SKIP_HOLD)]} {
+    puts "eco: hold repair skipped"
+} elseif {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 10 -verbose} message]} {
     puts "eco: hold repair stopped: $message"
 }
 
