@@ -81,11 +81,12 @@ $(LANE_OUT)/views/final.done: $(LANE_OUT)/final.gds $(FLOW_DIR)/scripts/views.tc
 # An ECO round on the routed layout writes a new final layout and its views.
 # It repairs on the parasitics that sign-off extracted from the routed layout
 # (LANE_ECO_SPEF, a folder with SS.spef and FF.spef).
-LANE_ECO_SPEF ?= $(CURDIR)/build/signoff/combiner_lane_route/parasitics
-TOP_ECO_SPEF  ?= $(CURDIR)/build/signoff/pusch_combiner_route/parasitics
+LANE_ECO_SPEF   ?= $(CURDIR)/build/signoff/combiner_lane_route/parasitics
+LANE_ECO_MARGIN ?= 5
+TOP_ECO_SPEF    ?= $(CURDIR)/build/signoff/pusch_combiner_route/parasitics
 
 lane-eco: $(LANE_OUT)/final.gds
-	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/eco.tcl,eco,ECO_SPEF_DIR=$(LANE_ECO_SPEF))
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/eco.tcl,eco,ECO_SPEF_DIR=$(LANE_ECO_SPEF) ECO_SETUP_MARGIN=$(LANE_ECO_MARGIN))
 	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/finish.tcl,finish_eco,FINISH_SOURCE=eco)
 	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/views.tcl,views_slow,VIEW_CORNER=SS)
 	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/views.tcl,views_typ,VIEW_CORNER=TT)
