@@ -30,6 +30,11 @@ top_route_1, top_route_2        18e48e4        global route    -143.5     stoppe
 lane_signoff_2                  18e48e4        sign-off        -39.4      -0.31       -0.05   0         0      96,131    19,108
 lane_eco_1                      18e48e4        ECO             stopped                        not run   none
 top_route_3                     18e48e4        GDS             -103.3     -3.6        -54.3   0         0      61,432    141,707
+lane_eco_2                      e9539f9        ECO, GDS        +2.0       0           +8.1    0         0      not read  19,112
+lane_signoff_3                  e9539f9        sign-off        -11.3      -0.09       +8.1    0         0      not read  19,112
+lane_eco_3                      06af3c9        ECO, GDS        +2.2       0           +8.0    0         0      not read  19,113
+lane_signoff_4                  06af3c9        sign-off        +2.2       0           +8.0    0         0      96,189    19,113
+top_eco_1                       06af3c9        ECO, GDS        +14.9      0           -88.1   0         0      not read  141,709
 ==============================  =============  ==============  =========  ==========  ======  ========  =====  ========  ============
 
 Records:
@@ -58,6 +63,12 @@ Records:
   setup -23.8 ps and hold -0.0 ps after extraction.
 * ``lane_signoff_2.rst``: the partition's whole sign-off, OPEN on slack and
   electrical, IR drop met.
+* ``top_signoff_3.rst``: the top's whole sign-off on its routed layout, the
+  stale pending rows and the open items with their causes.
+* ``lane_eco_2.rst``: two ECO rounds of the partition on sign-off's own
+  extraction, and its whole sign-off, SIGNOFF PASS (``lane_signoff_4``).
+* ``top_eco_1.rst``: the top's ECO round (relink, M7 stubs, scan output
+  buffers) and why its hold repair was dropped.
 * ``lane_eco_1.rst``: the ECO stage on the routed partition, and why it did
   not finish.
 * ``top_route_3.rst``: the top to GDS, and the hold repair that stalled the

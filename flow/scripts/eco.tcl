@@ -124,6 +124,18 @@ global_route -end_incremental -congestion_report_file $out_dir/reports/eco_conge
 puts "eco: $changed nets rerouted"
 
 detailed_route -output_drc $out_dir/reports/eco_drc.rpt -verbose 1
+
+# Stop on a net left without wires: at the top, 19 of the 40 nets whose
+# wires were dropped got no new route and no router message (top_eco_1).
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+if {[llength $unrouted]} {
+    error "eco: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
+}
 estimate_parasitics -global_routing
 report_corner_slack "eco: after"
 

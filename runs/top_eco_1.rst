@@ -1,0 +1,43 @@
+Top ECO 1
+=========
+
+The top's ECO round ran on the routed layout of ``top_route_3`` in
+``build/s7t``, in three steps: ``relink.tcl`` carried the layout by DEF onto
+the partition's routed LEF, ``eco.tcl`` repaired on the parasitics that
+sign-off extracted in ``top_signoff_3``, and ``finish.tcl`` filled,
+extracted and merged the GDS with the partition of ``lane_eco_3``.
+
+The relink kept every instance, net and wire (2,899,024 instances with
+fill, 62,396 routed nets) and took 2.5 minutes. The grid step removed the
+M7 stubs at the north edge::
+
+    relink: combiner_lane from .../s7e/combiner_lane/views, 353 pins
+    grid: removed 216 shapes under 0.044 um on M7
+
+The first attempt repaired hold as well. With sign-off's parasitics the
+flow read -88.9 ps of hold at both corners on 5,013 endpoints (sign-off:
+-54.3 ps at FF on 1,323), and the repair placed about 4,000 buffers, which
+moved 4,246 cells by up to 23 um. Detailed routing of the 7,373 touched
+nets then stopped in its second pass::
+
+    [ERROR DRT-1231] Pin u_config_parser/g_slot\[0\].slot_low\[37\]$_DFF_P_/D does not have access point
+
+A second attempt crashed in a step that trimmed hold buffers on setup
+misses (a segmentation fault in the timer's path walk); the step was
+removed. The third skipped hold repair (``ECO_SKIP_HOLD``), since the top's
+hold misses come from 214 ps of spread in its clock tree, which an ECO of
+buffers cannot take out without the same congestion::
+
+    eco: before slow setup -45.4 ps (tns -146.7 ps), hold -88.9 ps
+    eco: 19 port buffers
+    eco: hold repair skipped
+    eco: 40 nets rerouted
+    finish: slow setup 14.9 ps (tns 0.0 ps), hold -89.0 ps
+    finish: fast setup 248.1 ps (tns 0.0 ps), hold -88.1 ps
+
+The flow's own final report reads setup 14.9 ps at the slow corner where
+sign-off read -103.3 ps on the layout before the round, and the flow read
+-45.4 ps on sign-off's own SPEF before its repair. The flow and sign-off
+still disagree on the top's timing by tens of picoseconds, with the same
+parasitics; the cause is not yet traced. The sign-off run of this layout is
+``top_signoff_4``.
