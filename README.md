@@ -20,12 +20,19 @@ east edge. The routed partition is pictured in
 The design is not signed off. RTL freeze is declared at commit 18e48e4
 (specification, RTL freeze), with a die of 840 x 280 um (235,200 um2). Both
 levels were placed from the frozen RTL within 5% of the period and taken to
-GDS. The partition's whole sign-off run (`lane_signoff_2`) passes 24 checks
-and leaves slack and electrical open: 39.4 ps of setup at the context-load
-pins, a hold miss of 0.05 ps and 25 slew pins at 0.354 ns. The top's whole
-run (`top_signoff_3`) had not ended when these figures were written; of its finished checks, lock, size, structure, design, bench, equiv, coverage, gatesim, mutants, grid and placement pass, rtl, slack, electrical, ir, clocks and macros are open, and power, lvs, parasitics, corners, constrained, exceptions and sdc fail (log of the run in `runs/top_signoff_3.rst`). Every open item is listed in
-`signoff/pending` with its figure and cause. The figures below come from
-commit 18e48e4 (RTL) built with the stages of commit f6ffcd9 unless a row names another run.
+GDS. The partition `combiner_lane` is signed off: after two ECO rounds its
+whole run (`lane_signoff_4`) gives SIGNOFF PASS, with 2.2 ps of setup and
+8.0 ps of hold to spare. The top's whole run of its routed layout
+(`top_signoff_3`) leaves slack, clocks, electrical, IR drop, rtl, macros,
+DRC and levels open; its other failures were pending rows written before
+the top was routed, under which nothing failed, and those rows are gone.
+The top's ECO round (`top_eco_1`) removed the M7 stubs behind the DRC
+markers, moved the layout onto the routed partition's LEF and buffered the
+scan outputs, but left 19 nets without wires, so its sign-off run
+(`top_signoff_4`) is not the top of record. Every open item is listed in
+`signoff/pending` with its figure and cause. The partition's figures come
+from the stages of commit 06af3c9, the top's from those of commit f6ffcd9,
+both on the RTL of commit 18e48e4, unless a row names another run.
 
 ## Targets and results
 
@@ -36,29 +43,29 @@ described in [runs/](runs/README.rst).
 |---|---|---|---|
 | throughput | at least 3.99 subcarriers per cycle | 4.00 | bench `workload` |
 | bench | every run passes | 11 of 11 | `make bench` |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30 (18 of 20 in control logic), partition 90% | `make bench`, `lane_signoff_2` |
-| coverage | 90% of lines and branches | top 99.7% lines, 99.3% branches; partition 99.7%, 99.5% (tested where it stands) | `make bench`, `lane_signoff_2` |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 28 of 30 (18 of 20 in control logic), partition 90% (100% in control logic) | `make bench`, `lane_signoff_4` |
+| coverage | 90% of lines and branches | top 99.7% lines, 99.3% branches; partition 99.7%, 99.5% (tested where it stands) | `make bench`, `lane_signoff_4` |
 | `clk_core` setup at placement | no worse than -47 ps | partition -28.2 ps, top -31.2 ps | `lane_place_4`, `top_place_4` (commit 18e48e4) |
 | hold at placement | not negative | partition +17.5 ps, top +39.5 ps, ideal clocks | `lane_place_4`, `top_place_4` |
 | cells a partition | 26,000 estimated (limit's planned 52,000, bar 78,000) | 82,907 after synthesis, 70,944 logic cells (the size check's figure) | `lane_signoff_2` |
 | cells in the top | 15,000 estimated (limit's planned 30,000, bar 45,000) | 44,950 after synthesis, 46,689 placed | `top_place_4` |
 | `ALLOCS` | 8, accepted 6 to 10 | 8 | |
-| partition utilization | 53% at the start | 56% after placement, 60.7% routed with the banks | `lane_place_4`, `lane_signoff_2` |
+| partition utilization | 53% at the start | 56% after placement, 60.7% routed with the banks | `lane_place_4`, `lane_signoff_4` |
 | SLVT share | at most 25% | 0% at both levels and over the top with four partitions (445,956 cells) | `make check-physical` on the final databases |
 | die | about 3 to 1 | 840 x 280 um (235,200 um2), aspect 3.00 | `make check-physical` |
 | channels | at most 12 um | 10.02 um between partitions | `make check-physical` |
 | partition to GDS | routed, no DRC marker | 0 markers, 0 antenna violations, 595,682 um of wire | `lane_route_2` |
-| partition sign-off | SIGNOFF PASS | OPEN: 24 checks pass; slack and electrical open | `lane_signoff_2` |
-| partition setup, hold (routed) | not negative | -39.4 ps (SS), -0.05 ps (FF) | `lane_signoff_2` |
-| partition clock | 230 ps of tree | 377 ps insertion, 86.8 ps skew, port registers 39.4 ps | `lane_signoff_2` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | `lane_signoff_4` |
+| partition setup, hold (routed) | not negative | +2.2 ps (SS), +8.0 ps (FF) | `lane_signoff_4` |
+| partition clock | 230 ps of tree | 377 ps insertion (missed), 86.7 ps skew, port registers 39.6 ps, clock-pin slew 58.3 ps | `lane_signoff_4` |
 | insertion delay, skew (whole chip, flat) | 595 ps, 100 ps, port registers 30 ps | clk_core 730 to 945 ps (SS), skew 214.5 ps, port registers up to 52.0 ps from their mean; clk_fe skew 19.8 ps, port registers 7.9 ps | `make check-flat-timing` on `top_route_3` and `lane_route_2` |
 | flat timing across the hierarchy (own check) | not negative | func: setup -172.0 ps (SS), hold -54.3 ps (FF); func_cmb_off: -97.1 ps, -54.3 ps; scan_shift: setup met, hold -14.5 ps (FF) | `make check-flat-timing` on `top_route_3` and `lane_route_2` |
 | top to GDS | routed, no DRC marker | 0 markers, 0 antenna violations, 61% utilization | `top_route_3` |
-| top sign-off | SIGNOFF PASS | not ended; 12 checks pass, open and failing checks listed in `runs/top_signoff_3.rst` | `top_signoff_3` (not ended) |
-| top setup, hold (routed) | not negative | flow after extraction: -103.3 ps (SS), -54.3 ps (FF) | `top_signoff_3` (not ended) |
-| static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.28%; top open (not read) | `lane_signoff_2`, `top_signoff_3` |
-| power | | 49.6 mW a partition in the workload; top not read | `lane_signoff_2`, `top_signoff_3` |
-| constraints | clean `sdc`, `constrained`, `exceptions` | pass at the partition (routed); top sdc, constrained and exceptions fail on the routed top (not yet read) | `lane_signoff_2`, `top_signoff_3` |
+| top sign-off | SIGNOFF PASS | not signed off: slack, clocks, electrical, ir, rtl, macros, drc and levels open (`runs/top_signoff_3.rst`) | `top_signoff_3` |
+| top setup, hold (routed) | not negative | -103.3 ps (SS), -54.3 ps (FF) | `top_signoff_3` |
+| static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.28%; top VDD 6.35%, VSS 7.86%, VDD_CMB 4.83% (missed) | `lane_signoff_4`, `top_signoff_3` |
+| power | | 49.6 mW a partition, 261.9 mW the top with four partitions, in the workload (macros from their views: estimates) | `lane_signoff_4`, `top_signoff_3` |
+| constraints | clean `sdc`, `constrained`, `exceptions` | pass at both levels on the routed layouts | `lane_signoff_4`, `top_signoff_3` |
 | clamps against the UPF | every partition output through one clamp | 720 of 720 pins, on the final top netlist | `make check-clamps` on the final top |
 | scan chains | every chain shifts | all 19 chains (52,752 of 52,752 scan flops) shift on the final netlists | `make gatesim` on the final netlists |
 | BIST | all 22 macros pass | bist_done after 2,626 cycles, bist_fail 0, on the final top netlist with the partitions as their RTL | `make gatesim-bist` on `top_route_3` |
