@@ -35,9 +35,18 @@ buffers cannot take out without the same congestion::
     finish: slow setup 14.9 ps (tns 0.0 ps), hold -89.0 ps
     finish: fast setup 248.1 ps (tns 0.0 ps), hold -88.1 ps
 
+The layout of this round has 19 nets without wires: of the 40 nets whose
+wires the stage dropped, the 19 around cells that were only resized got no
+new route, and the router reported no violation. The DEF that carried the
+layout onto the new LEF has no route guides, the incremental global route
+made guides only for nets that it saw change, and the detailed router skips
+a net without guides. Reconnecting a pin of each such net and routing again
+did not help (still 19). The relink now writes the guides with the DEF and
+reads them back, and the ECO stage stops on any net left without wires.
+
 The flow's own final report reads setup 14.9 ps at the slow corner where
 sign-off read -103.3 ps on the layout before the round, and the flow read
 -45.4 ps on sign-off's own SPEF before its repair. The flow and sign-off
 still disagree on the top's timing by tens of picoseconds, with the same
 parasitics; the cause is not yet traced. The sign-off run of this layout is
-``top_signoff_4``.
+``top_signoff_4``; with the 19 open nets it is not the top of record.

@@ -8,13 +8,17 @@ source [file dirname [info script]]/open.tcl
 if {$::env(RELINK_STEP) eq "def"} {
     read_db $out_dir/final.odb
     write_def $out_dir/relink.def
-    puts "relink: wrote $out_dir/relink.def"
+    write_guides $out_dir/relink.guide
+    puts "relink: wrote $out_dir/relink.def and its route guides"
     exit
 }
 
 # database from the DEF
+# The DEF has no route guides, and the ECO's router skips a net without
+# them: 19 nets rerouted in top_eco_1 were left with no wires.
 load_lefs
 read_def $out_dir/relink.def
+read_guides $out_dir/relink.guide
 foreach block $block_views {
     set master [[ord::get_db] findMaster $block]
     puts "relink: $block from [views_folder $block], [llength [$master getMTerms]] pins"
