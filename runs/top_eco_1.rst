@@ -50,3 +50,23 @@ sign-off read -103.3 ps on the layout before the round, and the flow read
 still disagree on the top's timing by tens of picoseconds, with the same
 parasitics; the cause is not yet traced. The sign-off run of this layout is
 ``top_signoff_4``; with the 19 open nets it is not the top of record.
+
+Sign-off of the round (not ended)
+---------------------------------
+
+``signoff run signoff/pusch_combiner.toml -D flow_out=build/s7y --record``
+judged this layout with the signed-off partition of ``lane_eco_3``. It had
+not ended when the records were written. Its finished checks:
+
+* pass: lock, size, design, structure, bench, equiv, coverage, gatesim,
+  placement, mutants, power, crossings, grid, corners;
+* parasitics fails on the 19 open nets (``19 of 62416 loaded nets have no or
+  partial parasitics (unrouted or open?): lane_in_data\[128\], net8077 ...``);
+* slack is unchanged: setup -103.26 ps at SS on 317 endpoints
+  (``u_lane0/out_data[57]`` to ``g_link[0].u_link/capture_out_data[57]``),
+  hold -54.3 ps at FF. The round's setup repair never saw these paths,
+  since the flow read its worst setup on other endpoints
+  (``u_lane3/in_data``);
+* electrical: the scan outputs' port-buffer item now passes; 133 slew pins
+  at SS remain, and one new port buffer reads 0.337 ns at TT;
+* ir: VDD 6.34% and VSS 7.64% still miss, and VDD_CMB now passes.
