@@ -28,8 +28,9 @@ DRC and levels open; its other failures were pending rows written before
 the top was routed, under which nothing failed, and those rows are gone.
 The top's ECO round (`top_eco_1`) removed the M7 stubs behind the DRC
 markers, moved the layout onto the routed partition's LEF and buffered the
-scan outputs, but left 19 nets without wires, so its sign-off run
-(`top_signoff_4`) is not the top of record. Every open item is listed in
+scan outputs, but left 19 nets without wires, since the DEF that carried
+it had no route guides; its sign-off run (`top_signoff_4`, not ended) is
+therefore not the top of record, and the relink now carries the guides. Every open item is listed in
 `signoff/pending` with its figure and cause. The partition's figures come
 from the stages of commit 06af3c9, the top's from those of commit f6ffcd9,
 both on the RTL of commit 18e48e4, unless a row names another run.
