@@ -70,3 +70,12 @@ not ended when the records were written. Its finished checks:
 * electrical: the scan outputs' port-buffer item now passes; 133 slew pins
   at SS remain, and one new port buffer reads 0.337 ns at TT;
 * ir: VDD 6.34% and VSS 7.64% still miss, and VDD_CMB now passes.
+
+With the guides carried by the relink, the round was run again from the
+layout of ``top_route_3`` (``build/s7u``): the 40 nets were routed with no
+violation and the stage's check found no net without wires::
+
+    eco: 40 nets rerouted
+    [INFO DRT-0199]   Number of violations = 0.
+
+Its finishing stage and sign-off had not run when the records were written.
