@@ -40,13 +40,10 @@ ci: model-check bench ci-place early floorplan-check
 
 # Both levels to GDS and through their ECO rounds, which repair on sign-off's
 # own extraction of the routed layout; then the whole sign-off of each and
-# the own checks. The partition's second round repairs setup to 25 ps,
-# since sign-off read the first round's result 13 ps worse than the flow.
+# the own checks.
 signoff: lane-final
 	$(SIGNOFF) run $(LANE) -j $(JOBS) --only parasitics --out build/signoff/combiner_lane_route
 	$(MAKE) lane-eco
-	$(SIGNOFF) run $(LANE) -j $(JOBS) --only parasitics --out build/signoff/combiner_lane_eco
-	$(MAKE) lane-eco LANE_ECO_SPEF=$(CURDIR)/build/signoff/combiner_lane_eco/parasitics LANE_ECO_MARGIN=25
 	$(SIGNOFF) run $(LANE) -j $(JOBS) --out build/signoff/combiner_lane
 	$(MAKE) top-final
 	$(SIGNOFF) run $(TOP) -j $(JOBS) --only parasitics --out build/signoff/pusch_combiner_route

@@ -136,8 +136,10 @@ $(LANE_OUT)/views/final.done: $(LANE_OUT)/final.gds $(LANE_OUT)/views/final.done
 # An ECO round on the routed layout writes a new final layout and its views.
 # It repairs on the parasitics that sign-off extracted from the routed layout
 # (LANE_ECO_SPEF, a folder with SS.spef and FF.spef).
+# The round repairs setup to 10 ps, since the nets it reroutes are timed on
+# global-route estimates until sign-off extracts them again.
 LANE_ECO_SPEF   ?= $(CURDIR)/build/signoff/combiner_lane_route/parasitics
-LANE_ECO_MARGIN ?= 5
+LANE_ECO_MARGIN ?= 10
 TOP_ECO_SPEF    ?= $(CURDIR)/build/signoff/pusch_combiner_route/parasitics
 
 lane-eco: $(LANE_OUT)/eco.rounds

@@ -1,5 +1,6 @@
 # pusch_combiner clock trees, partition trunk and timing repair
 source [file dirname [info script]]/../scripts/corners.tcl
+source [file dirname [info script]]/../scripts/clock_nets.tcl
 open_corners place
 read_mode_sdc func
 set_wire_rc -clock {*}$clock_wire_rc
@@ -292,6 +293,29 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx16f_ASAP7_75t
     -buf_list [list BUFx12_ASAP7_75t_$tree_vt BUFx16f_ASAP7_75t_$tree_vt] \
     -apply_ndr none {*}$cts_args
 
+# Clock the gates that the tree builder's clock-net repair cloned. A clone
+# (clone_N_ and its original's name) kept the original's enables but no
+# clock, which left 14 of g_link[3]'s registers unclocked in top_route_5,
+# so each takes its original's clock net here.
+set reconnected 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL"} continue
+    if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name]} {
+        error "cts: [$inst getName] has no clock"
+    }
+    set original [$block findInst $original_name]
+    if {$original eq "NULL" || [[$original findITerm CLK] getNet] eq "NULL"} {
+        error "cts: no clocked original for [$inst getName]"
+    }
+    $clock_pin connect [[$original findITerm CLK] getNet]
+    puts "cts: [$inst getName] clocked from [[[$original findITerm CLK] getNet] getName]"
+    incr reconnected
+}
+puts "cts: $reconnected cloned clock gates given their clock"
+check_clock_gates cts
+
 # Collect the leaf nets of each clock's ungated register tree.
 set leaves {}
 foreach net [$block getNets] {
@@ -361,16 +385,18 @@ estimate_parasitics -placement
 read_built_sdc func
 estimate_parasitics -placement
 
-# Read the partition's mean register arrival at the slow corner, which its
-# views record, or else the middle of its earliest and latest clock pin.
-proc partition_latency {} {
-    set recorded [views_folder $::partition_master]/${::partition_master}_slow_latency.txt
+# Read the partition's mean register arrival at a corner (slow or fast),
+# which its views record, or else, at the slow corner, the middle of its
+# earliest and latest clock pin.
+proc partition_latency {{corner slow}} {
+    set recorded [views_folder $::partition_master]/${::partition_master}_${corner}_latency.txt
     if {[file exists $recorded]} {
         set file [open $recorded]
         set latency [string trim [read $file]]
         close $file
         return $latency
     }
+    if {$corner ne "slow"} { error "cts: no $recorded" }
     set file [open [views_folder $::partition_master]/${::partition_master}_slow.lib]
     set text [read $file]
     close $file
@@ -385,17 +411,17 @@ proc partition_latency {} {
     return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
 }
 
-# Mean slow arrival at the partitions' registers: the gate outputs' arrival
-# plus the partition's own latency from its view.
-proc partition_arrival {} {
+# Mean arrival at the partitions' registers at a corner: the gate outputs'
+# arrival plus the partition's own latency from its view.
+proc partition_arrival {{corner slow}} {
     sta::worst_slack_cmd max
     set total 0.0
     foreach item $::partition_gates {
         set pin [sta::find_pin "[[lindex $item 0] getName]/clk_core"]
         set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-        set total [expr {$total + [sta::time_sta_ui [dict get $found clk_core slow]]}]
+        set total [expr {$total + [sta::time_sta_ui [dict get $found clk_core $corner]]}]
     }
-    return [expr {$total / [llength $::partition_gates] + [partition_latency]}]
+    return [expr {$total / [llength $::partition_gates] + [partition_latency $corner]}]
 }
 
 # Follow a clock pin up through buffers and gates to its tap. Returns the
@@ -426,14 +452,14 @@ proc pin_tap {pin_name} {
     return {}
 }
 
-# Mean slow arrival of the registers under each tap, in ps.
-proc tap_means {} {
+# Mean arrival of the registers under each tap at a corner, in ps.
+proc tap_means {{corner slow}} {
     set sums {}
     set latencies [::clock_arrival::latencies]
     dict for {pin corners} [dict get $latencies clk_core] {
         set found [pin_tap [get_full_name $pin]]
         if {![llength $found]} continue
-        dict lappend sums [lindex $found 0] [expr {[dict get $corners slow] * 1e12}]
+        dict lappend sums [lindex $found 0] [expr {[dict get $corners $corner] * 1e12}]
     }
     set means {}
     dict for {tap values} $sums {
@@ -444,11 +470,14 @@ proc tap_means {} {
 
 # balance
 # Delay each tap behind the trunk until the mean arrival of its registers
-# matches the partitions' registers.
-set delay_master [$db findMaster BUFx4f_ASAP7_75t_$vt]
+# matches the partitions' registers. The delay buffers are of the trunk's
+# threshold voltage, whose delay scales between the corners more like the
+# trunk's and the partitions' SLVT trees than LVT's does.
+set delay_master [$db findMaster BUFx4f_ASAP7_75t_$tree_vt]
 set delays 0
+set tap_chains {}
 proc add_tap_delay {tap count} {
-    global block delay_master delays tap_inputs
+    global block delay_master delays tap_inputs tap_chains
     set input [dict get $tap_inputs $tap]
     lassign [[$input getInst] getLocation] x y
     for {set added 0} {$added < $count} {incr added} {
@@ -463,59 +492,140 @@ proc add_tap_delay {tap count} {
         place_near $buffer [expr {$x - [ord::microns_to_dbu 2.0] * (1 + $added % 10)}] \
             [expr {$y - [ord::microns_to_dbu 1.0] * (1 + $added / 10)}]
         set input [$buffer findITerm A]
+        dict set tap_chains $tap [linsert [expr {[dict exists $tap_chains $tap] ? [dict get $tap_chains $tap] : {}}] 0 $buffer]
         incr delays
     }
     dict set tap_inputs $tap $input
 }
 
-# The target of a tap: the partitions' mean, later for the links' gates.
-proc tap_target {tap target} {
-    if {[string match *_links $tap]} { return [expr {$target + $::link_gate_skew_ps}] }
-    return $target
+# Take the first count buffers off a tap's chain, nearest the trunk first.
+proc remove_tap_delay {tap count} {
+    global tap_inputs tap_chains
+    for {set removed 0} {$removed < $count} {incr removed} {
+        set chain [expr {[dict exists $tap_chains $tap] ? [dict get $tap_chains $tap] : {}}]
+        if {![llength $chain]} return
+        set buffer [lindex $chain 0]
+        set trunk_net [[$buffer findITerm A] getNet]
+        set net [[$buffer findITerm Y] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $buffer} { lappend loads $iterm }
+        }
+        if {[llength $loads] != 1} { error "cts: delay buffer [$buffer getName] drives [llength $loads] pins" }
+        odb::dbInst_destroy $buffer
+        set load [lindex $loads 0]
+        $load disconnect
+        $load connect $trunk_net
+        odb::dbNet_destroy $net
+        dict set tap_chains $tap [lrange $chain 1 end]
+        dict set tap_inputs $tap $load
+    }
 }
 
-set target [partition_arrival]
-set means [tap_means]
+# The target of a tap: the partitions' mean, later for the links' gates
+# (by the same share of the mean at the fast corner).
+proc tap_target {tap target {corner slow}} {
+    if {![string match *_links $tap]} { return $target }
+    if {$corner eq "slow"} { return [expr {$target + $::link_gate_skew_ps}] }
+    return [expr {$target + $::link_gate_skew_ps * $target / $::slow_target}]
+}
+
+# First pass on the placement's estimate: one trial buffer measures a
+# buffer's delay at both corners, and every tap then takes the count that
+# brings it to the slow target.
+set target [partition_arrival slow]
+set slow_target $target
+set means [tap_means slow]
+set fast_means [tap_means fast]
 set step 0.0
+set fast_step 0.0
 set trial ""
 dict for {tap mean} $means {
     if {$mean >= [tap_target $tap $target] - 10.0} continue
     add_tap_delay $tap 1
     estimate_parasitics -placement
-    set step [expr {[dict get [tap_means] $tap] - $mean}]
+    set step [expr {[dict get [tap_means slow] $tap] - $mean}]
+    set fast_step [expr {[dict get [tap_means fast] $tap] - [dict get $fast_means $tap]}]
     set trial $tap
     break
 }
 if {$trial ne ""} {
-    if {$step <= 1.0} { error "cts: a delay buffer adds only $step ps" }
+    if {$step <= 1.0 || $fast_step <= 0.5} { error "cts: a delay buffer adds only $step ps (slow), $fast_step ps (fast)" }
+    puts [format "cts: a delay buffer adds %.1f ps at the slow corner, %.1f ps at the fast" $step $fast_step]
     dict for {tap mean} $means {
         set count [expr {int(([tap_target $tap $target] - $mean) / $step + 0.5)}]
         if {$tap eq $trial} { incr count -1 }
         if {$count > 0} { add_tap_delay $tap $count }
     }
+}
 
-    # Correct twice on the new arrivals, since a buffer's delay in a chain
-    # differs from the first one's.
-    for {set pass 0} {$pass < 2} {incr pass} {
-        estimate_parasitics -placement
-        set target [partition_arrival]
-        dict for {tap mean} [tap_means] {
-            set count [expr {int(([tap_target $tap $target] - $mean) / $step + 0.5)}]
-            if {$count > 0} { add_tap_delay $tap $count }
+# Then passes on the global routes: the placement's estimate of the tree's
+# nets, as wide upper wires, put the top's registers 126 ps later on average
+# once routed, spread over 279 ps against 126 (top_cts_f against
+# top_route_5). Each pass routes the whole top globally, reads both corners
+# and sets each tap's chain to the count that leaves the smaller of its two
+# corners' errors against the partitions' mean (the chains' cells scale
+# between the corners unlike the wire-heavy trunk, so one count cannot meet
+# both; the slow corner alone left hold at -138.5 ps at the fast corner in
+# top_route_5).
+proc balance_on_routes {pass} {
+    global step fast_step tap_chains slow_target
+    detailed_placement
+    route_globally -congestion_iterations 30 -allow_congestion
+    estimate_parasitics -global_routing
+    set slow [partition_arrival slow]
+    set fast [partition_arrival fast]
+    set slow_target $slow
+    set fast_means [tap_means fast]
+    set added 0
+    set removed 0
+    dict for {tap mean} [tap_means slow] {
+        set slow_error [expr {$mean - [tap_target $tap $slow slow]}]
+        set fast_error [expr {[dict get $fast_means $tap] - [tap_target $tap $fast fast]}]
+        set length [expr {[dict exists $tap_chains $tap] ? [llength [dict get $tap_chains $tap]] : 0}]
+        set best 0
+        set best_error 1e9
+        for {set change [expr {-$length}]} {$change <= 40} {incr change} {
+            set error [expr {max(abs($slow_error + $change * $step), abs($fast_error + $change * $fast_step))}]
+            if {$error < $best_error - 0.01} {
+                set best $change
+                set best_error $error
+            }
+        }
+        puts [format "cts: pass %d tap %s at %.1f ps slow, %.1f ps fast against %.1f and %.1f; %+d buffers" \
+            $pass $tap $mean [dict get $fast_means $tap] [tap_target $tap $slow slow] [tap_target $tap $fast fast] $best]
+        if {$best > 0} {
+            add_tap_delay $tap $best
+            incr added $best
+        } elseif {$best < 0} {
+            remove_tap_delay $tap [expr {-$best}]
+            incr removed [expr {-$best}]
         }
     }
+    puts "cts: pass $pass on the global routes added $added and removed $removed delay buffers"
+    return [expr {$added + $removed}]
+}
+set passes [expr {[info exists ::env(FLOW_CTS_ROUTE_PASSES)] ? $::env(FLOW_CTS_ROUTE_PASSES) : 3}]
+for {set pass 1} {$pass <= $passes} {incr pass} {
+    if {[balance_on_routes $pass] == 0} break
 }
 
 detailed_placement
-estimate_parasitics -placement
-set means [tap_means]
+route_globally -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+set target [partition_arrival slow]
+set fast_target [partition_arrival fast]
+set means [tap_means slow]
+set fast_means [tap_means fast]
 dict for {tap mean} $means {
-    puts [format "cts: tap %s at %.1f ps against %.1f ps" $tap $mean [tap_target $tap $target]]
+    puts [format "cts: tap %s at %.1f ps slow, %.1f ps fast against %.1f and %.1f (global routes)" $tap $mean \
+        [dict get $fast_means $tap] [tap_target $tap $target slow] [tap_target $tap $fast_target fast]]
 }
-puts [format "cts: %d delay buffers on the taps, %.1f ps a buffer" $delays $step]
-report_insertion "cts: tree" clk_core
-report_insertion "cts: tree" clk_fe
-report_corner_slack "cts: tree"
+puts [format "cts: partition registers at %.1f ps slow, %.1f ps fast (global routes)" $target $fast_target]
+puts [format "cts: %d delay buffers on the taps, %.1f ps a buffer" [::tcl::mathop::+ 0 {*}[lmap {tap chain} $tap_chains {llength $chain}]] $step]
+report_insertion "cts: tree on global routes" clk_core
+report_insertion "cts: tree on global routes" clk_fe
+report_corner_slack "cts: tree on global routes"
 if {[info exists ::env(FLOW_CTS_TREE_ONLY)] && $::env(FLOW_CTS_TREE_ONLY)} {
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/trial_setup.rpt
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/trial_hold.rpt
@@ -526,12 +636,18 @@ if {[info exists ::env(FLOW_CTS_TREE_ONLY)] && $::env(FLOW_CTS_TREE_ONLY)} {
 # repair
 # As in the partition: the scan inputs' hold checks hold in every mode, so
 # setup and hold are repaired with the scan enable held low.
+# The repair reads the placement's estimate, whose clock wire is the wide
+# trunk's, and the routing stage repairs again on the global routes. On the
+# global routes of the balance the resizer stopped on parasitics it had not
+# estimated (EST-0104).
+estimate_parasitics -placement
 set test_access [get_ports {test_mode scan_en}]
 unset_case_analysis $test_access
 repair_design
 set_case_analysis 0 $test_access
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 500 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 500 -verbose {*}$setup_repair_options
 repair_timing -hold -hold_margin 12 -max_buffer_percent 40 -verbose
+check_clock_gates cts
 
 # Tie the supply pins of every new cell while none is kept: global_connect
 # skips dont_touch instances.
@@ -563,7 +679,7 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/cts_electrical.rpt
 report_insertion "cts: repaired" clk_core
 report_insertion "cts: repaired" clk_fe
-puts [format "cts: partition registers at %.1f ps" [partition_arrival]]
+puts [format "cts: partition registers at %.1f ps slow, %.1f ps fast" [partition_arrival slow] [partition_arrival fast]]
 report_corner_slack "cts: repaired"
 report_design_area
 report_cells cts

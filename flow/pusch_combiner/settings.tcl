@@ -36,6 +36,11 @@ set clock_wire_rc {-resistance 0.0063 -capacitance 0.18}
 # top_route_4), so the clock layers are M4 to M7 and only the trunk takes
 # the wide rule.
 set min_clock_layer M4
+# The trunk alone routes on M6 and M7. With the clock range on every upper
+# net it ran on M4 and M5 at 66 ps a 150 um step (top_route_5).
+set trunk_layers {M6 M7}
+# A clock gate that setup repair cloned kept no clock (top_cts_f)
+set setup_repair_options {-skip_gate_cloning}
 set power_layers {M8 M9}
 
 # clock trunk repeater spacing, derived in the specification's clocking section

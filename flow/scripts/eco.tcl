@@ -2,26 +2,24 @@
 source [file dirname [info script]]/corners.tcl
 set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "final"}]
 open_corners $start
-read_built_sdc func
+source [file dirname [info script]]/clock_nets.tcl
 
 # Repair reads the extracted parasitics of the routed nets; placement
 # estimates on the routed layout stop it (EST-0104). With ECO_SPEF_DIR set,
 # they are the sign-off run's own extraction of each corner (SS.spef,
-# FF.spef), which counts the cuts' resistance: the flow's own SPEF read the
-# partition's setup 15.6 ps better than sign-off did (lane_route_2 against
-# lane_signoff_2).
-if {[info exists ::env(ECO_SPEF_DIR)]} {
-    foreach {corner kit_corner} {slow SS fast FF} {
+# FF.spef), which counts the cuts' resistance.
+set spef_files {}
+foreach {corner kit_corner} {slow SS fast FF} {
+    if {[info exists ::env(ECO_SPEF_DIR)]} {
         set spef $::env(ECO_SPEF_DIR)/$kit_corner.spef
-        if {![file exists $spef]} { error "eco: no $spef" }
-        read_spef -corner $corner $spef
+    } else {
+        set spef $out_dir/final.spef
     }
-    puts "eco: parasitics from $::env(ECO_SPEF_DIR)"
-} else {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $out_dir/final.spef
-    }
+    if {![file exists $spef]} { error "eco: no $spef" }
+    lappend spef_files $corner $spef
 }
+read_routed_sdc func $spef_files
+puts "eco: parasitics [lsort -unique [dict values $spef_files]]"
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clock_layer-$max_routing_layer
@@ -90,7 +88,8 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 # margin of 8 ps covers the 4 to 6 ps by which hold inside a partition
 # reads worse in flat timing than alone.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -max_iterations 300 -verbose
+set setup_options [expr {[info exists setup_repair_options] ? $setup_repair_options : {}}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 10 -max_iterations 300 -verbose {*}$setup_options
 # ECO_SKIP_HOLD leaves hold alone where the misses need thousands of
 # buffers: at the top, 4,000 of them moved neighbours until detailed routing
 # found a pin with no access point (DRT-1231).
@@ -99,6 +98,8 @@ if {[info exists ::env(ECO_SKIP_HOLD)]} {
 } elseif {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 10 -verbose} message]} {
     puts "eco: hold repair stopped: $message"
 }
+
+check_clock_gates eco
 
 # Lock the untouched cells while legalizing, so only new and resized
 # cells move.
@@ -128,7 +129,49 @@ dict for {name items} $after {
 global_route -end_incremental -congestion_report_file $out_dir/reports/eco_congestion.rpt
 puts "eco: $changed nets rerouted"
 
-detailed_route -output_drc $out_dir/reports/eco_drc.rpt -verbose 1
+# Detailed routing of a round can stop on a pin left without an access
+# point (DRT-1231), on a net the round did not touch (lane_eco_4). The
+# round then drops the wires of every net on that pin's cell as well and
+# routes again, up to three times (its clock net only where the pin is the
+# clock); any other error, or a fourth stop, ends the stage.
+proc route_round {block out_dir} {
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        set log $out_dir/reports/eco_route_$attempt.log
+        set command [list detailed_route -output_drc $out_dir/reports/eco_drc.rpt -verbose 1]
+        if {![catch {tee -file $log $command} message]} {
+            return
+        }
+        if {![string match *DRT-1231* $message]} { error $message }
+        set file [open $log]
+        set text [read $file]
+        close $file
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {![llength $pins]} { error "eco: DRT-1231 without a pin named in $log" }
+        set dropped 0
+        foreach {line pin} $pins {
+            set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+            if {$inst eq "NULL"} { error "eco: no cell $name for the pin $pin" }
+            set pin_term [string range $pin [expr {[string last / $pin] + 1}] end]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                # the cell's clock net only where the pin itself is its clock
+                if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $pin_term} continue
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                    incr dropped
+                }
+            }
+            puts "eco: attempt $attempt, $pin had no access point"
+        }
+        puts "eco: attempt $attempt stopped on DRT-1231; wires of $dropped more nets dropped, routing again"
+    }
+    error "eco: detailed routing stopped on DRT-1231 three times"
+}
+route_round $block $out_dir
 
 # Stop on a net left without wires: at the top, 19 of the 40 nets whose
 # wires were dropped got no new route and no router message (top_eco_1).

@@ -1,8 +1,9 @@
 # Fill, final database, parasitics and GDS
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_nets.tcl
 set source [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "route"}]
 open_corners $source
-read_built_sdc func
+source $platform_dir/setRC.tcl
 
 # fill
 # Plain fillers only, of every threshold voltage, so each gap gets its
@@ -29,9 +30,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
 puts "finish: wrote $out_dir/final.spef"
-foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/final.spef
-}
+read_routed_sdc func [list slow $out_dir/final.spef fast $out_dir/final.spef]
 
 # final timing
 set reports $out_dir/reports

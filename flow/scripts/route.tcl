@@ -1,5 +1,6 @@
 # Global and detailed routing
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_nets.tcl
 open_corners cts
 read_built_sdc func
 
@@ -26,7 +27,7 @@ global_connect
 # global route
 # The router stops with an error while any edge overflows, which ends the
 # stage before detailed routing.
-global_route -congestion_iterations 50 -verbose \
+route_globally -congestion_iterations 50 -verbose \
     -congestion_report_file $reports/route_congestion.rpt
 puts "route: global route without overflow"
 
@@ -50,7 +51,8 @@ repair_design
 set_case_analysis 0 $test_access
 legalize_and_reroute
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 300 -verbose
+set setup_options [expr {[info exists setup_repair_options] ? $setup_repair_options : {}}]
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 300 -verbose {*}$setup_options
 # Hold repair is bounded by its buffer count, since -max_iterations does
 # not bound it: at the top it spent 40 minutes on an endpoint whose setup
 # leaves no room for delay (u_distributor/beat_data, runs top_route_1 and
@@ -61,6 +63,7 @@ if {[catch {repair_timing -hold -hold_margin 12 -max_buffer_percent 1 -verbose} 
 legalize_and_reroute
 estimate_parasitics -global_routing
 report_corner_slack "route: repaired"
+check_clock_gates route
 
 # Put back any master the resizer changed, and keep the cells again.
 set restored 0
