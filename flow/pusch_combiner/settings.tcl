@@ -39,7 +39,9 @@ set min_clock_layer M4
 # The trunk alone routes on M6 and M7. With the clock range on every upper
 # net it ran on M4 and M5 at 66 ps a 150 um step (top_route_5).
 set trunk_layers {M6 M7}
-# A clock gate that setup repair cloned kept no clock (top_cts_f)
+# Setup repair clones no gates. A clock gate that the tree builder's
+# clock-net repair cloned kept no clock (top_cts_f), and the stages check
+# every gate's pins after their repairs.
 set setup_repair_options {-skip_gate_cloning}
 set power_layers {M8 M9}
 
