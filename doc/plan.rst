@@ -520,8 +520,10 @@ pin to the row of the gates, about 12 um south of the partitions, east through t
 middle of the four gates, and there splits into a west and an east half of
 200 um, each ending beside its two gates 100 um on either side. The longest
 run from the pin to a gate is about 790 um. The trunk nets take a rule of
-double width and spacing on M6 and M7, and the router keeps every clock net
-above the leaves on those two layers.
+double width and spacing on M6 and M7 and route on those two layers alone.
+The router applies its clock layer range to every clock net above the
+leaves, so the tree's other upper nets are routed as signals while the
+trunk is routed globally, and they run at default width on M2 to M7.
 
 The repeaters are SLVT ``BUFx24``. At the slow corner a repeater has about
 21 ps of intrinsic delay and 0.24 kohm of drive resistance, and its input is
@@ -549,10 +551,13 @@ gate of the top on ``clk_core`` is clocked from a tap buffer beside the
 nearest trunk repeater, so the ingress logic and distributor take the
 trunk near the pin, the scheduler, loop and memories the middle, the merge
 the east end, and each link the repeater beside its partition's gate. Each
-tap's tree is then delayed by buffers ahead of the tap until the mean
+tap's tree is then delayed by SLVT buffers ahead of the tap until the mean
 arrival of its registers matches the mean arrival at the partitions'
 registers (trunk, gate and the partition's own latency from its timing
-view). The top's registers then lie within 100 ps of the partitions', and
+view). The balance is read on the global routes at the slow and fast
+corners. A delay buffer scales between the corners as a cell does (9.3 ps
+at FF for 15.4 ps at SS), and the partitions' path as 0.70, so each tap
+takes the count that leaves the smaller error at either corner. The top's registers then lie within 100 ps of the partitions', and
 its port registers within 30 ps of their clock's mean. ``clk_fe`` has its
 own tree from a buffer at its pin on the west edge.
 

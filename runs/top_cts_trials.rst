@@ -123,3 +123,72 @@ their enables from across the die, and the registers behind them launch
 into the partitions next to them. A register for each enable beside its
 gate, on the gate's own branch, would end it, which is an RTL change that
 was not made. ``top_cts_f`` is the tree that was routed.
+
+Balance on global routes, and the trunk's layers (top_cts_g, top_cts_h)
+------------------------------------------------------------------------
+
+``top_route_5`` showed the tree stage's placement estimate 126 ps short on
+average. The taps are now balanced on the global routes: after a first
+count from the placement estimate, each of three passes routes the whole
+top globally, reads the mean arrival of each tap's registers at both
+corners and sets the tap's chain of SLVT ``BUFx4f`` (15.4 ps at SS and
+9.3 ps at FF each) to the count that leaves the smaller of the two
+corners' errors, removing buffers where a tap is late. Both runs start
+from the placement of ``top_cts_f`` and use the routed partition's views
+(``lane_route_3``: 190.3 ps at SS, 137.6 ps at FF from the pin).
+
+``top_cts_g`` found the cause of the estimate's error. On the global
+routes the partitions' registers sat at 726 ps (SS), so the trunk and gate
+took about 536 ps, which the extracted ``top_route_5`` confirms at the
+partitions' clock pins::
+
+    arrival u_lane2/clk_core slow 532.6 fast 409.0
+    arrival u_lane3/clk_core slow 540.0 fast 414.8
+
+Its DEF shows why: the trunk nets carry the wide rule, but the router's
+clock layer range (M4 to M7) applies to every clock net above the leaves,
+and the trunk ran on M4 and M5 with jogs on M2 and M3, at 66 ps for each
+150 um step::
+
+    - core_trunk_3 ... + USE CLOCK + NONDEFAULTRULE clock_trunk
+      + ROUTED M5 ( 257676 96924 ) ( * 97644 )
+      NEW M4 ( 255249 97644 ) ( 257676 * )
+      NEW M4 ( 244701 97788 ) ( 255249 * )
+
+The router has no layer range for one net, so ``route_globally``
+(``flow/scripts/clock_nets.tcl``) routes the other upper tree nets as
+signals for the call and gives the clock range M6 to M7 (``trunk_layers``)
+to the trunk alone. The same call on the old tree database moved global
+route from -265.3 ps to -155.4 ps of setup at SS and from -179.1 ps to
+-17.4 ps of hold at FF.
+
+``top_cts_h`` is the tree with that change:
+
+==============================================  ==============  ==============
+figure (global routes)                          SS              FF
+==============================================  ==============  ==============
+partitions' registers (trunk, gate, partition)  581.7 ps        408.4 ps
+top's registers, mean                           597.6 ps        398.5 ps
+top's registers, range                          575.0 to 740.1  370.3 to 525.5
+worst tap error, final global route             +29.0 ps        -32.5 ps
+delay buffers on the taps                       406
+==============================================  ==============  ==============
+
+Each global route places the tree's nets a little differently, so a tap
+within 13 ps after the third pass read up to 29 ps off on the next route.
+The taps' chains scale between the corners as cells do (0.60), while the
+partitions' path scales as 0.70, so a tap with a long chain arrives early
+at FF against the partitions, and the count splits the error between the
+corners. The latest registers are the links' (their taps are balanced
+``link_gate_skew_ps`` late). After the stage's repair on the placement
+estimate, setup was -74.4 ps at SS (worst endpoint ``u_lane2/scan_in[1]``)
+and hold +11.0 ps at FF, with 5,737 hold buffers.
+
+The tree builder's clock-net repair cloned one of the links' clock gates
+(``clone_1_g_link[3].u_link/u_first_gate/u_icg_clone_1``) and left the
+clone without a clock, so 14 of ``g_link[3]``'s first-stage registers were
+never clocked in ``top_route_5``, which the rtl check's 14 registers with
+differing clocks (run ``topx_rtl``) and the failed workload of its partial
+sign-off run showed. The stage now connects each cloned gate to its
+original's clock net and stops on any clock gate with an open pin, as the
+routing and ECO stages do after their repairs.
