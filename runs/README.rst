@@ -47,6 +47,13 @@ top_route_4                     02c93c5        global route    stopped, overflow
 top_route_5                     02c93c5        GDS             -129.6     -0.54       -138.5  0         0      not read  not read
 lane_eco_4                      02c93c5        ECO             stopped, DRT-1231              not run   none
 lane_signoff_5                  f6e7b45        sign-off        -17.4      -0.06       +2.2    0         0      not read  18,942
+timer_correlation               3698582        timing only     -17.4      flow matches sign-off to 1.6 ps  none   none
+top_cts_g                       3698582        clock tree      trunk on M4 and M5, stopped    not run   none
+lane_eco_5                      3698582        ECO             stopped, DRC report path       not run   none
+lane_eco_6                      12e90c7        GDS             +13.3      0.0         +7.9    0         0      94,105    not read
+lane_signoff_6                  12e90c7        sign-off        +13.3      0.0         +7.9    0         0      94,105    not read
+top_cts_h                       12e90c7        clock tree      -74.4      -0.92       +11.0   not run   none   56,028    not read
+top_route_6                     12e90c7        GDS             -56.2      -0.29       -57.2   0         0      not read  141,206
 ==============================  =============  ==============  =========  ==========  ======  ========  =====  ========  ============
 
 Records:
@@ -108,3 +115,9 @@ for the flow's stages).
   every clock item passing, slack and electrical open.
 * ``top_route_5.rst``: the top's routing of the new tree, its overflow with
   the wide rule everywhere, and its hold at the fast corner.
+* ``timer_correlation.rst``: one path traced in the flow's timer and in
+  sign-off's, and the order of reading that made the port paths differ.
+* ``lane_eco_6.rst``: the partition's ECO rounds through DRT-1231.
+* ``lane_signoff_6.rst``: the partition's sign-off of record, SIGNOFF PASS.
+* ``top_route_6.rst``: the top routed with the trunk on M6 and M7 and the
+  taps balanced on global routes, pictured in ``pusch_combiner_route_6.png``.
