@@ -535,7 +535,11 @@ and 56 ps at 200 um (0.28 ps/um), with a slew at the far end of about 40,
 has one buffer at the pin and seven repeaters, about 260 ps. The intrinsic
 delay rises to 26 to 30 ps at the 40 to 50 ps slews inside the trunk, and
 the taps load it, so 290 to 320 ps is the likely figure, and the trunk is
-measured after each tree. The partition's
+measured after each tree. Routed and extracted (run ``top_route_6``), the
+trunk and gate reach the partitions' clock pins in 409 to 430 ps at SS,
+about 50 ps a stage over eight stages, so the trunk misses its budget by
+about 100 ps while the partition's tree (190 ps from its pin) is 40 ps
+under its own. The partition's
 clock gate is an SLVT ``ICGx3`` 8 um south of the partition's clock pin,
 which it drives directly, in about 35 ps. The trunk and gate take about
 285 ps of their 320 ps.

@@ -9,49 +9,37 @@ combined symbols to the equalizer on one 256-bit stream. It is built in ASAP7
 at 1.0625 GHz as four copies of a hardened partition (`combiner_lane`) under a
 top (`pusch_combiner`), with 22 SRAM macros.
 
-![pusch_combiner routed, cell density](runs/pusch_combiner_routed.png)
+![pusch_combiner routed, cell density](runs/pusch_combiner_route_6.png)
 
-The picture is the routed top (run `top_route_3`): the four partitions stand in a
+The picture is the routed top (run `top_route_6`): the four partitions stand in a
 row along the north edge, the FIFOs at the west edge, the loop state and
 allocation memories in the middle of the south strip and the merge at the
 east edge. The routed partition is pictured in
 [runs/combiner_lane_routed.png](runs/combiner_lane_routed.png).
 
-The design is not signed off. RTL freeze is declared at commit 18e48e4
-(specification, RTL freeze), with a die of 840 x 280 um (235,200 um2). One
-change followed it: the clamps take one enable, `u_sequencer/clamp_enable`,
-which the UPF names (commit c96dbb9). The top of record is still the routed
-top of `top_route_3`, whose whole sign-off run (`top_signoff_3`) leaves
-slack, clocks, electrical, IR drop, rtl, macros, DRC and levels open.
+The partition `combiner_lane` is signed off: its whole sign-off run
+(`lane_signoff_6`) gives SIGNOFF PASS, with +13.3 ps of setup at SS and
++7.9 ps of hold at FF after one ECO round on sign-off's own extraction
+(`lane_eco_6`). The top `pusch_combiner` is not signed off. RTL freeze is
+declared at commit 18e48e4 (specification, RTL freeze), with a die of
+840 x 280 um (235,200 um2). One change followed it: the clamps take one
+enable, `u_sequencer/clamp_enable`, which the UPF names (commit c96dbb9).
 
-The clock distribution was rebuilt to the specification's clocking
-section, at both levels:
+The top's newest layout is `top_route_6` (pictured in
+[runs/pusch_combiner_route_6.png](runs/pusch_combiner_route_6.png)), routed
+to GDS with no DRC marker in a study folder outside `make`, on the stages
+of commit 12e90c7. Its clock trunk now runs on M6 and M7 alone, which took
+the partitions' clock pins from 533-540 ps to 409-430 ps at SS, and its
+taps are balanced on the global routes at both corners. The flow's
+extraction reads setup -56.2 ps at SS and hold -57.2 ps at FF (was -129.6
+and -138.5 ps in `top_route_5`). A partial sign-off run of it
+(`top_signoff_6`) is recorded in `runs/top_signoff_6.rst`. The whole
+sign-off of record for the top is still `top_signoff_3` on `top_route_3`.
+Every open item is listed in `signoff/pending` with its figure, cause and
+the attempts made on it.
 
-- The partition's tree went from 377 ps to 254.7 ps of insertion
-  (`lane_signoff_5`, with sign-off's `BUFx2` on the clock pin), and
-  190.3 ps from its pin as the top drives it (its slow view). Every clock
-  item of its sign-off passes, but its ECO round stopped on a router
-  error, so its setup (-17.4 ps) and 66 slew pins stay open, and the
-  partition is not signed off in this round. The pipeline
-  gate is fed from the pin's net, and the tree builder's padding came off.
-- The top has a repeated SLVT trunk from the pin along the south strip,
-  and every region of the top's registers is clocked from a tap beside the
-  nearest repeater, balanced to the partitions' registers. The top's
-  registers moved from 730 to 945 ps to 603 to 729 ps (placement estimate,
-  `top_cts_f`). The links' interface cells are held at the partition pins.
-- A new top grid (`top_grid_1`) is in every top built since, not yet
-  judged by sign-off.
-
-That top (`top_route_5`, pictured in
-[runs/pusch_combiner_route_5.png](runs/pusch_combiner_route_5.png)) was
-routed to GDS with no DRC marker on the partition's placed views. It is
-not of record: extracted, its registers spread from 614 to 893 ps, setup
-reads -129.6 ps at SS and hold -138.5 ps at FF, and it has had no sign-off
-run. Every open item is listed in
-`signoff/pending` with its figure, cause and the attempts made on it.
 Figures come from the runs named in each row, built from the scripts of
-the commit given for each run in the run table; the partition of record
-and the top's new tree are at commit 02c93c5 or earlier.
+the commit given for each run in the run table (`runs/README.rst`).
 
 ## Targets and results
 
@@ -70,16 +58,16 @@ described in [runs/](runs/README.rst).
 | cells in the top | 15,000 estimated (limit's planned 30,000, bar 45,000) | 44,950 after synthesis, 46,689 placed | `top_place_4` |
 | `ALLOCS` | 8, accepted 6 to 10 | 8 | |
 | partition utilization | 53% at the start | 56% after placement, 60.7% routed with the banks | `lane_place_4`, `lane_signoff_4` |
-| SLVT share | at most 25% | partition 0.6% (routed, fill included), top 3.4% after its tree | `lane_route_3` finish report, `top_cts_f` |
+| SLVT share | at most 25% | partition 0.7% (routed, fill included), top 4.1% after its tree, 1.5% routed with fill | `lane_eco_6`, `top_cts_h` and `top_route_6` finish reports |
 | die | about 3 to 1 | 840 x 280 um (235,200 um2), aspect 3.00 | `make check-physical` |
 | channels | at most 12 um | 10.02 um between partitions | `make check-physical` |
-| partition to GDS | routed, no DRC marker | 0 markers, 0 antenna violations, 589,866 um of wire | `lane_route_3`, `lane_signoff_5` |
-| partition sign-off | SIGNOFF PASS | not signed off: 26 checks pass, electrical fails (66 slew pins over 0.32 ns), slack open; the earlier layout passed (`lane_signoff_4`) | `lane_signoff_5` |
-| partition setup, hold (routed) | not negative | -17.4 ps (SS, 8 endpoints), +2.2 ps (FF) | `lane_signoff_5` |
-| partition clock | 230 ps of tree | 254.7 ps mean at SS with sign-off's `BUFx2` on the clock pin (was 377 ps), 190.3 ps from the pin as the top drives it; skew 63.2 ps, port registers 22.7 ps, clock-pin slew 47.1 ps (TT) | `lane_signoff_5`, slow view of `lane_route_3` |
+| partition to GDS | routed, no DRC marker | 0 markers, 0 antenna violations, 589,869 um of wire | `lane_eco_6`, `lane_signoff_6` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 0 slew pins over 0.32 ns | `lane_signoff_6` |
+| partition setup, hold (routed) | not negative | +13.3 ps (SS), +7.9 ps (FF) | `lane_signoff_6` |
+| partition clock | 230 ps of tree | 254.7 ps mean at SS with sign-off's `BUFx2` on the clock pin (was 377 ps), 190.3 ps from the pin as the top drives it; skew 63.2 ps, port registers 22.7 ps, clock-pin slew 47.1 ps (TT) | `lane_signoff_6`, slow view of `lane_eco_6` |
 | insertion delay, skew (whole chip, flat) | 595 ps, 100 ps, port registers 30 ps | clk_core 730 to 945 ps (SS), skew 214.5 ps, port registers up to 52.0 ps from their mean; clk_fe skew 19.8 ps, port registers 7.9 ps | `make check-flat-timing` on `top_route_3` and `lane_route_2` |
 | flat timing across the hierarchy (own check) | not negative | func: setup -172.0 ps (SS), hold -54.3 ps (FF); func_cmb_off: -97.1 ps, -54.3 ps; scan_shift: setup met, hold -14.5 ps (FF) | `make check-flat-timing` on `top_route_3` and `lane_route_2` |
-| top to GDS | routed, no DRC marker | 0 markers, 0 antenna violations, 61% utilization | `top_route_3` |
+| top to GDS | routed, no DRC marker | 0 markers, 0 antenna violations, 61% utilization (flow's router) | `top_route_6` |
 | top sign-off | SIGNOFF PASS | not signed off: slack, clocks, electrical, ir, rtl, macros, drc and levels open (`runs/top_signoff_3.rst`) | `top_signoff_3` |
 | top setup, hold (routed) | not negative | -103.3 ps (SS), -54.3 ps (FF) | `top_signoff_3` |
 | static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.31%; top VDD 6.35%, VSS 7.86%, VDD_CMB 4.83% (missed) | `lane_signoff_5`, `top_signoff_3` |
@@ -90,11 +78,14 @@ described in [runs/](runs/README.rst).
 | BIST | all 22 macros pass | bist_done after 2,577 cycles, bist_fail 0, with the top and four partition netlists (synthesized); a stuck bit in one word of each macro kind raises bist_fail | `make gatesim-bist-all` on the synthesized netlists |
 | four-state reset, power-aware sleep | no unknown control output; outputs match the model after wake | pass; the sequencer checked cycle by cycle against its states, with the partitions as their placed netlists and their outputs unknown while off | `make gatesim-power-netlist` on the synthesized top and placed partitions |
 
-The top's setup and hold are the main open items. The new tree puts every
-`clk_core` register within about 145 ps (estimate), but the links' clock gates take
-their enables from the distributor across the die, and the taps are
-balanced at the slow corner only. Runs `top_cts_a` to `top_cts_f` record
-what was tried.
+The top's setup and hold are the main open items. In `top_route_6` the
+top's registers lie between 567 and 743 ps (SS, flow's extraction), the
+latest being the links' registers, whose taps are balanced 60 ps after the
+partitions because the links' clock gates take their enables from the
+distributor across the die. A register for each of those enables beside
+its gate (an RTL change) was not made. The top's ECO stage skips hold
+repair, so the top's hold is not closed by any stage yet. Runs
+`top_cts_a` to `top_cts_h` record what was tried.
 
 Known weaknesses:
 
@@ -111,7 +102,21 @@ Known weaknesses:
 - The exit criteria (`make exit-criteria`) and the hand-off views
   (`make views`) ran only on synthesized and placed netlists, not on final
   ones.
-- The flow's timer and sign-off's were not traced against each other.
+- The flow's timer now reads the partition's slack as sign-off does to
+  within 1.6 ps on port paths (`timer_correlation`), with both corners in
+  one session. The top's timing in the flow was not compared with
+  sign-off's.
+- The ECO stage retries DRT-1231 in the same session. In `lane_eco_6` the
+  retried router ended with 525 markers that sign-off's DRC and LVS do not
+  show (taken as left over from the stopped attempt); a retry in a fresh
+  session was not tried.
+- `top_route_6` was built in a study folder by running the stages one by
+  one, not by `make`, and its GDS was merged by hand after the finishing
+  stage looked for the partition's GDS beside the study's views folder.
+- The tree builder's clock-net repair cloned a clock gate without its
+  clock; the tree stage now reconnects such clones and every stage checks
+  every clock gate's pins, but the builder's behaviour itself was not
+  changed.
 - The partition's tree routes at the default width: the wide rule on its
   upper nets left global routing in overflow (`lane_route_3`).
 
