@@ -54,6 +54,7 @@ lane_eco_6                      12e90c7        GDS             +13.3      0.0   
 lane_signoff_6                  12e90c7        sign-off        +13.3      0.0         +7.9    0         0      94,105    not read
 top_cts_h                       12e90c7        clock tree      -74.4      -0.92       +11.0   not run   none   56,028    not read
 top_route_6                     12e90c7        GDS             -56.2      -0.29       -57.2   0         0      not read  141,206
+top_signoff_6                   12e90c7        sign-off        -56.2      -0.29       -45.0   0         not run  not read  not read
 ==============================  =============  ==============  =========  ==========  ======  ========  =====  ========  ============
 
 Records:
@@ -121,3 +122,4 @@ for the flow's stages).
 * ``lane_signoff_6.rst``: the partition's sign-off of record, SIGNOFF PASS.
 * ``top_route_6.rst``: the top routed with the trunk on M6 and M7 and the
   taps balanced on global routes, pictured in ``pusch_combiner_route_6.png``.
+* ``top_signoff_6.rst``: a partial sign-off run of that top.

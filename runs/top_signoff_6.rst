@@ -1,0 +1,43 @@
+Partial sign-off of the top's newest layout (top_signoff_6)
+===========================================================
+
+A sign-off run limited to the checks that the new tree and grid change
+(``--only parasitics,corners,slack,clocks,electrical,power,ir,rtl,equiv,
+macros,placement,routing,grid,structure,size``), on the routed top of
+``top_route_6`` with the signed-off partition's views (``lane_eco_6``),
+``-D flow_out=build/topy``. DRC, LVS, the bench, mutants and gate-level
+simulation were not run, so it is no sign-off.
+
+Sign-off read the same worst setup slack as the flow's own extraction
+(-56.2 ps at SS), now that the flow reads its parasitics ahead of its
+constraints. The misses by class::
+
+    fail setup/func/SS: -0.056187 ns, g_link[3].u_link/lane_in_data[12]$_DFF_P_/QN to u_lane3/in_data[12]; 13 of 23546 endpoints miss, by 0.2915 ns in all
+    fail hold/func/FF: -0.044967 ns, g_ingress[0].u_fifo/head_data[21]$_DFF_P_/QN to u_distributor/beat_data[21]$_DFF_P_/D; 319 of 23541 endpoints miss, by 5.911 ns in all
+    fail hold/func/TT: -0.008915 ns; 11 of 23541 endpoints miss
+    fail setup/func_cmb_off/SS: -0.016521 ns, g_link[0].u_link/capture_out_data[6]$_DFF_P_/QN to g_link[0].u_link/out_data[6]$_DFF_P_/D
+    fail slew/func/SS: 20 pins over; worst g_link[3].u_link/place11086/A 0.508 ns (at most 0.32)
+    fail slew/func/TT: 4 pins over; worst g_link[3].u_link/place11086/A 0.4887 ns
+
+The setup misses are the links' input registers into ``u_lane3``, which
+the links' taps launch 60 ps late on purpose (``link_gate_skew_ps``). The
+hold misses are the west ingress FIFOs into the distributor: the FIFOs'
+tap carries the longest chain of delay buffers (30), whose cells speed up
+at FF more than the trunk that clocks the distributor. The slew pins are
+at the inputs of placement's buffers in ``g_link[3]``, the link farthest
+from the distributor; the lengths of their nets were not read.
+
+The rtl check now passes on its compare points; the only failing item is
+the stale pending row, which is removed::
+
+    fail pending/*: nothing fails under the pending row pusch_combiner:rtl: remove the row
+    note: not a full proof: 2 of 33760 compare points rest on 20000 random cycles (u_scheduler.u_cordic.core[0].shift_x_term_q[26], u_scheduler.u_cordic.core[1].shift_x_term_q[26])
+
+================================  ==================  ==================
+figure (sign-off)                 top_signoff_3       top_signoff_6
+================================  ==================  ==================
+setup, SS                         -103.3 ps (322)     -56.2 ps (13)
+hold, FF                          -54.3 ps (1,323)    -45.0 ps (319)
+slew pins over 0.32 ns, SS        136                 20
+rtl                               89 registers        pass
+================================  ==================  ==================
