@@ -33,6 +33,17 @@ the stale pending row, which is removed::
     fail pending/*: nothing fails under the pending row pusch_combiner:rtl: remove the row
     note: not a full proof: 2 of 33760 compare points rest on 20000 random cycles (u_scheduler.u_cordic.core[0].shift_x_term_q[26], u_scheduler.u_cordic.core[1].shift_x_term_q[26])
 
+The clock items and the partition's views::
+
+    fail slew/func/TT: 240.69 ps (at most 60), g_link[2].u_link/lane_in_data[47]$_DFF_P_/CLK; 78 of 10984 pins over
+    fail port_skew/func/FF/clk_core: 0.064491 ns (at most 0.04705), g_ingress[0].u_fifo/g_pointer_sync[6].u_write_sync/stage[0]$_SDFF_PN0_/CLK at 0.3574, mean 0.4219; 1 of 302 port registers over
+    fail lef/combiner_lane: 12 differences from the LEF that the layout was made with
+    PASS  power        4 of 4 items passed
+
+The workload ran on the final netlist this time (power passes), which the
+unclocked gate clone had stopped in ``top_route_5``. The run's ``ir``
+check had not reported when this record was written.
+
 ================================  ==================  ==================
 figure (sign-off)                 top_signoff_3       top_signoff_6
 ================================  ==================  ==================
@@ -40,4 +51,5 @@ setup, SS                         -103.3 ps (322)     -56.2 ps (13)
 hold, FF                          -54.3 ps (1,323)    -45.0 ps (319)
 slew pins over 0.32 ns, SS        136                 20
 rtl                               89 registers        pass
+clock-pin slew, TT                104.1 ps (79 pins)  240.7 ps (78 pins)
 ================================  ==================  ==================
