@@ -68,8 +68,8 @@ described in [runs/](runs/README.rst).
 | insertion delay, skew (whole chip, flat) | 595 ps, 100 ps, port registers 30 ps | clk_core 730 to 945 ps (SS), skew 214.5 ps, port registers up to 52.0 ps from their mean; clk_fe skew 19.8 ps, port registers 7.9 ps | `make check-flat-timing` on `top_route_3` and `lane_route_2` |
 | flat timing across the hierarchy (own check) | not negative | func: setup -172.0 ps (SS), hold -54.3 ps (FF); func_cmb_off: -97.1 ps, -54.3 ps; scan_shift: setup met, hold -14.5 ps (FF) | `make check-flat-timing` on `top_route_3` and `lane_route_2` |
 | top to GDS | routed, no DRC marker | 0 markers, 0 antenna violations, 61% utilization (flow's router) | `top_route_6` |
-| top sign-off | SIGNOFF PASS | not signed off: slack, clocks, electrical, ir, rtl, macros, drc and levels open (`runs/top_signoff_3.rst`) | `top_signoff_3` |
-| top setup, hold (routed) | not negative | -103.3 ps (SS), -54.3 ps (FF) | `top_signoff_3` |
+| top sign-off | SIGNOFF PASS | not signed off: whole run `top_signoff_3` leaves slack, clocks, electrical, ir, rtl, macros, DRC and levels open; the partial run on `top_route_6` leaves slack, clocks, electrical and macros open and passes rtl and power (`runs/top_signoff_6.rst`) | `top_signoff_3`, `top_signoff_6` |
+| top setup, hold (routed) | not negative | -56.2 ps (SS, 13 endpoints), -45.0 ps (FF, 319 endpoints); was -103.3 ps and -54.3 ps | `top_signoff_6`, `top_signoff_3` |
 | static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.31%; top VDD 6.35%, VSS 7.86%, VDD_CMB 4.83% (missed) | `lane_signoff_5`, `top_signoff_3` |
 | power | | 49.7 mW a partition, 261.9 mW the top with four partitions, in the workload (macros from their views: estimates) | `lane_signoff_5`, `top_signoff_3` |
 | constraints | clean `sdc`, `constrained`, `exceptions` | pass at both levels on the routed layouts | `lane_signoff_4`, `top_signoff_3` |
