@@ -224,20 +224,22 @@ $(eval $(call flow_key,$(TOP_OUT)/final.gds,$(TOP_OUT)/route.odb $(LANE_OUT)/fin
 $(TOP_OUT)/final.gds: $(TOP_OUT)/route.odb $(LANE_OUT)/final.gds $(TOP_OUT)/final.gds.stamp
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/finish.tcl,finish)
 
-# The top's ECO round starts from its layout relinked to the partition's
-# current views, and ends with a new final layout. It repairs hold as well,
-# within eco.tcl's budget of 10% of the cells: the misses left at the top
-# (319 endpoints at FF, top_signoff_6) are a tenth of those that once took
-# 4,000 buffers into DRT-1231, and the round now retries that error.
+# The top's ECO round starts from the final layout, which make built on the
+# partition's views from the same run (the top's floorplan is keyed on
+# them). It is not relinked through DEF: the DEF drops the netlist's
+# hierarchy, whose net names sign-off's extraction uses, and the round that
+# read it so (top_route_7) left thousands of nets without parasitics and
+# timed setup 77 ps better and hold 39 ps worse than sign-off on the same
+# extraction (runs/timer_correlation.rst). relink.tcl stays for a top that
+# must be carried onto a newer partition without being built again. The
+# round repairs hold as well, within eco.tcl's budget of 10% of the cells.
 .PHONY: top-eco
 top-eco: $(TOP_OUT)/eco.rounds
 
-$(eval $(call flow_round,$(TOP_OUT)/eco.rounds,$(TOP_OUT)/final.gds,$(FLOW_DIR)/scripts/relink.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/finish.tcl,$(TOP_ECO_SPEF), \
-    RELINK_STEP=def RELINK_STEP=db ECO_START=relinked ECO_SPEF_DIR=$(TOP_ECO_SPEF) FINISH_SOURCE=eco))
+$(eval $(call flow_round,$(TOP_OUT)/eco.rounds,$(TOP_OUT)/final.gds,$(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/finish.tcl,$(TOP_ECO_SPEF), \
+    ECO_SPEF_DIR=$(TOP_ECO_SPEF) FINISH_SOURCE=eco))
 $(TOP_OUT)/eco.rounds: $(TOP_OUT)/final.gds $(TOP_OUT)/eco.rounds.stamp
-	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/relink.tcl,relink_def,RELINK_STEP=def)
-	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/relink.tcl,relink_db,RELINK_STEP=db)
-	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/eco.tcl,eco,ECO_START=relinked ECO_SPEF_DIR=$(TOP_ECO_SPEF))
+	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/eco.tcl,eco,ECO_SPEF_DIR=$(TOP_ECO_SPEF))
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/finish.tcl,finish_eco,FINISH_SOURCE=eco)
 	$(call flow_round_done,$@)
 

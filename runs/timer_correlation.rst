@@ -125,3 +125,45 @@ estimates. It was not measured and is left out of the change. The TT
 corner, the scan-shift
 mode and the top level, whose SDCs use ``at_mean_arrival`` as well, were
 not timed.
+
+Top level
+---------
+
+The top's first ECO round on ``top_route_7`` started from a layout carried
+over through DEF to the partition's current views (``relink.tcl``) and read
+the parasitics that sign-off extracted for ``top_signoff_7``. It timed
+setup at +33.4 ps (SS) and hold at -65.6 ps (SS) and -73.0 ps (FF), where
+sign-off read -43.8, +4.9 and -34.4 ps on the same extraction, and its hold
+repair inserted 3,061 buffers before detailed routing stopped on DRT-1231.
+Its log held over 2,000 lines of this kind, cut off at the message limit::
+
+    [WARNING STA-1650] .../parasitics/SS.spef line 2968639, net u_scheduler/net10174 not found.
+    [WARNING STA-1648] .../parasitics/SS.spef line 2968708, instance u_scheduler/u_cordic/load_zero_q$_DFF_P_:SI not found.
+
+The DEF keeps only flat net names, while the final database keeps the
+netlist's hierarchy, and sign-off's extraction names every net inside a
+module by its hierarchical name (``u_scheduler/_08962_``). After the DEF
+round trip those nets had no parasitics at all, so their wire delay and
+load were missing from both the data and the clock paths.
+
+The round now starts from the final database itself (``flow/flow.mk``,
+``top-eco``), which make builds on the partition's views of the same run.
+On the same extraction its first report equals sign-off's::
+
+    eco: before slow setup -43.8 ps (tns -116.0 ps), hold 4.9 ps
+    eco: before fast setup 202.4 ps (tns 0.0 ps), hold -34.4 ps
+
+One net is still unread: the tree builder's clone of ``g_link[3]``'s
+first-stage gate (``clone_1_g_link[3].u_link/u_first_gate/u_icg_clone_1``)
+has a flat name with a slash, which the reader takes as a hierarchy, so its
+clock net (196 lines of the SPEF) keeps no parasitics in the flow, which
+times that gate's registers without the wire of their clock net.
+
+=========================  ====================  ==============  ========
+figure                     relinked through DEF  final database  sign-off
+=========================  ====================  ==============  ========
+setup SS (ps)              +33.4                 -43.8           -43.8
+hold SS (ps)               -65.6                 +4.9            +4.9
+hold FF (ps)               -73.0                 -34.4           -34.4
+hold endpoints to repair   2,657                 351             not read
+=========================  ====================  ==============  ========

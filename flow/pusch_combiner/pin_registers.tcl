@@ -83,3 +83,114 @@ foreach partition [$block getInsts] {
     }
 }
 puts "global: $moved interface cells held under the partition pins, $registers_behind of them registers behind an inverter or buffer"
+
+# link mid stages
+# Each link's middle registers (first_*, out_* and rpt_*) lie on a chain
+# between a register far away and one held at a partition pin, so any point
+# on the way costs the same wire and the placer spread them along it: in
+# top_route_7, g_link[3]'s first stage spanned x 59 to 538 um and
+# g_link[0]'s output stage 332 to 768 um, which gave the -43.8 ps setup
+# misses on both halves and the 255 ps clock-pin slew of their gates'
+# leaves. A placement by wirelength alone finds their sources and loads, and
+# each stage is then held as one block at the middle of its chain.
+global_placement -density $place_density -skip_initial_place
+puts "global: placement by wirelength for the link stages done"
+
+proc chain_ends {register} {
+    set source {}
+    set loads {}
+    foreach iterm [$register getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "D"} {
+            # walk back through inverters and buffers to the first other cell
+            for {set step 0} {$step < 4 && $net ne "NULL"} {incr step} {
+                set driver ""
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} { set driver $other }
+                }
+                if {$driver eq ""} break
+                set source [lrange [$driver getAvgXY] 1 2]
+                set master [[[$driver getInst] getMaster] getName]
+                if {![string match INV* $master] && ![string match BUF* $master]} break
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            foreach other [$net getITerms] {
+                # the scan chain's next flop is no load of the chain
+                if {[$other isOutputSignal] || [[$other getMTerm] getName] eq "SI"} continue
+                set cell [$other getInst]
+                set master [[$cell getMaster] getName]
+                # look through the inverter or buffer behind a QN pin
+                if {[string match INV* $master] || [string match BUF* $master]} {
+                    foreach output [$cell getITerms] {
+                        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                        foreach load [[$output getNet] getITerms] {
+                            if {[$load isOutputSignal] || [[$load getMTerm] getName] eq "SI"} continue
+                            lappend loads [lrange [$load getAvgXY] 1 2]
+                        }
+                    }
+                } else {
+                    lappend loads [lrange [$other getAvgXY] 1 2]
+                }
+            }
+        }
+    }
+    if {$source eq {} || ![llength $loads]} { return {} }
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+        set x [expr {$x + [lindex $load 0]}]
+        set y [expr {$y + [lindex $load 1]}]
+    }
+    set count [llength $loads]
+    return [list [expr {([lindex $source 0] + $x / $count) / 2}] [expr {([lindex $source 1] + $y / $count) / 2}]]
+}
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set stages {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} continue
+    if {![regexp {^g_link\\?\[(\d+)\\?\]\.u_link/(first|out|rpt)_} [$inst getName] -> link stage]} continue
+    dict lappend stages "$link $stage" $inst
+}
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set held 0
+dict for {key registers} $stages {
+    set xs {}
+    set ys {}
+    foreach register $registers {
+        set middle [chain_ends $register]
+        if {$middle eq {}} continue
+        lappend xs [lindex $middle 0]
+        lappend ys [lindex $middle 1]
+    }
+    if {![llength $xs]} { error "global: no chain ends for link stage $key" }
+    set centre_x [median $xs]
+    set centre_y [median $ys]
+
+    # Stand the stage as a block of columns, two rows apart, centred there.
+    set columns [expr {int(ceil(sqrt([llength $registers])))}]
+    set width [expr {[[[lindex $registers 0] getMaster] getWidth] + [ord::microns_to_dbu 0.2]}]
+    set left [expr {int($centre_x - $columns * $width / 2)}]
+    set bottom [expr {int($centre_y - $columns * $row_height)}]
+    set index 0
+    foreach register $registers {
+        set x [expr {$left + ($index % $columns) * $width}]
+        set y [expr {$bottom + ($index / $columns) * 2 * $row_height}]
+        $register setLocation $x $y
+        $register setPlacementStatus FIRM
+        lappend pinned $register
+        incr index
+        incr held
+    }
+    puts [format "global: link %s stage %s, %d registers held at (%.1f, %.1f) um" {*}$key [llength $registers] \
+        [ord::dbu_to_microns [expr {int($centre_x)}]] [ord::dbu_to_microns [expr {int($centre_y)}]]]
+}
+puts "global: $held link stage registers held"
