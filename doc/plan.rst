@@ -598,7 +598,11 @@ derotator and correlator sit between the banks and the south pins.
 In the top, the four FIFOs sit at the west edge beside the ingress pins, the
 loop state and allocation memories sit in the middle of the south strip, and
 the merge sits at the east edge. Each partition's clock gate and clamps sit
-directly south of it. Ingress enters on the west, egress leaves on the east,
+directly south of it. A link's input and capture registers stand under its
+partition's pins, and each of its middle stages (the first stage after the
+distributor, the output stage before the merge and the report stage) stands
+as one block halfway along its path, so that both halves get the same wire
+and one compact clock leaf serves the stage. Ingress enters on the west, egress leaves on the east,
 the handshake and test pins sit on the south, and ``clk_core`` enters at the
 southwest corner. Partitions route on M1 to M6 and the top on M1 to M7, with
 M8 and M9 for power.

@@ -9,7 +9,8 @@ import subprocess
 import sys
 
 GROUPS = ["AO_*", "OA_*", "INVBUF_*", "SIMPLE_*", "SEQ_*"]
-THRESHOLDS = ["LVT", "RVT"]
+# The clock trees and the ECO rounds take SLVT cells as well.
+THRESHOLDS = ["LVT", "RVT", "SLVT"]
 LEF_SUFFIX = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
 
 # The kit's clock gate is a latch_posedge_precontrol statetable, which
