@@ -59,6 +59,10 @@ top_place_7                     81c4c01        placement       -94.2      not re
 top_cts_i                       c76fd97        clock tree      -80.8      -1.20       +10.6   not run   none   not read  not read
 top_route_7                     c76fd97        GDS             -43.8      -0.12       -34.4   0         0      not read  141,294
 top_signoff_7                   c76fd97        sign-off        -43.8      -0.12       -34.4   0         not run  not read  not read
+top_eco_2                       ecdc792        ECO, GDS        -11.6      -0.01       +7.7    0         87       not read  not read
+top_place_8                     ecdc792        placement       -24.1      not read    not read  not run   none   47,924    not read
+top_cts_j                       ecdc792        clock tree      -97.5      -2.97       +5.8    not run   none   56,424    not read
+top_route_8                     ecdc792        GDS             -52.2      -0.17       -63.1   0         0      not read  not read
 ==============================  =============  ==============  =========  ==========  ======  ========  =====  ========  ============
 
 Records:
@@ -131,3 +135,12 @@ for the flow's stages).
   partition's views, with the link registers held at their pins and the
   gates of each tap balanced against each other (``top_place_7``,
   ``top_cts_i``).
+* ``top_grid_2.rst``: an own solver study of the top's grid on the placed
+  ``top_route_7``, which located the drop at the west FIFO register files
+  (not built into the flow).
+* ``top_eco_2.rst``: the top's ECO round on ``top_route_7``, the first on the
+  final database, and the markers its hold buffers left.
+* ``top_route_8.rst``: the top with each link's middle stages held as one
+  block halfway along their path (``top_place_8``, ``top_cts_j``), better
+  through global routing and worse once extracted.
+

@@ -25,19 +25,21 @@ declared at commit 18e48e4 (specification, RTL freeze), with a die of
 840 x 280 um (235,200 um2). One change followed it: the clamps take one
 enable, `u_sequencer/clamp_enable`, which the UPF names (commit c96dbb9).
 
-The top's newest layout is `top_route_7` (pictured in
-[runs/pusch_combiner_route_7.png](runs/pusch_combiner_route_7.png)), the
-first built by `make top-final` on the signed-off partition's views, with
-the stages of commit c76fd97: the links' input registers are held at their
-partition pins with the inverters after them, and the clock gates of each
-tap are balanced against each other by delay chains. The flow's extraction
-reads setup -43.8 ps at SS and hold -34.4 ps at FF (was -56.2 and -57.2 ps
-in `top_route_6`, a study folder outside make), with no DRC marker in the
-flow's router (`runs/top_route_7.rst`); a partial sign-off of its timing
-(`top_signoff_7`) reads the same two figures. Its ECO round had not ended
-when this was written. The last partial sign-off is `top_signoff_6`
-on `top_route_6`; the whole sign-off of record for the top is still
-`top_signoff_3` on `top_route_3`.
+The top's best layout is `top_eco_2`: `top_route_7` (built by
+`make top-final` on the signed-off partition's views, commit c76fd97) after
+one ECO round by `make top-eco` (commit ecdc792) on sign-off's own
+extraction. A partial sign-off of it (`top_signoff_8`) passes setup at
+every corner and mode, the slew, capacitance and fanout limits, corners,
+parasitics and the RTL pairing, and misses hold only on six scan inputs
+between two links (-21.0 ps at FF on `g_link[3].u_link/first_sym[3]`, SI).
+Its detailed route left 87 markers in the flow's router where the hold
+buffers were packed (`runs/top_eco_2.rst`), and its DRC, LVS and whole
+run were not made. The newest make build, `top_route_8` (commit ecdc792,
+each link's middle stages held as one block), was better through global
+routing but reads -52.2 ps of setup and -63.1 ps of hold once extracted,
+because the scan chains were stitched before the blocks were placed
+(`runs/top_route_8.rst`). The whole sign-off of record for the top is
+still `top_signoff_3` on `top_route_3`.
 Every open item is listed in `signoff/pending` with its figure, cause and
 the attempts made on it.
 
@@ -71,24 +73,25 @@ described in [runs/](runs/README.rst).
 | insertion delay, skew (whole chip, flat) | 595 ps, 100 ps, port registers 30 ps | clk_core 730 to 945 ps (SS), skew 214.5 ps, port registers up to 52.0 ps from their mean; clk_fe skew 19.8 ps, port registers 7.9 ps | `make check-flat-timing` on `top_route_3` and `lane_route_2` |
 | flat timing across the hierarchy (own check) | not negative | func: setup -172.0 ps (SS), hold -54.3 ps (FF); func_cmb_off: -97.1 ps, -54.3 ps; scan_shift: setup met, hold -14.5 ps (FF) | `make check-flat-timing` on `top_route_3` and `lane_route_2` |
 | top to GDS | routed, no DRC marker | 0 markers, 0 antenna violations, 61% utilization (flow's router), built by make | `top_route_7` |
-| top sign-off | SIGNOFF PASS | not signed off: whole run `top_signoff_3` leaves slack, clocks, electrical, ir, rtl, macros, DRC and levels open; the partial run on `top_route_6` leaves slack, clocks, electrical and macros open and passes rtl and power (`runs/top_signoff_6.rst`); on `top_route_7` setup -43.8 ps SS (8 endpoints), hold -34.4 ps FF (193), 10 slew pins at SS (`runs/top_route_7.rst`) | `top_signoff_3`, `top_signoff_6`, `top_signoff_7` |
-| top setup, hold (routed) | not negative | -56.2 ps (SS, 13 endpoints), -45.0 ps (FF, 319 endpoints); was -103.3 ps and -54.3 ps | `top_signoff_6`, `top_signoff_3` |
+| top sign-off | SIGNOFF PASS | not signed off: whole run `top_signoff_3` leaves slack, clocks, electrical, ir, rtl, macros, DRC and levels open; on `top_eco_2` the partial run `top_signoff_8` passes electrical, corners, parasitics and rtl, and leaves hold on six scan inputs open (`runs/top_eco_2.rst`) | `top_signoff_3`, `top_signoff_8` |
+| top setup, hold (routed) | not negative | setup met at every corner and mode; hold -21.0 ps (FF), -17.9 ps (TT), -6.8 ps (SS) on 6 scan inputs; was -43.8 ps and -34.4 ps before the ECO round | `top_signoff_8` (on `top_eco_2`), `top_signoff_7` |
 | static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.31%; top VDD 6.35%, VSS 7.86%, VDD_CMB 4.83% (missed) | `lane_signoff_5`, `top_signoff_3` |
 | power | | 49.7 mW a partition, 261.9 mW the top with four partitions, in the workload (macros from their views: estimates) | `lane_signoff_5`, `top_signoff_3` |
 | constraints | clean `sdc`, `constrained`, `exceptions` | pass at both levels on the routed layouts | `lane_signoff_4`, `top_signoff_3` |
-| clamps against the UPF | every partition output through one clamp, enabled by the net the UPF names | 720 of 720 pins, each enable traced to `u_sequencer/clamp_enable` in the always-on domain; ten bad cases caught | `make check-clamps check-clamps-fail-once` on the synthesized top |
+| clamps against the UPF | every partition output through one clamp, enabled by the net the UPF names | 720 of 720 pins, each enable traced to `u_sequencer/clamp_enable` in the always-on domain; nine bad cases caught | `make exit-criteria` on the final netlists of `top_eco_2` and `lane_eco_6` |
 | scan chains | every chain shifts | all 19 chains (52,752 of 52,752 scan flops) shift on the final netlists | `make gatesim` on the final netlists |
 | BIST | all 22 macros pass | bist_done after 2,577 cycles, bist_fail 0, with the top and four partition netlists (synthesized); a stuck bit in one word of each macro kind raises bist_fail | `make gatesim-bist-all` on the synthesized netlists |
-| four-state reset, power-aware sleep | no unknown control output; outputs match the model after wake | pass; the sequencer checked cycle by cycle against its states, with the partitions as their placed netlists and their outputs unknown while off | `make gatesim-power-netlist` on the synthesized top and placed partitions |
+| four-state reset, power-aware sleep | no unknown control output; outputs match the model after wake | pass; the sequencer checked cycle by cycle against its states in 3,226 cycles, the partitions' outputs unknown while off, no output or sequence error; the check's own bad cases caught | `make exit-criteria` on the final netlists of `top_eco_2` and `lane_eco_6` |
 
-The top's setup and hold are the main open items. In `top_route_7` the
-top's registers lie between 567 and 725 ps (SS, flow's extraction). The
-worst setup paths of `top_route_6` came from the links' input registers
-standing hundreds of microns from their partition (traced in
-`runs/top_signoff_6.rst`), not from the links' 60 ps of late clock, so no
-RTL register was added for the links' gate enables. The top's ECO round
-now repairs hold within its budget of 10% of the cells, but it has not run
-on `top_route_7`. Runs `top_cts_a` to `top_cts_i` record what was tried.
+The top's open items are hold on six scan inputs between two links, the
+clock targets, the static drop and a clean route after the ECO round. The
+round on `top_eco_2` took setup from -43.8 to met and hold at FF from
+-34.4 ps to six scan inputs, but packed its hold buffers beside the
+distributor, where the router left 87 markers. Holding each link's middle
+stages as one block (`top_route_8`) removed the long link paths and
+clock leaves before routing, but moved registers away from their scan
+chain neighbours, which were stitched before placement. Runs `top_cts_a`
+to `top_cts_j` and `top_route_5` to `top_route_8` record what was tried.
 
 Known weaknesses:
 
@@ -102,13 +105,19 @@ Known weaknesses:
   and scan; the gate-level runs under `tests/gatesim` cover these.
 - The short-slot cases pass with their events placed on the beats that the
   design took, read from an RTL trace, so they hold for this RTL's timing.
-- The exit criteria (`make exit-criteria`) and the hand-off views
-  (`make views`) ran only on synthesized and placed netlists, not on final
-  ones.
-- The flow's timer now reads the partition's slack as sign-off does to
-  within 1.6 ps on port paths (`timer_correlation`), with both corners in
-  one session. The top's timing in the flow was not compared with
-  sign-off's.
+- The exit criteria (`make exit-criteria`) ran on the final netlists of
+  `top_eco_2` and `lane_eco_6` for isolation and clamps; the BIST and scan
+  parts on those netlists are listed in `runs/top_eco_2.rst`. The hand-off
+  views (`make views`) need a whole sign-off run of the top and were not
+  built from final databases.
+- The flow's timer reads the partition's slack as sign-off does to within
+  1.6 ps on port paths, and the top's ECO round now reads sign-off's own
+  figures on the same extraction (`runs/timer_correlation.rst`). One net
+  of the top, the clock of a gate clone whose flat name holds a slash,
+  keeps no parasitics in the flow.
+- A whole sign-off of `top_eco_2` was stopped by the out-of-memory killer
+  when a 12 GB gate-level compile ran beside it; big runs now go one at a
+  time beside the sign-off.
 - The ECO stage retries DRT-1231 in the same session. In `lane_eco_6` the
   retried router ended with 525 markers that sign-off's DRC and LVS do not
   show (taken as left over from the stopped attempt); a retry in a fresh
