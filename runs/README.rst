@@ -60,6 +60,7 @@ top_cts_i                       c76fd97        clock tree      -80.8      -1.20 
 top_route_7                     c76fd97        GDS             -43.8      -0.12       -34.4   0         0      not read  141,294
 top_signoff_7                   c76fd97        sign-off        -43.8      -0.12       -34.4   0         not run  not read  not read
 top_eco_2                       ecdc792        ECO, GDS        -11.6      -0.01       +7.7    0         87       not read  not read
+top_signoff_8                   ecdc792        sign-off        met        0           -21.0   0         not run  not read  not read
 top_place_8                     ecdc792        placement       -24.1      not read    not read  not run   none   47,924    not read
 top_cts_j                       ecdc792        clock tree      -97.5      -2.97       +5.8    not run   none   56,424    not read
 top_route_8                     ecdc792        GDS             -52.2      -0.17       -63.1   0         0      not read  not read

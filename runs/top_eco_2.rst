@@ -51,4 +51,38 @@ A whole sign-off of this layout was started and stopped by the machine's
 out-of-memory killer after 1 h 48 min (lock, design, bench, coverage,
 mutants, gatesim, power, placement and grid had passed), when a gate-level
 compile of the exit criteria (``ivl``, 12 GB) ran beside it and the
-layout's detailed routing. A partial run followed (``top_signoff_8``).
+layout's detailed routing. A partial run followed (``top_signoff_8``,
+``--only parasitics,corners,slack,clocks,electrical,macros,ir,rtl,levels``)::
+
+    PASS  rtl          7 of 7 items passed, 636 s
+    PASS  parasitics   3 of 3 items passed, 5429 s
+    FAIL  electrical   19 of 20 items passed, 5429 s
+            fail pending/*: nothing fails under the pending row pusch_combiner:electrical: remove the row
+    OPEN  slack        45 of 54 items passed, 5435 s
+            fail hold/func/FF: -0.020973 ns (at least 0), g_link[2].u_link/lane_in_sym[3]$_DFF_P_/QN to g_link[3].u_link/first_sym[3]$_DFF_P_/SI; 6 of 23540 endpoints miss
+    PASS  corners      14 of 14 items passed, 5435 s
+
+Setup passes at every corner in every mode, and no pin breaks the slew,
+capacitance or fanout limits (the electrical check failed only on its
+stale pending row, since removed). Hold misses only on scan inputs from
+``g_link[2]``'s input registers into ``g_link[3]``'s first stage: -6.8 ps
+at SS and -17.9 ps at TT on 2 endpoints, -21.0 ps at FF on 6. They are
+scan inputs like the one that the round's hold repair left (RSZ-0064), and
+the round timed its rerouted nets on global-route estimates. A delay cell
+on each such SI pin by ``insert_buffer -load_pins`` is the next step.
+
+The other checks of ``top_signoff_8``: clocks pass 21 of 24 items, with
+255.2 ps of clock-pin slew at TT on 26 pins of the links' first stages as
+before the round; macros failed only on their stale pending row (the top's
+partition views now match), since removed; the ``ir`` check read 3.88% on
+``VDD`` (worst at the FIFO register files) and 1.28% on ``VDD_CMB``, and
+its ``VSS`` solve and the levels check had not ended when this was
+written.
+
+The exit criteria ran on this layout's final netlist with the partition's
+(``make exit-criteria``): isolation with its selftests, clamps with their
+nine bad cases, and BIST on all 22 macros (``bist_done`` after 2,577
+cycles, ``bist_fail`` 0, and a fault in one word of each macro kind
+raising ``bist_fail``) pass. The scan shift through the 19 chains was
+still running when this was written.
+

@@ -61,8 +61,10 @@ the files 13.55 um wide, under the 14 um that rows need, so the ingress
 pins' buffers would stand east of the files, and its wires cross the files
 on M5 to M7, where the new straps take about half of the tracks. It also
 changes the floorplan, so it needs the specification and its review first.
-Sign-off's configuration weighs the files at a fifth of this study's
-power, so sign-off's own hot spot has to be read from its ``ir`` check
-(whole run on ``top_eco_2``) before the move is worth its cost. The
+Sign-off's ``ir`` check on ``top_eco_2`` (``top_signoff_8``, same grid)
+afterwards put its worst ``VDD`` node at the same place, the terminal of
+``g_ingress[1]``'s file at (5.26, 48.48) um (27.1 mV, 3.88%), then
+``g_ingress[2]``'s and ``g_ingress[0]``'s, so the move addresses sign-off's
+own hot spot. The
 missing via stacks in the middle of the die were not repaired, and no grid
 was checked for DRC.

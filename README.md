@@ -75,12 +75,12 @@ described in [runs/](runs/README.rst).
 | top to GDS | routed, no DRC marker | 0 markers, 0 antenna violations, 61% utilization (flow's router), built by make | `top_route_7` |
 | top sign-off | SIGNOFF PASS | not signed off: whole run `top_signoff_3` leaves slack, clocks, electrical, ir, rtl, macros, DRC and levels open; on `top_eco_2` the partial run `top_signoff_8` passes electrical, corners, parasitics and rtl, and leaves hold on six scan inputs open (`runs/top_eco_2.rst`) | `top_signoff_3`, `top_signoff_8` |
 | top setup, hold (routed) | not negative | setup met at every corner and mode; hold -21.0 ps (FF), -17.9 ps (TT), -6.8 ps (SS) on 6 scan inputs; was -43.8 ps and -34.4 ps before the ECO round | `top_signoff_8` (on `top_eco_2`), `top_signoff_7` |
-| static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.31%; top VDD 6.35%, VSS 7.86%, VDD_CMB 4.83% (missed) | `lane_signoff_5`, `top_signoff_3` |
+| static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.31%; top VDD 3.88% (worst at the west FIFO register files), VDD_CMB 1.28%, VSS not read (missed); the top of record read 6.35%, 7.86%, 4.83% | `lane_signoff_5`, `top_signoff_8` (on `top_eco_2`), `top_signoff_3` |
 | power | | 49.7 mW a partition, 261.9 mW the top with four partitions, in the workload (macros from their views: estimates) | `lane_signoff_5`, `top_signoff_3` |
 | constraints | clean `sdc`, `constrained`, `exceptions` | pass at both levels on the routed layouts | `lane_signoff_4`, `top_signoff_3` |
 | clamps against the UPF | every partition output through one clamp, enabled by the net the UPF names | 720 of 720 pins, each enable traced to `u_sequencer/clamp_enable` in the always-on domain; nine bad cases caught | `make exit-criteria` on the final netlists of `top_eco_2` and `lane_eco_6` |
 | scan chains | every chain shifts | all 19 chains (52,752 of 52,752 scan flops) shift on the final netlists | `make gatesim` on the final netlists |
-| BIST | all 22 macros pass | bist_done after 2,577 cycles, bist_fail 0, with the top and four partition netlists (synthesized); a stuck bit in one word of each macro kind raises bist_fail | `make gatesim-bist-all` on the synthesized netlists |
+| BIST | all 22 macros pass | bist_done after 2,577 cycles, bist_fail 0, with the final top and partition netlists; a stuck bit in one word of each macro kind raises bist_fail | `make exit-criteria` on the final netlists of `top_eco_2` and `lane_eco_6` |
 | four-state reset, power-aware sleep | no unknown control output; outputs match the model after wake | pass; the sequencer checked cycle by cycle against its states in 3,226 cycles, the partitions' outputs unknown while off, no output or sequence error; the check's own bad cases caught | `make exit-criteria` on the final netlists of `top_eco_2` and `lane_eco_6` |
 
 The top's open items are hold on six scan inputs between two links, the
@@ -106,10 +106,10 @@ Known weaknesses:
 - The short-slot cases pass with their events placed on the beats that the
   design took, read from an RTL trace, so they hold for this RTL's timing.
 - The exit criteria (`make exit-criteria`) ran on the final netlists of
-  `top_eco_2` and `lane_eco_6` for isolation and clamps; the BIST and scan
-  parts on those netlists are listed in `runs/top_eco_2.rst`. The hand-off
-  views (`make views`) need a whole sign-off run of the top and were not
-  built from final databases.
+  `top_eco_2` and `lane_eco_6`: isolation, clamps and BIST pass there; the
+  scan shift part had not ended when this was written
+  (`runs/top_eco_2.rst`). The hand-off views (`make views`) need a whole
+  sign-off run of the top and were not built from final databases.
 - The flow's timer reads the partition's slack as sign-off does to within
   1.6 ps on port paths, and the top's ECO round now reads sign-off's own
   figures on the same extraction (`runs/timer_correlation.rst`). One net
