@@ -83,6 +83,7 @@ The exit criteria ran on this layout's final netlist with the partition's
 (``make exit-criteria``): isolation with its selftests, clamps with their
 nine bad cases, and BIST on all 22 macros (``bist_done`` after 2,577
 cycles, ``bist_fail`` 0, and a fault in one word of each macro kind
-raising ``bist_fail``) pass. The scan shift through the 19 chains was
-still running when this was written.
+raising ``bist_fail``) and the scan shift through all 19 chains pass::
+
+    EXIT CRITERIA PASS: 6 of 6 parts
 

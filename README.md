@@ -79,7 +79,7 @@ described in [runs/](runs/README.rst).
 | power | | 49.7 mW a partition, 261.9 mW the top with four partitions, in the workload (macros from their views: estimates) | `lane_signoff_5`, `top_signoff_3` |
 | constraints | clean `sdc`, `constrained`, `exceptions` | pass at both levels on the routed layouts | `lane_signoff_4`, `top_signoff_3` |
 | clamps against the UPF | every partition output through one clamp, enabled by the net the UPF names | 720 of 720 pins, each enable traced to `u_sequencer/clamp_enable` in the always-on domain; nine bad cases caught | `make exit-criteria` on the final netlists of `top_eco_2` and `lane_eco_6` |
-| scan chains | every chain shifts | all 19 chains (52,752 of 52,752 scan flops) shift on the final netlists | `make gatesim` on the final netlists |
+| scan chains | every chain shifts | all 19 chains shift on the final netlists | `make exit-criteria` on the final netlists of `top_eco_2` and `lane_eco_6` |
 | BIST | all 22 macros pass | bist_done after 2,577 cycles, bist_fail 0, with the final top and partition netlists; a stuck bit in one word of each macro kind raises bist_fail | `make exit-criteria` on the final netlists of `top_eco_2` and `lane_eco_6` |
 | four-state reset, power-aware sleep | no unknown control output; outputs match the model after wake | pass; the sequencer checked cycle by cycle against its states in 3,226 cycles, the partitions' outputs unknown while off, no output or sequence error; the check's own bad cases caught | `make exit-criteria` on the final netlists of `top_eco_2` and `lane_eco_6` |
 
@@ -106,8 +106,8 @@ Known weaknesses:
 - The short-slot cases pass with their events placed on the beats that the
   design took, read from an RTL trace, so they hold for this RTL's timing.
 - The exit criteria (`make exit-criteria`) ran on the final netlists of
-  `top_eco_2` and `lane_eco_6`: isolation, clamps and BIST pass there; the
-  scan shift part had not ended when this was written
+  `top_eco_2` and `lane_eco_6` and pass all six parts (isolation, clamps,
+  BIST, the scan shift through all 19 chains, and the selftests)
   (`runs/top_eco_2.rst`). The hand-off views (`make views`) need a whole
   sign-off run of the top and were not built from final databases.
 - The flow's timer reads the partition's slack as sign-off does to within
