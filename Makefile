@@ -39,8 +39,9 @@ early: ci-place top-synth
 ci: model-check bench ci-place early floorplan-check
 
 # Both levels to GDS and through their ECO rounds, which repair on sign-off's
-# own extraction of the routed layout; then the whole sign-off of each and
-# the own checks.
+# own extraction of the routed layout, and the top through its closing
+# round on the extraction of its ECO round; then the whole sign-off of each
+# and the own checks.
 signoff: lane-final
 	$(SIGNOFF) run $(LANE) -j $(JOBS) --only parasitics --out build/signoff/combiner_lane_route
 	$(MAKE) lane-eco
@@ -48,6 +49,8 @@ signoff: lane-final
 	$(MAKE) top-final
 	$(SIGNOFF) run $(TOP) -j $(JOBS) --only parasitics --out build/signoff/pusch_combiner_route
 	$(MAKE) top-eco
+	$(SIGNOFF) run $(TOP) -j $(JOBS) --only parasitics --out build/signoff/pusch_combiner_eco
+	$(MAKE) top-close
 	$(SIGNOFF) run $(TOP) -j $(JOBS) --out build/signoff/pusch_combiner
 	$(MAKE) checks CHECKS_STAGE=final
 	$(MAKE) gatesim GATESIM_LANE=$(LANE_OUT)/final.odb GATESIM_TOP=$(TOP_OUT)/final.odb

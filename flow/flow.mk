@@ -38,7 +38,7 @@ define flow_stage
 	@FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_OUT)/$(1) NUM_CORES=$(CORES_$(1)) $(4) \
 	    openroad -no_init -exit -threads $(CORES_$(1)) $(2) > $(FLOW_OUT)/$(1)/logs/$(3).log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/$(1)/logs/$(3).log; echo "flow: $(1) $(3) failed"; exit 1; }
-	@grep -E '^(stage|floorplan|macros|pins|scan|global|global_ci|place|views|selftest|cts|route|finish|eco|relink|grid):|^\[ERROR' $(FLOW_OUT)/$(1)/logs/$(3).log || true
+	@grep -E '^(stage|floorplan|macros|pins|scan|global|global_ci|place|views|selftest|cts|route|finish|eco|close|relink|grid):|^\[ERROR' $(FLOW_OUT)/$(1)/logs/$(3).log || true
 endef
 
 # Key a stage's output to its upstream outputs, committed files and recipe
@@ -241,6 +241,23 @@ $(eval $(call flow_round,$(TOP_OUT)/eco.rounds,$(TOP_OUT)/final.gds,$(FLOW_DIR)/
 $(TOP_OUT)/eco.rounds: $(TOP_OUT)/final.gds $(TOP_OUT)/eco.rounds.stamp
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/eco.tcl,eco,ECO_SPEF_DIR=$(TOP_ECO_SPEF))
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/finish.tcl,finish_eco,FINISH_SOURCE=eco)
+	$(call flow_round_done,$@)
+
+# The closing round mends what the ECO round leaves, on sign-off's
+# extraction of the ECO round's layout: its router markers, clock pins over
+# the slew limit and scan inputs short of hold (flow/pusch_combiner/close.tcl).
+# It rewrites the final layout after the ECO round, whose history is then
+# dated after the new layout again, so that make does not repeat that round.
+TOP_CLOSE_SPEF ?= $(CURDIR)/build/signoff/pusch_combiner_eco/parasitics
+.PHONY: top-close
+top-close: $(TOP_OUT)/close.rounds
+
+$(eval $(call flow_round,$(TOP_OUT)/close.rounds,$(TOP_OUT)/eco.rounds,$(FLOW_DIR)/pusch_combiner/close.tcl $(FLOW_DIR)/scripts/finish.tcl,$(TOP_CLOSE_SPEF), \
+    ECO_SPEF_DIR=$(TOP_CLOSE_SPEF) FINISH_SOURCE=close))
+$(TOP_OUT)/close.rounds: $(TOP_OUT)/eco.rounds $(TOP_OUT)/close.rounds.stamp
+	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/pusch_combiner/close.tcl,close,ECO_SPEF_DIR=$(TOP_CLOSE_SPEF))
+	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/finish.tcl,finish_close,FINISH_SOURCE=close)
+	@touch $(TOP_OUT)/eco.rounds
 	$(call flow_round_done,$@)
 
 top-check-floorplan: $(TOP_OUT)/place.odb
