@@ -601,11 +601,40 @@ the merge sits at the east edge. Each partition's clock gate and clamps sit
 directly south of it. A link's input and capture registers stand under its
 partition's pins, and each of its middle stages (the first stage after the
 distributor, the output stage before the merge and the report stage) stands
-as one block halfway along its path, so that both halves get the same wire
-and one compact clock leaf serves the stage. Ingress enters on the west, egress leaves on the east,
-the handshake and test pins sit on the south, and ``clk_core`` enters at the
-southwest corner. Partitions route on M1 to M6 and the top on M1 to M7, with
-M8 and M9 for power.
+as one block halfway along its path, clamped into the south strip below the
+20 um band under the partitions that the clock trunk and the tap gates take,
+so that both halves get the same wire and one compact clock leaf serves the
+stage. A block beside the trunk pushed its middle net 65 um off line in
+routing, and the clock came 41 ps later (run ``top_clock_trace``).
+The top's scan chains are stitched again once these blocks stand, so that
+they follow the stages rather than the rough placement before them.
+Ingress enters on the west, egress leaves on the east, the handshake and
+test pins sit on the south, and ``clk_core`` enters at the southwest corner.
+Partitions route on M1 to M6 and the top on M1 to M7, with M8 and M9 for
+power.
+
+The four FIFO register files (8.36 x 28 um) stand up the west edge in lane
+order, 32.4 um apart, mirrored so that their pins face the read logic to the
+east. The three files below the partitions stand centred under the first
+bump column, at x = 15.822 to 24.182 um, so that the column's ``VDD`` strap
+on M9 (x = 19 to 21 um) runs right over them. Lane 3's file reaches
+y = 127.4 um, beside ``u_lane0``, and under the column its pins would face
+the partition's edge 0.9 um away. It stays at the core's west edge, with a
+15.6 um channel in front of its pins. Every file's east edge lies within
+25 um of the die's west edge, and its pins face at least 10 um of open core,
+the width of a channel between partitions.
+
+The strip west of the column is 12.7 um wide, under the 14 um that a row
+needs, and can be reached only across the files, so it is a placement
+blockage without rows. The ingress pins stay on the west edge, their buffers
+stand east of the files, and the pins' wires cross the files on M6, where
+the files' own straps leave about 70% of the tracks free (see Power grid).
+
+The loop state and allocation memories face each other across a channel of
+20.9 um. The 20 um channel is widened by whole sites until the memories'
+halo edges keep 0.2 um clear of the core's M5 strap pairs. A row that ends
+under a pair gets no via stacks from it, and the cells at that end of the
+channel then hang on the next pair alone.
 
 Power grid
 ----------
@@ -664,6 +693,23 @@ the same 5.4 um pitch over the whole partition, 35 pairs in all. A strap
 carries the current of a 5.4 um strip to the M8 strap of its net at most
 5 um away, which drops about 0.1 mV.
 
+Each FIFO register file takes its supply on 18 ``VDD`` and 18 ``VSS`` rails
+on M4 across its width. At the west edge the core's M5 straps, 5.4 um
+apart, reached them with 36 ``VDD`` vias a file, the files lay 32 to 41 um
+from the nearest ``VDD`` bump, and sign-off read 27.1 mV (3.88%) at the
+terminal of lane 1's file (run ``top_signoff_8``). Each file now has a grid
+of its own. M5 straps 0.12 um wide every 0.54 um, ``VDD`` and ``VSS`` in
+turn, cross every rail eight times a net, 144 vias a net and file. M6
+straps 0.288 um wide and M7 straps 0.544 um wide, each 2.7 um a net, take
+the current up, and the M7 straps, three pairs over the file's 8.36 um,
+join every M8 strap that crosses the file. The V6 cuts stand 0.34 um by
+0.08 um apart, six a crossing, and the V7 cuts 0.078 um apart as elsewhere
+in the grid, for the deck's cut spacing. The bumps alternate, so the first
+column's ``VDD`` bumps stand 100 um apart, at y = 10 and 110 um, and the
+centres of the three files under the column lie 6, 39 and 29 um from them
+along the column's ``VDD`` strap on M9. The files' straps take about 30% of
+the M6 tracks over a file, 40% of M5 and 55% of M7.
+
 =====  =========================  ==========  ===========  ===============================
 layer  nets                       width (um)  pitch (um)   extent
 =====  =========================  ==========  ===========  ===============================
@@ -672,6 +718,9 @@ M5     ``VDD``, ``VSS``           0.12        5.4          the top
 M6     ``VDD``, ``VSS``           0.288       5.4          the top
 M7     ``VDD``, ``VSS``           0.544       10.8         the top outside the partitions
 M7     ``VDD_CMB``, ``VSS``       0.544       5.4          over each partition
+M5     ``VDD``, ``VSS``           0.12        1.08         over each FIFO register file
+M6     ``VDD``, ``VSS``           0.288       2.7          over each FIFO register file
+M7     ``VDD``, ``VSS``           0.544       2.7          over each FIFO register file
 M8     ``VSS``, ``VDD``,          2.0         10 a net     the die, a group on every bump
        ``VDD_CMB``                                         row
 M9     ``VSS``, ``VDD``,          2.0         10 a net     the die, a group under every
@@ -685,6 +734,13 @@ sign-off configuration from the built grid. The grid is built on the placed
 top in run ``top_grid_1``, and its drop is measured by sign-off's ``ir``
 check once the top is routed, because the check extracts the workload's
 parasitics from the routing.
+
+The FIFO files' placement and grid were judged on the placed top with
+OpenROAD's own solver, the files at their Liberty power (run
+``top_grid_3``). The worst drop fell from 21.4 mV (3.06%) to 12.0 mV
+(1.71%) on ``VDD`` and from 20.0 mV (2.86%) to 10.4 mV (1.49%) on ``VSS``,
+still at the files' terminals. These are estimates, and sign-off's ``ir``
+check on the routed top decides.
 
 RTL freeze
 ----------

@@ -64,6 +64,7 @@ top_signoff_8                   ecdc792        sign-off        met        0     
 top_place_8                     ecdc792        placement       -24.1      not read    not read  not run   none   47,924    not read
 top_cts_j                       ecdc792        clock tree      -97.5      -2.97       +5.8    not run   none   56,424    not read
 top_route_8                     ecdc792        GDS             -52.2      -0.17       -63.1   0         0      not read  not read
+top_grid_3                      ec2d595+grid   placement       -44.9      -2.64       not read  not run   none   47,782    not read
 ==============================  =============  ==============  =========  ==========  ======  ========  =====  ========  ============
 
 Records:
@@ -144,4 +145,7 @@ for the flow's stages).
 * ``top_route_8.rst``: the top with each link's middle stages held as one
   block halfway along their path (``top_place_8``, ``top_cts_j``), better
   through global routing and worse once extracted.
+* ``top_grid_3.rst``: the FIFO register files under the first bump column
+  with a grid of their own, built into the flow and judged on the placed
+  top with the own solver (``VDD`` 1.71%, ``VSS`` 1.49%, estimates).
 

@@ -183,6 +183,27 @@ proc run_checks {} {
                 }
                 fakeregfile_64x64 {
                     expect {[um [$box xMax]] <= 25.0} "FIFO [$inst getName] at the west edge"
+
+                    # Its pins face 10 um of open core, a partition channel's width.
+                    set reach [ord::microns_to_dbu 10.0]
+                    if {[$inst getOrient] eq "MY"} {
+                        set near [$box xMax]
+                        set far [expr {$near + $reach}]
+                    } else {
+                        set far [$box xMin]
+                        set near [expr {$far - $reach}]
+                    }
+                    set facing {}
+                    if {$near < [$core xMin] || $far > [$core xMax]} { lappend facing "the core edge" }
+                    foreach other $macros {
+                        set area [$other getBBox]
+                        if {$other ne $inst && [$area xMax] > $near && [$area xMin] < $far
+                            && [$area yMax] > [$box yMin] && [$area yMin] < [$box yMax]} {
+                            lappend facing [$other getName]
+                        }
+                    }
+                    set note [expr {[llength $facing] ? " (faces [join $facing {, }])" : ""}]
+                    expect {![llength $facing]} "FIFO [$inst getName] pins face 10 um of open core$note"
                 }
                 default {
                     set middle [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]

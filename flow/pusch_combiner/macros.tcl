@@ -53,15 +53,28 @@ proc snap_y {y} { return [expr {ceil($y / 2.16) * 2.16}] }
 
 # FIFOs
 # Stack them up the west edge in lane order, mirrored so their pins face
-# the read logic to the east.
+# the read logic to the east. A file below the partitions' halo stands
+# centred under the first bump column, so its own grid reaches the VDD
+# bump's M9 strap directly. The file beside u_lane0 stays at the core's
+# west edge, since under the column its pins would face the partition's
+# edge 0.9 um away.
 set fifos [instances_of $fifo_master]
 if {[llength $fifos] != 4} {
     error "macros: expected 4 FIFOs, found [llength $fifos]"
 }
 lassign [master_size $fifo_master] fifo_width fifo_height
+set bump_column 20.0
+set column_x [expr {$core_left + round(($bump_column - $fifo_width / 2 - $core_left) / $site_width) * $site_width}]
+set partition_bottom [ord::dbu_to_microns [[[$block findInst [lindex $partitions 0]] getBBox] yMin]]
 set y [snap_y $core_bottom]
+set column_top $core_bottom
 foreach name $fifos {
-    place $name $core_left $y MY
+    if {$y + $fifo_height + $macro_halo <= $partition_bottom - $macro_halo} {
+        place $name $column_x $y MY
+        set column_top [expr {$y + $fifo_height + $macro_halo}]
+    } else {
+        place $name $core_left $y MY
+    }
     set y [snap_y [expr {$y + $fifo_height + 2 * $macro_halo}]]
 }
 
@@ -76,10 +89,29 @@ lassign [master_size $state_master] state_width state_height
 set middle [expr {($core_left + $core_right) / 2}]
 set x [expr {$middle - $memory_channel / 2 - $state_width}]
 set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
-place [lindex $state 0] $x [snap_y $core_bottom] MY
+set state_x $x
 set x [expr {$x + $state_width + $memory_channel}]
-set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
-place [lindex $allocation 0] $x [snap_y $core_bottom] R0
+set allocation_x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+
+# Step each memory outward by whole sites until the halo edges keep 0.2 um
+# clear of the core's M5 strap pairs, 0.312 um wide from 0.24 um past the
+# core's edge every 5.4 um. A row that ends under a pair gets no via stack
+# there (PDN-0195), and the cells at the channel's ends then hang on the
+# next pair alone.
+proc clear_of_straps {x width} {
+    global core_left macro_halo
+    foreach edge [list [expr {$x - $macro_halo}] [expr {$x + $width + $macro_halo}]] {
+        set from_pair [expr {fmod($edge - $core_left - 0.24, 5.4)}]
+        if {$from_pair < 0.312 + 0.2 || $from_pair > 5.4 - 0.2} { return 0 }
+    }
+    return 1
+}
+while {![clear_of_straps $state_x $state_width]} { set state_x [expr {$state_x - $site_width}] }
+while {![clear_of_straps $allocation_x [lindex [master_size $allocation_master] 0]]} {
+    set allocation_x [expr {$allocation_x + $site_width}]
+}
+place [lindex $state 0] $state_x [snap_y $core_bottom] MY
+place [lindex $allocation 0] $allocation_x [snap_y $core_bottom] R0
 
 # rows and taps
 # Rows under 14 um beside a macro are cut, which leaves the channels
@@ -98,6 +130,17 @@ foreach inst [$block getInsts] {
     odb::dbBlockage_create $block \
         [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# Block the strip west of the column of files. It is narrower than a row
+# and reached only across the files, so it holds no cells, and the ingress
+# pins' buffers stand east of the files.
+if {$column_top > $core_bottom} {
+    set strip_right [expr {round([ord::microns_to_dbu [expr {$column_x - $macro_halo}]])}]
+    set strip_top [expr {round([ord::microns_to_dbu $column_top])}]
+    odb::dbBlockage_create $block [$core xMin] [$core yMin] $strip_right $strip_top
+    puts [format "macros: west strip x %.3f to %.3f, y %.3f to %.3f blocked" $core_left \
+        [expr {$column_x - $macro_halo}] $core_bottom $column_top]
 }
 
 save_stage macros

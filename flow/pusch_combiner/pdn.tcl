@@ -69,8 +69,25 @@ add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.078
 
 # memories
 define_pdn_grid -name memories -voltage_domains CORE -macro \
-    -cells [list $fifo_master $state_master $allocation_master] -halo [lrepeat 4 $macro_halo]
+    -cells [list $state_master $allocation_master] -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# FIFO register files
+# Each file gets M5 straps every 0.54 um across its M4 rails, VDD and VSS in
+# turn, and M6 and M7 straps of its own up to the M8 straps. Above and below
+# a file the grid's halo reaches the middle of the 4.4 um gap to the next
+# file, so the stacked files' areas meet. With the 2 um halo there, pdngen
+# leaves 0.4 um channels of the core's M7 between them that it cannot repair
+# (PDN-0179).
+define_pdn_grid -name fifos -voltage_domains CORE -macro -cells $fifo_master \
+    -halo [list $macro_halo 2.2 $macro_halo 2.2]
+add_pdn_stripe -grid fifos -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid fifos -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5 -nets {VDD VSS}
+add_pdn_stripe -grid fifos -layer M7 -width 0.544 -spacing 0.352 -pitch 2.7 -offset 0.6 -nets {VDD VSS}
+add_pdn_connect -grid fifos -layers {M4 M5}
+add_pdn_connect -grid fifos -layers {M5 M6}
+add_pdn_connect -grid fifos -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid fifos -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
 source $::flow_root/scripts/grid_trim.tcl

@@ -161,6 +161,24 @@ foreach inst [$block getInsts] {
 }
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
+
+# Find the always-on south strip, from the core's south edge to the halo
+# under the partitions.
+set strip_bottom [[$block getCoreArea] yMin]
+set strip_top [[$block getCoreArea] yMax]
+foreach partition [$block getInsts] {
+    if {[[$partition getMaster] getName] ne $partition_master} continue
+    set strip_top [expr {min($strip_top, [[$partition getBBox] yMin] - [ord::microns_to_dbu $macro_halo])}]
+}
+
+# Keep the blocks out of the strip's top 20 um, where the clock trunk and the
+# tap gates run. With a link block beside it the router took the trunk's
+# middle net 65 um off its line and the clock came 41 ps later
+# (top_clock_trace).
+set strip_top [expr {$strip_top - [ord::microns_to_dbu 20.0]}]
+puts [format "global: link stages kept in the south strip, y %.1f to %.1f um" \
+    [ord::dbu_to_microns $strip_bottom] [ord::dbu_to_microns $strip_top]]
+
 set held 0
 dict for {key registers} $stages {
     set xs {}
@@ -180,6 +198,20 @@ dict for {key registers} $stages {
     set width [expr {[[[lindex $registers 0] getMaster] getWidth] + [ord::microns_to_dbu 0.2]}]
     set left [expr {int($centre_x - $columns * $width / 2)}]
     set bottom [expr {int($centre_y - $columns * $row_height)}]
+
+    # Clamp the block into the south strip. The middle of a chain that ends
+    # under a partition pin can lie over the partition: g_link[3]'s output
+    # stage was centred at y = 121.4 um, over u_lane3, and legalization then
+    # moved it off.
+    set rows [expr {([llength $registers] + $columns - 1) / $columns}]
+    set height [expr {(2 * $rows - 1) * $row_height}]
+    set clamped [expr {max($strip_bottom, min($bottom, $strip_top - $height))}]
+    set note ""
+    if {$clamped != $bottom} {
+        set note [format ", clamped from y = %.1f um" [ord::dbu_to_microns [expr {int($centre_y)}]]]
+        set bottom $clamped
+        set centre_y [expr {$bottom + $columns * $row_height}]
+    }
     set index 0
     foreach register $registers {
         set x [expr {$left + ($index % $columns) * $width}]
@@ -190,7 +222,10 @@ dict for {key registers} $stages {
         incr index
         incr held
     }
-    puts [format "global: link %s stage %s, %d registers held at (%.1f, %.1f) um" {*}$key [llength $registers] \
-        [ord::dbu_to_microns [expr {int($centre_x)}]] [ord::dbu_to_microns [expr {int($centre_y)}]]]
+    puts [format "global: link %s stage %s, %d registers held at (%.1f, %.1f) um%s" {*}$key [llength $registers] \
+        [ord::dbu_to_microns [expr {int($centre_x)}]] [ord::dbu_to_microns [expr {int($centre_y)}]] $note]
 }
 puts "global: $held link stage registers held"
+
+# scan chains on the held stages
+source [file dirname [info script]]/restitch.tcl
