@@ -305,6 +305,9 @@ proc scan_loads {net} {
             set master [[$inst getMaster] getName]
             if {[string match BUF* $master] || [string match HB* $master]} {
                 lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                # the top's test-mode gate ahead of scan_out
+                lappend pending [[$inst findITerm Y] getNet]
             } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend found [list inst $inst]
             }
