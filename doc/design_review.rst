@@ -7,8 +7,11 @@ with a failing case, the fix now in the specification, and the test or run that
 covers it. Findings R1 to R18 come from the first review of the plan, and
 findings S1 to S6 from a second one. Findings C1 to C9 come from a review of
 the clock distribution, in which the trunk and the budgets were recomputed
-from the Liberty tables and the flow's wire figures. Bench runs are named as in the testbench
-(``+test=NAME``).
+from the Liberty tables and the flow's wire figures. Findings F1 to F6 come
+from a review of the FIFO register files' new place and grid, the region of
+the link stages and the second stitch of the top's scan chains, and their fix
+column gives the change that the specification still needs. Bench runs are
+named as in the testbench (``+test=NAME``).
 
 =====  ===============================================  ========  =================================================  ====================================
 case   failing case                                     severity  fix                                                covered by
@@ -94,4 +97,57 @@ C8     the port-register window holds at SS by          risk      port registers
        construction but can spread 20 to 33 ps at FF                                                                 and FF
 C9     the corners of the clock limits and the clock    minor     insertion and skew at SS, port registers at SS     sign-off limits of both levels
        slew limit were not given                                  and FF, clock-pin slew 60 ps at TT
+F1     run ``top_grid_3`` takes the files at their      risk      the estimate repeated with 1.0 mW a file at the    sign-off ``ir`` on the routed top.
+       Liberty power, not the 1.0 mW of a 64x64 macro             load that sign-off uses, and the load and limit    No estimate at 1.0 mW a file exists
+       that the Power grid section sets, and gives no             given beside every drop figure                     yet
+       load. On the old placement it read 21.4 mV
+       where sign-off read 27.1 mV, a ratio of 1.27.
+       If the gap is the solver's, the 12.0 mV
+       estimate stands for 15.2 mV (2.17%) at
+       sign-off, over the top's 14 mV. If it is the
+       1.25 load factor, the run's figures are held to
+       the wrong limit
+F2     lane 1's file, the worst, moves from 41 to       minor     the files kept at the core's west edge with their  none yet. A ``top_grid`` run of the
+       39 um from its ``VDD`` bump and lane 2's from              own grid, unless a run shows that the move is      file grid at the old place would
+       32 to 29 um. By the sheet formula of the Power             needed                                             separate the two
+       grid section, a file's 1.43 mA drops about 1 mV
+       in M8 and M9 at either distance, so the fall to
+       12.0 mV is the file grid's. The move still
+       costs a 12.7 um strip without rows and puts the
+       ingress wires over the files
+F3     the 12.7 um strip and lane 3's 15.6 um channel   minor     lane 3's logic and buffers placed south of         none yet. The CI floorplan check
+       are bounded by the same core edge and halo, so             y = 110 um and the ``clk_fe`` pin placed above     would need to hold every row to
+       beside ``u_lane0`` (y = 110 to 127.4 um) the               y = 127.4 um, where rows reach the edge, both      14 um and find rows in front of
+       channel holds 12.7 + 0.8 = 13.5 um of row,                 stated in the Floorplan section, and the gap       every file's pins
+       under the 14 um a row needs. Lane 3's buffers              corrected
+       then cannot stand east of its file there, and
+       the buffer at the ``clk_fe`` pin that the Clock
+       distribution section names cannot stand beside
+       any file. The gap to ``u_lane0`` under the
+       column is 0.8 um, not 0.9 um
+F4     the grid table lays the top's M5 to M7 straps    minor     the top's M5 to M7 straps stopped at each file's   sign-off DRC and LVS of the top
+       over the whole top and each file's own straps              halo, or their alignment with the file's pattern
+       over the file, and does not say that the top's             stated, and the track shares given with every
+       stop at a file. They ran over the files before             strap over a file
+       (36 vias a file). Where both stand, a top strap
+       every 5.4 um falls inside the file's 0.54 um
+       pattern of alternating nets and lies on a strap
+       of its own net or crowds one of the other, and
+       the shares of 30, 40 and 55% leave it out (M6
+       is about 44% taken with it)
+F5     the memory channel was widened because a row     minor     each file's east halo widened by whole sites       sign-off ``ir`` of the top. A halo
+       that ends under an M5 strap pair gets no via               until its edge keeps 0.2 um clear of the pairs,    rule in the CI floorplan check would
+       stacks from it, but the three files' east halo             as for the memories                                find it at placement
+       edges, which bound the rows of the FIFO logic
+       and the ingress buffers, are fixed by the bump
+       column, and nothing keeps them clear of a pair
+F6     the top's chains are stitched again after        minor     the stitch reorders only inside each of the top's  the scan shift simulation through
+       placement with no stated rule. A FIFO's                    three chains and keeps their ports, and the Test   every chain on the final netlist,
+       ``clk_fe`` write logic and ``clk_core`` read               section says so                                    and the CI check of the chains
+       logic stand together east of its file, so a
+       stitch by position alone can join the two
+       domains, and it can move flip-flops between the
+       two ``clk_core`` chains. The 19 chains of the
+       Test section and their ports are not said to
+       hold
 =====  ===============================================  ========  =================================================  ====================================
