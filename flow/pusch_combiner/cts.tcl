@@ -323,14 +323,21 @@ foreach net [$block getNets] {
     set driver ""
     set clocks_registers 0
     foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
         if {[$iterm isOutputSignal]} {
             set driver $iterm
-        } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
             set clocks_registers 1
         }
     }
     if {$driver eq "" || !$clocks_registers} continue
     if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+
+    # Leave out the trunk's own repeaters. With the FIFO files under the
+    # trunk's first run, one file's clock hung on the trunk 500 ps ahead of
+    # the registers that feed it (top_route_9 at the tree, -113 ps).
+    if {[string match core_trunk_buffer_* [[$driver getInst] getName]]
+        || [[$driver getInst] getName] eq "clk_fe_root_buffer"} continue
     set port [net_port $net]
     if {$port eq ""} continue
     set points {}
