@@ -134,7 +134,10 @@ foreach item $partition_gates {
 # clocking section for the spacing).
 set trunk_step [ord::microns_to_dbu $trunk_step_um]
 set trunk_master [$db findMaster BUFx24_ASAP7_75t_$tree_vt]
-create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *2}
+# The deck forbids an even multiple of a layer's minimum width on M6 and M7
+# (M6.W.3, M7.W.3: 54 markers on the trunk in top_signoff_9), so the trunk
+# is three times as wide.
+create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *3}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_index 0
 set trunk_points {}
