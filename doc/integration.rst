@@ -380,25 +380,26 @@ The top is not signed off. Every item still open stands in the pending list
 (``signoff/pending``) with its figure and cause:
 
 ==============  ======================================================================
-item            state (run ``top_signoff_3`` unless named)
+item            state (run ``top_signoff_9`` on ``top_close_1`` unless named)
 ==============  ======================================================================
-slack           setup -103.3 ps at SS from the partitions' outputs into the links'
-                capture registers and from ``m_axis_tready`` into the merge; hold
-                -54.3 ps at FF between the links and the merge
-clocks          clock-pin slew 104.1 ps at TT against 60 ps at 79 pins, and
-                ``pwr_sleep_ack`` 58.4 ps from the mean arrival against 47.05 ps
-electrical      136 pins over 0.32 ns of slew at SS; the scan outputs had no buffer
-ir              6.35% on ``VDD``, 7.86% on ``VSS`` and 4.83% on ``VDD_CMB`` against 2%
-rtl             89 of 10,664 registers pair wrongly with the RTL after synthesis
-                recoded the pass and power state machines
-macros          the top was routed with an older LEF of the partition
-drc             14 markers of M7.W.5 from stubs of the partitions' M7 straps
-levels          the top holds a partition whose own run was not signed off
+clocks          one ``clk_core`` port register 47.97 ps from the mean arrival at FF
+                against 47.05 ps; every other clock item passes
+ir              3.88% on ``VDD`` and 3.66% on ``VSS`` against 2%, at the west FIFO
+                register files (estimates, on the memories' assumed powers)
+drc             54 markers of M6.W.3 and M7.W.3 along the clock trunk, whose rule
+                was twice the minimum width
+record          the run's figures are not yet recorded in ``runs/signoff.csv``
+flat timing     the project's flat check reads ``func`` setup -1.9 ps at SS,
+                ``scan_shift`` hold -13.7 ps at FF on ingress data ports, and
+                ``clk_core`` at up to 725.9 ps with 145.3 ps of skew
 mutants         two of 30 mutants survive the top's testbench, and a third changes
                 only ignored loop state bits
 ==============  ======================================================================
 
-The top's ECO round removes the M7 stubs, moves the layout onto the routed
-partition's LEF and buffers the scan outputs, and the new clock
-distribution is aimed at the slack and clock items. The new grid
-(``top_grid_1``) is aimed at the IR item and waits for a routed top.
+Setup and hold pass in every mode at every corner, as do LVS, routing,
+electrical limits and the macros. The layout built after it
+(``top_route_9``) moves three FIFO register files under the first bump
+column with a grid of their own, aimed at the IR item, and puts
+``clk_core`` at 563.0 to 655.9 ps in the flow. The trunk's rule is now
+three times the minimum width, aimed at the DRC item. Neither has been
+read by sign-off yet.

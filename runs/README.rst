@@ -65,6 +65,12 @@ top_place_8                     ecdc792        placement       -24.1      not re
 top_cts_j                       ecdc792        clock tree      -97.5      -2.97       +5.8    not run   none   56,424    not read
 top_route_8                     ecdc792        GDS             -52.2      -0.17       -63.1   0         0      not read  not read
 top_grid_3                      ec2d595+grid   placement       -44.9      -2.64       not read  not run   none   47,782    not read
+top_close_1                     c2cc881        closing, GDS    +8.1       0.0         +4.5    0         0      not read  not read
+top_signoff_9                   c2cc881        sign-off        met        0           met     0         see rstnot read  not read
+top_place_9                     e1c88db        placement       -35.2      not read    not readnot run   none   46,933    not read
+top_cts_k                       e1c88db        clock tree      -113.0     -1.75       +10.3   not run   none   58,713    not read
+top_cts_l                       4557b3d        clock tree      -28.5      -0.16       +10.3   not run   none   57,081    not read
+top_route_9                     4557b3d        GDS             +13.3      0.0         -12.6   0         0      not read  141,278
 ==============================  =============  ==============  =========  ==========  ======  ========  =====  ========  ============
 
 Records:
@@ -145,6 +151,15 @@ for the flow's stages).
 * ``top_route_8.rst``: the top with each link's middle stages held as one
   block halfway along their path (``top_place_8``, ``top_cts_j``), better
   through global routing and worse once extracted.
+* ``top_close_1.rst``: the top's closing round on ``top_eco_2`` (clock
+  leaves split, delay cells on the scan inputs that sign-off found short,
+  the router's markers rerouted) and its whole sign-off ``top_signoff_9``.
+* ``top_clock_trace.rst``: where ``top_route_8``'s clock lost 41 ps (the
+  trunk's middle net, detoured by the router beside a link block).
+* ``top_route_9.rst``: the top with the FIFO files under the bump column,
+  the link blocks below the trunk's band and the chains stitched again
+  (``top_place_9``, ``top_cts_k``, ``top_cts_l``), pictured in
+  ``pusch_combiner_route_9.png``.
 * ``top_grid_3.rst``: the FIFO register files under the first bump column
   with a grid of their own, built into the flow and judged on the placed
   top with the own solver (``VDD`` 1.71%, ``VSS`` 1.49%, estimates).

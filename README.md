@@ -9,10 +9,11 @@ combined symbols to the equalizer on one 256-bit stream. It is built in ASAP7
 at 1.0625 GHz as four copies of a hardened partition (`combiner_lane`) under a
 top (`pusch_combiner`), with 22 SRAM macros.
 
-![pusch_combiner routed, cell density](runs/pusch_combiner_route_7.png)
+![pusch_combiner routed, cell density](runs/pusch_combiner_route_9.png)
 
-The picture is the routed top (run `top_route_7`): the four partitions stand in a
-row along the north edge, the FIFOs at the west edge, the loop state and
+The picture is the routed top (run `top_route_9`): the four partitions stand in a
+row along the north edge, the FIFO register files at the west edge (three
+under the first bump column), the loop state and
 allocation memories in the middle of the south strip and the merge at the
 east edge. The routed partition is pictured in
 [runs/combiner_lane_routed.png](runs/combiner_lane_routed.png).
@@ -25,21 +26,24 @@ declared at commit 18e48e4 (specification, RTL freeze), with a die of
 840 x 280 um (235,200 um2). One change followed it: the clamps take one
 enable, `u_sequencer/clamp_enable`, which the UPF names (commit c96dbb9).
 
-The top's best layout is `top_eco_2`: `top_route_7` (built by
-`make top-final` on the signed-off partition's views, commit c76fd97) after
-one ECO round by `make top-eco` (commit ecdc792) on sign-off's own
-extraction. A partial sign-off of it (`top_signoff_8`) passes setup at
-every corner and mode, the slew, capacitance and fanout limits, corners,
-parasitics and the RTL pairing, and misses hold only on six scan inputs
-between two links (-21.0 ps at FF on `g_link[3].u_link/first_sym[3]`, SI).
-Its detailed route left 87 markers in the flow's router where the hold
-buffers were packed (`runs/top_eco_2.rst`), and its DRC, LVS and whole
-run were not made. The newest make build, `top_route_8` (commit ecdc792,
-each link's middle stages held as one block), was better through global
-routing but reads -52.2 ps of setup and -63.1 ps of hold once extracted,
-because the scan chains were stitched before the blocks were placed
-(`runs/top_route_8.rst`). The whole sign-off of record for the top is
-still `top_signoff_3` on `top_route_3`.
+The top's best layout is `top_close_1`: `top_route_7` (built by
+`make top-final` on the signed-off partition's views, commit c76fd97)
+after one ECO round (`top_eco_2`, commit ecdc792) and one closing round by
+`make top-close` (commit c2cc881), each on sign-off's own extraction. Its
+whole sign-off (`top_signoff_9`) passes 24 checks, setup (+5.8 ps) and
+hold (+4.5 ps) in every mode at every corner, LVS, routing, electrical and
+the macros among them. It leaves open the static drop of the old grid
+(3.88% `VDD`, 3.66% `VSS`), 54 DRC markers along the clock trunk, whose
+rule was an even multiple of the minimum width, one port register 0.9 ps
+outside its window at FF, and the record of its figures
+(`runs/top_close_1.rst`). The newest make build, `top_route_9` (commit
+4557b3d), moves three FIFO register files under the first bump column
+with a grid of their own, keeps the link blocks below the trunk, stitches
+the scan chains after them, and routed with 0 markers, +13.3 ps of setup
+and -12.6 ps of hold in the flow, and clk_core at 563.0 to 655.9 ps
+(`runs/top_route_9.rst`). Sign-off has not read it, and the trunk's new
+width (commit 35188e1) came after it.
+
 Every open item is listed in `signoff/pending` with its figure, cause and
 the attempts made on it.
 
@@ -70,12 +74,12 @@ described in [runs/](runs/README.rst).
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 0 slew pins over 0.32 ns | `lane_signoff_6` |
 | partition setup, hold (routed) | not negative | +13.3 ps (SS), +7.9 ps (FF) | `lane_signoff_6` |
 | partition clock | 230 ps of tree | 254.7 ps mean at SS with sign-off's `BUFx2` on the clock pin (was 377 ps), 190.3 ps from the pin as the top drives it; skew 63.2 ps, port registers 22.7 ps, clock-pin slew 47.1 ps (TT) | `lane_signoff_6`, slow view of `lane_eco_6` |
-| insertion delay, skew (whole chip, flat) | 595 ps, 100 ps, port registers 30 ps | clk_core 730 to 945 ps (SS), skew 214.5 ps, port registers up to 52.0 ps from their mean; clk_fe skew 19.8 ps, port registers 7.9 ps | `make check-flat-timing` on `top_route_3` and `lane_route_2` |
-| flat timing across the hierarchy (own check) | not negative | func: setup -172.0 ps (SS), hold -54.3 ps (FF); func_cmb_off: -97.1 ps, -54.3 ps; scan_shift: setup met, hold -14.5 ps (FF) | `make check-flat-timing` on `top_route_3` and `lane_route_2` |
-| top to GDS | routed, no DRC marker | 0 markers, 0 antenna violations, 61% utilization (flow's router), built by make | `top_route_7` |
-| top sign-off | SIGNOFF PASS | not signed off: whole run `top_signoff_3` leaves slack, clocks, electrical, ir, rtl, macros, DRC and levels open; on `top_eco_2` the partial run `top_signoff_8` passes electrical, corners, parasitics and rtl, and leaves hold on six scan inputs open (`runs/top_eco_2.rst`) | `top_signoff_3`, `top_signoff_8` |
-| top setup, hold (routed) | not negative | setup met at every corner and mode; hold -21.0 ps (FF), -17.9 ps (TT), -6.8 ps (SS) on 6 scan inputs; was -43.8 ps and -34.4 ps before the ECO round | `top_signoff_8` (on `top_eco_2`), `top_signoff_7` |
-| static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.31%; top VDD 3.88% (worst at the west FIFO register files), VDD_CMB 1.28%, VSS not read (missed); the top of record read 6.35%, 7.86%, 4.83% | `lane_signoff_5`, `top_signoff_8` (on `top_eco_2`), `top_signoff_3` |
+| insertion delay, skew (whole chip, flat) | 595 ps, 100 ps, port registers 30 ps | clk_core up to 725.9 ps (SS), skew 145.3 ps (SS), port registers up to 32.1 ps (SS) and 36.2 ps (FF) from their mean (missed); the flow puts `top_route_9` at 563.0 to 655.9 ps, not yet checked flat | `make checks CHECKS_STAGE=final` on `top_close_1` and `lane_eco_6` |
+| flat timing across the hierarchy (own check) | not negative | func: setup -1.9 ps (SS), hold +4.5 ps (FF); func_cmb_off: +5.8 ps, +4.5 ps; scan_shift: setup met, hold -5.5 ps (SS) and -13.7 ps (FF) on ingress data ports | `make checks CHECKS_STAGE=final` on `top_close_1` and `lane_eco_6` |
+| top to GDS | routed, no DRC marker | 0 router markers, LVS passes; sign-off's DRC finds 54 markers (M6.W.3, M7.W.3) on the trunk's rule; `top_route_9` routed with 0 router markers, 61% utilization, built by make | `top_close_1`, `top_signoff_9`, `top_route_9` |
+| top sign-off | SIGNOFF PASS | not signed off: whole run `top_signoff_9` passes 24 checks and leaves ir, drc, clocks and record open (slack and levels passed, their rows removed) | `top_signoff_9` (on `top_close_1`) |
+| top setup, hold (routed) | not negative | +5.8 ps setup, +4.5 ps hold, every mode and corner | `top_signoff_9` (on `top_close_1`) |
+| static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.31%; top VDD 3.88%, VSS 3.66% (worst at the west FIFO register files), VDD_CMB passes, with the old grid; the new grid of `top_route_9` reads 1.71% and 1.49% in the own solver on the placed top (estimates) | `lane_signoff_5`, `top_signoff_9`, `top_grid_3` |
 | power | | 49.7 mW a partition, 261.9 mW the top with four partitions, in the workload (macros from their views: estimates) | `lane_signoff_5`, `top_signoff_3` |
 | constraints | clean `sdc`, `constrained`, `exceptions` | pass at both levels on the routed layouts | `lane_signoff_4`, `top_signoff_3` |
 | clamps against the UPF | every partition output through one clamp, enabled by the net the UPF names | 720 of 720 pins, each enable traced to `u_sequencer/clamp_enable` in the always-on domain; nine bad cases caught | `make exit-criteria` on the final netlists of `top_eco_2` and `lane_eco_6` |
@@ -83,18 +87,31 @@ described in [runs/](runs/README.rst).
 | BIST | all 22 macros pass | bist_done after 2,577 cycles, bist_fail 0, with the final top and partition netlists; a stuck bit in one word of each macro kind raises bist_fail | `make exit-criteria` on the final netlists of `top_eco_2` and `lane_eco_6` |
 | four-state reset, power-aware sleep | no unknown control output; outputs match the model after wake | pass; the sequencer checked cycle by cycle against its states in 3,226 cycles, the partitions' outputs unknown while off, no output or sequence error; the check's own bad cases caught | `make exit-criteria` on the final netlists of `top_eco_2` and `lane_eco_6` |
 
-The top's open items are hold on six scan inputs between two links, the
-clock targets, the static drop and a clean route after the ECO round. The
-round on `top_eco_2` took setup from -43.8 to met and hold at FF from
--34.4 ps to six scan inputs, but packed its hold buffers beside the
-distributor, where the router left 87 markers. Holding each link's middle
-stages as one block (`top_route_8`) removed the long link paths and
-clock leaves before routing, but moved registers away from their scan
-chain neighbours, which were stitched before placement. Runs `top_cts_a`
-to `top_cts_j` and `top_route_5` to `top_route_8` record what was tried.
+The top's open items are the static drop, which the new grid of
+`top_route_9` addresses, the trunk's DRC markers, the clock targets of the
+flat check and one port register, and recording the figures. The ECO
+round on `top_eco_2` took setup from -43.8 ps to met but left scan inputs
+short and 87 router markers. The closing round found that the flow could
+not read one gate clone's clock net (its flat name holds a slash), took
+the scan inputs' shortfall from sign-off's own reports, split the slow
+clock leaves and rerouted the markers' nets. Runs `top_cts_a` to
+`top_cts_l` and `top_route_5` to `top_route_9` record what was tried.
 
 Known weaknesses:
 
+- The closing round sizes the delay cells of the scan inputs behind one
+  gate clone from sign-off's reports, since the flow's timer read that
+  clone's clock net without parasitics (STA-1650, a flat name with a
+  slash) and saw their hold 75 ps better than sign-off. The round renames
+  such nets, so that later extractions annotate them.
+- The exit criteria and the hand-off views were not run again on
+  `top_close_1`; their figures in the table above come from `top_eco_2`, whose netlist
+  differs by the closing round's 14 leaf buffers and 13 delay cells.
+- `runs/signoff.csv` still holds the figures of `top_signoff_3`, so the
+  record check of `top_signoff_9` fails; a run with `--record` was not made.
+- The design review of the FIFO files' move (findings F1 to F6 in
+  `doc/design_review.rst`) leaves open whether sign-off confirms the own
+  solver's estimate; `top_route_9` has not been read by sign-off.
 - Mutants that survive the bench: `wclk` inverted at one FIFO macro
   (equivalent by a written argument in `tests/proofs`, whose formal proof
   was undecided after 3,000 s), the BIST controller's `fifo_check` stuck at
