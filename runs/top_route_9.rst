@@ -65,6 +65,24 @@ the top's registers fell from 145.7 to 92.9 ps, and its mean lies under
 buffer budget (RSZ-0060). The layout is pictured in
 ``pusch_combiner_route_9.png``.
 
+Flat check
+----------
+
+The project's flat check (``make check-flat-timing CHECKS_STAGE=final``
+with this layout's flow extraction and the partition of ``lane_eco_6``)
+read at SS, before any ECO round::
+
+    flat: FAIL clock clk_core: insertion 661.7 ps over 595 ps
+    flat: FAIL clock clk_core: skew 111.0 ps over 100 ps
+    flat: func         SS setup worst      2.9 ps  total        0.0 ps  PASS
+    flat: func         SS hold  worst     12.4 ps  total        0.0 ps  PASS
+    flat: scan_shift   SS hold  worst     -6.9 ps  total      -97.7 ps  FAIL
+
+Against ``top_close_1`` (725.9 ps, 145.3 ps, port registers 32.1 ps from
+their mean, ``func`` setup -1.9 ps), insertion fell by 64 ps and skew by
+34 ps, and the port registers pass at SS. The FF corner had not finished
+when this was written.
+
 Not done
 --------
 

@@ -74,7 +74,7 @@ described in [runs/](runs/README.rst).
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 0 slew pins over 0.32 ns | `lane_signoff_6` |
 | partition setup, hold (routed) | not negative | +13.3 ps (SS), +7.9 ps (FF) | `lane_signoff_6` |
 | partition clock | 230 ps of tree | 254.7 ps mean at SS with sign-off's `BUFx2` on the clock pin (was 377 ps), 190.3 ps from the pin as the top drives it; skew 63.2 ps, port registers 22.7 ps, clock-pin slew 47.1 ps (TT) | `lane_signoff_6`, slow view of `lane_eco_6` |
-| insertion delay, skew (whole chip, flat) | 595 ps, 100 ps, port registers 30 ps | clk_core up to 725.9 ps (SS), skew 145.3 ps (SS), port registers up to 32.1 ps (SS) and 36.2 ps (FF) from their mean (missed); the flow puts `top_route_9` at 563.0 to 655.9 ps, not yet checked flat | `make checks CHECKS_STAGE=final` on `top_close_1` and `lane_eco_6` |
+| insertion delay, skew (whole chip, flat) | 595 ps, 100 ps, port registers 30 ps | clk_core up to 725.9 ps (SS), skew 145.3 ps (SS), port registers up to 32.1 ps (SS) and 36.2 ps (FF) from their mean (missed); `top_route_9` before its ECO round: insertion 661.7 ps, skew 111.0 ps, port registers pass (SS; FF not finished) | `make checks CHECKS_STAGE=final` on `top_close_1` and on `top_route_9`, each with `lane_eco_6` |
 | flat timing across the hierarchy (own check) | not negative | func: setup -1.9 ps (SS), hold +4.5 ps (FF); func_cmb_off: +5.8 ps, +4.5 ps; scan_shift: setup met, hold -5.5 ps (SS) and -13.7 ps (FF) on ingress data ports | `make checks CHECKS_STAGE=final` on `top_close_1` and `lane_eco_6` |
 | top to GDS | routed, no DRC marker | 0 router markers, LVS passes; sign-off's DRC finds 54 markers (M6.W.3, M7.W.3) on the trunk's rule; `top_route_9` routed with 0 router markers, 61% utilization, built by make | `top_close_1`, `top_signoff_9`, `top_route_9` |
 | top sign-off | SIGNOFF PASS | not signed off: whole run `top_signoff_9` passes 24 checks and leaves ir, drc, clocks and record open (slack and levels passed, their rows removed) | `top_signoff_9` (on `top_close_1`) |
