@@ -69,7 +69,7 @@ S4     whether a packet reaches the next slot depends   serious   packets writte
 S5     the first slot of a bundle feeds a false phase   serious   first touches excluded from the sums, a reference  run ``loop``
        error of about 100 degrees to the loop                     flag in every report, no update without one
 S6     an asynchronously asserted reset changes         serious   every reset synchronized on assertion and          runs ``reset_fe`` and
-       ``s_axis_*_tready`` and ``m_axis_tvalid`` at                release, ports closed on a clock edge              ``reset_core``, sign-off
+       ``s_axis_*_tready`` and ``m_axis_tvalid`` at               release, ports closed on a clock edge              ``reset_core``, sign-off
        any time in a running domain                                                                                  ``crossings``
 C1     port budgets read from the clock pin leave       minor     port delays are set against the clock's mean       sign-off ``timing`` with the built
        egress 40 to 70 ps and ``pwr_sleep_ack`` 140               arrival at the registers, which follows the tree   tree, at both levels

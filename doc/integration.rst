@@ -388,7 +388,6 @@ ir              3.88% on ``VDD`` and 3.66% on ``VSS`` against 2%, at the west FI
                 register files (estimates, on the memories' assumed powers)
 drc             54 markers of M6.W.3 and M7.W.3 along the clock trunk, whose rule
                 was twice the minimum width
-record          the run's figures are not yet recorded in ``runs/signoff.csv``
 flat timing     the project's flat check reads ``func`` setup -1.9 ps at SS,
                 ``scan_shift`` hold -13.7 ps at FF on ingress data ports, and
                 ``clk_core`` at up to 725.9 ps with 145.3 ps of skew

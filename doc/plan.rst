@@ -118,14 +118,14 @@ with quadrant ``q = p div 256`` and index ``i = p mod 256``. The sine table has
 257 entries, ``T[m] = round(32767 * sin(pi * m / 512))`` for ``m`` from 0 to
 256, rounded half away from zero. Cosine ``c`` and sine ``s`` are:
 
-==  ===========  ===========
-q   s            c
-==  ===========  ===========
-0   T[i]         T[256 - i]
-1   T[256 - i]   -T[i]
-2   -T[i]        -T[256 - i]
-3   -T[256 - i]  T[i]
-==  ===========  ===========
+=  ===========  ===========
+q  s            c
+=  ===========  ===========
+0  T[i]         T[256 - i]
+1  T[256 - i]   -T[i]
+2  -T[i]        -T[256 - i]
+3  -T[256 - i]  T[i]
+=  ===========  ===========
 
 Each port sample ``(I, Q)`` is multiplied by ``c - js``::
 
@@ -272,14 +272,14 @@ Angle
 
 ``A[i] = round(2^24 * atan(2^-i) / (2 pi))``:
 
-===  =======  ===  =====  ===  ====  ===  ===
-i    A[i]     i    A[i]   i    A[i]  i    A[i]
-===  =======  ===  =====  ===  ====  ===  ===
-0    2097152  4    166669  8   10430  12  652
-1    1238021  5    83416   9   5215   13  326
-2    654136   6    41718   10  2608   14  163
-3    332050   7    20860   11  1304   15  81
-===  =======  ===  =====  ===  ====  ===  ===
+=  =======  =  ======  ==  =====  ==  ====
+i  A[i]     i  A[i]    i   A[i]   i   A[i]
+=  =======  =  ======  ==  =====  ==  ====
+0  2097152  4  166669  8   10430  12  652
+1  1238021  5  83416   9   5215   13  326
+2  654136   6  41718   10  2608   14  163
+3  332050   7  20860   11  1304   15  81
+=  =======  =  ======  ==  =====  ==  ====
 
 Configuration timing
 --------------------
@@ -319,22 +319,22 @@ has its own synchronizer of ``rst_core_n`` beside its output flip-flops. When
 the pin changes inside the capture window, the merge can enter or leave reset
 one ``clk_core`` cycle apart from the rest of the core.
 
-===========================  ======================================================
-event                        outcome
-===========================  ======================================================
-``rst_fe_n`` alone           Both sides of every FIFO are flushed, ``s_axis_*_tready``
-                             falls at a ``clk_fe`` edge and stays low while the
-                             reset is held. The core keeps its tables, contexts and
-                             loop state. The distributor resynchronizes at the next
-                             slot start.
-``rst_core_n`` alone         The whole core domain is reset, including the
-                             allocation valid bits, and both sides of every FIFO are
-                             flushed. ``m_axis_tvalid`` falls at a ``clk_core``
-                             edge. The sequencer restarts in its sleep state and
-                             wakes the partitions when ``pwr_sleep_req`` is low.
-                             ``s_axis_*_tready`` stays low until the core side is
-                             running again.
-===========================  ======================================================
+====================  =========================================================
+event                 outcome
+====================  =========================================================
+``rst_fe_n`` alone    Both sides of every FIFO are flushed, ``s_axis_*_tready``
+                      falls at a ``clk_fe`` edge and stays low while the
+                      reset is held. The core keeps its tables, contexts and
+                      loop state. The distributor resynchronizes at the next
+                      slot start.
+``rst_core_n`` alone  The whole core domain is reset, including the
+                      allocation valid bits, and both sides of every FIFO are
+                      flushed. ``m_axis_tvalid`` falls at a ``clk_core``
+                      edge. The sequencer restarts in its sleep state and
+                      wakes the partitions when ``pwr_sleep_req`` is low.
+                      ``s_axis_*_tready`` stays low until the core side is
+                      running again.
+====================  =========================================================
 
 No port accepts a transfer while the logic behind it is in reset. The ready
 and valid outputs are gated with the same synchronized reset that the logic
@@ -360,22 +360,22 @@ Power sequence
 The sequencer runs on ``clk_core`` and ``VDD``, and its reset state is
 ``SLEEP``.
 
-=============  ===========================================================  ===========
-state          action and exit                                              ack
-=============  ===========================================================  ===========
-``RUN``        normal traffic; leaves on ``pwr_sleep_req`` high             0
-``STOP``       the distributor finishes the slot in progress and stops      0
-               before the next slot start; leaves when it has stopped and
-               no pass runs
-``TRANSIT``    waits 32 cycles for the beats in the top's pipeline          0
-``DRAIN``      waits until every ``pwr_idle`` is high                       0
-``ISOLATE``    asserts isolation, then closes the partition clock gates     0
-``SLEEP``      isolated, gated and in reset; leaves on ``pwr_sleep_req``    1
-               low
-``WAKE``       partition reset asserted and clock gates open for 16         1
-               cycles
-``RELEASE``    partition reset released, then isolation released            1
-=============  ===========================================================  ===========
+===========  ==========================================================  ===
+state        action and exit                                             ack
+===========  ==========================================================  ===
+``RUN``      normal traffic; leaves on ``pwr_sleep_req`` high            0
+``STOP``     the distributor finishes the slot in progress and stops     0
+             before the next slot start; leaves when it has stopped and
+             no pass runs
+``TRANSIT``  waits 32 cycles for the beats in the top's pipeline         0
+``DRAIN``    waits until every ``pwr_idle`` is high                      0
+``ISOLATE``  asserts isolation, then closes the partition clock gates    0
+``SLEEP``    isolated, gated and in reset; leaves on ``pwr_sleep_req``   1
+             low
+``WAKE``     partition reset asserted and clock gates open for 16        1
+             cycles
+``RELEASE``  partition reset released, then isolation released           1
+===========  ==========================================================  ===
 
 In ``SLEEP`` the distributor still reads every lane, discards data beats and
 parses configuration packets, and no pass runs. Entering ``SLEEP`` clears the
@@ -425,17 +425,17 @@ in the top, 19 in all. A partition's chains leave it through its clamps.
 Partition pipeline
 ------------------
 
-=====================  ====================================================  =======
-unit                   content                                               cycles
-=====================  ====================================================  =======
-input and context      input register, context match, row and word address   2
-phase generator        ``theta + n * f + k * rho``                           2
-sine and cosine        quarter-wave table                                    2
-derotator              eight 16 x 16 products, rounding, saturation          3
-accumulator            bank read, forwarding, add, write-back                5 max
-DMRS correlator        products on the accumulator's read data               3
-output                 output register                                       1
-=====================  ====================================================  =======
+=================  ===================================================  ======
+unit               content                                              cycles
+=================  ===================================================  ======
+input and context  input register, context match, row and word address  2
+phase generator    ``theta + n * f + k * rho``                          2
+sine and cosine    quarter-wave table                                   2
+derotator          eight 16 x 16 products, rounding, saturation         3
+accumulator        bank read, forwarding, add, write-back               5 max
+DMRS correlator    products on the accumulator's read data              3
+output             output register                                      1
+=================  ===================================================  ======
 
 The read of a word is issued with its first beat. The read data are captured
 in the next cycle whether or not the pipeline is stalled, because the macro
@@ -473,26 +473,26 @@ pitches.
 Clocks and budgets
 ------------------
 
-================  =========  ============================  ===================
-clock             period     uncertainty (setup, hold)     source
-================  =========  ============================  ===================
-``clk_core``      941 ps     28 ps, 8 ps                   southwest corner
-``clk_fe``        1017 ps    30 ps, 8 ps                   west edge
-scan shift        10 ns      as above                      both clocks
-================  =========  ============================  ===================
+============  =======  =========================  ================
+clock         period   uncertainty (setup, hold)  source
+============  =======  =========================  ================
+``clk_core``  941 ps   28 ps, 8 ps                southwest corner
+``clk_fe``    1017 ps  30 ps, 8 ps                west edge
+scan shift    10 ns    as above                   both clocks
+============  =======  =========================  ================
 
 The two clocks are asynchronous. Each crossing is a Gray pointer, a
 synchronized reset or a handshake bit through a two-flop synchronizer, and is
 bounded by a maximum delay of one destination period.
 
-=========================  ===========================================
+=========================  ===============================================
 path                       budget at the slow corner
-=========================  ===========================================
+=========================  ===============================================
 ingress pin to flip-flop   1017 - 460 - 30 = 527 ps, no logic before it
 egress flip-flop to pin    941 - 375 - 28 = 538 ps, straight from flops
 ``m_axis_tready`` to flop  941 - 460 - 28 = 453 ps
 handshake pins             941 - 470 - 28 = 443 ps, registered at the pins
-=========================  ===========================================
+=========================  ===============================================
 
 The port delays are given against the mean arrival of each clock at its
 registers, which follows the built tree, so the insertion delay does not
@@ -657,14 +657,14 @@ takes 49.6 mW (run ``lane_signoff_4``), 70.9 mA at 0.7 V, through the six
 ``top_signoff_3``, 261.9 mW less the partitions) comes from 27 ``VDD``
 bumps:
 
-===========  =====  =======  ==================================
+===========  =====  =======  =================================
 rail         bumps  current  per bump
-===========  =====  =======  ==================================
+===========  =====  =======  =================================
 ``VDD_CMB``  24     283 mA   11.8 mA
 ``VDD``      27     91 mA    3.4 mA on average
 ``VSS``      51     374 mA   7.3 mA on average, 11.8 mA over a
                              partition
-===========  =====  =======  ==================================
+===========  =====  =======  =================================
 
 The bumps of one net stand 70.7 um apart on the diagonal, so each feeds about
 5,400 um2 over a partition, the area of a disc of radius b = 41 um. The M8
@@ -713,22 +713,22 @@ centres of the three files under the column lie 6, 39 and 29 um from them
 along the column's ``VDD`` strap on M9. The files' straps take about 30% of
 the M6 tracks over a file, 40% of M5 and 55% of M7.
 
-=====  =========================  ==========  ===========  ===============================
-layer  nets                       width (um)  pitch (um)   extent
-=====  =========================  ==========  ===========  ===============================
-M1/M2  ``VDD``, ``VSS``           rails       0.54         the top's rows
-M5     ``VDD``, ``VSS``           0.12        5.4          the top
-M6     ``VDD``, ``VSS``           0.288       5.4          the top
-M7     ``VDD``, ``VSS``           0.544       10.8         the top outside the partitions
-M7     ``VDD_CMB``, ``VSS``       0.544       5.4          over each partition
-M5     ``VDD``, ``VSS``           0.12        1.08         over each FIFO register file
-M6     ``VDD``, ``VSS``           0.288       2.7          over each FIFO register file
-M7     ``VDD``, ``VSS``           0.544       2.7          over each FIFO register file
-M8     ``VSS``, ``VDD``,          2.0         10 a net     the die, a group on every bump
-       ``VDD_CMB``                                         row
-M9     ``VSS``, ``VDD``,          2.0         10 a net     the die, a group under every
-       ``VDD_CMB``                                         bump column
-=====  =========================  ==========  ===========  ===============================
+=====  ====================  ==========  ==========  ==============================
+layer  nets                  width (um)  pitch (um)  extent
+=====  ====================  ==========  ==========  ==============================
+M1/M2  ``VDD``, ``VSS``      rails       0.54        the top's rows
+M5     ``VDD``, ``VSS``      0.12        5.4         the top
+M6     ``VDD``, ``VSS``      0.288       5.4         the top
+M7     ``VDD``, ``VSS``      0.544       10.8        the top outside the partitions
+M7     ``VDD_CMB``, ``VSS``  0.544       5.4         over each partition
+M5     ``VDD``, ``VSS``      0.12        1.08        over each FIFO register file
+M6     ``VDD``, ``VSS``      0.288       2.7         over each FIFO register file
+M7     ``VDD``, ``VSS``      0.544       2.7         over each FIFO register file
+M8     ``VSS``, ``VDD``,     2.0         10 a net    the die, a group on every bump
+       ``VDD_CMB``                                   row
+M9     ``VSS``, ``VDD``,     2.0         10 a net    the die, a group under every
+       ``VDD_CMB``                                   bump column
+=====  ====================  ==========  ==========  ==============================
 
 For the drop analysis each bump is fed at points 2 um apart along the middle
 of every overlap of its pad with an M9 strap of its net.

@@ -7,71 +7,73 @@ the stage named: ideal clocks through placement, propagated after the clock
 tree, extracted parasitics at GDS. Hold is the fast corner's once there is a
 clock tree. Figures before routing have no overflow or DRC count yet.
 
-==============================  =============  ==============  =========  ==========  ======  ========  =====  ========  ============
-run                             commit         stage reached   WNS (ps)   TNS (ns)    hold    overflow  DRC    cells     area (um2)
-==============================  =============  ==============  =========  ==========  ======  ========  =====  ========  ============
-lane_place_1                    a7d4727        placement       -268.6     -42.3       +26.3   not run   none   79,178    17,749
-lane_place_2                    0c30ccf        placement       -140.4     -16.0       +17.7   not run   none   78,957    17,729
-top_place_1                     0c30ccf        placement       -347.3     -51.5       +20.9   not run   none   46,166    not read
-lane_place_3                    b5618a7        placement       -32.6      -0.03       +18.0   not run   none   78,505    17,674
-top_place_2                     5cb33ad        placement       -68.1      -0.27       +21.2   not run   none   46,828    139,951
-top_place_2, pins moved         5cb33ad+pins   placement       -99.2      -6.6        +19.0   not run   none   46,624    not read
-top_place_3                     7e8a1cb        placement       -14.4      -0.03       +21.9   not run   none   46,712    139,935
-lane_route_1                    b5618a7        GDS             -93.3      -3.9        -28.0   0         0      91,183    18,793
-top_cts_1                       7e8a1cb        global route    -611.0     -56.9       -257.9  0         none   61,116    141,547
-top_cts_2                       7e8a1cb        clock tree      -473.7     -20.3       -182.5  not run   none   60,819    not read
-lane_place_4                    18e48e4        placement       -28.2      -0.61       +17.5   not run   none   78,733    17,684
-top_place_4                     18e48e4        placement       -31.2      -0.87       +39.5   not run   none   46,689    139,957
-top_cts_3 to top_cts_7          18e48e4        clock tree      trees only                     not run   none
-lane_cts_2                      18e48e4        clock tree      -488.4     tree only   -91.2   not run   none
-top_cts_8                       18e48e4        clock tree      -122.4     -9.1        -1.4    not run   none   60,715    not read
-lane_route_2                    18e48e4        GDS             -23.8      -0.12       -0.0    0         0      96,131    19,108
-top_route_1, top_route_2        18e48e4        global route    -143.5     stopped     -34.8   0         none
-lane_signoff_2                  18e48e4        sign-off        -39.4      -0.31       -0.05   0         0      96,131    19,108
-lane_eco_1                      18e48e4        ECO             stopped                        not run   none
-top_route_3                     18e48e4        GDS             -103.3     -3.6        -54.3   0         0      61,432    141,707
-lane_eco_2                      e9539f9        ECO, GDS        +2.0       0           +8.1    0         0      not read  19,112
-lane_signoff_3                  e9539f9        sign-off        -11.3      -0.09       +8.1    0         0      not read  19,112
-lane_eco_3                      06af3c9        ECO, GDS        +2.2       0           +8.0    0         0      not read  19,113
-lane_signoff_4                  06af3c9        sign-off        +2.2       0           +8.0    0         0      96,189    19,113
-top_eco_1                       06af3c9        ECO, GDS        +14.9      0           -88.1   0         0      not read  141,709
-lane_place_5                    2f7c0ca        placement       -28.2      not read    not read  not run   none   78,733    not read
-lane_cts_a to lane_cts_i        fd04206        clock tree      trees only                     not run   none
-top_cts_a, top_cts_b            2f7c0ca        clock tree      trees only                     not run   none
-top_place_5                     bfab0ce        placement       -93.9      not read    not read  not run   none   47,309    not read
-top_place_6                     bfab0ce        placement       -51.4      not read    not read  not run   none   47,051    not read
-lane_route_3                    bfab0ce        GDS             -17.4      -0.06       +2.2    0         0      not read  18,942
-top_cts_c to top_cts_e          bfab0ce        clock tree      -104.1     -2.9        +11.0   not run   none   56,728    not read
-top_cts_f                       02c93c5        clock tree      -70.7      -12.0       +11.0   not run   none   not read  not read
-top_route_4                     02c93c5        global route    stopped, overflow              stopped   none
-top_route_5                     02c93c5        GDS             -129.6     -0.54       -138.5  0         0      not read  not read
-lane_eco_4                      02c93c5        ECO             stopped, DRT-1231              not run   none
-lane_signoff_5                  f6e7b45        sign-off        -17.4      -0.06       +2.2    0         0      not read  18,942
-timer_correlation               3698582        timing only     -17.4      flow matches sign-off to 1.6 ps  none   none
-top_cts_g                       3698582        clock tree      trunk on M4 and M5, stopped    not run   none
-lane_eco_5                      3698582        ECO             stopped, DRC report path       not run   none
-lane_eco_6                      12e90c7        GDS             +13.3      0.0         +7.9    0         0      94,105    not read
-lane_signoff_6                  12e90c7        sign-off        +13.3      0.0         +7.9    0         0      94,105    not read
-top_cts_h                       12e90c7        clock tree      -74.4      -0.92       +11.0   not run   none   56,028    not read
-top_route_6                     12e90c7        GDS             -56.2      -0.29       -57.2   0         0      not read  141,206
-top_signoff_6                   12e90c7        sign-off        -56.2      -0.29       -45.0   0         not run  not read  not read
-top_place_7                     81c4c01        placement       -94.2      not read    not read  not run   none   47,521    not read
-top_cts_i                       c76fd97        clock tree      -80.8      -1.20       +10.6   not run   none   not read  not read
-top_route_7                     c76fd97        GDS             -43.8      -0.12       -34.4   0         0      not read  141,294
-top_signoff_7                   c76fd97        sign-off        -43.8      -0.12       -34.4   0         not run  not read  not read
-top_eco_2                       ecdc792        ECO, GDS        -11.6      -0.01       +7.7    0         87       not read  not read
-top_signoff_8                   ecdc792        sign-off        met        0           -21.0   0         not run  not read  not read
-top_place_8                     ecdc792        placement       -24.1      not read    not read  not run   none   47,924    not read
-top_cts_j                       ecdc792        clock tree      -97.5      -2.97       +5.8    not run   none   56,424    not read
-top_route_8                     ecdc792        GDS             -52.2      -0.17       -63.1   0         0      not read  not read
-top_grid_3                      ec2d595+grid   placement       -44.9      -2.64       not read  not run   none   47,782    not read
-top_close_1                     c2cc881        closing, GDS    +8.1       0.0         +4.5    0         0      not read  not read
-top_signoff_9                   c2cc881        sign-off        met        0           met     0         see rstnot read  not read
-top_place_9                     e1c88db        placement       -35.2      not read    not readnot run   none   46,933    not read
-top_cts_k                       e1c88db        clock tree      -113.0     -1.75       +10.3   not run   none   58,713    not read
-top_cts_l                       4557b3d        clock tree      -28.5      -0.16       +10.3   not run   none   57,081    not read
-top_route_9                     4557b3d        GDS             +13.3      0.0         -12.6   0         0      not read  141,278
-==============================  =============  ==============  =========  ==========  ======  ========  =====  ========  ============
+========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
+run                       commit        stage reached  WNS (ps)                     TNS (ns)                         hold      overflow  DRC      cells     area (um2)
+========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
+lane_place_1              a7d4727       placement      -268.6                       -42.3                            +26.3     not run   none     79,178    17,749
+lane_place_2              0c30ccf       placement      -140.4                       -16.0                            +17.7     not run   none     78,957    17,729
+top_place_1               0c30ccf       placement      -347.3                       -51.5                            +20.9     not run   none     46,166    not read
+lane_place_3              b5618a7       placement      -32.6                        -0.03                            +18.0     not run   none     78,505    17,674
+top_place_2               5cb33ad       placement      -68.1                        -0.27                            +21.2     not run   none     46,828    139,951
+top_place_2, pins moved   5cb33ad+pins  placement      -99.2                        -6.6                             +19.0     not run   none     46,624    not read
+top_place_3               7e8a1cb       placement      -14.4                        -0.03                            +21.9     not run   none     46,712    139,935
+lane_route_1              b5618a7       GDS            -93.3                        -3.9                             -28.0     0         0        91,183    18,793
+top_cts_1                 7e8a1cb       global route   -611.0                       -56.9                            -257.9    0         none     61,116    141,547
+top_cts_2                 7e8a1cb       clock tree     -473.7                       -20.3                            -182.5    not run   none     60,819    not read
+lane_place_4              18e48e4       placement      -28.2                        -0.61                            +17.5     not run   none     78,733    17,684
+top_place_4               18e48e4       placement      -31.2                        -0.87                            +39.5     not run   none     46,689    139,957
+top_cts_3 to top_cts_7    18e48e4       clock tree     trees only                                                              not run   none
+lane_cts_2                18e48e4       clock tree     -488.4                       tree only                        -91.2     not run   none
+top_cts_8                 18e48e4       clock tree     -122.4                       -9.1                             -1.4      not run   none     60,715    not read
+lane_route_2              18e48e4       GDS            -23.8                        -0.12                            -0.0      0         0        96,131    19,108
+top_route_1, top_route_2  18e48e4       global route   -143.5                       stopped                          -34.8     0         none
+lane_signoff_2            18e48e4       sign-off       -39.4                        -0.31                            -0.05     0         0        96,131    19,108
+lane_eco_1                18e48e4       ECO            stopped                                                                 not run   none
+top_route_3               18e48e4       GDS            -103.3                       -3.6                             -54.3     0         0        61,432    141,707
+lane_eco_2                e9539f9       ECO, GDS       +2.0                         0                                +8.1      0         0        not read  19,112
+lane_signoff_3            e9539f9       sign-off       -11.3                        -0.09                            +8.1      0         0        not read  19,112
+lane_eco_3                06af3c9       ECO, GDS       +2.2                         0                                +8.0      0         0        not read  19,113
+lane_signoff_4            06af3c9       sign-off       +2.2                         0                                +8.0      0         0        96,189    19,113
+top_eco_1                 06af3c9       ECO, GDS       +14.9                        0                                -88.1     0         0        not read  141,709
+lane_place_5              2f7c0ca       placement      -28.2                        not read                         not read  not run   none     78,733    not read
+lane_cts_a to lane_cts_i  fd04206       clock tree     trees only                                                              not run   none
+top_cts_a, top_cts_b      2f7c0ca       clock tree     trees only                                                              not run   none
+top_place_5               bfab0ce       placement      -93.9                        not read                         not read  not run   none     47,309    not read
+top_place_6               bfab0ce       placement      -51.4                        not read                         not read  not run   none     47,051    not read
+lane_route_3              bfab0ce       GDS            -17.4                        -0.06                            +2.2      0         0        not read  18,942
+top_cts_c to top_cts_e    bfab0ce       clock tree     -104.1                       -2.9                             +11.0     not run   none     56,728    not read
+top_cts_f                 02c93c5       clock tree     -70.7                        -12.0                            +11.0     not run   none     not read  not read
+top_route_4               02c93c5       global route   stopped, overflow                                                       stopped   none
+top_route_5               02c93c5       GDS            -129.6                       -0.54                            -138.5    0         0        not read  not read
+lane_eco_4                02c93c5       ECO            stopped, DRT-1231                                                       not run   none
+lane_signoff_5            f6e7b45       sign-off       -17.4                        -0.06                            +2.2      0         0        not read  18,942
+timer_correlation         3698582       timing only    -17.4                        flow matches sign-off to 1.6 ps                      none     none
+top_cts_g                 3698582       clock tree     trunk on M4 and M5, stopped                                             not run   none
+lane_eco_5                3698582       ECO            stopped, DRC report path                                                not run   none
+lane_eco_6                12e90c7       GDS            +13.3                        0.0                              +7.9      0         0        94,105    not read
+lane_signoff_6            12e90c7       sign-off       +13.3                        0.0                              +7.9      0         0        94,105    not read
+top_cts_h                 12e90c7       clock tree     -74.4                        -0.92                            +11.0     not run   none     56,028    not read
+top_route_6               12e90c7       GDS            -56.2                        -0.29                            -57.2     0         0        not read  141,206
+top_signoff_6             12e90c7       sign-off       -56.2                        -0.29                            -45.0     0         not run  not read  not read
+top_place_7               81c4c01       placement      -94.2                        not read                         not read  not run   none     47,521    not read
+top_cts_i                 c76fd97       clock tree     -80.8                        -1.20                            +10.6     not run   none     not read  not read
+top_route_7               c76fd97       GDS            -43.8                        -0.12                            -34.4     0         0        not read  141,294
+top_signoff_7             c76fd97       sign-off       -43.8                        -0.12                            -34.4     0         not run  not read  not read
+top_eco_2                 ecdc792       ECO, GDS       -11.6                        -0.01                            +7.7      0         87       not read  not read
+top_signoff_8             ecdc792       sign-off       met                          0                                -21.0     0         not run  not read  not read
+top_place_8               ecdc792       placement      -24.1                        not read                         not read  not run   none     47,924    not read
+top_cts_j                 ecdc792       clock tree     -97.5                        -2.97                            +5.8      not run   none     56,424    not read
+top_route_8               ecdc792       GDS            -52.2                        -0.17                            -63.1     0         0        not read  not read
+top_grid_3                ec2d595+grid  placement      -44.9                        -2.64                            not read  not run   none     47,782    not read
+top_close_1               c2cc881       closing, GDS   +8.1                         0.0                              +4.5      0         0        not read  not read
+top_signoff_9             c2cc881       sign-off       met                          0                                met       0         54       not read  not read
+top_place_9               e1c88db       placement      -35.2                        not read                         not read  not run   none     46,933    not read
+top_cts_k                 e1c88db       clock tree     -113.0                       -1.75                            +10.3     not run   none     58,713    not read
+top_cts_l                 4557b3d       clock tree     -28.5                        -0.16                            +10.3     not run   none     57,081    not read
+top_route_9               4557b3d       GDS            +13.3                        0.0                              -12.6     0         0        not read  141,278
+top_record_9              c3e8587       sign-off       met                          0                                met       0         not run  not read  not read
+top_route_10              c3e8587       GDS            +7.7                         0.0                              -21.8     0         0        not read  not read
+========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
 
 Records:
 
@@ -118,6 +120,7 @@ The pictures are written by ``flow/scripts/picture.tcl``:
 (``PICTURE_DB=... PICTURE_PNG=... QT_QPA_PLATFORM=offscreen openroad -no_init
 -exit flow/scripts/picture.tcl``, with ``FLOW_LEVEL`` and ``FLOW_OUT`` set as
 for the flow's stages).
+
 * ``lane_cts_trials.rst``: where the partition's 377 ps of insertion went,
   and the trials that took its tree to 235 ps on the estimate.
 * ``top_cts_trials.rst``: the top's repeated trunk and taps, the taps of the
@@ -163,4 +166,6 @@ for the flow's stages).
 * ``top_grid_3.rst``: the FIFO register files under the first bump column
   with a grid of their own, built into the flow and judged on the placed
   top with the own solver (``VDD`` 1.71%, ``VSS`` 1.49%, estimates).
+* ``top_record_9.rst``: the figures of ``top_close_1`` written to
+  ``signoff.csv`` by a run of the four checks that give them.
 

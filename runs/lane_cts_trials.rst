@@ -1,5 +1,5 @@
 Partition clock tree trials (lane_cts_a to lane_cts_i)
-=====================================================
+======================================================
 
 The partition was placed again at commit 2f7c0ca (setup -28.2 ps at
 placement, ideal clocks) and its tree was built alone in eight trials on
@@ -32,9 +32,9 @@ every port, the clock included, from a ``BUFx2`` at most, so the
 constraints went back to ``BUFx2`` after the tree was built, and the
 routed partition's figure carries that driver again.
 
-=====  ==================================================  ==============  ===========
-trial  change                                              insertion (ps)  range (ps)
-=====  ==================================================  ==============  ===========
+=====  ===================================================  ==============  ==========
+trial  change                                               insertion (ps)  range (ps)
+=====  ===================================================  ==============  ==========
 a      SLVT tree and gates, else as ``lane_route_2``        322.1           304 to 378
 b      leaf clusters of 20 over 50 um                       309.9           290 to 354
 c      pipeline gate on the pin's net, 9 delay buffers off  250.2           217 to 317
@@ -43,7 +43,7 @@ f      as e, leaf clusters of 20 over 50 um                 242.4           222 
 g      as e, delay buffers taken off by rounding            235.1           216 to 277
 h      as g, ``BUFx24`` leaf buffers                        238.1           220 to 284
 i      as g, gates clustered 40 over 200 um                 240.7           213 to 276
-=====  ==================================================  ==============  ===========
+=====  ===================================================  ==============  ==========
 
 Trial g is the flow's setting. Its 235 ps is on M5's wire resistance. The
 tree's upper nets route with double width and spacing on M5 and M6, which

@@ -10,23 +10,23 @@ setup repair cannot mend skew. All missed the specification's spread. The
 register figures are the stage's own report, after the buffers that delay
 the top's registers to the partitions' mean.
 
-======================  ===========  =========================  ============  ==============
-run                     gates        tree of the gates          partition     top registers
-                                                                pins (ps)     (ps, slow, with
-                                                                              the balancing
-                                                                              buffers)
-======================  ===========  =========================  ============  ==============
-``top_cts_3``           cloned to    tree builder's own         441 to 899    896 to 1220
-                        64 a group
-``top_cts_4``           cloned to    taken off, hung above the  558 to 560    752 to 1150
-                        32           nearest leaf
-``top_cts_5``           cloned to    as 4, at most 16 loads     558 to 560    706 to 1250
-                        32           a net
-``top_cts_6``           cloned to    hung on the nearest leaf,  558 to 560    704 to 1310
-                        32           two a leaf
-``top_cts_7``           cloned to    tree builder's own         560 to 562    827 to 1152
-                        64
-======================  ===========  =========================  ============  ==============
+=============  ==========  =========================  ==========  ===============
+run            gates       tree of the gates          partition   top registers
+                                                      pins (ps)   (ps, slow, with
+                                                                  the balancing
+                                                                  buffers)
+=============  ==========  =========================  ==========  ===============
+``top_cts_3``  cloned to   tree builder's own         441 to 899  896 to 1220
+               64 a group
+``top_cts_4``  cloned to   taken off, hung above the  558 to 560  752 to 1150
+               32          nearest leaf
+``top_cts_5``  cloned to   as 4, at most 16 loads     558 to 560  706 to 1250
+               32          a net
+``top_cts_6``  cloned to   hung on the nearest leaf,  558 to 560  704 to 1310
+               32          two a leaf
+``top_cts_7``  cloned to   tree builder's own         560 to 562  827 to 1152
+               64
+=============  ==========  =========================  ==========  ===============
 
 What each showed, from the clock arrival probe
 (``flow/scripts/probe_tree.tcl`` on the stage's ``cts_tree`` database: the
@@ -60,14 +60,14 @@ on scan inputs whose neighbours in the chain are clocked 300 ps apart.
 Three tree-builder settings were then tried side by side on the same
 placement (``FLOW_CTS_ARGS``, tree figures only, ``FLOW_CTS_TREE_ONLY=1``):
 
-==============================================  ==================  ===========
-options                                         top registers (ps)  tree hold
-==============================================  ==================  ===========
-no long-wire repair (``top_cts_8a``)            808 to 1,236        -454.2 ps
-clusters of 20 sinks and 40 um (``top_cts_8b``) 827 to 1,018        -203.1 ps
-clusters of 50 um, buffers 100 um apart         823 to 1,016        -161.5 ps
+============================================================  ==================  =========
+options                                                       top registers (ps)  tree hold
+============================================================  ==================  =========
+no long-wire repair (``top_cts_8a``)                          808 to 1,236        -454.2 ps
+clusters of 20 sinks and 40 um (``top_cts_8b``) 827 to 1,018                      -203.1 ps
+clusters of 50 um, buffers 100 um apart                       823 to 1,016        -161.5 ps
 (``top_cts_8``)
-==============================================  ==================  ===========
+============================================================  ==================  =========
 
 ``top_cts_8``'s options are now the stage's. Its worst setup before repair
 (-748.6 ps) was the stall register's net into the link and distributor
