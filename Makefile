@@ -41,7 +41,8 @@ ci: model-check bench ci-place early floorplan-check
 # Both levels to GDS and through their ECO rounds, which repair on sign-off's
 # own extraction of the routed layout, and the top through its closing
 # round on the extraction of its ECO round; then the whole sign-off of each
-# and the own checks.
+# and the own checks. The closing round reads sign-off's timing reports of
+# the ECO round's layout too, so that run includes the slack check.
 signoff: lane-final
 	$(SIGNOFF) run $(LANE) -j $(JOBS) --only parasitics --out build/signoff/combiner_lane_route
 	$(MAKE) lane-eco
@@ -49,7 +50,7 @@ signoff: lane-final
 	$(MAKE) top-final
 	$(SIGNOFF) run $(TOP) -j $(JOBS) --only parasitics --out build/signoff/pusch_combiner_route
 	$(MAKE) top-eco
-	$(SIGNOFF) run $(TOP) -j $(JOBS) --only parasitics --out build/signoff/pusch_combiner_eco
+	$(SIGNOFF) run $(TOP) -j $(JOBS) --only parasitics,slack --out build/signoff/pusch_combiner_eco
 	$(MAKE) top-close
 	$(SIGNOFF) run $(TOP) -j $(JOBS) --out build/signoff/pusch_combiner
 	$(MAKE) checks CHECKS_STAGE=final
