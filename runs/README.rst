@@ -73,6 +73,9 @@ top_cts_l                 4557b3d       clock tree     -28.5                    
 top_route_9               4557b3d       GDS            +13.3                        0.0                              -12.6     0         0        not read  141,278
 top_record_9              c3e8587       sign-off       met                          0                                met       0         not run  not read  not read
 top_route_10              c3e8587       GDS            +7.7                         0.0                              -21.8     0         0        not read  not read
+top_route_10_phys         c3e8587       sign-off, ir   not run                                                       not run   not run   see rst  not read  not read
+top_eco_3                 c3e8587       ECO, GDS       +6.7                         0                                +8.0      0         211      not read  not read
+top_close_2               c3e8587       closing, GDS   +7.2                         0.0                              +3.7      0         0        not read  not read
 ========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
 
 Records:
@@ -168,4 +171,9 @@ for the flow's stages).
   top with the own solver (``VDD`` 1.71%, ``VSS`` 1.49%, estimates).
 * ``top_record_9.rst``: the figures of ``top_close_1`` written to
   ``signoff.csv`` by a run of the four checks that give them.
+* ``top_route_10.rst``: the top rebuilt from its tree with the trunk at
+  three times the minimum width, sign-off's static drop and DRC of it
+  (``top_route_10_phys``), its ECO round (``top_eco_3``, read by sign-off's
+  slack check) and closing round (``top_close_2``), and the flat check,
+  pictured in ``pusch_combiner_route_10.png``.
 

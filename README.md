@@ -9,13 +9,13 @@ combined symbols to the equalizer on one 256-bit stream. It is built in ASAP7
 at 1.0625 GHz as four copies of a hardened partition (`combiner_lane`) under a
 top (`pusch_combiner`), with 22 SRAM macros.
 
-![pusch_combiner routed, cell density](runs/pusch_combiner_route_9.png)
+![pusch_combiner routed, cell density](runs/pusch_combiner_route_10.png)
 
-The picture is the routed top (run `top_route_9`): the four partitions stand in a
-row along the north edge, the FIFO register files at the west edge (three
-under the first bump column), the loop state and
-allocation memories in the middle of the south strip and the merge at the
-east edge. The routed partition is pictured in
+The picture is the routed top after its closing round (run `top_close_2`):
+the four partitions stand in a row along the north edge, the FIFO register
+files at the west edge (three under the first bump column), the loop state
+and allocation memories in the middle of the south strip and the merge at
+the east edge. The routed partition is pictured in
 [runs/combiner_lane_routed.png](runs/combiner_lane_routed.png).
 
 The partition `combiner_lane` is signed off: its whole sign-off run
@@ -36,13 +36,16 @@ the macros among them. It leaves open the static drop of the old grid
 (3.88% `VDD`, 3.66% `VSS`), 54 DRC markers along the clock trunk, whose
 rule was an even multiple of the minimum width, one port register 0.9 ps
 outside its window at FF (`runs/top_close_1.rst`). Its figures were
-recorded in `runs/signoff.csv` by run `top_record_9`. The newest make build, `top_route_9` (commit
-4557b3d), moves three FIFO register files under the first bump column
-with a grid of their own, keeps the link blocks below the trunk, stitches
-the scan chains after them, and routed with 0 markers, +13.3 ps of setup
-and -12.6 ps of hold in the flow, and clk_core at 563.0 to 655.9 ps
-(`runs/top_route_9.rst`). Sign-off has not read it, and the trunk's new
-width (commit 35188e1) came after it.
+recorded in `runs/signoff.csv` by run `top_record_9`. The newest top, `top_close_2`, is `top_route_10`
+(`make FLOW_OUT=build/flow_n top-final`, commit c3e8587: the FIFO files
+under the first bump column with a grid of their own, the link blocks
+below the trunk, the trunk at three times the minimum width) after one ECO
+round (`top_eco_3`) and one closing round (`top_close_2`), as `make
+signoff` runs them. Sign-off has read parts of it: setup +6.7 ps and hold
++8.0 ps in every mode and corner after the ECO round (`top_eco_3`), a
+static drop of 2.26% on `VDD` (1.95% on `VSS`, passing) and no marker of
+M6.W.3 or M7.W.3 in the DRC windows read so far (`top_route_10_phys`).
+Its whole sign-off has not run (`runs/top_route_10.rst`).
 
 Every open item is listed in `signoff/pending` with its figure, cause and
 the attempts made on it.
@@ -74,12 +77,12 @@ described in [runs/](runs/README.rst).
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 0 slew pins over 0.32 ns | `lane_signoff_6` |
 | partition setup, hold (routed) | not negative | +13.3 ps (SS), +7.9 ps (FF) | `lane_signoff_6` |
 | partition clock | 230 ps of tree | 254.7 ps mean at SS with sign-off's `BUFx2` on the clock pin (was 377 ps), 190.3 ps from the pin as the top drives it; skew 63.2 ps, port registers 22.7 ps, clock-pin slew 47.1 ps (TT) | `lane_signoff_6`, slow view of `lane_eco_6` |
-| insertion delay, skew (whole chip, flat) | 595 ps, 100 ps, port registers 30 ps | clk_core up to 725.9 ps (SS), skew 145.3 ps (SS), port registers up to 32.1 ps (SS) and 36.2 ps (FF) from their mean (missed); `top_route_9` before its ECO round: insertion 661.7 ps, skew 111.0 ps, port registers pass (SS; FF not finished) | `make checks CHECKS_STAGE=final` on `top_close_1` and on `top_route_9`, each with `lane_eco_6` |
-| flat timing across the hierarchy (own check) | not negative | func: setup -1.9 ps (SS), hold +4.5 ps (FF); func_cmb_off: +5.8 ps, +4.5 ps; scan_shift: setup met, hold -5.5 ps (SS) and -13.7 ps (FF) on ingress data ports | `make checks CHECKS_STAGE=final` on `top_close_1` and `lane_eco_6` |
-| top to GDS | routed, no DRC marker | 0 router markers, LVS passes; sign-off's DRC finds 54 markers (M6.W.3, M7.W.3) on the trunk's rule; `top_route_9` routed with 0 router markers, 61% utilization, built by make | `top_close_1`, `top_signoff_9`, `top_route_9` |
+| insertion delay, skew (whole chip, flat) | 595 ps, 100 ps, port registers 30 ps | `top_eco_3`: clk_core up to 647.8 ps (SS), skew 106.2 ps (SS) and 125.6 ps (FF), missed; port registers within 12.7 ps (SS) and 10.8 ps (FF) of their mean, met. `top_close_1`: 725.9 ps, 145.3 ps, port registers 32.1 ps and 36.2 ps | `make check-flat-timing CHECKS_STAGE=final` on `top_eco_3` and on `top_close_1`, each with `lane_eco_6` |
+| flat timing across the hierarchy (own check) | not negative | `top_eco_3`: func setup -16.4 ps (SS, one scan input that sign-off passes at +6.7 ps), hold +7.9 ps (FF); func_cmb_off +11.9 ps, +8.0 ps; scan_shift setup met, hold -8.1 ps (SS) and -16.2 ps (FF) on ingress data ports (missed). `top_close_1`: func setup -1.9 ps, scan_shift hold -13.7 ps (FF) | `make check-flat-timing CHECKS_STAGE=final` on `top_eco_3` and on `top_close_1`, each with `lane_eco_6` |
+| top to GDS | routed, no DRC marker | 0 router markers, LVS passes; sign-off's DRC finds 54 markers (M6.W.3, M7.W.3) on the trunk's rule; `top_close_2` routed with 0 router markers, built by make; sign-off's DRC of `top_route_10` (before its ECO round) finds no M6.W.3 or M7.W.3 marker in the windows read at this commit | `top_close_1`, `top_signoff_9`, `top_close_2`, `top_route_10_phys` |
 | top sign-off | SIGNOFF PASS | not signed off: whole run `top_signoff_9` passes 24 checks and leaves ir, drc, clocks and record open (slack and levels passed, their rows removed); its figures were recorded afterwards by `top_record_9` | `top_signoff_9` (on `top_close_1`) |
-| top setup, hold (routed) | not negative | +5.8 ps setup, +4.5 ps hold, every mode and corner | `top_signoff_9` (on `top_close_1`) |
-| static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.31%; top VDD 3.88%, VSS 3.66% (worst at the west FIFO register files), VDD_CMB passes, with the old grid; the new grid of `top_route_9` reads 1.71% and 1.49% in the own solver on the placed top (estimates) | `lane_signoff_5`, `top_signoff_9`, `top_grid_3` |
+| top setup, hold (routed) | not negative | +5.8 ps setup, +4.5 ps hold, every mode and corner (`top_close_1`); +6.7 ps and +8.0 ps after the ECO round of the newest top (`top_eco_3`) | `top_signoff_9`, `top_eco_3` (slack only) |
+| static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.31%; top VDD 3.88%, VSS 3.66% (worst at the west FIFO register files), VDD_CMB passes, with the old grid; the new grid reads 2.26% on VDD (missed, lane 2's FIFO file) and 1.95% on VSS in sign-off on `top_route_10` (own solver on the placed top: 1.71% and 1.49%); all estimates on the memories' assumed powers | `lane_signoff_5`, `top_signoff_9`, `top_route_10_phys`, `top_grid_3` |
 | power | | 49.7 mW a partition, 261.9 mW the top with four partitions, in the workload (macros from their views: estimates) | `lane_signoff_5`, `top_signoff_3` |
 | constraints | clean `sdc`, `constrained`, `exceptions` | pass at both levels on the routed layouts | `lane_signoff_4`, `top_signoff_3` |
 | clamps against the UPF | every partition output through one clamp, enabled by the net the UPF names | 720 of 720 pins, each enable traced to `u_sequencer/clamp_enable` in the always-on domain; nine bad cases caught | `make exit-criteria` on the final netlists of `top_eco_2` and `lane_eco_6` |
@@ -88,14 +91,14 @@ described in [runs/](runs/README.rst).
 | four-state reset, power-aware sleep | no unknown control output; outputs match the model after wake | pass; the sequencer checked cycle by cycle against its states in 3,226 cycles, the partitions' outputs unknown while off, no output or sequence error; the check's own bad cases caught | `make exit-criteria` on the final netlists of `top_eco_2` and `lane_eco_6` |
 
 The top's open items are the static drop, which the new grid of
-`top_route_9` addresses, the trunk's DRC markers, the clock targets of the
+`top_route_10` brings to 2.26% on `VDD`, the trunk's DRC markers, the clock targets of the
 flat check and one port register. The ECO
 round on `top_eco_2` took setup from -43.8 ps to met but left scan inputs
 short and 87 router markers. The closing round found that the flow could
 not read one gate clone's clock net (its flat name holds a slash), took
 the scan inputs' shortfall from sign-off's own reports, split the slow
 clock leaves and rerouted the markers' nets. Runs `top_cts_a` to
-`top_cts_l` and `top_route_5` to `top_route_9` record what was tried.
+`top_cts_l` and `top_route_5` to `top_route_10` record what was tried.
 
 Known weaknesses:
 
@@ -113,7 +116,7 @@ Known weaknesses:
   check was not made again after it.
 - The design review of the FIFO files' move (findings F1 to F6 in
   `doc/design_review.rst`) leaves open whether sign-off confirms the own
-  solver's estimate; `top_route_9` has not been read by sign-off.
+  solver's estimate; sign-off read 1.32 times the own solver on `top_route_10`.
 - Mutants that survive the bench: `wclk` inverted at one FIFO macro
   (equivalent by a written argument in `tests/proofs`, whose formal proof
   was undecided after 3,000 s), the BIST controller's `fifo_check` stuck at
