@@ -380,25 +380,30 @@ The top is not signed off. Every item still open stands in the pending list
 (``signoff/pending``) with its figure and cause:
 
 ==============  ======================================================================
-item            state (run ``top_signoff_9`` on ``top_close_1`` unless named)
+item            state
 ==============  ======================================================================
-clocks          one ``clk_core`` port register 47.97 ps from the mean arrival at FF
-                against 47.05 ps; every other clock item passes
-ir              3.88% on ``VDD`` and 3.66% on ``VSS`` against 2%, at the west FIFO
-                register files (estimates, on the memories' assumed powers)
-drc             54 markers of M6.W.3 and M7.W.3 along the clock trunk, whose rule
-                was twice the minimum width
-flat timing     the project's flat check reads ``func`` setup -1.9 ps at SS,
-                ``scan_shift`` hold -13.7 ps at FF on ingress data ports, and
-                ``clk_core`` at up to 725.9 ps with 145.3 ps of skew
+clocks          on ``top_close_1`` (whole sign-off ``top_signoff_9``), one
+                ``clk_core`` port register 47.97 ps from the mean arrival at FF
+                against 47.05 ps; every other clock item passes. Not yet read by
+                sign-off on ``top_close_2``
+ir              2.26% on ``VDD`` against 2% at lane 2's FIFO register file, 1.95%
+                on ``VSS`` (``top_route_10``, whose grid ``top_close_2`` keeps;
+                3.88% and 3.66% on ``top_close_1``), estimates on the memories'
+                assumed powers
+drc             54 markers of M6.W.3 and M7.W.3 along the clock trunk of
+                ``top_close_1``, whose rule was twice the minimum width; the trunk
+                is now three times the minimum width (``top_route_10``)
+flat timing     the project's flat check of ``top_eco_3`` reads ``func`` setup
+                -16.4 ps at SS on one scan input, ``scan_shift`` hold -8.1 ps (SS)
+                and -16.2 ps (FF) on ingress data ports, and ``clk_core`` at up to
+                647.8 ps with 106.2 ps of skew (125.6 ps at FF)
 mutants         two of 30 mutants survive the top's testbench, and a third changes
                 only ignored loop state bits
 ==============  ======================================================================
 
-Setup and hold pass in every mode at every corner, as do LVS, routing,
-electrical limits and the macros. The layout built after it
-(``top_route_9``) moves three FIFO register files under the first bump
-column with a grid of their own, aimed at the IR item, and puts
-``clk_core`` at 563.0 to 655.9 ps in the flow. The trunk's rule is now
-three times the minimum width, aimed at the DRC item. Neither has been
-read by sign-off yet.
+On ``top_close_1`` setup and hold pass in every mode at every corner, as
+do LVS, routing, electrical limits and the macros. The newest top,
+``top_close_2``, moves three FIFO register files under the first bump
+column with a grid of their own and widens the trunk's rule; sign-off's
+slack check passed its ECO round's layout (``top_eco_3``: setup +6.7 ps,
+hold +8.0 ps), and its whole sign-off has not run.
