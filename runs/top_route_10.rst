@@ -142,4 +142,16 @@ partition's tree adds up to about 256 ps to its latest sink (budget
 view at +6.7 ps. The ``scan_shift`` hold misses are the ingress data ports
 into the FIFOs' first registers, against a reference register clocked
 19 ps earlier than the capturing one in the ``clk_fe`` tree; sign-off
-passes the same ports. Neither difference was traced further.
+passes the same ports. In ``scan_shift`` the flat session clocks only 438
+of the 1,462 ``clk_fe`` register pins (4,679 of 51,252 on ``clk_core``)::
+
+    flat: clock clk_fe scan_shift FF: 438 register clock pins, insertion 92.2 to 102.8 ps, mean 98.0, skew 10.6 ps
+
+since OpenSTA passes no clock edge through a clock gate whose SE is held
+at 1. The SDC's mean arrival, and with it the ingress ports' reference
+register, then stands about 20 ps earlier than in ``func`` (121.0 ps at
+FF), while sign-off, which times those registers, references the ports to
+``g_ingress[1].u_fifo/g_side[12].side_word[2]`` as in ``func``. That is
+the cause of the flat check's ``scan_shift`` hold misses; the check was
+not changed in this run. The ``func`` setup difference (the partition
+flat against its view) was not traced.
