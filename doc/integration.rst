@@ -390,9 +390,6 @@ ir              2.26% on ``VDD`` against 2% at lane 2's FIFO register file, 1.95
                 on ``VSS`` (``top_route_10``, whose grid ``top_close_2`` keeps;
                 3.88% and 3.66% on ``top_close_1``), estimates on the memories'
                 assumed powers
-drc             54 markers of M6.W.3 and M7.W.3 along the clock trunk of
-                ``top_close_1``, whose rule was twice the minimum width; the trunk
-                is now three times the minimum width (``top_route_10``)
 flat timing     the project's flat check of ``top_eco_3`` reads ``func`` setup
                 -16.4 ps at SS on one scan input, ``scan_shift`` hold -8.1 ps (SS)
                 and -16.2 ps (FF) on ingress data ports, and ``clk_core`` at up to
@@ -404,6 +401,7 @@ mutants         two of 30 mutants survive the top's testbench, and a third chang
 On ``top_close_1`` setup and hold pass in every mode at every corner, as
 do LVS, routing, electrical limits and the macros. The newest top,
 ``top_close_2``, moves three FIFO register files under the first bump
-column with a grid of their own and widens the trunk's rule; sign-off's
+column with a grid of their own and widens the trunk's rule, whose DRC
+markers are gone (sign-off's DRC of ``top_route_10``); sign-off's
 slack check passed its ECO round's layout (``top_eco_3``: setup +6.7 ps,
 hold +8.0 ps), and its whole sign-off has not run.

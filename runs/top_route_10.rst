@@ -51,7 +51,18 @@ run ``top_route_10_phys``)::
     OPEN  ir           2 of 3 items passed, 3344 s
             fail drop/VDD: 2.26 % (at most 2), 15.8 mV at g_ingress[2].u_fifo/u_regfile/u_macro (20.002, 80.88)
 
-``VSS`` read 1.95% (13.7 mV at lane 0's file, (20.00, 16.08) um) and
+The same run's DRC, on 493 of the die's 2,465 windows of
+``top_route_10``'s GDS, found no marker in any rule that stock blocks
+keep, so the trunk's M6.W.3 and M7.W.3 markers are gone (the 24 windows
+that held them on ``top_close_1`` are among those read)::
+
+    FAIL  drc          3 of 4 items passed, 12671 s
+            fail pending/*: nothing fails under the pending row pusch_combiner:drc: remove the row
+            note: 436545 markers lie in 18 rules that stock blocks break too, and are not judged
+
+The pending row was removed. The ECO and closing rounds rerouted 2,343
+nets after this read, so the whole sign-off of ``top_close_2`` must judge
+its DRC again. ``VSS`` read 1.95% (13.7 mV at lane 0's file, (20.00, 16.08) um) and
 ``VDD_CMB`` passes. On the old grid (``top_signoff_9``) the figures were
 3.88% and 3.66%. Sign-off reads 1.32 times the own solver's 1.71% of
 ``top_grid_3`` on ``VDD``, close to the 1.27 of the design review's

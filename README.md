@@ -43,8 +43,9 @@ below the trunk, the trunk at three times the minimum width) after one ECO
 round (`top_eco_3`) and one closing round (`top_close_2`), as `make
 signoff` runs them. Sign-off has read parts of it: setup +6.7 ps and hold
 +8.0 ps in every mode and corner after the ECO round (`top_eco_3`), a
-static drop of 2.26% on `VDD` (1.95% on `VSS`, passing) and no marker of
-M6.W.3 or M7.W.3 in the DRC windows read so far (`top_route_10_phys`).
+static drop of 2.26% on `VDD` (1.95% on `VSS`, passing) and a DRC with no
+marker before the two rounds (`top_route_10_phys`: the trunk's width
+markers are gone).
 Its whole sign-off has not run (`runs/top_route_10.rst`).
 
 Every open item is listed in `signoff/pending` with its figure, cause and
@@ -79,7 +80,7 @@ described in [runs/](runs/README.rst).
 | partition clock | 230 ps of tree | 254.7 ps mean at SS with sign-off's `BUFx2` on the clock pin (was 377 ps), 190.3 ps from the pin as the top drives it; skew 63.2 ps, port registers 22.7 ps, clock-pin slew 47.1 ps (TT) | `lane_signoff_6`, slow view of `lane_eco_6` |
 | insertion delay, skew (whole chip, flat) | 595 ps, 100 ps, port registers 30 ps | `top_eco_3`: clk_core up to 647.8 ps (SS), skew 106.2 ps (SS) and 125.6 ps (FF), missed; port registers within 12.7 ps (SS) and 10.8 ps (FF) of their mean, met. `top_close_1`: 725.9 ps, 145.3 ps, port registers 32.1 ps and 36.2 ps | `make check-flat-timing CHECKS_STAGE=final` on `top_eco_3` and on `top_close_1`, each with `lane_eco_6` |
 | flat timing across the hierarchy (own check) | not negative | `top_eco_3`: func setup -16.4 ps (SS, one scan input that sign-off passes at +6.7 ps), hold +7.9 ps (FF); func_cmb_off +11.9 ps, +8.0 ps; scan_shift setup met, hold -8.1 ps (SS) and -16.2 ps (FF) on ingress data ports (missed). `top_close_1`: func setup -1.9 ps, scan_shift hold -13.7 ps (FF) | `make check-flat-timing CHECKS_STAGE=final` on `top_eco_3` and on `top_close_1`, each with `lane_eco_6` |
-| top to GDS | routed, no DRC marker | 0 router markers, LVS passes; sign-off's DRC finds 54 markers (M6.W.3, M7.W.3) on the trunk's rule; `top_close_2` routed with 0 router markers, built by make; sign-off's DRC of `top_route_10` (before its ECO round) finds no M6.W.3 or M7.W.3 marker in the windows read at this commit | `top_close_1`, `top_signoff_9`, `top_close_2`, `top_route_10_phys` |
+| top to GDS | routed, no DRC marker | 0 router markers, LVS passes; sign-off's DRC finds 54 markers (M6.W.3, M7.W.3) on the trunk's rule; `top_close_2` routed with 0 router markers, built by make; sign-off's DRC of `top_route_10` (before its ECO round) finds no marker, the trunk's included | `top_close_1`, `top_signoff_9`, `top_close_2`, `top_route_10_phys` |
 | top sign-off | SIGNOFF PASS | not signed off: whole run `top_signoff_9` passes 24 checks and leaves ir, drc, clocks and record open (slack and levels passed, their rows removed); its figures were recorded afterwards by `top_record_9` | `top_signoff_9` (on `top_close_1`) |
 | top setup, hold (routed) | not negative | +5.8 ps setup, +4.5 ps hold, every mode and corner (`top_close_1`); +6.7 ps and +8.0 ps after the ECO round of the newest top (`top_eco_3`) | `top_signoff_9`, `top_eco_3` (slack only) |
 | static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.31%; top VDD 3.88%, VSS 3.66% (worst at the west FIFO register files), VDD_CMB passes, with the old grid; the new grid reads 2.26% on VDD (missed, lane 2's FIFO file) and 1.95% on VSS in sign-off on `top_route_10` (own solver on the placed top: 1.71% and 1.49%); all estimates on the memories' assumed powers | `lane_signoff_5`, `top_signoff_9`, `top_route_10_phys`, `top_grid_3` |
@@ -91,8 +92,9 @@ described in [runs/](runs/README.rst).
 | four-state reset, power-aware sleep | no unknown control output; outputs match the model after wake | pass; the sequencer checked cycle by cycle against its states in 3,226 cycles, the partitions' outputs unknown while off, no output or sequence error; the check's own bad cases caught | `make exit-criteria` on the final netlists of `top_eco_2` and `lane_eco_6` |
 
 The top's open items are the static drop, which the new grid of
-`top_route_10` brings to 2.26% on `VDD`, the trunk's DRC markers, the clock targets of the
-flat check and one port register. The ECO
+`top_route_10` brings to 2.26% on `VDD`, the clock targets of the
+flat check and one port register (`top_close_1`; not yet read on
+`top_close_2`). The trunk's DRC markers are gone in `top_route_10`. The ECO
 round on `top_eco_2` took setup from -43.8 ps to met but left scan inputs
 short and 87 router markers. The closing round found that the flow could
 not read one gate clone's clock net (its flat name holds a slash), took
