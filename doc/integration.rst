@@ -403,5 +403,5 @@ do LVS, routing, electrical limits and the macros. The newest top,
 ``top_close_2``, moves three FIFO register files under the first bump
 column with a grid of their own and widens the trunk's rule, whose DRC
 markers are gone (sign-off's DRC of ``top_route_10``); sign-off's
-slack check passed its ECO round's layout (``top_eco_3``: setup +6.7 ps,
-hold +8.0 ps), and its whole sign-off has not run.
+slack check passes it (setup +6.3 ps, hold +3.7 ps), and its whole
+sign-off has not run.

@@ -75,7 +75,7 @@ top_record_9              c3e8587       sign-off       met                      
 top_route_10              c3e8587       GDS            +7.7                         0.0                              -21.8     0         0        not read  not read
 top_route_10_phys         c3e8587       sign-off, ir   not run                                                       not run   not run   0        not read  not read
 top_eco_3                 c3e8587       ECO, GDS       +6.7                         0                                +8.0      0         211      not read  not read
-top_close_2               c3e8587       closing, GDS   +7.2                         0.0                              +3.7      0         0        not read  not read
+top_close_2               c3e8587       closing, GDS   +6.3                         0                                +3.7      0         0        not read  not read
 ========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
 
 Records:

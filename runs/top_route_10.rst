@@ -121,7 +121,15 @@ flow's own extraction::
     finish: slow setup 7.2 ps (tns 0.0 ps), hold 8.3 ps
     finish: fast setup 202.0 ps (tns 0.0 ps), hold 3.7 ps
 
-The rerouted nets cost 4.3 ps of hold at FF. The closed layout is pictured
+The rerouted nets cost 4.3 ps of hold at FF. Sign-off's read of the
+closed layout (``--only parasitics,slack -j 11``, run folder
+``build/signoff/top_close_2``) passed all 54 slack items::
+
+    PASS  slack        54 of 54 items passed, 3835 s
+    figures: period_ns=0.941 setup_slack_ns=0.006308 hold_slack_ns=0.00374
+
+Its other checks, the clocks' port registers and the DRC of the rerouted
+nets among them, have not run on this layout. The closed layout is pictured
 in ``pusch_combiner_route_10.png`` (cell density).
 
 Flat check

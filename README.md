@@ -41,8 +41,8 @@ recorded in `runs/signoff.csv` by run `top_record_9`. The newest top, `top_close
 under the first bump column with a grid of their own, the link blocks
 below the trunk, the trunk at three times the minimum width) after one ECO
 round (`top_eco_3`) and one closing round (`top_close_2`), as `make
-signoff` runs them. Sign-off has read parts of it: setup +6.7 ps and hold
-+8.0 ps in every mode and corner after the ECO round (`top_eco_3`), a
+signoff` runs them. Sign-off has read parts of it: setup +6.3 ps and hold
++3.7 ps in every mode and corner on the closed layout (`top_close_2`), a
 static drop of 2.26% on `VDD` (1.95% on `VSS`, passing) and a DRC with no
 marker before the two rounds (`top_route_10_phys`: the trunk's width
 markers are gone).
@@ -82,7 +82,7 @@ described in [runs/](runs/README.rst).
 | flat timing across the hierarchy (own check) | not negative | `top_eco_3`: func setup -16.4 ps (SS, one scan input that sign-off passes at +6.7 ps), hold +7.9 ps (FF); func_cmb_off +11.9 ps, +8.0 ps; scan_shift setup met, hold -8.1 ps (SS) and -16.2 ps (FF) on ingress data ports (missed). `top_close_1`: func setup -1.9 ps, scan_shift hold -13.7 ps (FF) | `make check-flat-timing CHECKS_STAGE=final` on `top_eco_3` and on `top_close_1`, each with `lane_eco_6` |
 | top to GDS | routed, no DRC marker | 0 router markers, LVS passes; sign-off's DRC finds 54 markers (M6.W.3, M7.W.3) on the trunk's rule; `top_close_2` routed with 0 router markers, built by make; sign-off's DRC of `top_route_10` (before its ECO round) finds no marker, the trunk's included | `top_close_1`, `top_signoff_9`, `top_close_2`, `top_route_10_phys` |
 | top sign-off | SIGNOFF PASS | not signed off: whole run `top_signoff_9` passes 24 checks and leaves ir, drc, clocks and record open (slack and levels passed, their rows removed); its figures were recorded afterwards by `top_record_9` | `top_signoff_9` (on `top_close_1`) |
-| top setup, hold (routed) | not negative | +5.8 ps setup, +4.5 ps hold, every mode and corner (`top_close_1`); +6.7 ps and +8.0 ps after the ECO round of the newest top (`top_eco_3`) | `top_signoff_9`, `top_eco_3` (slack only) |
+| top setup, hold (routed) | not negative | +5.8 ps setup, +4.5 ps hold, every mode and corner (`top_close_1`); +6.3 ps and +3.7 ps on the newest top (`top_close_2`) | `top_signoff_9`, `top_close_2` (slack only) |
 | static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.31%; top VDD 3.88%, VSS 3.66% (worst at the west FIFO register files), VDD_CMB passes, with the old grid; the new grid reads 2.26% on VDD (missed, lane 2's FIFO file) and 1.95% on VSS in sign-off on `top_route_10` (own solver on the placed top: 1.71% and 1.49%); all estimates on the memories' assumed powers | `lane_signoff_5`, `top_signoff_9`, `top_route_10_phys`, `top_grid_3` |
 | power | | 49.7 mW a partition, 261.9 mW the top with four partitions, in the workload (macros from their views: estimates) | `lane_signoff_5`, `top_signoff_3` |
 | constraints | clean `sdc`, `constrained`, `exceptions` | pass at both levels on the routed layouts | `lane_signoff_4`, `top_signoff_3` |
