@@ -154,6 +154,32 @@ proc run_flat {} {
     # A built tree is read before the SDC, so the port budgets follow the
     # mean clock arrival. Before the tree, the clocks stay ideal.
     set ::clock_tree_built $propagated
+    # In scan shift the SDC holds scan_en at 1, which reaches every clock
+    # gate's SE pin. OpenSTA passes no clock edge through an ICG whose SE is
+    # a constant 1, so most registers would have no clock arrival, and the
+    # mean arrival that the SDC's port budgets follow would stand over the
+    # few ungated registers alone. In silicon the gate is then open. Holding
+    # SE at 0 on the gate's own pin, ahead of the SDC, lets the clock through
+    # on the same CLK to GCLK arc; the gate's enable is then timed at the
+    # shift period. The count of clocked register pins is printed with the
+    # clock figures below.
+    if {$mode eq "scan_shift" && [setting FLAT_GATES_OPEN 1]} {
+        set gate_pins {}
+        set iterator [sta::leaf_instance_iterator]
+        while {[$iterator has_next]} {
+            set leaf [$iterator next]
+            set cell [$leaf liberty_cell]
+            if {$cell ne "NULL" && [string match ICG* [$cell name]]} {
+                set pin [$leaf find_pin SE]
+                if {$pin eq "NULL"} { error "clock gate [get_full_name $leaf] has no SE pin" }
+                lappend gate_pins $pin
+            }
+        }
+        $iterator finish
+        if {[llength $gate_pins] == 0} { error "no clock gate found for scan shift" }
+        set_case_analysis 0 $gate_pins
+        puts "flat: SE held at 0 on [llength $gate_pins] clock gates, so their clocks pass in scan shift"
+    }
     read_sdc $sdc
     if {$propagated} { set_propagated_clock [all_clocks] }
 
