@@ -36,27 +36,59 @@ early: ci-place top-synth
 	$(SIGNOFF) run $(LANE) -j $(JOBS) --early $(LANE_PLACED_ODB) --out build/signoff/lane_early
 	$(SIGNOFF) run $(TOP) -j $(JOBS) --early $(TOP_SYNTH_V) --out build/signoff/top_early
 
-ci: model-check bench ci-place early floorplan-check
+ci: model-check signoff-step-selftest bench ci-place early floorplan-check
 
 # Both levels to GDS and through their ECO rounds, which repair on sign-off's
 # own extraction of the routed layout, and the top through its closing
 # round on the extraction of its ECO round; then the whole sign-off of each
 # and the own checks. The closing round reads sign-off's timing reports of
 # the ECO round's layout too, so that run includes the slack check.
+# Each sign-off run goes through scripts/signoff_step.sh, keyed on the
+# commit and on the stamps and round histories of the layouts it reads, so
+# that a make signoff resumed after a stop does not repeat a finished run.
+STEP = SIGNOFF=$(SIGNOFF) sh scripts/signoff_step.sh
+LANE_KEY = $(LANE_OUT)/final.gds.stamp
+TOP_KEY  = $(LANE_OUT)/eco.rounds $(TOP_OUT)/final.gds.stamp
 signoff: lane-final
-	$(SIGNOFF) run $(LANE) -j $(JOBS) --only parasitics --out build/signoff/combiner_lane_route
+	$(STEP) build/signoff/combiner_lane_route $(LANE_KEY) -- run $(LANE) -j $(JOBS) --only parasitics
 	$(MAKE) lane-eco
-	$(SIGNOFF) run $(LANE) -j $(JOBS) --out build/signoff/combiner_lane
+	$(STEP) build/signoff/combiner_lane $(LANE_KEY) $(LANE_OUT)/eco.rounds -- run $(LANE) -j $(JOBS)
 	$(MAKE) top-final
-	$(SIGNOFF) run $(TOP) -j $(JOBS) --only parasitics --out build/signoff/pusch_combiner_route
+	$(STEP) build/signoff/pusch_combiner_route $(TOP_KEY) -- run $(TOP) -j $(JOBS) --only parasitics
 	$(MAKE) top-eco
-	$(SIGNOFF) run $(TOP) -j $(JOBS) --only parasitics,slack --out build/signoff/pusch_combiner_eco
+	$(STEP) build/signoff/pusch_combiner_eco $(TOP_KEY) $(TOP_OUT)/eco.rounds -- run $(TOP) -j $(JOBS) --only parasitics,slack
 	$(MAKE) top-close
-	$(SIGNOFF) run $(TOP) -j $(JOBS) --out build/signoff/pusch_combiner
+	$(STEP) build/signoff/pusch_combiner $(TOP_KEY) $(TOP_OUT)/eco.rounds $(TOP_OUT)/close.rounds -- run $(TOP) -j $(JOBS)
 	$(MAKE) checks CHECKS_STAGE=final
 	$(MAKE) gatesim GATESIM_LANE=$(LANE_OUT)/final.odb GATESIM_TOP=$(TOP_OUT)/final.odb
 	$(MAKE) exit-criteria
 	$(MAKE) views
+
+# Self-test of the sign-off step: a finished run of the same key is not
+# repeated, a changed key, a failed run or a missing report runs it again,
+# and a missing key file or a missing separator stops it.
+STEP_TEST = build/signoff_step_selftest
+STEP_FAKE = SIGNOFF=$(CURDIR)/tests/cases/signoff_step/fake_signoff.sh sh scripts/signoff_step.sh
+.PHONY: signoff-step-selftest
+signoff-step-selftest:
+	@rm -rf $(STEP_TEST); mkdir -p $(STEP_TEST); echo one > $(STEP_TEST)/key
+	@$(STEP_FAKE) $(STEP_TEST)/run $(STEP_TEST)/key -- run x | grep "fake sign-off: ran" >/dev/null \
+	    || { echo "signoff-step-selftest: FAIL, the first run did not run"; exit 1; }
+	@$(STEP_FAKE) $(STEP_TEST)/run $(STEP_TEST)/key -- run x | grep "not run again" >/dev/null \
+	    || { echo "signoff-step-selftest: FAIL, a finished run of the same key ran again"; exit 1; }
+	@echo two > $(STEP_TEST)/key; $(STEP_FAKE) $(STEP_TEST)/run $(STEP_TEST)/key -- run x | grep "fake sign-off: ran" >/dev/null \
+	    || { echo "signoff-step-selftest: FAIL, a changed key did not run again"; exit 1; }
+	@rm $(STEP_TEST)/run/report.json; $(STEP_FAKE) $(STEP_TEST)/run $(STEP_TEST)/key -- run x | grep "fake sign-off: ran" >/dev/null \
+	    || { echo "signoff-step-selftest: FAIL, a missing report did not run again"; exit 1; }
+	@echo three > $(STEP_TEST)/key; if FAKE_STATUS=1 $(STEP_FAKE) $(STEP_TEST)/run $(STEP_TEST)/key -- run x >/dev/null; then \
+	    echo "signoff-step-selftest: FAIL, a failed run passed"; exit 1; fi
+	@$(STEP_FAKE) $(STEP_TEST)/run $(STEP_TEST)/key -- run x | grep "fake sign-off: ran" >/dev/null \
+	    || { echo "signoff-step-selftest: FAIL, a failed run was not run again"; exit 1; }
+	@if $(STEP_FAKE) $(STEP_TEST)/run $(STEP_TEST)/none -- run x 2>/dev/null; then \
+	    echo "signoff-step-selftest: FAIL, a missing key file passed"; exit 1; fi
+	@if $(STEP_FAKE) $(STEP_TEST)/run $(STEP_TEST)/key run x 2>/dev/null; then \
+	    echo "signoff-step-selftest: FAIL, a missing separator passed"; exit 1; fi
+	@echo "signoff-step-selftest: PASS"
 
 include flow/flow.mk
 include scripts/checks.mk
