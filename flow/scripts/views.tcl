@@ -1,5 +1,6 @@
 # Block views for the level above
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/view_ocv.tcl
 
 # One corner a session: with several loaded, every view would get the slow
 # corner's clock-to-output.
@@ -57,3 +58,8 @@ if {$role eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
     puts "views: wrote $views/$design.lef"
 }
+
+# The model's setup and hold constraints carry no derate: widen them by what
+# the derates take from each input's internal paths (view_ocv.tcl). This
+# resets the derates, so it comes last.
+view_add_ocv $views/${design}_$role.lib [view_ocv_margins $views/${design}_$role.lib]

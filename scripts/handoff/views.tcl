@@ -94,3 +94,9 @@ if {[llength $missing]} {
 
 write_timing_model -library_name ${level}_$role -cell_name $level $out_dir/${level}_$role.lib
 puts "views: wrote $out_dir/${level}_$role.lib"
+
+# The model's setup and hold constraints carry no derate: widen them by what
+# the derates take from each input's internal paths. This resets the
+# derates, so it comes last.
+source [file normalize [file dirname [info script]]/../../flow/scripts/view_ocv.tcl]
+view_add_ocv $out_dir/${level}_$role.lib [view_ocv_margins $out_dir/${level}_$role.lib]
