@@ -94,15 +94,16 @@ scan shift      10 ns    as above            both pins
 ==============  =======  ==================  =========================  =========================
 
 The insertion delay of ``clk_core`` is not yet within its budget. In the
-routed top of record (``top_route_3``, with the partition of
-``lane_route_2``), the flat clock check gave arrivals of 730 to 945 ps at
-the slow corner, a skew of 214.5 ps, and port registers up to 52.0 ps from
-their mean. ``clk_fe`` had a skew of 19.8 ps and its port registers lay
-within 7.9 ps of their mean. The clock distribution of the specification's
-Clock distribution section (a repeated trunk on M6 and M7 with the top's
-trees tapped from it) is being built to bring ``clk_core`` to its budget. Take the insertion delay for
-your clock balancing from the Liberty views of the final layout, not from
-these figures.
+newest routed top (``top_close_2``, with the partition of ``lane_eco_6``),
+the project's flat clock check (run ``checks_11``) gives arrivals of 542.0
+to 648.2 ps at the slow corner (352.3 to 478.3 ps at the fast one), a
+skew of 106.2 ps (125.9 ps at the fast corner), and port registers within
+12.8 ps of their mean. ``clk_fe`` reaches its registers at 150.0 to
+221.2 ps at the slow corner, with its port registers within 5.5 ps of
+their mean. The latest sinks are the partitions' banks: the clock reaches
+a partition's first tree buffer at about 392 ps and takes up to 256 ps
+more inside it. Take the insertion delay for your clock balancing from the
+Liberty views of the final layout, not from these figures.
 
 The port budgets below are set against the mean clock arrival at the
 block's port registers, not against the clock pin. Balance the registers
@@ -272,20 +273,23 @@ kinds), and is therefore an estimate.
 ==========  ===========  ============  ===========================
 level       rail         static drop   run
 ==========  ===========  ============  ===========================
-partition   ``VDD``,     0.28%         ``lane_signoff_4``
+partition   ``VDD``,     0.31%         ``lane_signoff_5``
             ``VSS``
-top         ``VDD``      6.35%         ``top_signoff_3``
-top         ``VSS``      7.86%         ``top_signoff_3``
-top         ``VDD_CMB``  4.83%         ``top_signoff_3``
+top         ``VDD``      2.26%         ``top_signoff_10``
+top         ``VSS``      1.96%         ``top_signoff_10``
+top         ``VDD_CMB``  1.28%         ``top_signoff_10``
 ==========  ===========  ============  ===========================
 
-The top missed its limit on the grid of ``top_signoff_3``. The grid that
-replaces it (run ``top_grid_1``) passes sign-off's grid check on the placed
-top, and its drop can only be measured once the top is routed again. The hand-off views carry the report of each rail at each
-level from the sign-off run of the final layout, with the estimates marked.
-The power in the workload was 49.6 mW a partition (``lane_signoff_4``) and
-261.9 mW for the top with four partitions (``top_signoff_3``), also
-estimates.
+The top misses its limit on ``VDD`` at lane 2's FIFO register file
+(15.8 mV at its terminal, halfway between the first bump column's ``VDD``
+bumps at y = 10 and 110 um). The grid of ``top_route_10`` puts a strap of
+each bump's own net under every bump and three of the four FIFO register
+files under the first bump column with a grid of their own; the old grid
+of ``top_signoff_9`` read 3.88% and 3.66%. The hand-off views carry the
+report of each rail at each level from the sign-off run of the final
+layout, with the estimates marked. The power in the workload was 49.7 mW
+a partition (``lane_signoff_5``) and 264.2 mW for the top with four
+partitions (``top_signoff_10``), also estimates.
 
 Scan
 ----
@@ -364,6 +368,15 @@ The corners are the kit's SS (0.63 V, 100 C), TT and FF. The memories have
 only a typical view, so every arc through them is an estimate at SS and FF,
 and the block's constraints derate them by 10% instead of 5%.
 
+The timing models' setup and hold constraints include the block's on-chip
+variation. write_timing_model computes them without the constraints'
+derates, which a level above applies only to delay arcs, so each input's
+constraints are widened by what the 5% derates take from its worst path
+inside the block (on the partition of ``lane_eco_6``: up to 22.2 ps of
+setup and 22.5 ps of hold at SS, 13.4 and 13.7 ps at FF). Apply your own
+derates to the models' delay arcs (clock to output and the clock tree
+paths) as to any cell; the constraints need none on top.
+
 The targets can also run one at a time (``views-gds``, ``views-abstract``,
 ``views-liberty``, ``views-spef``, ``views-sdc``, ``views-upf``,
 ``views-scan``, ``views-ir``, each with ``-lane`` and ``-top`` where it
@@ -382,26 +395,21 @@ The top is not signed off. Every item still open stands in the pending list
 ==============  ======================================================================
 item            state
 ==============  ======================================================================
-clocks          on ``top_close_1`` (whole sign-off ``top_signoff_9``), one
-                ``clk_core`` port register 47.97 ps from the mean arrival at FF
-                against 47.05 ps; every other clock item passes. Not yet read by
-                sign-off on ``top_close_2``
-ir              2.26% on ``VDD`` against 2% at lane 2's FIFO register file, 1.95%
-                on ``VSS`` (``top_route_10``, whose grid ``top_close_2`` keeps;
-                3.88% and 3.66% on ``top_close_1``), estimates on the memories'
-                assumed powers
-flat timing     the project's flat check of ``top_eco_3`` reads ``func`` setup
-                -16.4 ps at SS on one scan input, ``scan_shift`` hold -8.1 ps (SS)
-                and -16.2 ps (FF) on ingress data ports, and ``clk_core`` at up to
-                647.8 ps with 106.2 ps of skew (125.6 ps at FF)
+ir              2.26% on ``VDD`` against 2% at lane 2's FIFO register file; ``VSS``
+                1.96% and ``VDD_CMB`` 1.28% pass (``top_signoff_10`` on
+                ``top_close_2``), estimates on the memories' assumed powers
+routing         one M6 spacing marker between a register tap's root net and the
+                clock trunk (``top_signoff_10``)
+clock targets   the project's flat check reads ``clk_core`` at up to 648.2 ps
+                against 595 ps, with 106.2 ps of skew (125.9 ps at FF) against
+                100 ps; sign-off's own clock check passes
+flat timing     the flat check reads ``func`` setup -15.4 ps at SS on one scan
+                input into a partition, which sign-off passed through the
+                partition's view before the views carried on-chip variation
 mutants         two of 30 mutants survive the top's testbench, and a third changes
                 only ignored loop state bits
 ==============  ======================================================================
 
-On ``top_close_1`` setup and hold pass in every mode at every corner, as
-do LVS, routing, electrical limits and the macros. The newest top,
-``top_close_2``, moves three FIFO register files under the first bump
-column with a grid of their own and widens the trunk's rule, whose DRC
-markers are gone (sign-off's DRC of ``top_route_10``); sign-off's
-slack check passes it (setup +6.3 ps, hold +3.7 ps), and its whole
-sign-off has not run.
+On ``top_close_2`` setup and hold pass in every mode at every corner in
+sign-off, as do DRC, LVS, clocks, electrical limits and the macros
+(``top_signoff_10``).

@@ -76,6 +76,7 @@ top_route_10              c3e8587       GDS            +7.7                     
 top_route_10_phys         c3e8587       sign-off, ir   not run                                                       not run   not run   0        not read  not read
 top_eco_3                 c3e8587       ECO, GDS       +6.7                         0                                +8.0      0         211      not read  not read
 top_close_2               c3e8587       closing, GDS   +6.3                         0                                +3.7      0         0        not read  not read
+top_signoff_10            e7e752b       sign-off       +6.3                         0                                +3.7      0         1        not read  not read
 ========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
 
 Records:
@@ -176,4 +177,8 @@ for the flow's stages).
   (``top_route_10_phys``), its ECO round (``top_eco_3``, read by sign-off's
   slack check) and closing round (``top_close_2``), and the flat check,
   pictured in ``pusch_combiner_route_10.png``.
-
+* ``top_signoff_10.rst``: the whole sign-off of ``top_close_2`` (26 checks
+  pass, one M6 routing marker, the static drop on ``VDD`` open), its
+  figures recorded; the flat check with its scan shift fix (``checks_11``);
+  the exit criteria on its netlist (``exit_close2``); and the partition
+  views' missing on-chip variation.

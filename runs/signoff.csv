@@ -17,16 +17,16 @@ combiner_lane,wire_length_um,589869
 pusch_combiner,bench_power_from_ns,4542.78
 pusch_combiner,bench_power_to_ns,5226.21
 pusch_combiner,bench_subcarriers_per_cycle,4
-pusch_combiner,cell_area_um2,8834.2
+pusch_combiner,cell_area_um2,8796.46
 pusch_combiner,core_area_um2,232769
 pusch_combiner,die_area_um2,235200
-pusch_combiner,excepted_endpoints,4824
+pusch_combiner,excepted_endpoints,4822
 pusch_combiner,exceptions,30
-pusch_combiner,hold_slack_ns,0.004455
+pusch_combiner,hold_slack_ns,0.00374
 pusch_combiner,max_delays_ns,11.958
 pusch_combiner,period_ns,0.941
-pusch_combiner,power_mw,261.911
-pusch_combiner,setup_slack_ns,0.005798
-pusch_combiner,synth_cells,44940
-pusch_combiner,timed_endpoints,70545
-pusch_combiner,wire_length_um,772027
+pusch_combiner,power_mw,264.172
+pusch_combiner,setup_slack_ns,0.006308
+pusch_combiner,synth_cells,44760
+pusch_combiner,timed_endpoints,70173
+pusch_combiner,wire_length_um,702937

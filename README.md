@@ -26,27 +26,29 @@ declared at commit 18e48e4 (specification, RTL freeze), with a die of
 840 x 280 um (235,200 um2). One change followed it: the clamps take one
 enable, `u_sequencer/clamp_enable`, which the UPF names (commit c96dbb9).
 
-The top's best layout is `top_close_1`: `top_route_7` (built by
-`make top-final` on the signed-off partition's views, commit c76fd97)
-after one ECO round (`top_eco_2`, commit ecdc792) and one closing round by
-`make top-close` (commit c2cc881), each on sign-off's own extraction. Its
-whole sign-off (`top_signoff_9`) passes 24 checks, setup (+5.8 ps) and
-hold (+4.5 ps) in every mode at every corner, LVS, routing, electrical and
-the macros among them. It leaves open the static drop of the old grid
-(3.88% `VDD`, 3.66% `VSS`), 54 DRC markers along the clock trunk, whose
-rule was an even multiple of the minimum width, one port register 0.9 ps
-outside its window at FF (`runs/top_close_1.rst`). Its figures were
-recorded in `runs/signoff.csv` by run `top_record_9`. The newest top, `top_close_2`, is `top_route_10`
-(`make FLOW_OUT=build/flow_n top-final`, commit c3e8587: the FIFO files
-under the first bump column with a grid of their own, the link blocks
-below the trunk, the trunk at three times the minimum width) after one ECO
-round (`top_eco_3`) and one closing round (`top_close_2`), as `make
-signoff` runs them. Sign-off has read parts of it: setup +6.3 ps and hold
-+3.7 ps in every mode and corner on the closed layout (`top_close_2`), a
-static drop of 2.26% on `VDD` (1.95% on `VSS`, passing) and a DRC with no
-marker before the two rounds (`top_route_10_phys`: the trunk's width
-markers are gone).
-Its whole sign-off has not run (`runs/top_route_10.rst`).
+The top's best layout is `top_close_2`: `top_route_10` (built by
+`make top-final` on the signed-off partition's views, commit c3e8587: the
+FIFO files under the first bump column with a grid of their own, the link
+blocks below the trunk, the trunk at three times the minimum width) after
+one ECO round (`top_eco_3`) and one closing round (`top_close_2`), each on
+sign-off's own extraction, as `make signoff` runs them. Its whole sign-off
+(`top_signoff_10`, at commit e7e752b) passes 26 checks: setup (+6.3 ps)
+and hold (+3.7 ps) in every mode at every corner, DRC, LVS, clocks,
+electrical, power and the macros among them. It leaves open the static
+drop on `VDD` (2.26% against 2.0%, at lane 2's FIFO register file; `VSS`
+1.96% and `VDD_CMB` 1.28% pass) and one M6 spacing marker between a
+register tap's root net and the clock trunk (`runs/top_signoff_10.rst`).
+Its figures are recorded in `runs/signoff.csv` by that run (`--record`).
+
+The project's flat check of the same layout (`checks_11`) misses the
+specification's clock targets (`clk_core` up to 648.2 ps against 595 ps,
+skew 106.2 ps against 100 ps) and one setup path (-15.4 ps, a scan input
+into a partition, which sign-off passes at +6.3 ps). That difference led to
+a fault in the partition's timing views: `write_timing_model` leaves the
+derates out of their setup and hold constraints, so the top's sign-off saw
+every partition input up to 22 ps better than the chip. The views now
+carry that margin (commit 0792cfe, `flow/scripts/view_ocv.tcl`); the top
+of record was built and judged on the views without it.
 
 Every open item is listed in `signoff/pending` with its figure, cause and
 the attempts made on it.
@@ -78,29 +80,42 @@ described in [runs/](runs/README.rst).
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 0 slew pins over 0.32 ns | `lane_signoff_6` |
 | partition setup, hold (routed) | not negative | +13.3 ps (SS), +7.9 ps (FF) | `lane_signoff_6` |
 | partition clock | 230 ps of tree | 254.7 ps mean at SS with sign-off's `BUFx2` on the clock pin (was 377 ps), 190.3 ps from the pin as the top drives it; skew 63.2 ps, port registers 22.7 ps, clock-pin slew 47.1 ps (TT) | `lane_signoff_6`, slow view of `lane_eco_6` |
-| insertion delay, skew (whole chip, flat) | 595 ps, 100 ps, port registers 30 ps | `top_eco_3`: clk_core up to 647.8 ps (SS), skew 106.2 ps (SS) and 125.6 ps (FF), missed; port registers within 12.7 ps (SS) and 10.8 ps (FF) of their mean, met. `top_close_1`: 725.9 ps, 145.3 ps, port registers 32.1 ps and 36.2 ps | `make check-flat-timing CHECKS_STAGE=final` on `top_eco_3` and on `top_close_1`, each with `lane_eco_6` |
-| flat timing across the hierarchy (own check) | not negative | `top_eco_3`: func setup -16.4 ps (SS, one scan input that sign-off passes at +6.7 ps), hold +7.9 ps (FF); func_cmb_off +11.9 ps, +8.0 ps; scan_shift setup met, hold -8.1 ps (SS) and -16.2 ps (FF) on ingress data ports (missed). `top_close_1`: func setup -1.9 ps, scan_shift hold -13.7 ps (FF) | `make check-flat-timing CHECKS_STAGE=final` on `top_eco_3` and on `top_close_1`, each with `lane_eco_6` |
-| top to GDS | routed, no DRC marker | 0 router markers, LVS passes; sign-off's DRC finds 54 markers (M6.W.3, M7.W.3) on the trunk's rule; `top_close_2` routed with 0 router markers, built by make; sign-off's DRC of `top_route_10` (before its ECO round) finds no marker, the trunk's included | `top_close_1`, `top_signoff_9`, `top_close_2`, `top_route_10_phys` |
-| top sign-off | SIGNOFF PASS | not signed off: whole run `top_signoff_9` passes 24 checks and leaves ir, drc, clocks and record open (slack and levels passed, their rows removed); its figures were recorded afterwards by `top_record_9` | `top_signoff_9` (on `top_close_1`) |
-| top setup, hold (routed) | not negative | +5.8 ps setup, +4.5 ps hold, every mode and corner (`top_close_1`); +6.3 ps and +3.7 ps on the newest top (`top_close_2`) | `top_signoff_9`, `top_close_2` (slack only) |
-| static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.31%; top VDD 3.88%, VSS 3.66% (worst at the west FIFO register files), VDD_CMB passes, with the old grid; the new grid reads 2.26% on VDD (missed, lane 2's FIFO file) and 1.95% on VSS in sign-off on `top_route_10` (own solver on the placed top: 1.71% and 1.49%); all estimates on the memories' assumed powers | `lane_signoff_5`, `top_signoff_9`, `top_route_10_phys`, `top_grid_3` |
-| power | | 49.7 mW a partition, 261.9 mW the top with four partitions, in the workload (macros from their views: estimates) | `lane_signoff_5`, `top_signoff_3` |
-| constraints | clean `sdc`, `constrained`, `exceptions` | pass at both levels on the routed layouts | `lane_signoff_4`, `top_signoff_3` |
-| clamps against the UPF | every partition output through one clamp, enabled by the net the UPF names | 720 of 720 pins, each enable traced to `u_sequencer/clamp_enable` in the always-on domain; nine bad cases caught | `make exit-criteria` on the final netlists of `top_eco_2` and `lane_eco_6` |
-| scan chains | every chain shifts | all 19 chains shift on the final netlists | `make exit-criteria` on the final netlists of `top_eco_2` and `lane_eco_6` |
-| BIST | all 22 macros pass | bist_done after 2,577 cycles, bist_fail 0, with the final top and partition netlists; a stuck bit in one word of each macro kind raises bist_fail | `make exit-criteria` on the final netlists of `top_eco_2` and `lane_eco_6` |
-| four-state reset, power-aware sleep | no unknown control output; outputs match the model after wake | pass; the sequencer checked cycle by cycle against its states in 3,226 cycles, the partitions' outputs unknown while off, no output or sequence error; the check's own bad cases caught | `make exit-criteria` on the final netlists of `top_eco_2` and `lane_eco_6` |
+| insertion delay, skew (whole chip, flat) | 595 ps, 100 ps, port registers 30 ps | `top_close_2`: clk_core 542.0 to 648.2 ps (SS), skew 106.2 ps (SS) and 125.9 ps (FF), missed; port registers within 12.8 ps (SS) and 10.9 ps (FF) of their mean, met. Sign-off's own clock check passes (skew 92.4 ps among the top's registers, port registers 46.6 ps against 47.05 ps, clock-pin slew 49.7 ps) | `checks_11` (`make check-flat-timing CHECKS_STAGE=final` on `top_close_2` with `lane_eco_6`), `top_signoff_10` |
+| flat timing across the hierarchy (own check) | not negative | `top_close_2`: func setup -15.4 ps (SS, one scan input into a partition; sign-off +6.3 ps through the view, which lacked the derates), hold +8.3 ps (SS) and +3.7 ps (FF); func_cmb_off +8.9 ps, +3.7 ps; scan_shift setup met, hold +8.3 ps and +3.7 ps | `checks_11` |
+| top to GDS | routed, no DRC marker | `top_close_2`: 0 router markers in the flow, built by make; sign-off's DRC finds no judged marker in 493 windows, LVS passes; sign-off's routing check finds one M6 spacing marker (a tap net beside the trunk), missed | `top_close_2`, `top_signoff_10` |
+| top sign-off | SIGNOFF PASS | not signed off: whole run `top_signoff_10` passes 26 checks; routing (one marker) fails and ir stays open; the clocks check failed only on its own pending row, since removed | `top_signoff_10` (on `top_close_2`) |
+| top setup, hold (routed) | not negative | +6.3 ps setup, +3.7 ps hold, every mode and corner, through the partition views without on-chip variation in their constraints (`runs/top_signoff_10.rst`) | `top_signoff_10` |
+| static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.31%; top `VDD` 2.26% (missed, lane 2's FIFO register file), `VSS` 1.96%, `VDD_CMB` 1.28%; all estimates on the memories' assumed powers | `lane_signoff_5`, `top_signoff_10` |
+| power | | 49.7 mW a partition, 264.2 mW the top with four partitions, in the workload (macros from their views: estimates) | `lane_signoff_5`, `top_signoff_10` |
+| constraints | clean `sdc`, `constrained`, `exceptions` | pass at both levels on the routed layouts | `lane_signoff_6`, `top_signoff_10` |
+| clamps against the UPF | every partition output through one clamp, enabled by the net the UPF names | 720 of 720 pins, each enable traced to `u_sequencer/clamp_enable` in the always-on domain; nine bad cases caught | `make exit-criteria` (`exit_close2`) on the final netlists of `top_close_2` and `lane_eco_6` |
+| scan chains | every chain shifts | all 19 chains shift on the final netlists | `make exit-criteria` (`exit_close2`) on the final netlists of `top_close_2` and `lane_eco_6` |
+| BIST | all 22 macros pass | bist_done after 2,577 cycles, bist_fail 0, with the final top and partition netlists; a stuck bit in one word of each macro kind raises bist_fail | `make exit-criteria` (`exit_close2`) on the final netlists of `top_close_2` and `lane_eco_6` |
+| four-state reset, power-aware sleep | no unknown control output; outputs match the model after wake | pass; the sequencer checked cycle by cycle against its states in 3,226 cycles, the partitions' outputs unknown while off, no output or sequence error; the check's own bad cases caught | `make exit-criteria` (`exit_close2`) on the final netlists of `top_close_2` and `lane_eco_6` |
 
-The top's open items are the static drop, which the new grid of
-`top_route_10` brings to 2.26% on `VDD`, the clock targets of the
-flat check and one port register (`top_close_1`; not yet read on
-`top_close_2`). The trunk's DRC markers are gone in `top_route_10`. The ECO
-round on `top_eco_2` took setup from -43.8 ps to met but left scan inputs
-short and 87 router markers. The closing round found that the flow could
-not read one gate clone's clock net (its flat name holds a slash), took
-the scan inputs' shortfall from sign-off's own reports, split the slow
-clock leaves and rerouted the markers' nets. Runs `top_cts_a` to
-`top_cts_l` and `top_route_5` to `top_route_10` record what was tried.
+The top's open items are the static drop on `VDD` (2.26%), the routing
+marker, and the flat check's clock targets and one setup path. The trunk's
+DRC markers of `top_close_1` are gone. The ECO round on `top_eco_2` took
+setup from -43.8 ps to met but left scan inputs short and 87 router
+markers. The closing round found that the flow could not read one gate
+clone's clock net (its flat name holds a slash), took the scan inputs'
+shortfall from sign-off's own reports, split the slow clock leaves and
+rerouted the markers' nets. Runs `top_cts_a` to `top_cts_l` and
+`top_route_5` to `top_route_10` record what was tried.
+
+## Release 1.0
+
+Release 1.0 is not made yet. Its build, `make signoff` from a clean
+checkout with an empty build folder, started in a separate clone in this
+work's last session: `make lane-final` at commit 4f817f2, then `make
+signoff JOBS=14` at commit 0792cfe (the partition views' on-chip
+variation), which found the stages up to scan insertion current, since
+their inputs had not changed. It reached the partition's routing when the
+session ended, so no figure of it stands in this README. The whole run
+takes longer than one session (the top's whole sign-off alone took 3 h
+18 min); `make signoff` can be run again on the same build folder, and
+each sign-off run is then skipped when its folder holds a finished run of
+the same inputs (`scripts/signoff_step.sh`).
 
 Known weaknesses:
 
@@ -109,13 +124,19 @@ Known weaknesses:
   clone's clock net without parasitics (STA-1650, a flat name with a
   slash) and saw their hold 75 ps better than sign-off. The round renames
   such nets, so that later extractions annotate them.
-- The exit criteria and the hand-off views were not run again on
-  `top_close_1`; their figures in the table above come from `top_eco_2`, whose netlist
-  differs by the closing round's 14 leaf buffers and 13 delay cells.
-- `runs/signoff.csv` holds the figures of `top_close_1` from run
-  `top_record_9` (`signoff run ... --only slack,routing,placement,exceptions
-  --record`), which equal those of `top_signoff_9`; the whole run's record
-  check was not made again after it.
+- The partition's timing views of `lane_eco_6`, on which `top_close_2`
+  was built and judged, leave the derates out of their setup and hold
+  constraints (up to 22 ps at SS), so sign-off's slack at the partitions'
+  inputs is optimistic by that much; the flat check, which times the
+  partitions' netlists with the derates, fails one such path by 15.4 ps.
+  The views now carry the margin; sign-off's read of `top_close_2` on the
+  new views is in `runs/top_signoff_10.rst`.
+- The flat check now holds each clock gate's SE at 0 in scan shift,
+  since OpenSTA passes no clock through a gate whose SE is a constant 1;
+  that new guard's error path (no clock gate found) was not exercised on a
+  bad input.
+- `runs/signoff.csv` holds the figures of `top_close_2` from its whole run
+  `top_signoff_10` (`--record`); no run has compared against them yet.
 - The design review of the FIFO files' move (findings F1 to F6 in
   `doc/design_review.rst`) leaves open whether sign-off confirms the own
   solver's estimate; sign-off read 1.32 times the own solver on `top_route_10`.
@@ -130,10 +151,10 @@ Known weaknesses:
 - The short-slot cases pass with their events placed on the beats that the
   design took, read from an RTL trace, so they hold for this RTL's timing.
 - The exit criteria (`make exit-criteria`) ran on the final netlists of
-  `top_eco_2` and `lane_eco_6` and pass all six parts (isolation, clamps,
+  `top_close_2` and `lane_eco_6` and pass all six parts (isolation, clamps,
   BIST, the scan shift through all 19 chains, and the selftests)
-  (`runs/top_eco_2.rst`). The hand-off views (`make views`) need a whole
-  sign-off run of the top and were not built from final databases.
+  (`exit_close2`, `runs/top_signoff_10.rst`). The hand-off views (`make
+  views`) have not yet been built from these final databases.
 - The flow's timer reads the partition's slack as sign-off does to within
   1.6 ps on port paths, and the top's ECO round now reads sign-off's own
   figures on the same extraction (`runs/timer_correlation.rst`). One net
@@ -166,7 +187,8 @@ Verilator, OpenROAD and Python 3.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, bench and mutants, the partition through global placement, early constraint checks of both levels, and the floorplan check |
+| `make ci` | the test command: model checks, the sign-off step's self-test, bench and mutants, the partition through global placement, early constraint checks of both levels, and the floorplan check |
+| `make signoff` | both levels to GDS with their ECO and closing rounds, the whole sign-off of each, the own checks, gate-level runs, exit criteria and hand-off views; each sign-off run is keyed (`scripts/signoff_step.sh`), so a resumed `make signoff` repeats no finished one |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` on the top, and lock, design, bench and coverage on the partition |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model-check` | the model's self-test and the bank schedule check |
