@@ -4,15 +4,16 @@
 #
 #   scripts/signoff_step.sh OUT KEYFILE... -- SIGNOFF-ARGUMENTS...
 #
-# The key is a hash of every file of the checkout outside build/ and .git
-# (sources, constraints, configurations, limits and the record alike), the
-# arguments, and the content of each KEYFILE: the stamps and round
-# histories of the layouts that the run reads, which carry the keys of every
-# stage before them. After a run that ended with exit status 0, OUT.key holds
-# that key. A later make signoff, such as one resumed after a stop, then
-# finds the same key and does not run the same sign-off again; any other
-# key, a missing report or a failed run runs it again. A missing KEYFILE is
-# an error, never an empty key.
+# The key is a hash of every file of the checkout that a sign-off run can
+# read (sources, constraints, configurations, limits and the record alike:
+# all but build/, .git, doc/, the README and the run records other than
+# runs/signoff.csv), the arguments, and the content of each KEYFILE: the
+# stamps and round histories of the layouts that the run reads, which carry
+# the keys of every stage before them. After a run that ended with exit
+# status 0, OUT.key holds that key. A later make signoff, such as one
+# resumed after a stop, then finds the same key and does not run the same
+# sign-off again; any other key, a missing report or a failed run runs it
+# again. A missing KEYFILE is an error, never an empty key.
 set -eu
 SIGNOFF=${SIGNOFF:-signoff}
 if [ $# -lt 3 ]; then
@@ -36,8 +37,9 @@ if [ -z "$keys" ]; then
     exit 2
 fi
 
-source=$(find . -path ./build -prune -o -path ./.git -prune -o -name __pycache__ -prune \
-    -o -type f ! -name '*.pyc' -print0 | LC_ALL=C sort -z | xargs -0 sha256sum | sha256sum | cut -d' ' -f1)
+source=$(find . \( -path ./build -o -path ./.git -o -path ./doc -o -name __pycache__ \) -prune \
+    -o -type f ! -name '*.pyc' ! -path ./README.md ! \( -path './runs/*' ! -path ./runs/signoff.csv \) -print0 \
+    | LC_ALL=C sort -z | xargs -0 sha256sum | sha256sum | cut -d' ' -f1)
 key="source $source
 arguments $*"
 for file in $keys; do

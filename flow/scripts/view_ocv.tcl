@@ -15,7 +15,8 @@
 # pin's input delay set to zero against its clock, so that only the block's
 # internal paths count and not the launch clock's own derate. Rise and fall
 # constraints take the difference of the data's rise and fall at the pin.
-# A pin with a constraint but no measured slack stops the stage.
+# A constraint whose path is checked with the derates or without them
+# alone stops the stage; one with no checked path in either keeps its value.
 
 # Input pins with setup or hold constraints in a written view, with the
 # related clock pin of each: a dict pin -> clock pin.
@@ -39,12 +40,11 @@ proc view_constrained_inputs {lib} {
 }
 
 # Worst slack of the paths from a port: setup or hold, rise or fall of the
-# data at the port.
+# data at the port; empty where no path is checked, as for an input that an
+# exception leaves untimed for hold.
 proc view_port_slack {port check edge} {
     set value [get_property $port slack_[dict get {setup max hold min} $check]_$edge]
-    if {$value eq "" || $value eq "INF" || abs($value) > 1e6} {
-        error "view_ocv: no $check slack for [get_full_name $port] ($edge): $value"
-    }
+    if {$value eq "" || $value eq "INF" || abs($value) > 1e6} { return "" }
     return $value
 }
 
@@ -79,10 +79,22 @@ proc view_ocv_margins {lib} {
     set margins {}
     set worst {setup 0.0 hold 0.0}
     set negative 0
+    set unchecked {}
     dict for {pin port} $ports {
         foreach {check edge} $checks {
             set nominal [view_port_slack $port $check $edge]
-            set margin [expr {$nominal - [dict get $derated $pin ${check}_$edge]}]
+            set with [dict get $derated $pin ${check}_$edge]
+            # A constraint with no checked path in either session keeps its
+            # written value; a path checked in one session alone stops.
+            if {$nominal eq "" && $with eq ""} {
+                dict set margins $pin ${check}_$edge 0.0
+                lappend unchecked "$pin $check $edge"
+                continue
+            }
+            if {$nominal eq "" || $with eq ""} {
+                error "view_ocv: $check slack of $pin ($edge) checked with the derates or without them alone"
+            }
+            set margin [expr {$nominal - $with}]
             if {$margin < 0} {
                 incr negative
                 set margin 0.0
@@ -93,6 +105,9 @@ proc view_ocv_margins {lib} {
     }
     puts [format "view_ocv: %d constrained inputs, largest margin %.1f ps setup, %.1f ps hold; %d negative differences taken as 0" \
         [dict size $margins] [dict get $worst setup] [dict get $worst hold] $negative]
+    if {[llength $unchecked]} {
+        puts "view_ocv: [llength $unchecked] constraints with no checked path, left as written: [join $unchecked {, }]"
+    }
     return $margins
 }
 
