@@ -77,6 +77,7 @@ top_route_10_phys         c3e8587       sign-off, ir   not run                  
 top_eco_3                 c3e8587       ECO, GDS       +6.7                         0                                +8.0      0         211      not read  not read
 top_close_2               c3e8587       closing, GDS   +6.3                         0                                +3.7      0         0        not read  not read
 top_signoff_10            e7e752b       sign-off       +6.3                         0                                +3.7      0         1        not read  not read
+top_close_2_ocv           0792cfe       sign-off       -12.6                        -0.01                            +3.7      not run   not run  not read  not read
 ========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
 
 Records:
@@ -181,4 +182,5 @@ for the flow's stages).
   pass, one M6 routing marker, the static drop on ``VDD`` open), its
   figures recorded; the flat check with its scan shift fix (``checks_11``);
   the exit criteria on its netlist (``exit_close2``); and the partition
-  views' missing on-chip variation.
+  views' missing on-chip variation, with sign-off's slack on the views
+  that carry it (``top_close_2_ocv``).

@@ -134,7 +134,23 @@ written again into a study folder, ``build/flow_ocv``)::
     view_ocv: 168 constrained inputs, largest margin 13.4 ps setup, 13.7 ps hold; 0 negative differences taken as 0
 
 (SS, TT and FF). The hand-off views (``scripts/handoff/views.tcl``) do the
-same. Sign-off has not yet read `top_close_2` on the new views.
+same. A constraint that no path checks in either session keeps its written
+value (the top's ``bist_start`` for hold, which the first run of ``make
+views`` stopped on).
+
+Sign-off then read ``top_close_2`` on the new partition views
+(``signoff run signoff/pusch_combiner.toml -D flow_out=build/flow_ocv
+--only parasitics,slack -j 6``, run ``top_close_2_ocv``, 58 min)::
+
+    FAIL  slack        53 of 54 items passed, 3505 s
+            fail setup/func/SS: -0.012602 ns (at least 0), scan_in[13] to u_lane3/scan_in[1]; 1 of 23544 endpoints miss, by 0.0126 ns in all
+
+Hold stays at +3.7 ps at FF, and every other mode and corner passes. The
+same endpoint reads -15.4 ps in the flat check, so the two now agree
+within 2.8 ps. The scan input's path is long on the top's side: the
+port's input buffer stands beside the partition's pin, about 165 um from
+the port at the south edge, so the port's driver sees 27 fF and takes
+121.9 ps. ``top_close_2`` was not repaired for it in this session.
 
 Exit criteria (exit_close2)
 ---------------------------

@@ -48,7 +48,9 @@ a fault in the partition's timing views: `write_timing_model` leaves the
 derates out of their setup and hold constraints, so the top's sign-off saw
 every partition input up to 22 ps better than the chip. The views now
 carry that margin (commit 0792cfe, `flow/scripts/view_ocv.tcl`); the top
-of record was built and judged on the views without it.
+of record was built and judged on the views without it, and sign-off's
+slack check on the new views reads that one endpoint at -12.6 ps, every
+other mode and corner passing (`top_close_2_ocv`).
 
 Every open item is listed in `signoff/pending` with its figure, cause and
 the attempts made on it.
@@ -84,7 +86,7 @@ described in [runs/](runs/README.rst).
 | flat timing across the hierarchy (own check) | not negative | `top_close_2`: func setup -15.4 ps (SS, one scan input into a partition; sign-off +6.3 ps through the view, which lacked the derates), hold +8.3 ps (SS) and +3.7 ps (FF); func_cmb_off +8.9 ps, +3.7 ps; scan_shift setup met, hold +8.3 ps and +3.7 ps | `checks_11` |
 | top to GDS | routed, no DRC marker | `top_close_2`: 0 router markers in the flow, built by make; sign-off's DRC finds no judged marker in 493 windows, LVS passes; sign-off's routing check finds one M6 spacing marker (a tap net beside the trunk), missed | `top_close_2`, `top_signoff_10` |
 | top sign-off | SIGNOFF PASS | not signed off: whole run `top_signoff_10` passes 26 checks; routing (one marker) fails and ir stays open; the clocks check failed only on its own pending row, since removed | `top_signoff_10` (on `top_close_2`) |
-| top setup, hold (routed) | not negative | +6.3 ps setup, +3.7 ps hold, every mode and corner, through the partition views without on-chip variation in their constraints (`runs/top_signoff_10.rst`) | `top_signoff_10` |
+| top setup, hold (routed) | not negative | +6.3 ps setup, +3.7 ps hold, every mode and corner, through the partition views without on-chip variation in their constraints; on the views with it, setup -12.6 ps at SS on one endpoint (a scan input into a partition, missed), hold +3.7 ps (`runs/top_signoff_10.rst`) | `top_signoff_10`, `top_close_2_ocv` |
 | static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.31%; top `VDD` 2.26% (missed, lane 2's FIFO register file), `VSS` 1.96%, `VDD_CMB` 1.28%; all estimates on the memories' assumed powers | `lane_signoff_5`, `top_signoff_10` |
 | power | | 49.7 mW a partition, 264.2 mW the top with four partitions, in the workload (macros from their views: estimates) | `lane_signoff_5`, `top_signoff_10` |
 | constraints | clean `sdc`, `constrained`, `exceptions` | pass at both levels on the routed layouts | `lane_signoff_6`, `top_signoff_10` |
@@ -129,8 +131,8 @@ Known weaknesses:
   constraints (up to 22 ps at SS), so sign-off's slack at the partitions'
   inputs is optimistic by that much; the flat check, which times the
   partitions' netlists with the derates, fails one such path by 15.4 ps.
-  The views now carry the margin; sign-off's read of `top_close_2` on the
-  new views is in `runs/top_signoff_10.rst`.
+  The views now carry the margin; on them sign-off reads `top_close_2`'s
+  setup at -12.6 ps on that path (`top_close_2_ocv`).
 - The flat check now holds each clock gate's SE at 0 in scan shift,
   since OpenSTA passes no clock through a gate whose SE is a constant 1;
   that new guard's error path (no clock gate found) was not exercised on a
