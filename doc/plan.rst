@@ -520,10 +520,15 @@ pin to the row of the gates, about 12 um south of the partitions, east through t
 middle of the four gates, and there splits into a west and an east half of
 200 um, each ending beside its two gates 100 um on either side. The longest
 run from the pin to a gate is about 790 um. The trunk nets take a rule of
-three times the minimum width and double spacing on M6 and M7 and route on
-those two layers alone. The deck forbids a width of an even multiple of the
-minimum on these layers (M6.W.3, M7.W.3), which the double width broke in
-run ``top_signoff_9``. The wider wire only lowers the figures below.
+three times the minimum width and three times the minimum spacing on M6
+and M7 and route on those two layers alone. The deck forbids a width of an
+even multiple of the minimum on these layers (M6.W.3, M7.W.3), which the
+double width broke in run ``top_signoff_9``. The technology's spacing
+table asks 72 nm beside a wire wider than 33 nm on both layers, more than
+the double spacing of 64 nm, which left a signal's wire too close to the
+trunk in run ``top_signoff_10``; three times the minimum is 96 nm. The
+wider wire only lowers the figures below, and the wider spacing lowers
+the trunk's coupling.
 The router applies its clock layer range to every clock net above the
 leaves, so the tree's other upper nets are routed as signals while the
 trunk is routed globally, and they run at default width on M2 to M7.

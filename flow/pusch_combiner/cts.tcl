@@ -136,8 +136,12 @@ set trunk_step [ord::microns_to_dbu $trunk_step_um]
 set trunk_master [$db findMaster BUFx24_ASAP7_75t_$tree_vt]
 # The deck forbids an even multiple of a layer's minimum width on M6 and M7
 # (M6.W.3, M7.W.3: 54 markers on the trunk in top_signoff_9), so the trunk
-# is three times as wide.
-create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *3}
+# is three times as wide. The technology LEF's spacing table then asks
+# 72 nm beside it, more than double spacing (64 nm), which the router
+# honoured in place of the table (sign-off's routing check, top_signoff_10:
+# a tap net's wire 64 nm from core_trunk_1 on M6), so the rule spaces at
+# three times the minimum (96 nm).
+create_ndr -name clock_trunk -spacing {M6:M7 *3} -width {M6:M7 *3}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_index 0
 set trunk_points {}
