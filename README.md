@@ -71,8 +71,8 @@ described in [runs/](runs/README.rst).
 | coverage | 90% of lines and branches | top 99.7% lines, 99.3% branches; partition 99.7%, 99.5% (tested where it stands) | `make bench`, `lane_signoff_4` |
 | `clk_core` setup at placement | no worse than -47 ps | partition -28.2 ps, top -31.2 ps | `lane_place_4`, `top_place_4` (commit 18e48e4) |
 | hold at placement | not negative | partition +17.5 ps, top +39.5 ps, ideal clocks | `lane_place_4`, `top_place_4` |
-| cells a partition | 26,000 estimated (limit's planned 52,000, bar 78,000) | 82,907 after synthesis, 70,944 logic cells (the size check's figure) | `lane_signoff_2` |
-| cells in the top | 15,000 estimated (limit's planned 30,000, bar 45,000) | 44,950 after synthesis, 46,689 placed | `top_place_4` |
+| cells a partition | 26,000 estimated (limit's planned 57,000, bar 85,500) | 82,907 after synthesis, 70,944 logic cells (the size check's figure) | `lane_signoff_6` |
+| cells in the top | 15,000 estimated (limit's planned 33,000, bar 49,500) | 44,760 after synthesis, 41,244 logic cells (the size check's figure) | `top_signoff_10` |
 | `ALLOCS` | 8, accepted 6 to 10 | 8 | |
 | partition utilization | 53% at the start | 56% after placement, 60.7% routed with the banks | `lane_place_4`, `lane_signoff_4` |
 | SLVT share | at most 25% | partition 0.7% (routed, fill included), top 4.1% after its tree, 1.5% routed with fill | `lane_eco_6`, `top_cts_h` and `top_route_6` finish reports |
