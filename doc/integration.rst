@@ -273,8 +273,8 @@ kinds), and is therefore an estimate.
 ==========  ===========  ============  ===========================
 level       rail         static drop   run
 ==========  ===========  ============  ===========================
-partition   ``VDD``,     0.31%         ``lane_signoff_5``
-            ``VSS``
+partition   ``VDD``      0.30%         ``lane_signoff_6``
+partition   ``VSS``      0.31%         ``lane_signoff_6``
 top         ``VDD``      2.26%         ``top_signoff_10``
 top         ``VSS``      1.96%         ``top_signoff_10``
 top         ``VDD_CMB``  1.28%         ``top_signoff_10``
@@ -373,7 +373,10 @@ variation. write_timing_model computes them without the constraints'
 derates, which a level above applies only to delay arcs, so each input's
 constraints are widened by what the 5% derates take from its worst path
 inside the block (on the partition of ``lane_eco_6``: up to 22.2 ps of
-setup and 22.5 ps of hold at SS, 13.4 and 13.7 ps at FF). Apply your own
+setup and 22.5 ps of hold at SS, 13.4 and 13.7 ps at FF; on the top of
+``top_close_2``: up to 43.0 ps of setup and 36.8 ps of hold at SS). The
+hold constraints of ``bist_start``, ``rst_core_n`` and ``rst_fe_n``, which
+no path checks for hold, keep their written values. Apply your own
 derates to the models' delay arcs (clock to output and the clock tree
 paths) as to any cell; the constraints need none on top.
 

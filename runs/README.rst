@@ -183,4 +183,5 @@ for the flow's stages).
   figures recorded; the flat check with its scan shift fix (``checks_11``);
   the exit criteria on its netlist (``exit_close2``); and the partition
   views' missing on-chip variation, with sign-off's slack on the views
-  that carry it (``top_close_2_ocv``).
+  that carry it (``top_close_2_ocv``) and the hand-off views built from the
+  same layout (``views_close2``).

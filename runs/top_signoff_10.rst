@@ -168,3 +168,31 @@ cycles after the request. BIST: ``bist_done`` after 2,577 cycles with
 ``bist_fail`` 0, and a stuck bit in one word of a bank, the allocation
 memory and a FIFO register file each raised ``bist_fail``. The clamps
 (with their bad cases) and the scan shift through all 19 chains passed.
+
+Hand-off views (views_close2)
+-----------------------------
+
+``make views VIEWS_TOP_RUN=build/signoff/top_signoff_10
+VIEWS_OUT=build/views_close2`` on the final databases of ``top_close_2``
+and ``lane_eco_6`` (the partition's run folder is ``lane_signoff_6``'s),
+about 35 minutes::
+
+    manifest: 35 files in /work/main/build/views_close2/MANIFEST
+
+The first attempt stopped in the top's Liberty step::
+
+    Error: views.tcl, 102 view_ocv: no hold slack for bist_start (rise): INF
+
+``bist_start``, ``rst_core_n`` and ``rst_fe_n`` are timed by
+``set_max_delay`` alone, so no path checks their hold; such a constraint
+now keeps its written value, and a path checked with the derates or
+without them alone still stops the step. The views' margins::
+
+    view_ocv: 168 constrained inputs, largest margin 22.2 ps setup, 22.5 ps hold; 0 negative differences taken as 0
+    view_ocv: 300 constrained inputs, largest margin 43.0 ps setup, 36.8 ps hold; 0 negative differences taken as 0
+    view_ocv: 6 constraints with no checked path, left as written: bist_start hold rise, bist_start hold fall, rst_core_n hold rise, rst_core_n hold fall, rst_fe_n hold rise, rst_fe_n hold fall
+
+(the partition and the top at SS). The IR reports mark every rail as an
+estimate, since each feeds a memory or a partition: the partition 0.30%
+on ``VDD`` and 0.31% on ``VSS``, the top 2.26% on ``VDD`` (open), 1.96%
+on ``VSS`` and 1.28% on ``VDD_CMB``.

@@ -87,7 +87,7 @@ described in [runs/](runs/README.rst).
 | top to GDS | routed, no DRC marker | `top_close_2`: 0 router markers in the flow, built by make; sign-off's DRC finds no judged marker in 493 windows, LVS passes; sign-off's routing check finds one M6 spacing marker (a tap net beside the trunk), missed | `top_close_2`, `top_signoff_10` |
 | top sign-off | SIGNOFF PASS | not signed off: whole run `top_signoff_10` passes 26 checks; routing (one marker) fails and ir stays open; the clocks check failed only on its own pending row, since removed | `top_signoff_10` (on `top_close_2`) |
 | top setup, hold (routed) | not negative | +6.3 ps setup, +3.7 ps hold, every mode and corner, through the partition views without on-chip variation in their constraints; on the views with it, setup -12.6 ps at SS on one endpoint (a scan input into a partition, missed), hold +3.7 ps (`runs/top_signoff_10.rst`) | `top_signoff_10`, `top_close_2_ocv` |
-| static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.31%; top `VDD` 2.26% (missed, lane 2's FIFO register file), `VSS` 1.96%, `VDD_CMB` 1.28%; all estimates on the memories' assumed powers | `lane_signoff_5`, `top_signoff_10` |
+| static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.30% `VDD`, 0.31% `VSS`; top `VDD` 2.26% (missed, lane 2's FIFO register file), `VSS` 1.96%, `VDD_CMB` 1.28%; all estimates on the memories' assumed powers | `lane_signoff_6`, `top_signoff_10` |
 | power | | 49.7 mW a partition, 264.2 mW the top with four partitions, in the workload (macros from their views: estimates) | `lane_signoff_5`, `top_signoff_10` |
 | constraints | clean `sdc`, `constrained`, `exceptions` | pass at both levels on the routed layouts | `lane_signoff_6`, `top_signoff_10` |
 | clamps against the UPF | every partition output through one clamp, enabled by the net the UPF names | 720 of 720 pins, each enable traced to `u_sequencer/clamp_enable` in the always-on domain; nine bad cases caught | `make exit-criteria` (`exit_close2`) on the final netlists of `top_close_2` and `lane_eco_6` |
@@ -156,7 +156,11 @@ Known weaknesses:
   `top_close_2` and `lane_eco_6` and pass all six parts (isolation, clamps,
   BIST, the scan shift through all 19 chains, and the selftests)
   (`exit_close2`, `runs/top_signoff_10.rst`). The hand-off views (`make
-  views`) have not yet been built from these final databases.
+  views VIEWS_TOP_RUN=build/signoff/top_signoff_10`) were built from the
+  same final databases: 35 files, the Liberty of both levels with the
+  derates' margin in their constraints (up to 22.2 ps at SS for the
+  partition, 43.0 ps for the top), six hold constraints of the top's
+  asynchronous inputs left as written since no path checks them.
 - The flow's timer reads the partition's slack as sign-off does to within
   1.6 ps on port paths, and the top's ECO round now reads sign-off's own
   figures on the same extraction (`runs/timer_correlation.rst`). One net
