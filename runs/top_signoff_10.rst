@@ -95,9 +95,16 @@ is the same), and prints::
     flat: clock clk_core scan_shift FF: 51252 register clock pins, insertion 352.3 to 478.3 ps, mean 407.9, skew 125.9 ps
 
 Scan shift hold then reads +8.3 ps at SS and +3.7 ps at FF, as sign-off
-does. The check's new error for a netlist without clock gates was not
-exercised on a bad input; its existing bad cases
-(``make check-flat-timing-fail-once``) were not run again.
+does. The check's bad cases (``make check-flat-timing-fail-once
+CHECKS_OUT=build/checks_fo``, on the placed databases) now include one
+whose clock gate cells match nothing, and every case failed as it
+should::
+
+    flat_missing: caught, flat: FAIL missing file /work/main/build/checks_fo/missing.v
+    flat_no_spef: caught, flat: FAIL missing file /work/main/build/checks_fo/missing.spef
+    flat_partial_spef: caught, flat: FAIL 364575 loaded drivers without parasitics, listed in /work/main/build/checks_fo/selftest/func_SS_unannotated.rpt
+    flat_clock_limits: caught, flat: FAIL clock clk_core: insertion 26293.6 ps over 100 ps
+    flat_scan_gates: caught, flat: FAIL no clock gate found for scan shift
 
 The partition's views and on-chip variation
 -------------------------------------------

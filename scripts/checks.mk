@@ -214,3 +214,5 @@ check-flat-timing-fail-once: $(CHECKS_TOP_NETLIST) $(CHECKS_LANE_NETLIST)
 	$(call checks_expect_failure,flat_clock_limits,$(CHECKS_FLAT_INPUTS) FLAT_NO_SPEF=1 FLAT_PROPAGATED=1 FLAT_CLOCKS=1 \
 	    FLAT_CORNER=SS FLAT_MODE=func FLAT_REPORTS=$(CHECKS_LOG) FLAT_INSERTION_LIMIT=100 FLAT_PORT_SPREAD_LIMIT=0.01 \
 	    $(CHECKS_FLAT),FAIL clock clk_core: insertion)
+	$(call checks_expect_failure,flat_scan_gates,$(CHECKS_FLAT_INPUTS) FLAT_NO_SPEF=1 FLAT_CORNER=SS FLAT_MODE=scan_shift \
+	    FLAT_REPORTS=$(CHECKS_LOG) FLAT_GATE_CELLS=NOGATE* $(CHECKS_FLAT),no clock gate found for scan shift)

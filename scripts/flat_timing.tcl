@@ -164,12 +164,13 @@ proc run_flat {} {
     # shift period. The count of clocked register pins is printed with the
     # clock figures below.
     if {$mode eq "scan_shift" && [setting FLAT_GATES_OPEN 1]} {
+        set gate_cells [setting FLAT_GATE_CELLS ICG*]
         set gate_pins {}
         set iterator [sta::leaf_instance_iterator]
         while {[$iterator has_next]} {
             set leaf [$iterator next]
             set cell [$leaf liberty_cell]
-            if {$cell ne "NULL" && [string match ICG* [$cell name]]} {
+            if {$cell ne "NULL" && [string match $gate_cells [$cell name]]} {
                 set pin [$leaf find_pin SE]
                 if {$pin eq "NULL"} { error "clock gate [get_full_name $leaf] has no SE pin" }
                 lappend gate_pins $pin

@@ -135,8 +135,8 @@ Known weaknesses:
   setup at -12.6 ps on that path (`top_close_2_ocv`).
 - The flat check now holds each clock gate's SE at 0 in scan shift,
   since OpenSTA passes no clock through a gate whose SE is a constant 1;
-  that new guard's error path (no clock gate found) was not exercised on a
-  bad input.
+  its bad cases (`make check-flat-timing-fail-once`, `checks_fo`) include
+  one whose gate cells match nothing, which fails as it should.
 - `runs/signoff.csv` holds the figures of `top_close_2` from its whole run
   `top_signoff_10` (`--record`); no run has compared against them yet.
 - The design review of the FIFO files' move (findings F1 to F6 in
