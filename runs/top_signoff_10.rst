@@ -8,11 +8,12 @@ c3e8587 and the recipe of ``make signoff``), with the partition of
 
     signoff run signoff/pusch_combiner.toml --record -j 14 --out build/signoff/top_signoff_10
 
-Sign-off ran from the checkout at commit e7e752b. The same
-session ran the project's flat check on the layout (``checks_11``, with the
-check's scan shift fix of commit 9540467) and the exit criteria
-(``exit_close2``), and found that the partition's timing views leave out
-on-chip variation in their setup and hold constraints (commit 0792cfe).
+Sign-off ran from the checkout at commit e7e752b. Beside it ran the
+project's flat check on the layout (``checks_11``, with the check's scan
+shift fix of commit 9540467) and the exit criteria (``exit_close2``), and
+the flat check's one setup miss showed that the partition's timing views
+leave out on-chip variation in their setup and hold constraints (commit
+0792cfe).
 
 Sign-off
 --------
@@ -52,10 +53,13 @@ The routing marker::
         bbox = (45.0840, 92.7040) - (45.1840, 92.7680) on Layer M6
 
 The closing round's detailed route ended with no marker, and sign-off's
-DRC windows show none there; sign-off notes that it holds nets with a
-non-default rule to the LEF's spacing, so the tap's root wire or via
-beside the wide trunk is the likely cause. It was not mended in this
-session (``signoff/pending``).
+DRC windows show none there. The marker is 64 nm tall, the trunk rule's
+double spacing, while the technology LEF's spacing table asks 72 nm
+beside a wire wider than 33 nm on M6 and M7; the router kept to the rule,
+and sign-off holds nets with a non-default rule to the LEF. The trunk's
+rule now spaces at three times the minimum, 96 nm (commit 775627a, with
+the specification's Clock distribution section). It was not mended on
+this layout (``signoff/pending``).
 
 Flat check (checks_11)
 ----------------------
@@ -157,7 +161,7 @@ same endpoint reads -15.4 ps in the flat check, so the two now agree
 within 2.8 ps. The scan input's path is long on the top's side: the
 port's input buffer stands beside the partition's pin, about 165 um from
 the port at the south edge, so the port's driver sees 27 fF and takes
-121.9 ps. ``top_close_2`` was not repaired for it in this session.
+121.9 ps. ``top_close_2`` was not repaired for it.
 
 Exit criteria (exit_close2)
 ---------------------------
