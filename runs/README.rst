@@ -78,6 +78,7 @@ top_eco_3                 c3e8587       ECO, GDS       +6.7                     
 top_close_2               c3e8587       closing, GDS   +6.3                         0                                +3.7      0         0        not read  not read
 top_signoff_10            e7e752b       sign-off       +6.3                         0                                +3.7      0         1        not read  not read
 top_close_2_ocv           0792cfe       sign-off       -12.6                        -0.01                            +3.7      not run   not run  not read  not read
+lane_release_6            45f2bcc       sign-off       +13.3                        0.0                              +7.9      0         0        94,105    not read
 ========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
 
 Records:
@@ -185,3 +186,5 @@ for the flow's stages).
   views' missing on-chip variation, with sign-off's slack on the views
   that carry it (``top_close_2_ocv``) and the hand-off views built from the
   same layout (``views_close2``).
+* ``lane_release_6.rst``: the partition of record under the release bars
+  (SIGNOFF PASS, its figures equal to the record).
