@@ -188,3 +188,5 @@ for the flow's stages).
   same layout (``views_close2``).
 * ``lane_release_6.rst``: the partition of record under the release bars
   (SIGNOFF PASS, its figures equal to the record).
+* ``release_1_0.rst``: the release build, ``make signoff`` from an empty
+  build folder, with the time of each stage so far (not ended).

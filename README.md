@@ -21,7 +21,8 @@ the east edge. The routed partition is pictured in
 The partition `combiner_lane` is signed off: its whole sign-off run
 (`lane_signoff_6`) gives SIGNOFF PASS, with +13.3 ps of setup at SS and
 +7.9 ps of hold at FF after one ECO round on sign-off's own extraction
-(`lane_eco_6`). The top `pusch_combiner` is not signed off. RTL freeze is
+(`lane_eco_6`), and so does its run with the release bars
+(`lane_release_6`, `signoff run signoff/combiner_lane.toml --release`). The top `pusch_combiner` is not signed off. RTL freeze is
 declared at commit 18e48e4 (specification, RTL freeze), with a die of
 840 x 280 um (235,200 um2). One change followed it: the clamps take one
 enable, `u_sequencer/clamp_enable`, which the UPF names (commit c96dbb9).
@@ -79,7 +80,7 @@ described in [runs/](runs/README.rst).
 | die | about 3 to 1 | 840 x 280 um (235,200 um2), aspect 3.00 | `make check-physical` |
 | channels | at most 12 um | 10.02 um between partitions | `make check-physical` |
 | partition to GDS | routed, no DRC marker | 0 markers, 0 antenna violations, 589,869 um of wire | `lane_eco_6`, `lane_signoff_6` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 0 slew pins over 0.32 ns | `lane_signoff_6` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 0 slew pins over 0.32 ns; SIGNOFF PASS again with the release bars, its 17 recorded figures matching | `lane_signoff_6`, `lane_release_6` |
 | partition setup, hold (routed) | not negative | +13.3 ps (SS), +7.9 ps (FF) | `lane_signoff_6` |
 | partition clock | 230 ps of tree | 254.7 ps mean at SS with sign-off's `BUFx2` on the clock pin (was 377 ps), 190.3 ps from the pin as the top drives it; skew 63.2 ps, port registers 22.7 ps, clock-pin slew 47.1 ps (TT) | `lane_signoff_6`, slow view of `lane_eco_6` |
 | insertion delay, skew (whole chip, flat) | 595 ps, 100 ps, port registers 30 ps | `top_close_2`: clk_core 542.0 to 648.2 ps (SS), skew 106.2 ps (SS) and 125.9 ps (FF), missed; port registers within 12.8 ps (SS) and 10.9 ps (FF) of their mean, met. Sign-off's own clock check passes (skew 92.4 ps among the top's registers, port registers 46.6 ps against 47.05 ps, clock-pin slew 49.7 ps) | `checks_11` (`make check-flat-timing CHECKS_STAGE=final` on `top_close_2` with `lane_eco_6`), `top_signoff_10` |
@@ -108,16 +109,19 @@ rerouted the markers' nets. Runs `top_cts_a` to `top_cts_l` and
 ## Release 1.0
 
 Release 1.0 is not made yet. Its build, `make signoff` from a clean
-checkout with an empty build folder, started in a separate clone in this
-work's last session: `make lane-final` at commit 4f817f2, then `make
-signoff JOBS=14` at commit 0792cfe (the partition views' on-chip
-variation), which found the stages up to scan insertion current, since
-their inputs had not changed. It reached the partition's routing when the
-session ended, so no figure of it stands in this README. The whole run
-takes longer than one session (the top's whole sign-off alone took 3 h
-18 min); `make signoff` can be run again on the same build folder, and
-each sign-off run is then skipped when its folder holds a finished run of
-the same inputs (`scripts/signoff_step.sh`).
+checkout with an empty build folder, started on 2026-12-25 in a separate
+clone: `make lane-final` at commit 4f817f2, then `make signoff JOBS=14` at
+commit 0792cfe (the partition views' on-chip variation), which found the
+stages up to scan insertion current, since their inputs had not changed.
+It had reached the partition's detailed routing when work stopped
+(`runs/release_1_0.rst`, with each stage's time), so no figure of it
+stands in this README. The whole run takes more than ten hours (the top's
+whole sign-off alone took 3 h 18 min, the exit criteria about 2 h 30 min);
+`make signoff` can be run again on the same build folder, and each
+sign-off run is then skipped when its folder holds a finished run of the
+same inputs (`scripts/signoff_step.sh`). The partition of record passes
+sign-off with the release bars (`lane_release_6`); the top's release run
+would fail on the items open below.
 
 Known weaknesses:
 
