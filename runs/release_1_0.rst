@@ -19,17 +19,32 @@ time (UTC)    step                                         note
 14:27-14:29   detailed placement                           1.3 min
 14:29-14:38   clock tree                                   9 min; the tree reads 252.3 to 316.6 ps
 14:38-15:09   detailed routing                             stopped at 15:09 by the memory guard
-15:37         ``make signoff JOBS=14`` again               routing from its start
+15:37-17:26   ``make signoff JOBS=14`` again: routing      from its start; detailed route 94 min,
+                                                           0 DRC violations
+17:26         ``make signoff JOBS=14`` at commit c0f9b26   stopped after the routing and started
+                                                           again; routing found current, the
+                                                           finishing stage runs again for the
+                                                           views' script (``view_ocv.tcl``)
+17:26-17:34   partition finishing stage                    7 min; slow setup -34.2 ps (TNS
+                                                           -151.9 ps), fast hold +2.3 ps, before
+                                                           its ECO round
+17:34-17:41   partition views, SS, TT and FF               7.5 min; margins up to 22.0 ps setup
+                                                           and 22.3 ps hold at SS
+17:41         sign-off extraction of the routed partition  ``combiner_lane_route``, running
 ============  ===========================================  =========================================
 
 The stop at 15:09 came from the working area's own guard, which ends its
 side jobs when free memory falls under 4 GB; the whole sign-off of
 ``top_close_2`` and the read of ``top_close_2_ocv`` ran then. The build
 was started again on the same folder, and its stages up to the clock tree
-were current. Once the partition's routing ends, the build is to be
-started again at the newest commit, whose later changes (the views'
-handling of unchecked constraints, the trunk's spacing, the sign-off
-step's key) leave the routed partition's inputs unchanged.
+were current. Once the partition's routing had ended, the build was
+started again at commit c0f9b26, whose later changes (the views' handling
+of unchecked constraints, the trunk's spacing, the sign-off step's key)
+left the routed partition's inputs unchanged. It was in the sign-off
+extraction of the routed partition, ahead of the partition's ECO round,
+when work stopped. This partition is not ``lane_eco_6``: the flow's
+scripts changed since that layout was built, and its finishing stage reads
+-34.2 ps of setup at SS, which its ECO round is there to repair.
 
 The partition's tree stage of this build, on its own placement::
 

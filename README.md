@@ -113,15 +113,18 @@ checkout with an empty build folder, started on 2026-12-25 in a separate
 clone: `make lane-final` at commit 4f817f2, then `make signoff JOBS=14` at
 commit 0792cfe (the partition views' on-chip variation), which found the
 stages up to scan insertion current, since their inputs had not changed.
-It had reached the partition's detailed routing when work stopped
+Once the partition was routed (0 DRC violations), `make signoff JOBS=14`
+started again at commit c0f9b26 found the routing current, and the build
+was in sign-off's extraction of the routed partition, ahead of its ECO
+round, when work stopped
 (`runs/release_1_0.rst`, with each stage's time), so no figure of it
 stands in this README. The whole run takes more than ten hours (the top's
 whole sign-off alone took 3 h 18 min, the exit criteria about 2 h 30 min);
 `make signoff` can be run again on the same build folder, and each
 sign-off run is then skipped when its folder holds a finished run of the
 same inputs (`scripts/signoff_step.sh`). The partition of record passes
-sign-off with the release bars (`lane_release_6`); the top's release run
-would fail on the items open below.
+sign-off with the release bars (`lane_release_6`); the top's open items
+below fail those bars, and its release run was not made.
 
 Known weaknesses:
 
