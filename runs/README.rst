@@ -188,5 +188,7 @@ for the flow's stages).
   same layout (``views_close2``).
 * ``lane_release_6.rst``: the partition of record under the release bars
   (SIGNOFF PASS, its figures equal to the record).
+* ``bench_fault_1.rst``: a FIFO fault planted by the bench for the
+  ``fifo_check`` mutant, which the design check refuses (bench/inside).
 * ``release_1_0.rst``: the release build, ``make signoff`` from an empty
   build folder, with the time of each stage so far (not ended).
