@@ -40,13 +40,15 @@ ci: model-check signoff-step-selftest bench ci-place early floorplan-check
 
 # Both levels to GDS and through their ECO rounds, which repair on sign-off's
 # own extraction of the routed layout, and the top through its closing
-# round on the extraction of its ECO round; then the whole sign-off of each
-# and the own checks. The closing round reads sign-off's timing reports of
+# round on the extraction of its ECO round; then the whole sign-off of each,
+# with the own checks, gate-level runs and exit criteria beside the top's
+# (signoff-top), and the hand-off views. The closing round reads sign-off's timing reports of
 # the ECO round's layout too, so that run includes the slack check.
 # Each sign-off run goes through scripts/signoff_step.sh, keyed on the
 # commit and on the stamps and round histories of the layouts it reads, so
 # that a make signoff resumed after a stop does not repeat a finished run.
 STEP = SIGNOFF=$(SIGNOFF) sh scripts/signoff_step.sh
+TOP_STEP = $(STEP)
 LANE_KEY = $(LANE_OUT)/final.gds.stamp
 TOP_KEY  = $(LANE_OUT)/eco.rounds $(TOP_OUT)/final.gds.stamp
 signoff: lane-final
@@ -58,11 +60,40 @@ signoff: lane-final
 	$(MAKE) top-eco
 	$(STEP) build/signoff/pusch_combiner_eco $(TOP_KEY) $(TOP_OUT)/eco.rounds -- run $(TOP) -j $(JOBS) --only parasitics,slack
 	$(MAKE) top-close
-	$(STEP) build/signoff/pusch_combiner $(TOP_KEY) $(TOP_OUT)/eco.rounds $(TOP_OUT)/close.rounds -- run $(TOP) -j $(JOBS)
+	$(MAKE) signoff-top
+	$(MAKE) views
+
+# The parts of make signoff that read the closed top but not its sign-off
+# run: they go beside that run, which takes the most time and memory. They
+# start with the highest score for the kernel's out-of-memory killer, so
+# that at a shortage the sign-off run is the last to go, and a part killed
+# so is run again once the sign-off has ended.
+SIDE_OUT  = build/signoff_side
+SIDE_MAKE = $(MAKE) --no-print-directory signoff-side
+.PHONY: signoff-top signoff-side
+signoff-top:
+	@mkdir -p $(SIDE_OUT); rm -f $(SIDE_OUT)/status; \
+	echo "signoff: own checks, gate-level runs and exit criteria beside the top's sign-off, log $(SIDE_OUT)/side.log"; \
+	( sh -c 'echo 1000 > /proc/self/oom_score_adj; exec $(SIDE_MAKE)' \
+	    > $(SIDE_OUT)/side.log 2>&1; echo $$? > $(SIDE_OUT)/status ) & side=$$!; \
+	status=0; $(TOP_STEP) build/signoff/pusch_combiner $(TOP_KEY) $(TOP_OUT)/eco.rounds $(TOP_OUT)/close.rounds \
+	    -- run $(TOP) -j $(JOBS) || status=$$?; \
+	wait $$side; side_status=$$(cat $(SIDE_OUT)/status 2>/dev/null || echo missing); \
+	if [ "$$side_status" != 0 ] && grep -q "Error 137\|Killed" $(SIDE_OUT)/side.log; then \
+	    echo "signoff: a job beside the sign-off was killed for memory, run again after it"; \
+	    mv $(SIDE_OUT)/side.log $(SIDE_OUT)/side_killed.log; \
+	    $(SIDE_MAKE) > $(SIDE_OUT)/side.log 2>&1; side_status=$$?; \
+	fi; \
+	grep "PASS\|FAIL" $(SIDE_OUT)/side.log | grep -v "^make" | tail -40; \
+	if [ "$$side_status" != 0 ]; then \
+	    tail -20 $(SIDE_OUT)/side.log; echo "signoff: FAIL, own checks or exit criteria (status $$side_status)"; exit 1; \
+	fi; \
+	exit $$status
+
+signoff-side:
 	$(MAKE) checks CHECKS_STAGE=final
 	$(MAKE) gatesim GATESIM_LANE=$(LANE_OUT)/final.odb GATESIM_TOP=$(TOP_OUT)/final.odb
 	$(MAKE) exit-criteria
-	$(MAKE) views
 
 # Self-test of the sign-off step: a finished run of the same key is not
 # repeated, a changed key, a failed run or a missing report runs it again,

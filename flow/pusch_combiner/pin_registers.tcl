@@ -10,6 +10,7 @@
 set block [ord::get_db_block]
 set moved 0
 set registers_behind 0
+set at_ports 0
 foreach partition [$block getInsts] {
     if {[[$partition getMaster] getName] ne $partition_master} continue
     set edge [[$partition getBBox] yMin]
@@ -35,6 +36,35 @@ foreach partition [$block getInsts] {
         if {[$iterm isInputSignal]} {
             # the register or cell that drives a partition input
             if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} continue
+
+            # A port's input buffer stays at its port. Held under the
+            # partition pin, it left the port's own driver, which the flow
+            # cannot size, to drive the whole wire: scan_in[13] took
+            # 121.9 ps from its port to lane 3's pin, 165 um away, and
+            # missed setup by 15.4 ps (run checks_11). At the port, the
+            # buffer drives that wire and repair can size it.
+            set port_net "NULL"
+            if {[string match BUF* [[$driver getMaster] getName]]} {
+                set buffer_input [$driver findITerm A]
+                if {$buffer_input ne "NULL"} { set port_net [$buffer_input getNet] }
+            }
+            if {$port_net ne "NULL" && [llength [$port_net getBTerms]] == 1} {
+                set port_pin [[lindex [$port_net getBTerms] 0] getBBox]
+                set core [$block getCoreArea]
+                set width [[$driver getMaster] getWidth]
+                set height [[$driver getMaster] getHeight]
+                set port_x [expr {min(max(([$port_pin xMin] + [$port_pin xMax]) / 2 - $width / 2, [$core xMin]),
+                                      [$core xMax] - $width)}]
+                set port_y [expr {min(max(([$port_pin yMin] + [$port_pin yMax]) / 2 - $height / 2, [$core yMin]),
+                                      [$core yMax] - $height)}]
+                if {![$driver isFixed]} {
+                    $driver setLocation $port_x $port_y
+                    $driver setPlacementStatus FIRM
+                    lappend pinned $driver
+                    incr at_ports
+                }
+                continue
+            }
             set cells [list $driver]
             # Synthesis leaves the QN flops' inverter between the register
             # and the pin. Holding the inverter alone left the register
@@ -83,6 +113,7 @@ foreach partition [$block getInsts] {
     }
 }
 puts "global: $moved interface cells held under the partition pins, $registers_behind of them registers behind an inverter or buffer"
+puts "global: $at_ports input buffers of ports that feed a partition pin held at their ports"
 
 # link mid stages
 # Each link's middle registers (first_*, out_* and rpt_*) lie on a chain
