@@ -1,6 +1,9 @@
 Release 1.0 build (in progress)
 ===============================
 
+First start
+-----------
+
 The release build is ``make signoff`` from a clean checkout with an empty
 build folder, in a clone of its own whose build folder is never shared
 with the working builds. Every output
@@ -51,3 +54,29 @@ The partition's tree stage of this build, on its own placement::
     cts: tree clk_core slow insertion 273.0 ps mean, 252.3 to 316.6 ps over 10427 registers
     cts: repaired slow setup 0.4 ps (tns 0.0 ps), hold 22.2 ps
     cts: 93514 cells, LVT 57480, RVT 34982, SLVT 1052 (1.1% SLVT)
+
+Second start
+------------
+
+The first start's build folder was lost with its machine, so the build
+began again from an empty folder in a new clone at 18:02 (UTC, the same
+day), at commit a48d783, with ``make signoff JOBS=14``. At 18:15 the
+clone took commit 417ea2a, which changes only the top's interface
+placement and the order of the last stages in the Makefile (the own
+checks, gate-level runs and exit criteria beside the top's whole
+sign-off); the running make read neither, since the partition's stages
+do not source them, and the new order takes effect when make starts
+again. The partition's stages gave the same figures as in the first
+start, as they should at the same thread count.
+
+============  ===========================================  =========================================
+time (UTC)    step                                         note
+============  ===========================================  =========================================
+18:02-18:06   partition synthesis                          4 min
+18:06-18:08   floorplan, macros, pins, grid, scan          2.5 min
+18:08-18:28   global placement                             19 min, four threads, nothing beside it
+18:28-18:28   detailed placement                           0.7 min
+18:28-18:33   clock tree                                   5 min; 252.3 to 316.6 ps, 273.0 ps mean,
+                                                           as in the first start
+18:33         detailed routing                             running
+============  ===========================================  =========================================
