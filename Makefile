@@ -41,21 +41,23 @@ ci: model-check signoff-step-selftest bench ci-place early floorplan-check
 # Both levels to GDS and through their ECO rounds, which repair on sign-off's
 # own extraction of the routed layout, and the top through its closing
 # round on the extraction of its ECO round; then the whole sign-off of each,
-# with the own checks, gate-level runs and exit criteria beside the top's
-# (signoff-top), and the hand-off views. The closing round reads sign-off's timing reports of
+# the partition's beside the top's build (signoff-lane), the own checks,
+# gate-level runs and exit criteria beside the top's (signoff-top), and the
+# hand-off views. The closing round reads sign-off's timing reports of
 # the ECO round's layout too, so that run includes the slack check.
 # Each sign-off run goes through scripts/signoff_step.sh, keyed on the
 # commit and on the stamps and round histories of the layouts it reads, so
 # that a make signoff resumed after a stop does not repeat a finished run.
 STEP = SIGNOFF=$(SIGNOFF) sh scripts/signoff_step.sh
+SIDE_OUT  = build/signoff_side
+SIDE_MAKE = $(MAKE) --no-print-directory signoff-side
 TOP_STEP = $(STEP)
 LANE_KEY = $(LANE_OUT)/final.gds.stamp
 TOP_KEY  = $(LANE_OUT)/eco.rounds $(TOP_OUT)/final.gds.stamp
 signoff: lane-final
 	$(STEP) build/signoff/combiner_lane_route $(LANE_KEY) -- run $(LANE) -j $(JOBS) --only parasitics
 	$(MAKE) lane-eco
-	$(STEP) build/signoff/combiner_lane $(LANE_KEY) $(LANE_OUT)/eco.rounds -- run $(LANE) -j $(JOBS)
-	$(MAKE) top-final
+	$(MAKE) signoff-lane
 	$(STEP) build/signoff/pusch_combiner_route $(TOP_KEY) -- run $(TOP) -j $(JOBS) --only parasitics
 	$(MAKE) top-eco
 	$(STEP) build/signoff/pusch_combiner_eco $(TOP_KEY) $(TOP_OUT)/eco.rounds -- run $(TOP) -j $(JOBS) --only parasitics,slack
@@ -63,13 +65,30 @@ signoff: lane-final
 	$(MAKE) signoff-top
 	$(MAKE) views
 
+# The partition's whole sign-off goes beside the top's build to GDS, which
+# reads only the partition's layout and views, not that run. It reports
+# when the top's build has ended, and a failure of either stops make.
+LANE_SIDE_JOBS ?= 6
+TOP_FINAL_MAKE  = $(MAKE) top-final
+.PHONY: signoff-lane
+signoff-lane:
+	@mkdir -p $(SIDE_OUT); rm -f $(SIDE_OUT)/lane.status; \
+	echo "signoff: the partition's whole sign-off beside the top's build, log $(SIDE_OUT)/lane.log"; \
+	( $(STEP) build/signoff/combiner_lane $(LANE_KEY) $(LANE_OUT)/eco.rounds -- run $(LANE) -j $(LANE_SIDE_JOBS) \
+	    > $(SIDE_OUT)/lane.log 2>&1; echo $$? > $(SIDE_OUT)/lane.status ) & lane=$$!; \
+	status=0; $(TOP_FINAL_MAKE) || status=$$?; \
+	wait $$lane; lane_status=$$(cat $(SIDE_OUT)/lane.status 2>/dev/null || echo missing); \
+	grep "^PASS\|^FAIL\|^OPEN\|^SIGNOFF\|not run again" $(SIDE_OUT)/lane.log; \
+	if [ "$$lane_status" != 0 ]; then \
+	    tail -20 $(SIDE_OUT)/lane.log; echo "signoff: FAIL, the partition's sign-off (status $$lane_status)"; exit 1; \
+	fi; \
+	exit $$status
+
 # The parts of make signoff that read the closed top but not its sign-off
 # run: they go beside that run, which takes the most time and memory. They
 # start with the highest score for the kernel's out-of-memory killer, so
 # that at a shortage the sign-off run is the last to go, and a part killed
 # so is run again once the sign-off has ended.
-SIDE_OUT  = build/signoff_side
-SIDE_MAKE = $(MAKE) --no-print-directory signoff-side
 .PHONY: signoff-top signoff-side
 signoff-top:
 	@mkdir -p $(SIDE_OUT); rm -f $(SIDE_OUT)/status; \
