@@ -79,6 +79,7 @@ top_close_2               c3e8587       closing, GDS   +6.3                     
 top_signoff_10            e7e752b       sign-off       +6.3                         0                                +3.7      0         1        not read  not read
 top_close_2_ocv           0792cfe       sign-off       -12.6                        -0.01                            +3.7      not run   not run  not read  not read
 lane_release_6            45f2bcc       sign-off       +13.3                        0.0                              +7.9      0         0        94,105    not read
+top_route_11_trial        417ea2a       detailed rte   -0.1                         -0.0001                          +12.2     0         0        58,553    not read
 ========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
 
 Records:
@@ -190,5 +191,8 @@ for the flow's stages).
   (SIGNOFF PASS, its figures equal to the record).
 * ``bench_fault_1.rst``: a FIFO fault planted by the bench for the
   ``fifo_check`` mutant, which the design check refuses (bench/inside).
+* ``top_route_11_trial.rst``: the top's stages run to detailed route on
+  the current scripts and tree-stage partition views, to find faults in
+  the trunk's new spacing and the port buffers before the release build.
 * ``release_1_0.rst``: the release build, ``make signoff`` from an empty
   build folder, with the time of each stage so far (not ended).
