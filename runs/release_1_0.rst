@@ -65,8 +65,10 @@ clone took commit 417ea2a, which changes only the top's interface
 placement and the order of the last stages in the Makefile (the own
 checks, gate-level runs and exit criteria beside the top's whole
 sign-off); the running make read neither, since the partition's stages
-do not source them, and the new order takes effect when make starts
-again. The partition's stages gave the same figures as in the first
+do not source them. At 19:47 make was stopped and started again at commit
+0159cd2, whose Makefile runs the partition's whole sign-off beside the
+top's build to GDS; the stop cost the first 4 minutes of the partition's
+extraction, and every finished stage was found current. The partition's stages gave the same figures as in the first
 start, as they should at the same thread count.
 
 ============  ===========================================  =========================================
@@ -78,5 +80,61 @@ time (UTC)    step                                         note
 18:28-18:28   detailed placement                           0.7 min
 18:28-18:33   clock tree                                   5 min; 252.3 to 316.6 ps, 273.0 ps mean,
                                                            as in the first start
-18:33         detailed routing                             running
+18:33-19:36   routing                                      detailed route 55 min, 0 DRC violations
+19:36-19:40   partition finishing stage                    slow setup -34.2 ps (TNS -151.9 ps), fast
+                                                           hold +2.3 ps, as in the first start
+19:40-19:44   partition views, SS, TT and FF               mean register arrival 192.5 ps at SS
+19:44-19:47   sign-off extraction of the routed partition  stopped at 19:47 to take commit 0159cd2
+19:47         ``make signoff JOBS=14`` at commit 0159cd2   the partition's stages found current
+19:47-19:53   sign-off extraction of the routed partition  ``combiner_lane_route``, 6 min
+19:53-20:17   partition ECO round on that extraction       67 nets rerouted
+20:17-20:21   partition finishing stage after the round    slow setup +10.7 ps, fast hold +8.1 ps
+                                                           (the flow's timer)
+20:21-20:24   partition views from the round's layout      mean register arrival 192.5 ps at SS
+20:24         partition whole sign-off, beside the top     six jobs, ``build/signoff/combiner_lane``
+20:24-20:26   top synthesis                                1.5 min
+20:26-20:27   top floorplan, macros, pins, grid, scan      1 min
+20:27-20:37   top global placement                         10 min; 16 port buffers held at their
+                                                           ports; worst setup -163.2 ps
+20:37-20:37   top detailed placement                       worst setup -57.4 ps
+20:24-20:46   partition whole sign-off (beside the top)    SIGNOFF PASS, 28 checks; setup +10.7 ps
+                                                           at SS, hold +8.1 ps at FF
+20:37-20:47   top clock tree                               top registers 552.6 to 642.8 ps at SS,
+                                                           partition registers at 570.4 ps
+20:47-21:25   top routing                                  no overflow; detailed route 28 min, 0 DRC
+                                                           violations
+21:25-21:30   top finishing stage                          slow setup +1.3 ps, fast hold -29.7 ps,
+                                                           before its ECO round
+21:30         sign-off extraction of the routed top        ``pusch_combiner_route``, running
 ============  ===========================================  =========================================
+
+Beside the top's routing, the partition of this build was run under the
+release bars, from the clone with the lock compared:
+``signoff run signoff/combiner_lane.toml --release -j 6 --out
+build/signoff/combiner_lane_release`` (21:06 to 21:29) ends::
+
+    SIGNOFF PASS combiner_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +10.7 ps at SS and hold +8.1 ps at FF, 13,237 um2 of cells and
+49.7 mW, within the record's 2% (its record check passes 17 of 17).
+
+The project's flat check on the top's finishing stage, before its ECO
+round (``make check-flat-timing CHECKS_STAGE=final`` from the working
+checkout at commit 0159cd2, pointed at the release build's databases and
+the flow's own extraction, into a folder of its own; 21:32 to 22:05)::
+
+    flat: clock clk_core func SS: 51252 register clock pins, insertion 557.4 to 662.9 ps, mean 590.8, skew 105.5 ps
+    flat: clock clk_core: 300 port registers, mean 594.6 ps, farthest 15.4 ps from it
+    flat: func         SS setup worst      3.9 ps  total        0.0 ps  PASS
+    flat: func_cmb_off SS setup worst      1.0 ps  total        0.0 ps  PASS
+    flat: clock clk_core func FF: 51252 register clock pins, insertion 357.1 to 485.4 ps, mean 422.1, skew 128.3 ps
+    flat: func         FF hold  worst    -29.7 ps  total    -3437.8 ps  FAIL
+    CHECK FLAT TIMING FAIL
+
+The scan input path that failed the flat check of ``top_close_2`` by
+15.4 ps (``scan_in[13]`` into lane 3) now passes: func setup at SS is
++3.9 ps before any ECO repair, with the port buffers held at their ports.
+The fast corner's hold (-29.7 ps) is the finishing stage's own, which the
+ECO round is there to repair. The clock's insertion (662.9 ps against
+595 ps) and skew (105.5 ps at SS, 128.3 ps at FF, against 100 ps) are as
+far from the specification's targets as in ``top_close_2``.

@@ -109,22 +109,33 @@ rerouted the markers' nets. Runs `top_cts_a` to `top_cts_l` and
 ## Release 1.0
 
 Release 1.0 is not made yet. Its build, `make signoff` from a clean
-checkout with an empty build folder, started on 2026-12-25 in a separate
-clone: `make lane-final` at commit 4f817f2, then `make signoff JOBS=14` at
-commit 0792cfe (the partition views' on-chip variation), which found the
-stages up to scan insertion current, since their inputs had not changed.
-Once the partition was routed (0 DRC violations), `make signoff JOBS=14`
-started again at commit c0f9b26 found the routing current, and the build
-was in sign-off's extraction of the routed partition, ahead of its ECO
-round, when work stopped
-(`runs/release_1_0.rst`, with each stage's time), so no figure of it
-stands in this README. The whole run takes more than ten hours (the top's
-whole sign-off alone took 3 h 18 min, the exit criteria about 2 h 30 min);
-`make signoff` can be run again on the same build folder, and each
-sign-off run is then skipped when its folder holds a finished run of the
-same inputs (`scripts/signoff_step.sh`). The partition of record passes
-sign-off with the release bars (`lane_release_6`); the top's open items
-below fail those bars, and its release run was not made.
+checkout with an empty build folder in a clone of its own, was started
+twice on 2026-12-25 (`runs/release_1_0.rst`, with each stage's time). The
+first start's build folder was lost with its machine after the
+partition's routing. The second started from empty at 18:02 at commit
+a48d783 and was started again at 19:47 on the same folder at commit
+0159cd2, whose Makefile runs the partition's whole sign-off beside the
+top's build and the own checks, gate-level runs and exit criteria beside
+the top's whole sign-off. By the time work stopped it had built:
+
+- the partition to GDS through its ECO round, with its whole sign-off
+  SIGNOFF PASS (28 checks, setup +10.7 ps at SS, hold +8.1 ps at FF), and
+  `signoff run signoff/combiner_lane.toml --release` on it SIGNOFF PASS
+  (29 checks);
+- the top to GDS on that partition's views (routed with no overflow and 0
+  DRC violations), whose sign-off extraction and ECO round were running;
+  the flat check on its finishing stage reads func setup +3.9 ps at SS
+  (the scan input that missed by 15.4 ps in `top_close_2` now passes) and
+  the clock at 557.4 to 662.9 ps with 105.5 ps of skew, before any ECO
+  repair.
+
+No figure of the top's release run stands in the table below, which
+keeps `top_close_2`'s. The whole run takes more than ten hours (the top's whole
+sign-off alone took 3 h 18 min in `top_signoff_10`); `make signoff` can be
+run again on the same build folder, and each sign-off run is then skipped
+when its folder holds a finished run of the same inputs
+(`scripts/signoff_step.sh`). The top's open items below fail the release
+bars, and its release run was not made.
 
 Known weaknesses:
 
