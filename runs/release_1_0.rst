@@ -105,8 +105,21 @@ time (UTC)    step                                         note
                                                            violations
 21:25-21:30   top finishing stage                          slow setup +1.3 ps, fast hold -29.7 ps,
                                                            before its ECO round
-21:30         sign-off extraction of the routed top        ``pusch_combiner_route``, running
+21:30-22:01   sign-off extraction of the routed top        ``pusch_combiner_route``, 31 min
+22:01-22:23   top ECO round on that extraction             677 hold buffers, 1,353 nets rerouted,
+                                                           the router's markers from 971 to 0
+22:23-22:26   top finishing stage after the round          slow setup -4.2 ps (TNS -62.4 ps), fast
+                                                           hold +6.4 ps (the flow's timer)
+22:26         sign-off extraction and slack, ECO layout    ``pusch_combiner_eco``, running
 ============  ===========================================  =========================================
+
+The ECO round's own closing lines read hold at -171.7 ps (SS) and
+-109.3 ps (FF) after its reroute, while the finishing stage, which
+extracts the whole rerouted layout, reads +13.1 ps and +6.4 ps; the
+round's figure comes from ``estimate_parasitics -global_routing`` on
+every net (``flow/scripts/eco.tcl``), not from an extraction, and the build
+does not judge by it. Why the estimate reads hold so much worse than the
+extraction was not traced.
 
 Beside the top's routing, the partition of this build was run under the
 release bars, from the clone with the lock compared:
