@@ -40,7 +40,9 @@ ci: model-check signoff-step-selftest bench ci-place early floorplan-check
 
 # Both levels to GDS and through their ECO rounds, which repair on sign-off's
 # own extraction of the routed layout, and the top through its closing
-# round on the extraction of its ECO round; then the whole sign-off of each,
+# round on the extraction of its ECO round (a slack miss in that extraction's
+# run is the closing round's input, so make goes on when the run is usable:
+# scripts/eco_run_usable.py); then the whole sign-off of each,
 # the partition's beside the top's build (signoff-lane), the own checks,
 # gate-level runs and exit criteria beside the top's (signoff-top), and the
 # hand-off views. The closing round reads sign-off's timing reports of
@@ -60,7 +62,8 @@ signoff: lane-final
 	$(MAKE) signoff-lane
 	$(STEP) build/signoff/pusch_combiner_route $(TOP_KEY) -- run $(TOP) -j $(JOBS) --only parasitics
 	$(MAKE) top-eco
-	$(STEP) build/signoff/pusch_combiner_eco $(TOP_KEY) $(TOP_OUT)/eco.rounds -- run $(TOP) -j $(JOBS) --only parasitics,slack
+	$(STEP) build/signoff/pusch_combiner_eco $(TOP_KEY) $(TOP_OUT)/eco.rounds -- run $(TOP) -j $(JOBS) --only parasitics,slack \
+	    || python3 scripts/eco_run_usable.py build/signoff/pusch_combiner_eco
 	$(MAKE) top-close
 	$(MAKE) signoff-top
 	$(MAKE) views
@@ -116,7 +119,9 @@ signoff-side:
 
 # Self-test of the sign-off step: a finished run of the same key is not
 # repeated, a changed key, a failed run or a missing report runs it again,
-# and a missing key file or a missing separator stops it.
+# and a missing key file or a missing separator stops it. The ECO run's
+# usability check takes a run with a slack miss and refuses one without a
+# timing report, with a failed extraction or without its slack check.
 STEP_TEST = build/signoff_step_selftest
 STEP_FAKE = SIGNOFF=$(CURDIR)/tests/cases/signoff_step/fake_signoff.sh sh scripts/signoff_step.sh
 .PHONY: signoff-step-selftest
@@ -138,6 +143,21 @@ signoff-step-selftest:
 	    echo "signoff-step-selftest: FAIL, a missing key file passed"; exit 1; fi
 	@if $(STEP_FAKE) $(STEP_TEST)/run $(STEP_TEST)/key run x 2>/dev/null; then \
 	    echo "signoff-step-selftest: FAIL, a missing separator passed"; exit 1; fi
+	@mkdir -p $(STEP_TEST)/eco/parasitics; for corner in SS TT FF; do echo x > $(STEP_TEST)/eco/parasitics/$$corner.spef; \
+	    for mode in func func_cmb_off scan_shift; do mkdir -p $(STEP_TEST)/eco/timing/$$mode/$$corner; \
+	    echo x > $(STEP_TEST)/eco/timing/$$mode/$$corner/sta.tsv; done; done
+	@echo '{"checks": {"parasitics": {"status": "pass"}, "slack": {"status": "fail"}}}' > $(STEP_TEST)/eco/report.json
+	@python3 scripts/eco_run_usable.py $(STEP_TEST)/eco > /dev/null \
+	    || { echo "signoff-step-selftest: FAIL, a usable ECO run with a slack miss was refused"; exit 1; }
+	@rm $(STEP_TEST)/eco/timing/scan_shift/FF/sta.tsv; if python3 scripts/eco_run_usable.py $(STEP_TEST)/eco > /dev/null; then \
+	    echo "signoff-step-selftest: FAIL, an ECO run without a timing report was taken"; exit 1; fi
+	@echo x > $(STEP_TEST)/eco/timing/scan_shift/FF/sta.tsv
+	@echo '{"checks": {"parasitics": {"status": "fail"}, "slack": {"status": "fail"}}}' > $(STEP_TEST)/eco/report.json
+	@if python3 scripts/eco_run_usable.py $(STEP_TEST)/eco > /dev/null; then \
+	    echo "signoff-step-selftest: FAIL, an ECO run with a failed extraction was taken"; exit 1; fi
+	@echo '{"checks": {"parasitics": {"status": "pass"}}}' > $(STEP_TEST)/eco/report.json
+	@if python3 scripts/eco_run_usable.py $(STEP_TEST)/eco > /dev/null; then \
+	    echo "signoff-step-selftest: FAIL, an ECO run without its slack check was taken"; exit 1; fi
 	@echo "signoff-step-selftest: PASS"
 
 include flow/flow.mk
