@@ -110,8 +110,38 @@ time (UTC)    step                                         note
                                                            the router's markers from 971 to 0
 22:23-22:26   top finishing stage after the round          slow setup -4.2 ps (TNS -62.4 ps), fast
                                                            hold +6.4 ps (the flow's timer)
-22:26         sign-off extraction and slack, ECO layout    ``pusch_combiner_eco``, running
+22:26-22:56   sign-off extraction and slack, ECO layout    ``pusch_combiner_eco``: slack FAIL,
+                                                           setup -3.9 ps at SS (29 endpoints), hold
+                                                           +6.4 ps; make stopped
 ============  ===========================================  =========================================
+
+The sign-off run of the ECO round's layout ended so::
+
+    PASS  parasitics   3 of 3 items passed, 1803 s
+    FAIL  slack        52 of 54 items passed, 1804 s
+            fail setup/func/SS: -0.00394 ns (at least 0), m_axis_tready to u_merge/m_axis_tdata[218]$_DFFE_PP_/D; 29 of 23544 endpoints miss, by 0.05525 ns in all
+            fail setup/func_cmb_off/SS: -0.00394 ns (at least 0), m_axis_tready to u_merge/m_axis_tdata[218]$_DFFE_PP_/D; 29 of 22184 endpoints miss, by 0.05525 ns in all
+    figures: period_ns=0.941 setup_slack_ns=-0.00394 hold_slack_ns=0.006365
+
+The failing path runs from the ``m_axis_tready`` port through a hold
+buffer that the ECO round put on it (``u_merge/hold27537``, 50.6 ps) into
+the merge's output registers; the round's hold repair on the port's
+minimum input delay cost the path its setup. The sign-off step of make
+returns the run's failure, so make stopped here, ahead of the closing
+round that this run exists to feed. Commit e654ddf lets make go on when
+such a run is usable (``scripts/eco_run_usable.py``), and the clone took
+that commit after the stop. The closing round does not repair setup
+(it mends router markers, clock pin slew and scan input hold), so the
+top's whole sign-off is expected to find this miss unless the round or
+the ECO round's hold repair changes.
+
+Where the build stands: the partition is signed off in it; the top is
+routed, through its ECO round, with its closing round, whole sign-off,
+own checks, gate-level runs, exit criteria and views still to run.
+Resuming it is ``make signoff JOBS=14`` in the same clone on the same
+build folder; since the checkout changed after the sign-off runs, each
+sign-off run of make repeats once (about 1 h 30 min in all), while the
+layout stages are found current.
 
 The ECO round's own closing lines read hold at -171.7 ps (SS) and
 -109.3 ps (FF) after its reroute, while the finishing stage, which

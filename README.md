@@ -123,11 +123,16 @@ the top's whole sign-off. By the time work stopped it had built:
   `signoff run signoff/combiner_lane.toml --release` on it SIGNOFF PASS
   (29 checks);
 - the top to GDS on that partition's views (routed with no overflow and 0
-  DRC violations), whose sign-off extraction and ECO round were running;
-  the flat check on its finishing stage reads func setup +3.9 ps at SS
-  (the scan input that missed by 15.4 ps in `top_close_2` now passes) and
-  the clock at 557.4 to 662.9 ps with 105.5 ps of skew, before any ECO
-  repair.
+  DRC violations) and through its ECO round; the flat check on its
+  finishing stage reads func setup +3.9 ps at SS (the scan input that
+  missed by 15.4 ps in `top_close_2` now passes) and the clock at 557.4 to
+  662.9 ps with 105.5 ps of skew, before any ECO repair. Sign-off's slack
+  check on the ECO round's layout reads setup -3.9 ps at SS (29 endpoints,
+  `m_axis_tready` into the merge's output registers, through a hold buffer
+  that the round added) and hold +6.4 ps. make stopped on that run's
+  failure, ahead of the closing round it feeds; from commit e654ddf make
+  goes on past such a run when it is usable, and the build resumes from
+  there.
 
 No figure of the top's release run stands in the table below, which
 keeps `top_close_2`'s. The whole run takes more than ten hours (the top's whole
