@@ -28,7 +28,7 @@ this commit.
 |---|---|---|---|---|
 | `fifo_write_clock.sby` | `prove` | a used read of a FIFO register file word never falls between a write's falling and rising `clk_fe` edge | `abc pdr` | undecided, with neither proof nor counterexample when the 3,000 s limit stopped it at frame 77 |
 | `fifo_write_clock.sby` | `induct` | the same claim as `prove`, by k-induction | `smtbmc yices`, depth 80 | undecided: the base case holds for 80 steps, and the induction step fails with a trace from a free start state; whether that state can be reached was not analysed, and no invariant was added to strengthen the step (1 h 40 min) |
-| `fifo_write_clock.sby` | `prove`, again | the same claim, given 4 h | `abc pdr` | undecided: its passes reached frame 59 within 2 h 23 min, and the passes that followed, reusing their clauses, had not gone past it when the run was stopped after 3 h 25 min |
+| `fifo_write_clock.sby` | `prove`, again | the same claim, given 4 h | `abc pdr` | undecided: its passes reached frame 59 within 2 h 23 min, and the passes that followed, reusing their clauses, had not gone past it when the run was stopped after 3 h 22 min |
 | `fifo_write_clock.sby` | `cover` | a used FIFO read of the watched word, a BIST write pass and an `rst_fe_n` inside the FIFO test are reachable | `smtbmc` | all three reached (steps 21, 24 and 19) |
 | `fifo_write_clock.sby` | `selftest` | the same claim with the BIST read port driven freely | `smtbmc`, depth 60 | fails at step 16, as it must |
 | `bist_read_after_write.sby` | `prove` | every March read address of the scheduler memories was written earlier in the same run, and BIST is busy while the March runs | `abc pdr` | proved |
