@@ -80,6 +80,8 @@ top_signoff_10            e7e752b       sign-off       +6.3                     
 top_close_2_ocv           0792cfe       sign-off       -12.6                        -0.01                            +3.7      not run   not run  not read  not read
 lane_release_6            45f2bcc       sign-off       +13.3                        0.0                              +7.9      0         0        94,105    not read
 top_route_11_trial        417ea2a       detailed rte   -0.1                         -0.0001                          +12.2     0         0        58,553    not read
+release_1_0 partition     0159cd2       sign-off       +10.7                        0.0                              +8.1      0         0        not read  not read
+release_1_0 top           0159cd2       ECO, slack     -3.9                         -0.055                           +6.4      0         0        not read  not read
 ========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
 
 Records:
@@ -123,7 +125,9 @@ Records:
 The pictures are written by ``flow/scripts/picture.tcl``:
 ``pusch_combiner_routed.png`` from the routed database of ``top_route_3``,
 ``combiner_lane_routed.png`` from the final database of ``lane_route_1`` and
-``combiner_lane_placed.png`` from the placed database of ``lane_place_2``
+``combiner_lane_placed.png`` from the placed database of ``lane_place_2``,
+``pusch_combiner_release_eco.png`` from the release build's top after its
+ECO round (``runs/release_1_0.rst``)
 (``PICTURE_DB=... PICTURE_PNG=... QT_QPA_PLATFORM=offscreen openroad -no_init
 -exit flow/scripts/picture.tcl``, with ``FLOW_LEVEL`` and ``FLOW_OUT`` set as
 for the flow's stages).

@@ -135,6 +135,10 @@ that commit after the stop. The closing round does not repair setup
 top's whole sign-off is expected to find this miss unless the round or
 the ECO round's hold repair changes.
 
+The top after its ECO round, drawn by ``flow/scripts/picture.tcl`` from
+the release build's final database, is ``pusch_combiner_release_eco.png``
+(cell density).
+
 Where the build stands: the partition is signed off in it; the top is
 routed, through its ECO round, with its closing round, whole sign-off,
 own checks, gate-level runs, exit criteria and views still to run.
