@@ -167,8 +167,9 @@ event                    what the ports do
 ``rst_fe_n`` alone       ``s_axis_*_tready`` falls at a ``clk_fe`` edge and stays low
                          while the reset is held. The FIFOs are flushed on both
                          sides. The core keeps its tables, contexts and loop
-                         state. After the release the lanes resynchronize at the
-                         next slot start.
+                         state. A packet still open is dropped and sets
+                         ``cfg_malformed``. After the release the lanes
+                         resynchronize at the next slot start.
 ``rst_core_n`` alone     ``m_axis_tvalid`` falls at a ``clk_core`` edge. The whole
                          core and the FIFOs are reset, the allocation table is
                          cleared, and ``s_axis_*_tready`` stays low until the core
@@ -192,7 +193,9 @@ sequence of the specification's Power sequence section:
 
 1. ``pwr_sleep_req`` rises. The distributor finishes the slot in progress
    and stops before the next slot start, waits 32 cycles for the top's
-   pipeline, and waits for every partition to report idle.
+   pipeline, and waits for every partition to report idle. STOP ends when
+   the next slot start has reached all four lanes, so keep the source
+   streaming until ``pwr_sleep_ack`` rises.
 2. Isolation is asserted, the partitions' clock gates close a cycle later,
    the partitions are put in reset, and ``pwr_sleep_ack`` rises. You may now
    switch ``VDD_CMB`` off.
@@ -299,7 +302,8 @@ Scan
 In ``test_mode`` isolation is released, every clock gate passes its clock
 and every synchronized reset is taken from its pin. Shift at 10 ns with
 ``scan_en`` high. ``scan_out`` is held low while ``test_mode`` is low. Each
-chain stays in one power domain and one clock domain.
+chain stays in one power domain and one clock domain. Hold ``test_mode``
+low in functional operation. With it high, only scan is defined.
 
 ========  ==========  ===========  ============  ==========================================
 chain     domain      instance     clock         flops
@@ -330,6 +334,9 @@ four backgrounds. ``bist_done`` rises when all 22 macros have finished and
 ``bist_fail`` is the OR of their status. Both hold until the next start.
 BIST holds ``s_axis_*_tready`` low, overwrites every memory, and leaves every
 allocation entry invalid, so configure the block again after it.
+Start BIST only with the sources idle and every output out, or while the
+block sleeps. Beats taken after the ``bist_start`` edge are flushed. A reset
+of either domain during BIST voids the run, so start BIST again.
 
 BIST ran to ``bist_done`` after 2,626 cycles with ``bist_fail`` low on the
 final top netlist of ``top_route_3``, with the partitions as their RTL

@@ -75,7 +75,8 @@ resynchronization.
 The top counts slots. The number of the first slot after reset is 0, and
 every later slot start adds one modulo 1024, unless a ``SLOTNUM`` packet has
 been committed since the previous slot start, in which case the slot takes
-that number. A context-set bit toggles at every slot start, and every beat
+that number. Slot starts discarded in ``SLEEP`` are counted too, and a
+``SLOTNUM`` committed in ``SLEEP`` numbers the next of them. A context-set bit toggles at every slot start, and every beat
 carries it to the partitions. Contexts built for the next slot are loaded
 into the set that the next slot will use.
 
@@ -83,7 +84,8 @@ An allocation entry describes one bundle of one UE. Slot ``t`` is slot
 ``pos = (t - start) mod 1024`` of the bundle, and the entry is active in slot
 ``t`` when ``pos < L``. Position 0 is the first pass, position ``L-1`` the
 final pass, and every other position a middle pass. An entry becomes invalid
-when its final slot has been preloaded or when it is released.
+when its final slot has been preloaded, when its final slot gets no context,
+or when it is released.
 
 Rows and bank words
 -------------------
@@ -149,9 +151,10 @@ The first touch of a word in a bundle writes without reading. A data word is
 touched once a slot, so its first touch is the first pass. A joint-estimate
 word is touched by every DMRS symbol, so its first touch is the first DMRS
 symbol of the first pass. A first touch writes the contribution of both beats
-of the word, and the odd half of a word that has only one beat (the last word
-of a row with ``N`` odd) is written as zero. Every later touch reads the word,
-adds the contribution of its beats, and writes it back.
+of the word. A first touch writes zero to the half whose beat does not reach
+the context: the odd half of a row's last word when ``N`` is odd, a beat taken
+by a lower context, or a beat beyond the end of its symbol. Every later touch
+reads the word, adds the contribution of its beats, and writes it back.
 
 The result is exactly that of processing the beats one at a time in stream
 order, each seeing every update of the beats before it. This holds for every
@@ -176,7 +179,8 @@ beat's contribution. Over the two ports::
 
 A DMRS beat at ``j > j0`` also forms the differential product with the
 derotated sample of subcarrier ``j - 1`` of the same symbol and context, which
-is the beat before it::
+is the beat before it. A DMRS beat whose beat ``j - 1`` went to another
+context forms no differential product::
 
     dI = sum over p of (y'I(j) * y'I(j-1) + y'Q(j) * y'Q(j-1))
     dQ = sum over p of (y'Q(j) * y'I(j-1) - y'I(j) * y'Q(j-1))
@@ -228,9 +232,10 @@ of slot ``S + 1``.
    its first pass), unless this is its first pass. An entry that should have
    started and did not is invalidated and sets ``bundle_lost``. The first
    ``ALLOCS`` active entries get contexts 0 to ``ALLOCS - 1`` in order, and
-   any further entry sets ``alloc_overflow`` and gets no context. A context
-   carries the state as stored, and the state is then advanced by one
-   slot::
+   any further entry sets ``alloc_overflow`` and gets no context. An entry
+   that gets no context is neither started nor advanced, and one whose final
+   slot gets no context becomes invalid as if preloaded. A context carries
+   the state as stored, and the state is then advanced by one slot::
 
        theta += 14 * f
        f     += r
@@ -305,8 +310,8 @@ An ``ALLOC`` packet is rejected with ``alloc_range`` when ``L`` is outside 4 to
 ``B + (15 - D) * W`` exceeds 1024.
 
 Overlapping allocations are legal. A beat is taken by the lowest-numbered
-matching context, and a context that loses beats to another one leaves its
-words untouched there. Overlapping bank regions are legal and follow the
+matching context, and in touches after the first, a context that loses beats
+to another one leaves its words untouched there. Overlapping bank regions are legal and follow the
 stream-order rule.
 
 Resets
@@ -325,8 +330,9 @@ event                 outcome
 ``rst_fe_n`` alone    Both sides of every FIFO are flushed, ``s_axis_*_tready``
                       falls at a ``clk_fe`` edge and stays low while the
                       reset is held. The core keeps its tables, contexts and
-                      loop state. The distributor resynchronizes at the next
-                      slot start.
+                      loop state. A packet still open is dropped and sets
+                      ``cfg_malformed``. The distributor resynchronizes at the
+                      next slot start.
 ``rst_core_n`` alone  The whole core domain is reset, including the
                       allocation valid bits, and both sides of every FIFO are
                       flushed. ``m_axis_tvalid`` falls at a ``clk_core``
@@ -366,7 +372,9 @@ state        action and exit                                             ack
 ``RUN``      normal traffic; leaves on ``pwr_sleep_req`` high            0
 ``STOP``     the distributor finishes the slot in progress and stops     0
              before the next slot start; leaves when it has stopped and
-             no pass runs
+             no pass runs. STOP ends when the next slot start has
+             reached all four lanes, so keep the source streaming until
+             ``pwr_sleep_ack`` rises.
 ``TRANSIT``  waits 32 cycles for the beats in the top's pipeline         0
 ``DRAIN``    waits until every ``pwr_idle`` is high                      0
 ``ISOLATE``  asserts isolation, then closes the partition clock gates    0
@@ -411,7 +419,9 @@ rises when all have finished. Both hold until the next start.
 
 BIST overwrites every memory, so at its end every allocation entry is invalid,
 the FIFOs are flushed, and the partitions get the wake reset if they are
-powered.
+powered. Start BIST only with the sources idle and every output out, or while
+the block sleeps. Beats taken after the ``bist_start`` edge are flushed. A
+reset of either domain during BIST voids the run, so start BIST again.
 
 Test
 ----
@@ -421,6 +431,8 @@ and every synchronized reset is taken from its pin. Scan is inserted after
 synthesis. Each chain stays in one power domain and one clock domain: four
 chains in each partition, two on ``clk_core`` in the top and one on ``clk_fe``
 in the top, 19 in all. A partition's chains leave it through its clamps.
+Hold ``test_mode`` low in functional operation. With it high, only scan is
+defined.
 
 Partition pipeline
 ------------------
