@@ -320,10 +320,10 @@ module combiner_lane #(
     logic                 read_request;
     logic [9:0]           read_address;
     logic [127:0]         read_data;
-    logic [2:0]           write_pending;
-    logic [2:0][9:0]      write_word;
-    logic [2:0][127:0]    write_data;
-    logic [2:0]           write_issue;
+    logic [3:0]           write_pending;
+    logic [3:0][9:0]      write_word;
+    logic [3:0][127:0]    write_data;
+    logic [3:0]           write_issue;
     logic [3:0][127:0]    bank_data;
     logic                 accumulator_busy;
 

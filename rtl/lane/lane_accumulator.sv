@@ -1,7 +1,7 @@
 // Bank read-modify-write with forwarding
 module lane_accumulator #(
     parameter int WINDOW = 5,
-    parameter int QUEUE  = 3
+    parameter int QUEUE  = 4
 ) (
     input  logic                     clk,
     input  logic                     clk_free,
@@ -317,29 +317,47 @@ module lane_accumulator #(
         end
     end
 
-    // Pending writes keep draining while the pipeline is stalled
-    logic [QUEUE:1] pending;
+    // Write-back queue. Slot 0 offers the add stage's sum to the banks
+    // straight from the adder, so a write-back has four cycles, two to five
+    // after its read, to find its bank without a read.
+    logic             add_written;
+    logic [QUEUE-1:1] pending;
 
+    // Hold off a second write of a stalled add stage
+    always_ff @(posedge clk_free) begin
+        if (!rst_n)
+            add_written <= 1'b0;
+        else if (advance)
+            add_written <= 1'b0;
+        else if (write_issue[0])
+            add_written <= 1'b1;
+    end
+
+    assign write_pending[0] = add_starts && !add_written;
+    assign write_word[0] = add_word;
+    assign write_data[0] = {odd_after, even_after};
+
+    // Pending writes keep draining while the pipeline is stalled
     always_ff @(posedge clk_free) begin
         if (!rst_n) begin
             pending <= '0;
         end else if (advance) begin
-            pending[1] <= add_starts;
-            for (int slot = 2; slot <= QUEUE; slot++)
-                pending[slot] <= pending[slot-1] && !write_issue[slot-2];
+            pending[1] <= write_pending[0] && !write_issue[0];
+            for (int slot = 2; slot < QUEUE; slot++)
+                pending[slot] <= pending[slot-1] && !write_issue[slot-1];
         end else begin
-            pending <= pending & ~write_issue;
+            pending[QUEUE-1:1] <= pending[QUEUE-1:1] & ~write_issue[QUEUE-1:1];
         end
     end
 
-    for (genvar slot = 0; slot < QUEUE; slot++) begin : g_queue
-        assign write_pending[slot] = pending[slot+1];
-        assign write_word[slot] = window_word[slot+1];
-        assign write_data[slot] = window_data[slot+1];
+    for (genvar slot = 1; slot < QUEUE; slot++) begin : g_queue
+        assign write_pending[slot] = pending[slot];
+        assign write_word[slot] = window_word[slot];
+        assign write_data[slot] = window_data[slot];
     end
 
     write_in_queue : assert property (@(posedge clk_free) disable iff (!rst_n)
-        !(advance && pending[QUEUE] && !write_issue[QUEUE-1]));
+        !(advance && pending[QUEUE-1] && !write_issue[QUEUE-1]));
 
     // Recode the sample for the correlator's products
     logic [3:0][7:0] add_neg;

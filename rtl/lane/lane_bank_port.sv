@@ -1,6 +1,6 @@
 // Bank access: reads, write-back issue and read-data capture
 module lane_bank_port #(
-    parameter int QUEUE = 3
+    parameter int QUEUE = 4
 ) (
     input  logic                        clk,
     input  logic                        rst_n,
@@ -48,10 +48,12 @@ module lane_bank_port #(
 
         assign bank_write[bank] = rst_n && (candidate != '0) && !bank_read[bank];
 
+        // Slot 0 carries the adder's sum, the latest signal here, so it
+        // joins the write data in the last gate.
         always_comb begin
             write_address = '0;
             write_value = '0;
-            for (int slot = 0; slot < QUEUE; slot++) begin
+            for (int slot = QUEUE - 1; slot >= 0; slot--) begin
                 write_address = write_address | ({8{bank_select[bank][slot]}} & write_word[slot][9:2]);
                 write_value = write_value | ({128{bank_select[bank][slot]}} & write_data[slot]);
             end
@@ -116,7 +118,7 @@ module lane_bank_port #(
             !(bank_read[bank] && bank_write[bank]));
 
         write_deadline : assert property (@(posedge clk) disable iff (!rst_n)
-            !(waiting && $past(waiting) && $past(waiting, 2)));
+            !(waiting && $past(waiting) && $past(waiting, 2) && $past(waiting, 3)));
     end
 
 endmodule
