@@ -158,7 +158,8 @@ reads the word, adds the contribution of its beats, and writes it back.
 
 The result is exactly that of processing the beats one at a time in stream
 order, each seeing every update of the beats before it. This holds for every
-context width, every bank base, overlapping bank regions, and re-reads of a
+context width, every bank base, overlapping bank regions, contexts cut by
+lower contexts, symbols that end inside an allocation, and re-reads of a
 word soon after its write (two DMRS symbols of one small context on adjacent
 symbols). How the partition keeps this is described under Partition pipeline.
 
@@ -449,13 +450,27 @@ DMRS correlator    products on the accumulator's read data              3
 output             output register                                      1
 =================  ===================================================  ======
 
-The read of a word is issued with its first beat. The read data are captured
-in the next cycle whether or not the pipeline is stalled, because the macro
-does not hold its output. The write-back is ready three cycles after the read
-and is issued in the first cycle in which its bank has no read, which the
-schedule check in the model shows to be at most five cycles after the read
-for every context width and bank base. Every read within that window of a
-write to the same word takes the newest value from the write-back registers.
+The beats of a word that arrive in consecutive cycles share one
+read-modify-write, whose read is issued with the first of them, in cycle
+``t``. The read data are captured in cycle ``t + 1`` whether or not the
+pipeline is stalled, because the macro does not hold its output, and the sum
+is formed in cycle ``t + 2``. A first touch writes without a read. A
+read-modify-write of a word that another one started in the five cycles
+before it reads nothing either, and takes the newest value from that one's
+registers.
+
+From cycle ``t + 2`` the write-back waits in a queue of four slots: the add
+stage, whose sum goes to the macro's data pins straight from the adder, and
+the three stages after it. In every cycle each bank without a read writes its
+oldest waiting write-back. A write-back must be issued by cycle ``t + 5``,
+and one still waiting then would be lost, which an assertion reports. The
+schedule check in the model repeats this schedule beat by beat and shows
+the bound for every context width and bank base, contexts cut by the beats
+of lower contexts, symbols that end inside an allocation, first touches,
+re-reads of the joint-estimate row and words split by empty cycles. The path
+from the add stage's registers through the forwarding select, the saturating
+add and the write-data select to the macro's data pins is the partition's
+bank read-modify-write path.
 
 The stall from the merge freezes every pipeline stage with one clock gate,
 while the read-data capture and the write-back queue keep running.

@@ -3,222 +3,341 @@
 import argparse
 import itertools
 import sys
+import time
 
 BANKS = 4
-WIDTHS = range(1, 9)
+WORDS = 1024
 LIMIT = 5
+WINDOW = 5
+READY = 2
 
 
-class Access:
-    """One word of a context in one symbol: its beats share one read and one write."""
+class Beat:
+    """A beat at the read stage: its context (None when it matches none) and its word."""
 
-    def __init__(self, word, bank, cycle, first_touch):
+    __slots__ = ("context", "symbol", "word", "odd", "first")
+
+    def __init__(self, context, symbol, word=0, odd=False, first=False):
+        self.context = context
+        self.symbol = symbol
         self.word = word
-        self.bank = bank
+        self.odd = odd
+        self.first = first
+
+
+class Op:
+    """One read-modify-write of a word, opened by the first beat that reaches it."""
+
+    __slots__ = ("cycle", "word", "bank", "read", "issued")
+
+    def __init__(self, cycle, word, read):
         self.cycle = cycle
-        self.first_touch = first_touch
+        self.word = word
+        self.bank = word % BANKS
+        self.read = read
         self.issued = None
 
 
-def context_words(key, prb_count, base_bank, offset=0):
-    """Return (word, bank, beats) for each word of a context row."""
-    subcarriers = 3 * prb_count
-    words = []
-    for index in range((subcarriers + 1) // 2):
-        beats = 2 if 2 * index + 1 < subcarriers else 1
-        position = offset + index
-        words.append(((key, position), (base_bank + position) % BANKS, beats))
-    return words
+def operations(beats):
+    """Split the beats into ops and decide their reads as the read stage does.
+
+    An odd beat right behind the even beat of its word joins that beat's op.
+    A beat that opens an op skips the read when an op of the last WINDOW
+    cycles holds its word, and a first touch writes without a read unless it
+    is an odd beat whose even beat went ahead in an op of its own.
+    """
+    ops = []
+    last = None
+    previous = None
+    for cycle, beat in enumerate(beats):
+        if beat is None:
+            previous = None
+            continue
+        hit = beat.context is not None
+        follows = (hit and last is not None and last.context == beat.context
+                   and last.symbol == beat.symbol)
+        paired = (follows and beat.odd and previous is not None
+                  and previous.context is not None and not previous.odd)
+        if hit and not paired:
+            ahead = any(op.word == beat.word for op in ops[-WINDOW:] if op.cycle >= cycle - WINDOW)
+            first = beat.first and not (beat.odd and follows)
+            ops.append(Op(cycle, beat.word, not ahead and not first))
+        last = beat
+        previous = beat
+    return ops
 
 
-def build(symbols):
-    """Lay the symbols' words out as beats, one a cycle, and return the accesses."""
-    accesses = []
-    cycle = 0
-    for rows, gap in symbols:
-        for words, first_touch in rows:
-            for word, bank, beats in words:
-                accesses.append(Access(word, bank, cycle, first_touch))
-                cycle += beats
-        cycle += gap
-    return accesses
+def schedule(ops, ready):
+    """Issue the write-backs and return the faults, the worst latency and the deepest bank queue.
 
-
-def schedule(accesses, latency):
-    """Issue the reads and write-backs and return the statistics of one case."""
-    reads = {}
-    for access in accesses:
-        if not access.first_touch:
-            reads[access.cycle] = access.bank
-
-    pending = [[] for _ in range(BANKS)]
-    waiting = sorted(accesses, key=lambda access: access.cycle)
-    next_write = 0
+    A write-back waits from ready cycles after its read. In every cycle each
+    bank without a read issues its oldest waiting write, and a write still
+    waiting LIMIT cycles after its read is lost.
+    """
+    reads = {op.cycle: op.bank for op in ops if op.read}
+    queues = [[] for _ in range(BANKS)]
+    faults = []
     depth = 0
+    arriving = 0
     cycle = 0
-    end = accesses[-1].cycle + 64
-    while cycle <= end:
-        # queue the write-backs that become ready
-        while next_write < len(waiting) and waiting[next_write].cycle + latency <= cycle:
-            pending[waiting[next_write].bank].append(waiting[next_write])
-            next_write += 1
-        depth = max(depth, max(len(queue) for queue in pending))
-
-        # issue the oldest write of every bank without a read
-        for bank in range(BANKS):
-            if pending[bank] and reads.get(cycle) != bank:
-                pending[bank].pop(0).issued = cycle
+    while arriving < len(ops) or any(queues):
+        while arriving < len(ops) and ops[arriving].cycle + ready <= cycle:
+            queues[ops[arriving].bank].append(ops[arriving])
+            arriving += 1
+        for bank, queue in enumerate(queues):
+            depth = max(depth, len(queue))
+            if queue and reads.get(cycle) != bank:
+                queue.pop(0).issued = cycle
+            if queue and queue[0].cycle + LIMIT <= cycle:
+                lost = queue.pop(0)
+                faults.append("write-back of word %d read at cycle %d lost" % (lost.word, lost.cycle))
         cycle += 1
 
-    lost = sum(1 for access in accesses if access.issued is None)
-    worst = max(access.issued - access.cycle for access in accesses if access.issued is not None)
+    # every read sees the writes of the ops it does not take from the window
+    latest = {}
+    for op in ops:
+        earlier = latest.get(op.word)
+        if earlier is not None and earlier.issued is not None:
+            if op.read and earlier.cycle < op.cycle - WINDOW and earlier.issued >= op.cycle:
+                faults.append("read of word %d at cycle %d ahead of its write" % (op.word, op.cycle))
+            if op.issued is not None and earlier.issued >= op.issued:
+                faults.append("writes of word %d out of order" % op.word)
+        latest[op.word] = op
+    worst = max((op.issued - op.cycle for op in ops if op.issued is not None), default=0)
+    return faults, worst, depth
 
-    # find re-reads that the bank cannot serve yet
-    forward_gaps = []
-    bypass_gaps = []
-    last = {}
-    for access in accesses:
-        earlier = last.get(access.word)
-        if earlier is not None and not access.first_touch:
-            if earlier.issued is None or earlier.issued >= access.cycle:
-                gap = access.cycle - earlier.cycle
-                forward_gaps.append(gap)
-                if gap < latency:
-                    bypass_gaps.append(gap)
-        last[access.word] = access
-    return {
-        "worst": worst,
-        "depth": depth,
-        "lost": lost,
-        "forward": forward_gaps,
-        "bypass": bypass_gaps,
-    }
+
+def owner(layout, subcarrier):
+    """Return the lowest context that covers the lane subcarrier, with its offset in the row."""
+    for index, (first_prb, prbs) in enumerate(layout):
+        if first_prb <= subcarrier // 3 < first_prb + prbs:
+            return index, subcarrier - 3 * first_prb
+    return None, 0
+
+
+def beats_of(layout, symbols, gaps=()):
+    """Lay the symbols out as beats, one a cycle, with empty cycles before some beats.
+
+    A symbol is its length and, for every context, the word that starts its
+    row and whether this is the word's first touch. A gap is the index of a
+    beat in the stream and the empty cycles ahead of it.
+    """
+    stretches = dict(gaps)
+    beats = []
+    count = 0
+    for number, (length, rows) in enumerate(symbols):
+        for subcarrier in range(length):
+            beats.extend([None] * stretches.get(count, 0))
+            count += 1
+            context, offset = owner(layout, subcarrier)
+            if context is None:
+                beats.append(Beat(None, number))
+            else:
+                start, first = rows[context]
+                beats.append(Beat(context, number, (start + offset // 2) % WORDS,
+                                  offset % 2 == 1, first))
+    return beats
+
+
+def row_words(prbs):
+    return (3 * prbs + 1) // 2
+
+
+def layouts(count, span):
+    """Every order of count contexts within span PRBs, one for each distinct visible map."""
+    intervals = [(first, prbs) for first in range(span) for prbs in range(1, span - first + 1)]
+    seen = set()
+    for layout in itertools.product(intervals, repeat=count):
+        visible = tuple(owner(layout, 3 * prb) for prb in range(span))
+        if len({context for context, _ in visible if context is not None}) < count:
+            continue
+        if visible not in seen:
+            seen.add(visible)
+            yield layout
 
 
 class Totals:
+    """Cases, worst latency, deepest bank queue and faults of one group."""
+
     def __init__(self, name):
         self.name = name
         self.cases = 0
         self.worst = 0
-        self.worst_case = None
         self.depth = 0
-        self.lost = 0
-        self.forward = []
-        self.bypass = []
+        self.failures = 0
+        self.first_failure = None
 
-    def add(self, result, label):
+    def add(self, beats, ready, label, *values):
+        faults, worst, depth = schedule(operations(beats), ready)
         self.cases += 1
-        if result["worst"] > self.worst:
-            self.worst = result["worst"]
-            self.worst_case = label
-        self.depth = max(self.depth, result["depth"])
-        self.lost += result["lost"]
-        if result["forward"]:
-            self.forward = [min(self.forward + result["forward"]), max(self.forward + result["forward"])]
-        if result["bypass"]:
-            self.bypass = [min(self.bypass + result["bypass"]), max(self.bypass + result["bypass"])]
+        self.worst = max(self.worst, worst)
+        self.depth = max(self.depth, depth)
+        if faults:
+            self.failures += 1
+            if self.first_failure is None:
+                self.first_failure = "%s: %s" % (label % values, faults[0])
 
-    def report(self):
-        forward = "%d to %d" % tuple(self.forward) if self.forward else "none"
-        bypass = "%d to %d" % tuple(self.bypass) if self.bypass else "none"
-        print("%-34s %7d cases  latency %d  depth %d  lost %d  forward gap %s  before ready %s"
-              % (self.name, self.cases, self.worst, self.depth, self.lost, forward, bypass))
-        if self.worst_case is not None:
-            print("%-34s worst case %s" % ("", self.worst_case))
+    def report(self, seconds):
+        print("%-28s %7d cases  latency %d  depth %d  failing %d  (%.1f s)"
+              % (self.name, self.cases, self.worst, self.depth, self.failures, seconds))
+        if self.first_failure:
+            print("    first failing case: %s" % self.first_failure)
+        sys.stdout.flush()
 
 
-def row_set(widths, banks, touches, next_row):
-    """Rows of the contexts in one symbol and in the next one."""
-    first = []
-    second = []
-    for index, (width, bank, touch) in enumerate(zip(widths, banks, touches)):
-        first.append((context_words(index, width, bank), touch))
-        offset = (3 * width + 1) // 2 if next_row else 0
-        second.append((context_words(index, width, bank, offset), False))
-    return first, second
+def head_contexts(layout):
+    """Contexts seen in the first two PRBs of a symbol, where the next symbol meets the last."""
+    return sorted({owner(layout, subcarrier)[0] for subcarrier in range(6)} - {None})
 
 
-def run_sequences(count, latency, gaps, touch_choices):
-    totals = Totals("%d context(s) a symbol" % count)
-    for widths in itertools.product(WIDTHS, repeat=count):
-        for banks in itertools.product(range(BANKS), repeat=count):
-            for touches in itertools.product(touch_choices, repeat=count):
-                # one symbol alone
-                first, _ = row_set(widths, banks, touches, False)
-                label = "P %s banks %s first touch %s" % (widths, banks, touches)
-                totals.add(schedule(build([(first, 0)]), latency), label)
+def row_starts(count, phases):
+    """Rows of count contexts far apart, the first at bank 0 and the others at the given banks."""
+    return [100 * context + ([0] + list(phases))[context] for context in range(count)]
 
-                # into the next symbol, on the same words and on the next row
-                for next_row in (False, True):
-                    first, second = row_set(widths, banks, touches, next_row)
-                    for gap in gaps:
-                        case = "%s gap %d %s" % (label, gap, "next row" if next_row else "same row")
-                        totals.add(schedule(build([(first, gap), (second, 0)]), latency), case)
+
+def run_cut_symbols(ready, count, span):
+    """Symbols cut by lower contexts and ending anywhere, into short next symbols.
+
+    Every beat reads here. A first touch or a re-read inside the window only
+    takes reads away, which never delays a write-back, so the groups below
+    vary them on fewer layouts.
+    """
+    totals = Totals("%d context(s), cut symbols" % count)
+    for layout in layouts(count, span):
+        head = head_contexts(layout)
+        for phases in itertools.product(range(BANKS), repeat=count - 1):
+            rows = [(start, False) for start in row_starts(count, phases)]
+            for next_phases in itertools.product(range(BANKS), repeat=len(head)):
+                following = list(rows)
+                for context, phase in zip(head, next_phases):
+                    following[context] = (1000 + 10 * context + phase, False)
+                # the symbol after a short one takes the next data rows
+                after = [((start + row_words(layout[context][1])) % WORDS, False)
+                         for context, (start, _) in enumerate(following)]
+                for length in range(3, 3 * span + 1):
+                    for next_length in range(3, 7):
+                        symbols = [(length, rows), (next_length, following)]
+                        if next_length < 6:
+                            symbols.append((6, after))
+                        totals.add(beats_of(layout, symbols), ready,
+                                   "layout %s rows %s then %s, lengths %s",
+                                   layout, [start for start, _ in rows],
+                                   [start for start, _ in following], [n for n, _ in symbols])
     return totals
 
 
-def run_overlaps(latency):
-    totals = Totals("2 contexts, overlapping words")
-    for width_a, width_b in itertools.product(WIDTHS, repeat=2):
-        words_a = (3 * width_a + 1) // 2
-        words_b = (3 * width_b + 1) // 2
-        for bank in range(BANKS):
-            for offset in range(-words_b, words_a + 1):
-                rows = [
-                    (context_words("a", width_a, bank), False),
-                    (context_words("a", width_b, bank, offset), False),
-                ]
-                label = "P (%d, %d) bank %d offset %d" % (width_a, width_b, bank, offset)
-                totals.add(schedule(build([(rows, 0), (rows, 0)]), latency), label)
+def run_touches(ready, count):
+    """First touches, and the joint-estimate row or the next data row in the next symbol."""
+    totals = Totals("%d context(s), touches" % count)
+    touches = list(itertools.product((False, True), repeat=2))
+    for layout in layouts(count, 4):
+        for phases in itertools.product(range(BANKS), repeat=count - 1):
+            starts = row_starts(count, phases)
+            for kinds in itertools.product(("same row", "next row"), repeat=count):
+                following = [start if kind == "same row" else start + row_words(layout[context][1])
+                             for context, (start, kind) in enumerate(zip(starts, kinds))]
+                for firsts in itertools.product(touches, repeat=count):
+                    rows = [(start, first) for start, (first, _) in zip(starts, firsts)]
+                    next_rows = [(start, first) for start, (_, first) in zip(following, firsts)]
+                    for length in range(3, 13):
+                        totals.add(beats_of(layout, [(length, rows), (6, next_rows)]), ready,
+                                   "layout %s rows %s, %s, first touches %s, length %d",
+                                   layout, starts, kinds, firsts, length)
     return totals
 
 
-def run_short_symbols(latency):
-    totals = Totals("short symbols of one context")
-    for width in WIDTHS:
-        for bank in range(BANKS):
-            for repeats in range(2, 5):
-                rows = [(context_words(0, width, bank), False)]
-                label = "P %d bank %d, %d symbols" % (width, bank, repeats)
-                totals.add(schedule(build([(rows, 0)] * repeats), latency), label)
+def run_gaps(ready, count, variants):
+    """Empty cycles of 1 to 5 anywhere in a symbol and the next one, splitting words."""
+    totals = Totals("%d context(s), gaps" % count)
+    for layout in layouts(count, 4):
+        for phases in itertools.product(range(BANKS), repeat=count - 1):
+            starts = row_starts(count, phases)
+            for first, kind in variants:
+                rows = [(start, first) for start in starts]
+                following = [(start if kind == "same row" else start + row_words(layout[context][1]), False)
+                             for context, start in enumerate(starts)]
+                for length in range(3, 13):
+                    for position in range(1, length + 6):
+                        for stretch in range(1, 6):
+                            beats = beats_of(layout, [(length, rows), (6, following)], [(position, stretch)])
+                            totals.add(beats, ready,
+                                       "layout %s rows %s, %s, first touch %s, length %d, %d empty before beat %d",
+                                       layout, starts, kind, first, length, stretch, position)
+    return totals
+
+
+def run_shared_words(ready):
+    """Two contexts whose rows share words, over three symbols on the same rows."""
+    totals = Totals("2 contexts, shared words")
+    for layout in layouts(2, 4):
+        for shift in range(-6, 7):
+            rows = [(0, False), (shift % WORDS, False)]
+            for length in range(3, 13):
+                totals.add(beats_of(layout, [(length, rows), (length, rows), (6, rows)]), ready,
+                           "layout %s second row at word %d, length %d", layout, shift, length)
+    return totals
+
+
+def run_short_symbols(ready, count):
+    """Three symbols of 3 to 5 subcarriers in a row, every row at any bank."""
+    totals = Totals("%d context(s), short symbols" % count)
+    for layout in layouts(count, 2):
+        for phases in itertools.product(range(BANKS), repeat=3 * count - 1):
+            starts = [0] + [10 * place + phase for place, phase in enumerate(phases, 1)]
+            rows = [[(starts[count * number + context], False) for context in range(count)]
+                    for number in range(3)]
+            for lengths in itertools.product(range(3, 6), repeat=3):
+                symbols = list(zip(lengths, rows)) + [(6, rows[0])]
+                totals.add(beats_of(layout, symbols), ready,
+                           "layout %s rows %s, lengths %s", layout, starts, lengths)
+    return totals
+
+
+def run_four_entries(ready):
+    """Entries 10 to 13 on lane subcarriers 3-5, 6-11, 0-8 and 0-5, symbols 3 and 4 of a slot."""
+    totals = Totals("4 entries, symbol of 7")
+    layout = [(1, 1), (2, 2), (0, 3), (0, 2)]
+    rows = [(6, False), (139, False), (270, False), (390, False)]
+    following = [(8, False), (142, False), (275, False), (393, False)]
+    totals.add(beats_of(layout, [(7, rows), (12, following)]), ready, "entries 10 to 13")
     return totals
 
 
 def main():
     parser = argparse.ArgumentParser(description="Check the partition's bank port schedule.")
-    parser.add_argument("--write-latency", type=int, default=3,
-                        help="cycles from a read to its write-back being ready")
+    parser.add_argument("--ready", type=int, default=READY,
+                        help="cycles from a read until its write-back may be issued")
     args = parser.parse_args()
-    latency = args.write_latency
-    print("write-back ready %d cycles after the read, limit %d cycles" % (latency, LIMIT))
+    print("write-back issued from %d to %d cycles after its read, forwarding over %d cycles"
+          % (args.ready, LIMIT, WINDOW))
+    sys.stdout.flush()
 
+    every = [(first, kind) for first in (False, True) for kind in ("same row", "next row")]
+    runs = [(run_four_entries, ()),
+            (run_cut_symbols, (1, 8)),
+            (run_cut_symbols, (2, 4)),
+            (run_cut_symbols, (3, 3)),
+            (run_touches, (1,)),
+            (run_touches, (2,)),
+            (run_gaps, (1, every)),
+            (run_gaps, (2, [(False, "next row")])),
+            (run_shared_words, ()),
+            (run_short_symbols, (1,)),
+            (run_short_symbols, (2,))]
     groups = []
-    for count, gaps, touches in ((1, (0, 1, 2), (False, True)),
-                                 (2, (0, 1, 2), (False, True)),
-                                 (3, (0,), (False,))):
-        print("running %d context(s) a symbol" % count)
-        sys.stdout.flush()
-        groups.append(run_sequences(count, latency, gaps, touches))
-        groups[-1].report()
-    print("running overlapping words")
-    groups.append(run_overlaps(latency))
-    groups[-1].report()
-    print("running short symbols")
-    groups.append(run_short_symbols(latency))
-    groups[-1].report()
+    for function, arguments in runs:
+        start = time.time()
+        groups.append(function(args.ready, *arguments))
+        groups[-1].report(time.time() - start)
 
+    cases = sum(group.cases for group in groups)
+    failures = sum(group.failures for group in groups)
     worst = max(group.worst for group in groups)
     depth = max(group.depth for group in groups)
-    lost = sum(group.lost for group in groups)
-    cases = sum(group.cases for group in groups)
-    forward = [gap for group in groups for gap in group.forward]
-    print("cases %d, largest write latency %d, largest pending writes a bank %d, lost %d"
-          % (cases, worst, depth, lost))
-    if forward:
-        print("forwarding covers re-reads %d to %d cycles after the earlier read"
-              % (min(forward), max(forward)))
-    if worst > LIMIT or lost:
-        print("SCHEDULE FAIL latency %d (limit %d), %d lost" % (worst, LIMIT, lost))
+    print("cases %d, largest write latency %d, most write-backs waiting on a bank %d, failing %d"
+          % (cases, worst, depth, failures))
+    if failures or worst > LIMIT:
+        print("SCHEDULE FAIL")
         return 1
     print("SCHEDULE PASS")
     return 0
