@@ -114,6 +114,7 @@ module pusch_combiner_tb;
     int unsigned seed;
     int          report_limit = 10;
     real         core_period_ns = 0.941;
+    real         core_start_ns = 0.0;
     real         unit_ns = 1.0;
 
     logic [71:0]  lane_mem [4 * LANE_LINES];
@@ -246,7 +247,7 @@ module pusch_combiner_tb;
         real edge_ns;
         clk_core = 1'b0;
         wait (clocks_on);
-        edge_ns = now_ns();
+        edge_ns = now_ns() + core_start_ns;
         forever begin
             edge_ns = edge_ns + core_period_ns / 2.0;
             #(edge_ns * unit_ns - $realtime) clk_core = ~clk_core;
@@ -833,6 +834,14 @@ module pusch_combiner_tb;
         egress_prob = int'(control_mem[9][15:8]);
         if (expect_count > 0)
             $readmemh({name, "/expect.hex"}, expect_mem);
+
+        // Delay clk_core so that its first rising edge comes the case's
+        // phase in ps after clk_fe's first one. Beat arrival in the core
+        // follows this phase, and some bank hazards show only at some phases.
+        if (control_mem[24][63])
+            core_start_ns = FE_OFFSET_NS + (FE_PERIOD_NS - core_period_ns) / 2.0
+                            + real'(control_mem[24][31:0]) / 1000.0;
+
         if (event_count > CONTROL_WORDS - EVENT_BASE || expect_count > EXPECT_LINES) begin
             $display("BENCH FAIL: case %s is larger than the bench", name);
             $finish;
@@ -862,6 +871,8 @@ module pusch_combiner_tb;
         note($sformatf("run %s seed %0d: clk_core %0.3f ns, clk_fe %0.3f ns, lanes %0d %0d %0d %0d beats, %0d egress beats, %0d script events",
                        test_name, seed, core_period_ns, FE_PERIOD_NS, line_count[0], line_count[1],
                        line_count[2], line_count[3], expect_count, event_count));
+        if (control_mem[24][63])
+            note($sformatf("clk_core rises %0d ps after clk_fe", control_mem[24][31:0]));
 
         // power-on reset, then the partitions wake
         repeat (16) @(posedge clk_core);

@@ -225,6 +225,7 @@ class Case:
         self.egress = (READY, 0)
         self.figure = None
         self.extra_cycles = 0
+        self.core_phase_ps = None
         self.checks = []
         self.reseed_pending = [False] * 4
 
@@ -271,6 +272,11 @@ class Case:
         """
         ordinal = len(self.slot_index)
         sizes = sizes or [nsc] * symbols
+        if min(sizes) < 3:
+            raise SystemExit("%s: slot %d has a symbol of fewer than three subcarriers" % (self.name, ordinal))
+        for n, j in at or {}:
+            if n >= len(sizes) or j >= sizes[n]:
+                raise SystemExit("%s: slot %d has no beat %d in symbol %d for its packets" % (self.name, ordinal, j, n))
         self.slot_index.append(self.here())
         self.slot_length.append(sizes)
         at = at or {}
@@ -361,6 +367,8 @@ class Case:
             words[21] = self.figure["power_from"]
             words[22] = self.figure["power_to"]
         words[23] = self.here()
+        if self.core_phase_ps is not None:
+            words[24] = (1 << 63) | self.core_phase_ps
         for index, (action, trigger, value, arg) in enumerate(self.script):
             words[32 + index] = (action << 58) | (trigger << 56) | (value << 24) | arg
         with open(os.path.join(folder, "control.hex"), "w") as handle:
@@ -372,7 +380,7 @@ class Case:
         flags = 0
         for beat in self.output:
             flags |= beat[1] >> 23
-        print("%-12s %5d data beats a lane, %4d egress beats, %2d script events, flags seen %02x, %6.1f kB"
+        print("%-13s %5d data beats a lane, %4d egress beats, %2d script events, flags seen %02x, %6.1f kB"
               % (self.name, self.here(), len(self.output), len(self.script), flags, size / 1000.0))
 
 
