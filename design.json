@@ -90,7 +90,8 @@
       "+test=bist",
       "+test=errors",
       "+test=realign",
-      "+test=loop"
+      "+test=loop",
+      "+test=short_symbols"
     ]
   },
   "spec": "doc/plan.rst",

@@ -78,7 +78,8 @@
       "+test=bist",
       "+test=errors",
       "+test=realign",
-      "+test=loop"
+      "+test=loop",
+      "+test=short_symbols"
     ],
     "instance": "dut.u_lane0"
   },

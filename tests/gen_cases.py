@@ -1062,8 +1062,55 @@ def case_loop():
     return case
 
 
+def case_short_symbols():
+    """Symbols that end inside an allocation, beside cut rows and odd last words."""
+    case = Case("short_symbols", 1213)
+    rng = case.rng
+    case.core_phase_ps = 600
+
+    # Three groups of four bundles with L = 6, one group after the other.
+    # In each, a symbol of the given length ends on a lone even beat, after
+    # one-beat words of other contexts and just before the next symbol's
+    # first word, and all of them read one bank. The write-back of the first
+    # of those reads then meets three reads of its bank in a row when the
+    # beats come back to back, which depends on the clock phase, so every
+    # middle and final pass repeats the short symbols.
+    groups = [
+        (2, 7, [3, 10], [(10, 1, 1, [7, 8], 0), (11, 2, 2, [9], 130),
+                         (12, 0, 3, [1, 7], 260), (13, 0, 2, [6], 390)]),
+        (8, 7, [1, 5, 12], [(20, 1, 1, [7, 8], 3), (21, 2, 2, [9], 131),
+                            (22, 0, 3, [1, 7], 261), (23, 0, 2, [6], 391)]),
+        (14, 10, [4, 5, 6, 7, 8, 9], [(30, 0, 1, [12], 520), (31, 1, 1, [4], 651),
+                                      (32, 2, 1, [10], 781), (33, 3, 1, [9], 910)]),
+    ]
+    L = 6
+    sizes = {}
+    at = {}
+    for first, length, symbols, bundles in groups:
+        at[max(first - 2, 0)] = {(0, 0): [bundle(entry, prb, count, L, first, dmrs, base, random_state(rng))
+                                          for entry, prb, count, dmrs, base in bundles]}
+
+        # give the first pass whole rows, so every word is written before it is read
+        sizes[first] = [rng.randint(12, 17) for _ in range(14)]
+        for ordinal in range(first + 1, first + L):
+            sizes[ordinal] = [rng.randint(3, 17) for _ in range(14)]
+            for n in symbols:
+                sizes[ordinal][n] = length
+
+    last = max(sizes)
+    for ordinal in range(last + 2):
+        case.slot(None, at=at.get(ordinal),
+                  sizes=sizes.get(ordinal) or [rng.randint(3, 17) for _ in range(14)])
+    case.slot(12, symbols=1)
+
+    case.checks.append(expect_clean)
+    case.checks.append(expect_outputs(10, 11, 12, 20, 21, 22, 30, 31, 32, 33))
+    return case
+
+
 CASE_BUILDERS = [case_workload, case_bundles, case_config, case_backpressure, case_reset_fe,
-                 case_reset_core, case_sleep, case_bist, case_errors, case_realign, case_loop]
+                 case_reset_core, case_sleep, case_bist, case_errors, case_realign, case_loop,
+                 case_short_symbols]
 
 
 def main():
