@@ -483,7 +483,9 @@ module pusch_combiner #(
     // Pass the top's own chains straight through until scan insertion
     assign scan_out[18:16] = scan_in[18:16];
 
-    combiner_lane u_lane0 (
+    combiner_lane #(
+        .ALLOCS (ALLOCS)
+    ) u_lane0 (
         .clk_core      (lane_clock[0]),
         .rst_core_n    (lane_rst_n),
         .lane_id       (2'd0),
@@ -516,7 +518,9 @@ module pusch_combiner #(
         .scan_out      (lane_scan_out[0])
     );
 
-    combiner_lane u_lane1 (
+    combiner_lane #(
+        .ALLOCS (ALLOCS)
+    ) u_lane1 (
         .clk_core      (lane_clock[1]),
         .rst_core_n    (lane_rst_n),
         .lane_id       (2'd1),
@@ -549,7 +553,9 @@ module pusch_combiner #(
         .scan_out      (lane_scan_out[1])
     );
 
-    combiner_lane u_lane2 (
+    combiner_lane #(
+        .ALLOCS (ALLOCS)
+    ) u_lane2 (
         .clk_core      (lane_clock[2]),
         .rst_core_n    (lane_rst_n),
         .lane_id       (2'd2),
@@ -582,7 +588,9 @@ module pusch_combiner #(
         .scan_out      (lane_scan_out[2])
     );
 
-    combiner_lane u_lane3 (
+    combiner_lane #(
+        .ALLOCS (ALLOCS)
+    ) u_lane3 (
         .clk_core      (lane_clock[3]),
         .rst_core_n    (lane_rst_n),
         .lane_id       (2'd3),
