@@ -92,6 +92,8 @@ module top_scheduler #(
     logic [7:0]     table_index;
     logic           drop_valid;
     logic           mark_started;
+    logic           final_preloaded_q;
+    logic           sleep_lost;
 
     logic [7:0]     ctx_entry_q [0:2*ALLOCS-1];
     logic [2*ALLOCS-1:0] ctx_loaded_q;
@@ -350,6 +352,9 @@ module top_scheduler #(
             end else if (alloc_commit) begin
                 started_q[table_index] <= 1'b0;
             end
+            if (clear_started) begin
+                valid_q <= valid_q & ~started_q;
+            end
             if (alloc_commit) begin
                 valid_q[table_index] <= 1'b1;
             end else if (drop_valid) begin
@@ -357,6 +362,21 @@ module top_scheduler #(
             end
         end
     end
+
+    // Drop the bundles in progress on entering SLEEP
+    // An entry goes invalid when its final pass is preloaded, so a flag keeps that preload until
+    // the slot starts. A sleep can skip that slot, and the bundle is then lost.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            final_preloaded_q <= 1'b0;
+        end else if (place && e_final) begin
+            final_preloaded_q <= 1'b1;
+        end else if (slot_start || clear_started || clear_entries) begin
+            final_preloaded_q <= 1'b0;
+        end
+    end
+
+    assign sleep_lost = clear_started && (final_preloaded_q || (|(valid_q & started_q)));
 
     // Keep the contexts of both sets
     // Set 0 holds contexts 0 to ALLOCS - 1 and set 1 the rest.
@@ -831,7 +851,7 @@ module top_scheduler #(
         end else begin
             err_alloc_overflow_q <= flush && overflow;
             err_alloc_range_q    <= alloc_check && !range_ok;
-            err_bundle_lost_q    <= flush && lost;
+            err_bundle_lost_q    <= (flush && lost) || sleep_lost;
         end
     end
 
