@@ -223,8 +223,19 @@ The block sets no shortest sleep. It leaves ``SLEEP`` on the first sampled
 low of ``pwr_sleep_req`` and starts the wake reset at once, so the shortest
 sleep is set by your switch: ``VDD_CMB`` must be back and settled before you
 lower ``pwr_sleep_req``. A change of ``pwr_sleep_req`` during a sequence
-waits until the sequence ends. A bundle that was in progress when the block
-went to sleep is dropped with ``bundle_lost``.
+waits until the sequence ends.
+
+Entering ``SLEEP`` drops every bundle in progress: each valid entry whose
+first pass got a context, and every bundle whose final pass got a context for
+the slot ahead of which the block stopped. Their entries are invalidated and
+never run again, and ``bundle_lost`` shows on every slot after the wake until
+you send a ``CLEAR``. An entry that has not started keeps its allocation. The
+first pass after the wake preloads the second slot after it, so an entry that
+starts at that slot or later runs in full, and one whose start slot came
+earlier is dropped with ``bundle_lost`` when a pass finds it active. The slot
+count goes on during the sleep, so release or rewrite an entry whose final
+slot comes before that second slot, or it runs when the count comes round to
+its start slot.
 
 Power intent
 ------------

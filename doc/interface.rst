@@ -88,7 +88,8 @@ bit  name                set when
 2    ``alloc_overflow``  more than ``ALLOCS`` entries are active in one slot
 3    ``lane_misalign``   the lane heads disagree in ``sym_start`` or ``slot_start``
 4    ``alloc_range``     an ``ALLOC`` packet is rejected (see the specification)
-5    ``bundle_lost``     an entry in mid-bundle was never started and is dropped
+5    ``bundle_lost``     a bundle is dropped before its end, by a sleep or because
+                         its entry was active in mid-bundle without having started
 ===  ==================  ============================================================
 
 The flags are sticky. Reset and a ``CLEAR`` packet clear them.

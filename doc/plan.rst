@@ -83,7 +83,8 @@ An allocation entry describes one bundle of one UE. Slot ``t`` is slot
 ``pos = (t - start) mod 1024`` of the bundle, and the entry is active in slot
 ``t`` when ``pos < L``. Position 0 is the first pass, position ``L-1`` the
 final pass, and every other position a middle pass. An entry becomes invalid
-when its final slot has been preloaded or when it is released.
+when its final slot has been preloaded, when it is released, or when a sleep
+drops its bundle (see Power sequence).
 
 Rows and bank words
 -------------------
@@ -378,11 +379,28 @@ state        action and exit                                             ack
 ===========  ==========================================================  ===
 
 In ``SLEEP`` the distributor still reads every lane, discards data beats and
-parses configuration packets, and no pass runs. Entering ``SLEEP`` clears the
-started mark of every entry, so a bundle that was in progress is dropped with
-``bundle_lost`` at its next pass. After ``RELEASE`` the distributor
-resynchronizes at the next slot start. A change of ``pwr_sleep_req`` during a
-sequence waits until the sequence ends.
+parses configuration packets, and no pass runs. The slot count goes on, and
+the slot start ahead of which the block stopped is the first slot skipped.
+After ``RELEASE`` the distributor resynchronizes at the next slot start. A
+change of ``pwr_sleep_req`` during a sequence waits until the sequence ends.
+
+Entering ``SLEEP`` drops every bundle in progress. These are the valid entries
+that have started (their first pass got a context) and every bundle whose final
+pass got a context for the first skipped slot. Their entries are invalidated,
+so none of them runs again, even when the slot count comes round to its start
+slot, and ``bundle_lost`` is set, so it shows on every slot after the wake
+until a ``CLEAR``. The drop comes after every packet that precedes the first
+skipped slot start in lane 0's stream and before every later packet. BIST
+sets no ``bundle_lost``, because it invalidates every entry at its end.
+
+An entry that has not started when the block enters ``SLEEP`` is not in
+progress and keeps its allocation. The first slot after the wake runs without
+contexts, and the first pass after the wake preloads the second slot. An entry
+whose start slot is that second slot or a later one runs in full. One whose
+start slot came earlier is dropped with ``bundle_lost`` by the first pass that
+finds it active (see Loop). One whose final slot also came before that second
+slot is never found active, so it stays valid and runs when the slot count
+reaches its start slot again. Release or rewrite such an entry.
 
 The legal power states and transitions are RUN to SLEEP (through ``STOP``,
 ``TRANSIT``, ``DRAIN`` and ``ISOLATE``) and SLEEP to RUN (through ``WAKE`` and
@@ -452,7 +470,10 @@ Sizes and margins
 -----------------
 
 Each partition holds two context sets of ``ALLOCS`` contexts, with
-``ALLOCS = 8`` (accepted 6 to 10). The plan's estimate was 26,000 cells a
+``ALLOCS = 8`` (accepted 6 to 10). The partitions take ``ALLOCS`` from the
+top, and every context index across the partition boundary is 4 bits. The
+partition is hardened at 8, so a top built with another value needs the
+partition hardened again at that value. The plan's estimate was 26,000 cells a
 partition and 15,000 in the top. The first full-size synthesis gave about
 56,500 cells a partition and 33,000 in the top (Yosys with the ASAP7
 Liberty, before scan and repair), so the corrected planned size is 57,000
