@@ -21,6 +21,7 @@ Decisions
 - Event indices count lane 0's data beats from the start of the call, beats carried over included.
 - A wake event without a pending or active sleep is ignored.
 - Sleep and BIST are entered at the first distributed slot start after data beat i; that slot start is counted and discarded.
+- Entering sleep invalidates every started entry and raises bundle_lost if any entry was started or any context is preloaded for the next slot, so a bundle whose final slot was preloaded but not run is reported as well. Entries not yet started are kept.
 - BIST zeroes the memories when it is entered; packets in the BIST stretch are written afterwards.
 - A state word zeroed by BIST counts as written.
 - A core reset ends sleep and drops pending sleep, wake and BIST events.
@@ -300,6 +301,8 @@ class Combiner:
 
     def _enter_sleep(self):
         self._sleep_after = None
+        if not self._bist:
+            self._drop_bundles()
         self.started = [False] * ENTRIES
         self._clear_contexts()
         if self._bist:
@@ -309,6 +312,15 @@ class Combiner:
             self.state_words = [0] * ENTRIES
             self.state_written = [True] * ENTRIES
         self._mode = SLEEP
+
+    def _drop_bundles(self):
+        lost = bool(self._next)
+        for entry in range(ENTRIES):
+            if self.valid[entry] and self.started[entry]:
+                self.valid[entry] = False
+                lost = True
+        if lost:
+            self.flags |= BUNDLE_LOST
 
 
     def _configuration_beat(self, tdata, tlast):
