@@ -21,6 +21,7 @@ module pusch_combiner_tb;
     localparam int ACT_BIST = 6;
     localparam int ACT_EGRESS = 7;
     localparam int ACT_BOTH_RESET = 8;
+    localparam int ACT_SLEEP_HELD = 17;
     localparam int AT_DATA = 0;
     localparam int AFTER = 1;
 
@@ -183,6 +184,11 @@ module pusch_combiner_tb;
     bit  bist_hold_on = 1'b0;
     logic [1:0] bist_hold = '0;
 
+    // sources held for a sleep request
+    localparam int SLEEP_HELD_CYCLES = 16;
+    bit  source_hold_on = 1'b0;
+    int  source_hold_at = 0;
+
     // throughput figure
     bit  episode_seen = 1'b0;
     real episode_start_ns = 0.0;
@@ -237,6 +243,17 @@ module pusch_combiner_tb;
     function automatic string lane_sample(input logic [63:0] word);
         return $sformatf("(%0d %0d %0d %0d)", $signed(word[15:0]), $signed(word[31:16]),
                          $signed(word[47:32]), $signed(word[63:48]));
+    endfunction
+
+    // Hold a lane before its data beat source_hold_at. Configuration beats
+    // still go, and the register is free here, so data_sent is the index of
+    // the next data beat.
+    function automatic bit source_held(input int lane);
+        logic [71:0] line;
+        if (!source_hold_on || next_line[lane] >= line_count[lane])
+            return 1'b0;
+        line = lane_mem[lane * LANE_LINES + next_line[lane]];
+        return !line[2] && data_sent[lane] >= source_hold_at;
     endfunction
 
     // ------------------------------------------------------------------
@@ -312,7 +329,8 @@ module pusch_combiner_tb;
             // offer the next beat, or drop valid for a cycle
             if (stimulus_on && (shake || !s_tvalid[lane])) begin
                 drop_state[lane] = xorshift(drop_state[lane]);
-                if (next_line[lane] < line_count[lane] && int'(drop_state[lane][7:0]) >= drop_level) begin
+                if (next_line[lane] < line_count[lane] && int'(drop_state[lane][7:0]) >= drop_level
+                        && !source_held(lane)) begin
                     line = lane_mem[lane * LANE_LINES + next_line[lane]];
                     case (line[7:6])
                         2'd1, 2'd3: begin
@@ -630,6 +648,20 @@ module pusch_combiner_tb;
                 end
                 ACT_WAIT_ACK: wait_ack(1'b1, arg, "the sleep request");
                 ACT_BIST: run_bist(word[23], int'(word[14:0]), 16 * int'(word[22:15]));
+                ACT_SLEEP_HELD: begin
+                    source_hold_at = arg;
+                    source_hold_on = 1'b1;
+                    wait (data_sent[0] >= arg && data_sent[1] >= arg && data_sent[2] >= arg
+                          && data_sent[3] >= arg);
+                    @(negedge clk_core);
+                    pwr_sleep_req = 1'b1;
+                    note($sformatf("pwr_sleep_req raised with every lane held before data beat %0d", arg));
+
+                    // let the request reach the distributor before the next beat does
+                    repeat (SLEEP_HELD_CYCLES) @(posedge clk_core);
+                    source_hold_on = 1'b0;
+                    note("sources go on");
+                end
                 ACT_EGRESS: begin
                     egress_mode = int'(arg[19:16]);
                     egress_prob = int'(arg[7:0]);

@@ -42,6 +42,7 @@ ACT_WAIT_ACK = 5
 ACT_BIST = 6
 ACT_EGRESS = 7
 ACT_BOTH_RESET = 8
+ACT_SLEEP_HELD = 17
 
 AT_DATA = 0
 AFTER = 1
@@ -753,22 +754,63 @@ def sleep_segment(case, segment, episode):
     return case.here()
 
 
+def sleep_drop_segment(case):
+    """Sleep after a pass that preloaded one bundle's final slot, then a slot count that comes round.
+
+    Entry 10 runs over slots 6 to 9 and entry 11 over slots 7 to 11. The
+    sources stop after slot 8 until the sleep request is up, so the block
+    stops ahead of slot 9 with entry 10's final slot preloaded. Entry 12
+    starts after the wake and shows bundle_lost. A later SLOTNUM brings slot
+    7 round again, where entry 11 must not start as a fresh bundle; entry 13
+    runs beside it after a CLEAR.
+    """
+    rng = random.Random(78)
+    base = len(case.slot_index)
+    at = {
+        0: {(0, 0): [pkt_slotnum(5), pkt_clear(),
+                     bundle(10, 0, 1, 4, 6, [2, 11], 300, random_state(rng)),
+                     bundle(11, 1, 1, 5, 7, [3, 10], 360, random_state(rng))]},
+        8: {(0, 0): [pkt_slotnum(13), bundle(12, 2, 1, 4, 14, [2], 420, random_state(rng))]},
+        13: {(5, 0): [pkt_clear()], (9, 0): [pkt_slotnum(5)]},
+        14: {(7, 0): [bundle(13, 2, 1, 4, 8, [4, 9], 480, random_state(rng))]},
+    }
+    for ordinal in range(21):
+        case.slot(12, at=at.get(ordinal))
+
+    # hold the sources at slot 9's start until the request is up
+    held = case.position(base + 4, 0)
+    wake = case.position(base + 7, 7)
+    case.model_event("sleep", held - 1)
+    case.model_event("wake", wake)
+    case.act(ACT_SLEEP_HELD, AT_DATA, case.position(base + 3, 7), held)
+    case.act(ACT_WAIT_ACK, AFTER, 0, 20000)
+    case.act(ACT_WAKE, AT_DATA, wake, 1000)
+    return case.slot_index[base]
+
+
 def case_sleep():
-    """Sleep and wake with traffic, with and without a back-pressure episode."""
+    """Sleep and wake with traffic, with and without a back-pressure episode, and bundles dropped by a sleep."""
     case = Case("sleep", 707)
     middle = sleep_segment(case, 0, False)
     case.reseed()
     sleep_segment(case, 1, True)
+    third = sleep_drop_segment(case)
     case.slot(12, symbols=1)
 
     def check(case):
         first = [beat for beat, origin in zip(case.output, case.origins) if origin < middle]
-        second = [beat for beat, origin in zip(case.output, case.origins) if origin >= middle]
+        second = [beat for beat, origin in zip(case.output, case.origins) if middle <= origin < third]
         if not first or first != second:
             raise SystemExit("sleep: the two segments give different outputs")
         if not any((beat[1] >> 23) & BUNDLE_LOST for beat in first):
             raise SystemExit("sleep: the bundle across the sleep is not reported lost")
-        expect_outputs(0, 2, 3)(case)
+        expect_outputs(0, 2, 3, 12, 13)(case)
+        if case.outputs_of(10) or case.outputs_of(11):
+            raise SystemExit("sleep: a bundle dropped by the sleep gives outputs")
+        if not all((beat[1] >> 23) & BUNDLE_LOST for beat in case.outputs_of(12)):
+            raise SystemExit("sleep: entry 12 after the wake does not show bundle_lost")
+        if any(beat[1] >> 23 for beat in case.outputs_of(13)):
+            raise SystemExit("sleep: entry 13 after the CLEAR shows flags")
     case.checks.append(check)
     return case
 
