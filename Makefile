@@ -12,6 +12,7 @@ help:
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make model-check  model self-test and bank schedule check"
 	@echo "make bench        sign-off of the RTL testbench (lock, design, bench, coverage, mutants)"
+	@echo "make bench-allocs the testbench on the top built with ALLOCS = 10"
 	@echo "make ci           what continuous integration runs"
 	@echo "make signoff      both levels to GDS, whole sign-off of each, own checks"
 	@echo "make lane-place   partition through placement (see flow/flow.mk)"
@@ -36,7 +37,7 @@ early: ci-place top-synth
 	$(SIGNOFF) run $(LANE) -j $(JOBS) --early $(LANE_PLACED_ODB) --out build/signoff/lane_early
 	$(SIGNOFF) run $(TOP) -j $(JOBS) --early $(TOP_SYNTH_V) --out build/signoff/top_early
 
-ci: model-check signoff-step-selftest bench ci-place early floorplan-check
+ci: model-check signoff-step-selftest bench bench-allocs ci-place early floorplan-check
 
 # Both levels to GDS and through their ECO rounds, which repair on sign-off's
 # own extraction of the routed layout, and the top through its closing
@@ -168,6 +169,7 @@ signoff-step-selftest:
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/gatesim.mk
+include scripts/bench_allocs.mk
 include scripts/bist.mk
 include scripts/exit.mk
 include scripts/views.mk

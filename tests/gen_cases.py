@@ -210,8 +210,9 @@ class Fill:
 
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, allocs=8):
         self.name = name
+        self.allocs = allocs
         self.rng = random.Random(seed)
         self.seeds = [(seed * 0x2545F4914F6CDD1D + lane * GOLDEN) & MASK64 for lane in range(4)]
         self.prng = [SplitMix(value) for value in self.seeds]
@@ -302,7 +303,7 @@ class Case:
 
     def run_model(self):
         lanes = [[(d, u, l) for d, u, l, _ in beats] for beats in self.lanes]
-        self.model = TracingCombiner()
+        self.model = TracingCombiner(self.allocs)
         self.output = self.model.run(lanes, self.events)
         self.origins = self.model.origins
         assert len(self.origins) == len(self.output)
@@ -1096,8 +1097,29 @@ def case_loop():
     return case
 
 
+def case_allocs10():
+    """Ten one-PRB bundles side by side over the same four slots, for the top built with ALLOCS = 10."""
+    case = Case("allocs10", 1212, allocs=10)
+    rng = case.rng
+    count = 10
+    packets = [bundle(entry, entry, 1, 4, 1, [(2 + 3 * entry) % 14], 90 * entry, random_state(rng))
+               for entry in range(count)]
+    for ordinal in range(6):
+        case.slot(3 * count, at={(0, 0): packets} if ordinal == 0 else None)
+    case.slot(3 * count, symbols=1)
+
+    def check(case):
+        for entry in range(count):
+            if len(case.outputs_of(entry)) != 42:
+                raise SystemExit("allocs10: entry %d gives %d beats" % (entry, len(case.outputs_of(entry))))
+    case.checks.append(expect_clean)
+    case.checks.append(check)
+    return case
+
+
 CASE_BUILDERS = [case_workload, case_bundles, case_config, case_backpressure, case_reset_fe,
-                 case_reset_core, case_sleep, case_bist, case_errors, case_realign, case_loop]
+                 case_reset_core, case_sleep, case_bist, case_errors, case_realign, case_loop,
+                 case_allocs10]
 
 
 def main():
