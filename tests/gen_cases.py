@@ -789,6 +789,33 @@ def sleep_drop_segment(case):
     return case.slot_index[base]
 
 
+def sleep_final_segment(case):
+    """Sleep with only a bundle whose final slot was preloaded but not run.
+
+    Entry 14 runs over slots 2 to 5 and the block stops ahead of slot 5, so
+    no started entry is left and only the preloaded context shows that a
+    bundle was in progress. Entry 15 starts after the wake and shows
+    bundle_lost.
+    """
+    rng = random.Random(79)
+    base = len(case.slot_index)
+    at = {
+        0: {(0, 0): [pkt_slotnum(1), pkt_clear(),
+                     bundle(14, 0, 1, 4, 2, [2, 9], 540, random_state(rng))]},
+        7: {(0, 0): [pkt_slotnum(8), bundle(15, 1, 1, 4, 9, [5], 600, random_state(rng))]},
+    }
+    for ordinal in range(12):
+        case.slot(12, at=at.get(ordinal))
+
+    held = case.position(base + 4, 0)
+    wake = case.position(base + 6, 7)
+    case.model_event("sleep", held - 1)
+    case.model_event("wake", wake)
+    case.act(ACT_SLEEP_HELD, AT_DATA, case.position(base + 3, 7), held)
+    case.act(ACT_WAIT_ACK, AFTER, 0, 20000)
+    case.act(ACT_WAKE, AT_DATA, wake, 1000)
+
+
 def case_sleep():
     """Sleep and wake with traffic, with and without a back-pressure episode, and bundles dropped by a sleep."""
     case = Case("sleep", 707)
@@ -796,6 +823,7 @@ def case_sleep():
     case.reseed()
     sleep_segment(case, 1, True)
     third = sleep_drop_segment(case)
+    sleep_final_segment(case)
     case.slot(12, symbols=1)
 
     def check(case):
@@ -805,11 +833,12 @@ def case_sleep():
             raise SystemExit("sleep: the two segments give different outputs")
         if not any((beat[1] >> 23) & BUNDLE_LOST for beat in first):
             raise SystemExit("sleep: the bundle across the sleep is not reported lost")
-        expect_outputs(0, 2, 3, 12, 13)(case)
-        if case.outputs_of(10) or case.outputs_of(11):
+        expect_outputs(0, 2, 3, 12, 13, 15)(case)
+        if case.outputs_of(10) or case.outputs_of(11) or case.outputs_of(14):
             raise SystemExit("sleep: a bundle dropped by the sleep gives outputs")
-        if not all((beat[1] >> 23) & BUNDLE_LOST for beat in case.outputs_of(12)):
-            raise SystemExit("sleep: entry 12 after the wake does not show bundle_lost")
+        for entry in (12, 15):
+            if not all((beat[1] >> 23) & BUNDLE_LOST for beat in case.outputs_of(entry)):
+                raise SystemExit("sleep: entry %d after the wake does not show bundle_lost" % entry)
         if any(beat[1] >> 23 for beat in case.outputs_of(13)):
             raise SystemExit("sleep: entry 13 after the CLEAR shows flags")
     case.checks.append(check)
