@@ -5,6 +5,7 @@
     "rtl/common/cmb_clock_gate.sv",
     "rtl/common/cmb_regfile_64x64.sv",
     "rtl/common/cmb_reset_sync.sv",
+    "rtl/common/cmb_sizes.sv",
     "rtl/common/cmb_sram_256x128.sv",
     "rtl/common/cmb_sram_256x64.sv",
     "rtl/common/cmb_sync.sv",

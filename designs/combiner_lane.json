@@ -2,6 +2,7 @@
   "top": "combiner_lane",
   "files": [
     "rtl/common/cmb_clock_gate.sv",
+    "rtl/common/cmb_sizes.sv",
     "rtl/common/cmb_sram_256x128.sv",
     "rtl/lane/combiner_lane.sv",
     "rtl/lane/lane_accumulator.sv",

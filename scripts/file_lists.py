@@ -3,7 +3,7 @@
 import glob
 import json
 
-LANE_WRAPPERS = ["rtl/common/cmb_clock_gate.sv", "rtl/common/cmb_sram_256x128.sv"]
+LANE_WRAPPERS = ["rtl/common/cmb_clock_gate.sv", "rtl/common/cmb_sizes.sv", "rtl/common/cmb_sram_256x128.sv"]
 
 
 def write(path, data):
@@ -21,7 +21,7 @@ design = json.load(open("design.json"))
 design["files"] = common + lane + top
 write("design.json", design)
 
-# Update the partition's list: only the wrappers it instantiates; the
+# Update the partition's list: only the wrappers and package it uses; the
 # others come with the top in its bench, which tests it where it stands
 partition = json.load(open("designs/combiner_lane.json"))
 partition["files"] = [name for name in common if name in LANE_WRAPPERS] + lane

@@ -1,7 +1,5 @@
 // Combiner partition
-module combiner_lane #(
-    parameter int ALLOCS = 8
-) (
+module combiner_lane (
     input  logic        clk_core,
     input  logic        rst_core_n,
     input  logic [1:0]  lane_id,
@@ -41,6 +39,8 @@ module combiner_lane #(
     input  logic [3:0]  scan_in,
     output logic [3:0]  scan_out
 );
+
+    localparam int ALLOCS = cmb_sizes::ALLOCS;
 
     // Register the reset once at the pin, so its tree inside the
     // partition has a whole cycle rather than what the channel leaves.

@@ -1,7 +1,5 @@
 // NTN PUSCH repetition combiner
-module pusch_combiner #(
-    parameter int ALLOCS = 8
-) (
+module pusch_combiner (
     input  logic         clk_core,
     input  logic         clk_fe,
     input  logic         rst_core_n,
@@ -50,6 +48,10 @@ module pusch_combiner #(
     output logic         bist_done,
     output logic         bist_fail
 );
+
+    // Take the context count from the package that the partitions read too,
+    // since a hardened partition takes no parameter from its parent
+    localparam int ALLOCS = cmb_sizes::ALLOCS;
 
     // Cycles from rpt_sel at the scheduler to rpt_data at its inputs: two
     // stages out, two in the partition, the capture register and one stage back
@@ -483,9 +485,7 @@ module pusch_combiner #(
     // Pass the top's own chains straight through until scan insertion
     assign scan_out[18:16] = scan_in[18:16];
 
-    combiner_lane #(
-        .ALLOCS (ALLOCS)
-    ) u_lane0 (
+    combiner_lane u_lane0 (
         .clk_core      (lane_clock[0]),
         .rst_core_n    (lane_rst_n),
         .lane_id       (2'd0),
@@ -518,9 +518,7 @@ module pusch_combiner #(
         .scan_out      (lane_scan_out[0])
     );
 
-    combiner_lane #(
-        .ALLOCS (ALLOCS)
-    ) u_lane1 (
+    combiner_lane u_lane1 (
         .clk_core      (lane_clock[1]),
         .rst_core_n    (lane_rst_n),
         .lane_id       (2'd1),
@@ -553,9 +551,7 @@ module pusch_combiner #(
         .scan_out      (lane_scan_out[1])
     );
 
-    combiner_lane #(
-        .ALLOCS (ALLOCS)
-    ) u_lane2 (
+    combiner_lane u_lane2 (
         .clk_core      (lane_clock[2]),
         .rst_core_n    (lane_rst_n),
         .lane_id       (2'd2),
@@ -588,9 +584,7 @@ module pusch_combiner #(
         .scan_out      (lane_scan_out[2])
     );
 
-    combiner_lane #(
-        .ALLOCS (ALLOCS)
-    ) u_lane3 (
+    combiner_lane u_lane3 (
         .clk_core      (lane_clock[3]),
         .rst_core_n    (lane_rst_n),
         .lane_id       (2'd3),
