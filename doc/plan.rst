@@ -470,20 +470,21 @@ Sizes and margins
 -----------------
 
 Each partition holds two context sets of ``ALLOCS`` contexts, with
-``ALLOCS = 8`` (accepted 6 to 10). The partitions take ``ALLOCS`` from the
-top, and every context index across the partition boundary is 4 bits. The
-partition is hardened at 8, so a top built with another value needs the
-partition hardened again at that value. The plan's estimate was 26,000 cells a
-partition and 15,000 in the top. The first full-size synthesis gave about
-56,500 cells a partition and 33,000 in the top (Yosys with the ASAP7
+``ALLOCS = 8`` (accepted 6 to 10). Both levels read ``ALLOCS`` from the
+package ``cmb_sizes``, because a hardened partition is instantiated without
+parameters, so the partitions always hold the top's count. Every context index
+across the partition boundary is 4 bits. Another value changes the partition's
+RTL, and the partition is then hardened again. The plan's estimate was 26,000
+cells a partition and 15,000 in the top. The first full-size synthesis gave
+about 56,500 cells a partition and 33,000 in the top (Yosys with the ASAP7
 Liberty, before scan and repair), so the corrected planned size is 57,000
 cells a partition and 33,000 in the top, about 261,000 in all. The partition
 is larger than planned because its storage alone is about 5,000 flip-flops
 (two context sets of 152 bits and two sets of 160-bit sums for each context)
-and it has 24 multipliers of 16 by 16 bits, 16 of them in the correlator.
-Each context costs about 1,800 cells, so ``ALLOCS = 6`` would save about
-3,600 cells a partition, and 8 is kept because the workload and the review
-case of eight one-PRB allocations need it.
+and it has 24 multipliers of 16 by 16 bits, 16 of them in the correlator. Each
+context costs about 1,800 cells, so ``ALLOCS = 6`` would save about 3,600
+cells a partition, and 8 is kept because the workload and the review case of
+eight one-PRB allocations need it.
 
 A partition's standard cells take about 12,900 um2 after synthesis and its
 four banks 5,616 um2 plus their halos. At 53% utilization the core needs
