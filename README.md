@@ -193,7 +193,7 @@ Verilator, OpenROAD and Python 3.
 | `make ci` | the test command: model checks, the sign-off step's self-test, bench and mutants, the bench on the top built with `ALLOCS = 10`, the partition through global placement, early constraint checks of both levels, and the floorplan check |
 | `make signoff` | both levels to GDS with their ECO and closing rounds, the whole sign-off of each (the partition's beside the top's build), the own checks, gate-level runs and exit criteria (beside the top's whole sign-off, with the highest out-of-memory score and a rerun after a kill), and the hand-off views; each sign-off run is keyed (`scripts/signoff_step.sh`), so a resumed `make signoff` repeats no finished one |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` on the top, and lock, design, bench and coverage on the partition |
-| `make bench-allocs` | builds a copy of the testbench with the top at `ALLOCS = 10` (`scripts/bench_allocs.mk`) and runs it on `tests/cases/allocs10` |
+| `make bench-allocs` | builds the testbench with both levels at `ALLOCS = 10`, from a copy of the package `cmb_sizes` (`scripts/bench_allocs.mk`), and runs it on `tests/cases/allocs10` |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model-check` | the model's self-test and the bank schedule check |
 | `make lane-place`, `make top-place` | each level through placement |
