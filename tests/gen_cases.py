@@ -42,6 +42,7 @@ ACT_WAIT_ACK = 5
 ACT_BIST = 6
 ACT_EGRESS = 7
 ACT_BOTH_RESET = 8
+ACT_SLEEP_HELD = 17
 
 AT_DATA = 0
 AFTER = 1
@@ -209,8 +210,9 @@ class Fill:
 
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, allocs=8):
         self.name = name
+        self.allocs = allocs
         self.rng = random.Random(seed)
         self.seeds = [(seed * 0x2545F4914F6CDD1D + lane * GOLDEN) & MASK64 for lane in range(4)]
         self.prng = [SplitMix(value) for value in self.seeds]
@@ -307,7 +309,7 @@ class Case:
 
     def run_model(self):
         lanes = [[(d, u, l) for d, u, l, _ in beats] for beats in self.lanes]
-        self.model = TracingCombiner()
+        self.model = TracingCombiner(self.allocs)
         self.output = self.model.run(lanes, self.events)
         self.origins = self.model.origins
         assert len(self.origins) == len(self.output)
@@ -761,22 +763,92 @@ def sleep_segment(case, segment, episode):
     return case.here()
 
 
+def sleep_drop_segment(case):
+    """Sleep after a pass that preloaded one bundle's final slot, then a slot count that comes round.
+
+    Entry 10 runs over slots 6 to 9 and entry 11 over slots 7 to 11. The
+    sources stop after slot 8 until the sleep request is up, so the block
+    stops ahead of slot 9 with entry 10's final slot preloaded. Entry 12
+    starts after the wake and shows bundle_lost. A later SLOTNUM brings slot
+    7 round again, where entry 11 must not start as a fresh bundle; entry 13
+    runs beside it after a CLEAR.
+    """
+    rng = random.Random(78)
+    base = len(case.slot_index)
+    at = {
+        0: {(0, 0): [pkt_slotnum(5), pkt_clear(),
+                     bundle(10, 0, 1, 4, 6, [2, 11], 300, random_state(rng)),
+                     bundle(11, 1, 1, 5, 7, [3, 10], 360, random_state(rng))]},
+        8: {(0, 0): [pkt_slotnum(13), bundle(12, 2, 1, 4, 14, [2], 420, random_state(rng))]},
+        13: {(5, 0): [pkt_clear()], (9, 0): [pkt_slotnum(5)]},
+        14: {(7, 0): [bundle(13, 2, 1, 4, 8, [4, 9], 480, random_state(rng))]},
+    }
+    for ordinal in range(21):
+        case.slot(12, at=at.get(ordinal))
+
+    # hold the sources at slot 9's start until the request is up
+    held = case.position(base + 4, 0)
+    wake = case.position(base + 7, 7)
+    case.model_event("sleep", held - 1)
+    case.model_event("wake", wake)
+    case.act(ACT_SLEEP_HELD, AT_DATA, case.position(base + 3, 7), held)
+    case.act(ACT_WAIT_ACK, AFTER, 0, 20000)
+    case.act(ACT_WAKE, AT_DATA, wake, 1000)
+    return case.slot_index[base]
+
+
+def sleep_final_segment(case):
+    """Sleep with only a bundle whose final slot was preloaded but not run.
+
+    Entry 14 runs over slots 2 to 5 and the block stops ahead of slot 5, so
+    no started entry is left and only the preloaded context shows that a
+    bundle was in progress. Entry 15 starts after the wake and shows
+    bundle_lost.
+    """
+    rng = random.Random(79)
+    base = len(case.slot_index)
+    at = {
+        0: {(0, 0): [pkt_slotnum(1), pkt_clear(),
+                     bundle(14, 0, 1, 4, 2, [2, 9], 540, random_state(rng))]},
+        7: {(0, 0): [pkt_slotnum(8), bundle(15, 1, 1, 4, 9, [5], 600, random_state(rng))]},
+    }
+    for ordinal in range(12):
+        case.slot(12, at=at.get(ordinal))
+
+    held = case.position(base + 4, 0)
+    wake = case.position(base + 6, 7)
+    case.model_event("sleep", held - 1)
+    case.model_event("wake", wake)
+    case.act(ACT_SLEEP_HELD, AT_DATA, case.position(base + 3, 7), held)
+    case.act(ACT_WAIT_ACK, AFTER, 0, 20000)
+    case.act(ACT_WAKE, AT_DATA, wake, 1000)
+
+
 def case_sleep():
-    """Sleep and wake with traffic, with and without a back-pressure episode."""
+    """Sleep and wake with traffic, with and without a back-pressure episode, and bundles dropped by a sleep."""
     case = Case("sleep", 707)
     middle = sleep_segment(case, 0, False)
     case.reseed()
     sleep_segment(case, 1, True)
+    third = sleep_drop_segment(case)
+    sleep_final_segment(case)
     case.slot(12, symbols=1)
 
     def check(case):
         first = [beat for beat, origin in zip(case.output, case.origins) if origin < middle]
-        second = [beat for beat, origin in zip(case.output, case.origins) if origin >= middle]
+        second = [beat for beat, origin in zip(case.output, case.origins) if middle <= origin < third]
         if not first or first != second:
             raise SystemExit("sleep: the two segments give different outputs")
         if not any((beat[1] >> 23) & BUNDLE_LOST for beat in first):
             raise SystemExit("sleep: the bundle across the sleep is not reported lost")
-        expect_outputs(0, 2, 3)(case)
+        expect_outputs(0, 2, 3, 12, 13, 15)(case)
+        if case.outputs_of(10) or case.outputs_of(11) or case.outputs_of(14):
+            raise SystemExit("sleep: a bundle dropped by the sleep gives outputs")
+        for entry in (12, 15):
+            if not all((beat[1] >> 23) & BUNDLE_LOST for beat in case.outputs_of(entry)):
+                raise SystemExit("sleep: entry %d after the wake does not show bundle_lost" % entry)
+        if any(beat[1] >> 23 for beat in case.outputs_of(13)):
+            raise SystemExit("sleep: entry 13 after the CLEAR shows flags")
     case.checks.append(check)
     return case
 
@@ -1108,9 +1180,29 @@ def case_short_symbols():
     return case
 
 
+def case_allocs10():
+    """Ten one-PRB bundles side by side over the same four slots, for the top built with ALLOCS = 10."""
+    case = Case("allocs10", 1212, allocs=10)
+    rng = case.rng
+    count = 10
+    packets = [bundle(entry, entry, 1, 4, 1, [(2 + 3 * entry) % 14], 90 * entry, random_state(rng))
+               for entry in range(count)]
+    for ordinal in range(6):
+        case.slot(3 * count, at={(0, 0): packets} if ordinal == 0 else None)
+    case.slot(3 * count, symbols=1)
+
+    def check(case):
+        for entry in range(count):
+            if len(case.outputs_of(entry)) != 42:
+                raise SystemExit("allocs10: entry %d gives %d beats" % (entry, len(case.outputs_of(entry))))
+    case.checks.append(expect_clean)
+    case.checks.append(check)
+    return case
+
+
 CASE_BUILDERS = [case_workload, case_bundles, case_config, case_backpressure, case_reset_fe,
                  case_reset_core, case_sleep, case_bist, case_errors, case_realign, case_loop,
-                 case_short_symbols]
+                 case_short_symbols, case_allocs10]
 
 
 def main():

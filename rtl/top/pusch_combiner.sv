@@ -1,7 +1,5 @@
 // NTN PUSCH repetition combiner
-module pusch_combiner #(
-    parameter int ALLOCS = 8
-) (
+module pusch_combiner (
     input  logic         clk_core,
     input  logic         clk_fe,
     input  logic         rst_core_n,
@@ -50,6 +48,10 @@ module pusch_combiner #(
     output logic         bist_done,
     output logic         bist_fail
 );
+
+    // Take the context count from the package that the partitions read too,
+    // since a hardened partition takes no parameter from its parent
+    localparam int ALLOCS = cmb_sizes::ALLOCS;
 
     // Cycles from rpt_sel at the scheduler to rpt_data at its inputs: two
     // stages out, two in the partition, the capture register and one stage back
