@@ -108,6 +108,8 @@ module pusch_combiner #(
     logic                  slot_number_load;
     logic [9:0]            slot_number_value;
     logic                  clear_errors;
+    logic                  taken_cleared;
+    logic                  lane_data_taken;
     logic                  err_malformed;
     logic [5:0]            error_flags;
 
@@ -322,20 +324,27 @@ module pusch_combiner #(
         .slot_number_load  (slot_number_load),
         .slot_number_value (slot_number_value),
         .clear_errors      (clear_errors),
+        .taken_cleared     (taken_cleared),
         .err_malformed     (err_malformed)
     );
 
+    // Mark lane 0's data beats leaving the FIFO, taken or dropped
+    assign lane_data_taken = pop[0] && head_valid[0] && !head_user[0][2];
+
     top_error_flags u_error_flags (
-        .clk            (clk_core),
-        .rst_n          (core_rst_n),
-        .clear          (clear_errors),
-        .cfg_wrong_lane (err_wrong_lane),
-        .cfg_malformed  (err_malformed),
-        .alloc_overflow (err_alloc_overflow),
-        .lane_misalign  (err_misalign),
-        .alloc_range    (err_alloc_range),
-        .bundle_lost    (err_bundle_lost),
-        .flags          (error_flags)
+        .clk             (clk_core),
+        .rst_n           (core_rst_n),
+        .clear           (clear_errors),
+        .lane_data_taken (lane_data_taken),
+        .slot_start      (slot_start),
+        .range_cleared   (taken_cleared),
+        .cfg_wrong_lane  (err_wrong_lane),
+        .cfg_malformed   (err_malformed),
+        .alloc_overflow  (err_alloc_overflow),
+        .lane_misalign   (err_misalign),
+        .alloc_range     (err_alloc_range),
+        .bundle_lost     (err_bundle_lost),
+        .flags           (error_flags)
     );
 
     top_scheduler #(

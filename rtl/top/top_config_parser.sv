@@ -25,6 +25,7 @@ module top_config_parser (
     output logic         slot_number_load,
     output logic [9:0]   slot_number_value,
     output logic         clear_errors,
+    output logic         taken_cleared,
 
     output logic         err_malformed
 );
@@ -43,6 +44,7 @@ module top_config_parser (
     logic [1:0]   header_length;
     logic         header_known;
     logic         commit;
+    logic         queue_commit;
     logic         drop;
     logic         open_next;
     logic         take;
@@ -58,6 +60,7 @@ module top_config_parser (
     logic [1:0]   tail;
     logic [2:0]   used;
     logic [2:0]   used_next;
+    logic [3:0]   cleared;
 
     // Register the beat
     always_ff @(posedge clk) begin
@@ -190,8 +193,13 @@ module top_config_parser (
         assign queue_payload[slot] = {slot_high, slot_low};
     end
 
+    // Act on a CLEAR at its commit, in stream order with the other flag
+    // events, and keep it out of the queue
+    assign clear_errors = commit && header_type == TYPE_CLEAR;
+    assign queue_commit = commit && header_type != TYPE_CLEAR;
+
     assign take = cfg_valid & cfg_ready;
-    assign used_next = used + {2'd0, commit} - {2'd0, take};
+    assign used_next = used + {2'd0, queue_commit} - {2'd0, take};
 
     // Accept a beat only while the packet it may close has a slot. The flag
     // is registered from the next fill count and the beat now taken, so it
@@ -203,7 +211,7 @@ module top_config_parser (
             used  <= '0;
             ready <= 1'b1;
         end else begin
-            if (commit)
+            if (queue_commit)
                 tail <= tail + 2'd1;
             if (take)
                 head <= head + 2'd1;
@@ -214,6 +222,28 @@ module top_config_parser (
 
     assign pending = (used != 3'd0) || in_valid;
 
+    // Mark the queued packets that a CLEAR has overtaken
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            cleared <= '0;
+        else if (clear_errors)
+            cleared <= '1;
+        else if (queue_commit)
+            cleared[tail] <= 1'b0;
+    end
+
+    // Carry the mark of the packet in the scheduler until the next take.
+    // The rejection of an ALLOC is pulsed no later than the cycle of the
+    // next take, so it still reads the mark of its own packet.
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            taken_cleared <= 1'b0;
+        else if (take)
+            taken_cleared <= cleared[head] || clear_errors;
+        else if (clear_errors)
+            taken_cleared <= 1'b1;
+    end
+
     assign cfg_valid = used != 3'd0;
     assign cfg_type = queue_type[head];
     assign cfg_entry = queue_entry[head];
@@ -222,6 +252,5 @@ module top_config_parser (
 
     assign slot_number_load = take && cfg_type == TYPE_SLOTNUM;
     assign slot_number_value = cfg_header[9:0];
-    assign clear_errors = take && cfg_type == TYPE_CLEAR;
 
 endmodule
