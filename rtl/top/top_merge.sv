@@ -32,9 +32,12 @@ module top_merge #(
     localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(DEPTH - 1);
 
     logic [255:0]            buffer_data [DEPTH];
-    logic [24:0]             buffer_user [DEPTH];
+    logic [23:0]             buffer_user [DEPTH];
+    logic [5:0]              buffer_flags [DEPTH];
     logic [255:0]            head_data;
-    logic [24:0]             head_user;
+    logic [23:0]             head_user;
+    logic [5:0]              head_flags;
+    logic [5:0]              in_flags;
     logic [POINTER_BITS-1:0] write_pointer;
     logic [POINTER_BITS-1:0] read_pointer;
     logic [COUNT_BITS-1:0]   count;
@@ -54,13 +57,18 @@ module top_merge #(
             snapshot[slot_set] <= errors;
     end
 
+    // Bind the flags of its slot to each beat as it arrives, so a later
+    // slot start of the same set cannot change them while the beat waits
+    assign in_flags = snapshot[in_user[24]];
+
     // Write every result beat into the buffer. Each entry is loaded through
     // its own clock gate, so its flip-flops need no enable logic.
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
         logic         entry_clock;
         logic         entry_write;
         logic [255:0] entry_data;
-        logic [24:0]  entry_user;
+        logic [23:0]  entry_user;
+        logic [5:0]   entry_flags;
 
         assign entry_write = (in_valid && write_pointer == POINTER_BITS'(entry)) || !rst_n;
 
@@ -72,17 +80,20 @@ module top_merge #(
         );
 
         always_ff @(posedge entry_clock) begin
-            entry_data <= in_data;
-            entry_user <= in_user;
+            entry_data  <= in_data;
+            entry_user  <= in_user[23:0];
+            entry_flags <= in_flags;
         end
 
-        assign buffer_data[entry] = entry_data;
-        assign buffer_user[entry] = entry_user;
+        assign buffer_data[entry]  = entry_data;
+        assign buffer_user[entry]  = entry_user;
+        assign buffer_flags[entry] = entry_flags;
     end
 
     // Read the oldest beat
     assign head_data = buffer_data[read_pointer];
     assign head_user = buffer_user[read_pointer];
+    assign head_flags = buffer_flags[read_pointer];
 
     // Advance the output register from the pin. The pin drives only this
     // enable, so the path fits the input budget.
@@ -124,7 +135,7 @@ module top_merge #(
         if (read) begin
             m_axis_tdata <= head_data;
             m_axis_tlast <= head_user[23];
-            m_axis_tuser <= {snapshot[head_user[24]], head_user[22:0]};
+            m_axis_tuser <= {head_flags, head_user[22:0]};
         end
     end
 
