@@ -91,7 +91,11 @@ bit  name                set when
 5    ``bundle_lost``     an entry in mid-bundle was never started and is dropped
 ===  ==================  ============================================================
 
-The flags are sticky. Reset and a ``CLEAR`` packet clear them.
+The flags are sticky and are cleared by reset and by a ``CLEAR`` packet. A
+``CLEAR`` acts at its place in the lane streams: it clears every flag event
+whose beat comes before it and none whose beat comes after it, whatever the
+cycle timing. The specification (Configuration timing) places each event in
+the streams and gives the slot whose output beats show it.
 
 Configuration packets
 ---------------------

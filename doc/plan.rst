@@ -284,21 +284,42 @@ i  A[i]     i  A[i]    i   A[i]   i   A[i]
 Configuration timing
 --------------------
 
-The error flags that an output beat carries are those that stood when the
-slot start beat of its slot was distributed. Every flag raised during slot ``S``
-(by a packet, a beat or the pass) therefore first shows on the beats of slot
-``S + 1``, whatever the cycle timing. The merge keeps one snapshot for each
-context set, taken when the slot start beat of that set is distributed, and
-picks it by the set bit that every result beat carries.
-
 A configuration packet is committed only at its ``tlast`` beat with the right
 length and a known type. A data beat at lane 0's head while a packet is open
-drops the packet and sets ``cfg_malformed``. Committed packets wait in a queue
-of four and are written to the tables only while no pass runs. When the queue
-is full and lane 0's head is a configuration beat, the distributor waits until
-a pass ends. A packet whose ``tlast`` precedes the slot start beat of slot ``S``
-in lane 0's stream is therefore seen by the pass of slot ``S``, and a later
-packet by the next pass.
+drops the packet and sets ``cfg_malformed``. Committed packets other than
+``CLEAR`` wait in a queue of four and are written to the tables only while no
+pass runs. When the queue is full and lane 0's head is a configuration beat,
+the distributor waits until a pass ends. A packet whose ``tlast`` precedes the
+slot start beat of slot ``S`` in lane 0's stream is therefore seen by the pass
+of slot ``S``, and a later packet by the next pass.
+
+Every flag event and every ``CLEAR`` acts in the order of its beat in the
+lane streams, whatever the cycle timing and however long packets wait in the
+queue. A ``CLEAR`` clears every event placed before it and none placed after
+it. The events are placed as follows:
+
+- a ``CLEAR``, ``cfg_malformed`` and ``alloc_range`` at the packet's last beat
+  in lane 0, or at the data beat that cuts the packet,
+- ``cfg_wrong_lane`` at its configuration beat on lane 1, 2 or 3, which comes
+  ahead of lane 0's configuration beats before the same data beat,
+- ``lane_misalign`` at the data beats whose marks disagree,
+- ``alloc_overflow`` and ``bundle_lost`` at the slot start beat of the pass
+  that raises them.
+
+The parser acts on a ``CLEAR`` when it commits it. The range check of an
+``ALLOC`` and the pass report their events well after their beats, so such an
+event is dropped when a ``CLEAR`` has been committed since its packet or
+since the slot start of its pass. While the lanes resynchronize, each lane
+drops its data beats on its own, and a configuration beat on lane 1, 2 or 3
+is then ordered against a ``CLEAR`` by the cycle in which it is taken.
+
+The error flags that an output beat carries are those that stood when the
+slot start beat of its slot was distributed, so every flag raised during slot
+``S`` first shows on the beats of slot ``S + 1``. The merge keeps one snapshot
+for each context set, taken when the slot start beat of that set is
+distributed, and stores it with each result beat of that set as the beat
+enters the egress buffer. A beat therefore leaves with its own slot's flags
+however long it waits for ``m_axis_tready``.
 
 An ``ALLOC`` packet is rejected with ``alloc_range`` when ``L`` is outside 4 to
 32, ``D`` is outside 1 to 3, ``P`` is 0, ``j1`` exceeds 1023, or
