@@ -24,6 +24,9 @@ module pusch_combiner_tb;
     localparam int AT_DATA = 0;
     localparam int AFTER = 1;
 
+    // Flag order actions
+    localparam int ACT_EGRESS_STALL = 13;
+
     // Egress slave behaviours
     localparam int EG_READY = 0;
     localparam int EG_RANDOM = 1;
@@ -164,6 +167,11 @@ module pusch_combiner_tb;
     longint      egress_stall_mark [EXPECT_LINES];
     bit          hold_pending = 1'b0;
     logic [285:0] hold_beat = '0;
+
+    // egress stall armed on a count of beats
+    int          stall_after = -1;
+    int          stall_cycles = 0;
+    int          stall_left = 0;
 
     // reset and handshake monitors
     int  fe_pin_low = 0;
@@ -460,6 +468,19 @@ module pusch_combiner_tb;
             default: m_axis_tready <= 1'b1;
         endcase
 
+        // Start the armed stall in the cycle its last beat leaves, so that
+        // tready is already low at the next edge.
+        if (stall_after >= 0 && egress_count >= stall_after) begin
+            note($sformatf("m_axis_tready held low for %0d cycles after egress beat %0d", stall_cycles,
+                           egress_count));
+            stall_left = stall_cycles;
+            stall_after = -1;
+        end
+        if (stall_left > 0) begin
+            m_axis_tready <= 1'b0;
+            stall_left--;
+        end
+
         // watchdogs
         if (shake || ingress_beats != 0 && last_ingress_ns > now_ns() - 2.0 * FE_PERIOD_NS)
             last_progress = core_cycle;
@@ -643,6 +664,12 @@ module pusch_combiner_tb;
                         end
                     end
                 end
+                ACT_EGRESS_STALL: begin
+                    stall_cycles = int'(arg[23:13]);
+                    stall_after = int'(arg[12:0]);
+                    note($sformatf("egress stall of %0d cycles armed for egress beat %0d", stall_cycles,
+                                   stall_after));
+                end
                 default: fail($sformatf("unknown script action %0d", action));
             endcase
             events_done = index + 1;
@@ -773,6 +800,8 @@ module pusch_combiner_tb;
         end
         if (!script_done)
             fail($sformatf("script stopped at event %0d of %0d", events_done, event_count));
+        if (stall_after >= 0)
+            fail($sformatf("egress stall armed for egress beat %0d never began", stall_after));
         if (egress_count == expect_count && control_mem[18][0])
             report_figure();
         if (errors == 0) begin
