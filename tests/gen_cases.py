@@ -822,7 +822,7 @@ def case_bist():
 
 
 def case_errors():
-    """Every error flag set, seen on the next slot's outputs and cleared."""
+    """Every error flag set, seen on the next slot's outputs and cleared, CLEAR in stream order."""
     case = Case("errors", 909)
     rng = case.rng
     nsc = 12
@@ -910,10 +910,63 @@ def case_errors():
     for ordinal in cause:
         put(ordinal + 1, 5, 0, pkt_clear())
 
-    for ordinal in range(last + 1):
-        case.slot(nsc, at=at.get(ordinal))
+    # Stream order of CLEAR and flag events in slots of 24 subcarriers. Each
+    # slot holds one pair or triple, and its flags show on the next slot's
+    # final pass. The pass runs during about the first 130 beats of a slot,
+    # and events in that window must act in their beats' order as later
+    # ones do, so the CLEAR positions sweep across its end.
+    wide = 24
+    first_wide = last + 1
+    clear = pkt_clear()
+    unknown = cfg_beats([header_beat(12)])
+    rejected = pkt_alloc(90, 0, 1, 2, 0, mask_of([2]), 0)
+
+    def lane2(case):
+        case.packet(cfg_beats([header_beat(6)]), 2)
+
+    order = [
+        ([(3, clear), (30, unknown)], MALFORMED),
+        ([(3, clear), (30, lane2)], WRONG_LANE),
+        ([(300, clear), (310, unknown)], MALFORMED),
+        ([(300, clear), (310, lane2)], WRONG_LANE),
+        ([(3, rejected), (30, clear)], 0),
+        ([(300, rejected), (300, clear)], 0),
+    ]
+    for beat in (1, 60, 110, 120, 129, 145):
+        order.append(([(beat, clear), (beat + 1, unknown), (beat + 2, lane2)], MALFORMED | WRONG_LANE))
+
+    # chains on PRBs 4 to 7, which only the wide slots carry, so every slot
+    # from first_wide + 3 on has a final pass
+    first_order = first_wide + 2
+    end = first_order + len(order)
+    for chain in range(4):
+        start = first_wide + chain
+        use = 0
+        while start + 3 <= end:
+            entry = 60 + 2 * chain + use % 2
+            put(start - 2, 11, 0, bundle(entry, 4 + chain, 1, 4, start, [[2], [3, 10]][use % 2],
+                                         540 + 60 * (entry - 60), random_state(rng)))
+            start += 4
+            use += 1
+    for number, (steps, _) in enumerate(order):
+        for beat, item in steps:
+            put(first_order + number, beat // wide, beat % wide, item)
+
+    for ordinal in range(end + 1):
+        case.slot(nsc if ordinal < first_wide else wide, at=at.get(ordinal))
     case.slot(nsc, symbols=1)
     case.drop_level = 16
+
+    def order_check(case):
+        for number, (steps, want) in enumerate(order):
+            ordinal = first_order + number + 1
+            start = case.slot_index[ordinal]
+            finish = case.slot_index[ordinal + 1]
+            shown = {beat[1] >> 23 for beat, origin in zip(case.output, case.origins) if start <= origin < finish}
+            if shown != {want}:
+                raise SystemExit("errors: slot %d after %s shows flags %s, not %02x"
+                                 % (ordinal, [beat for beat, _ in steps], sorted(shown), want))
+    case.checks.append(order_check)
 
     def check(case):
         for ordinal, bit in sorted(cause.items()):
