@@ -42,6 +42,7 @@ ACT_WAIT_ACK = 5
 ACT_BIST = 6
 ACT_EGRESS = 7
 ACT_BOTH_RESET = 8
+ACT_EGRESS_STALL = 13
 
 AT_DATA = 0
 AFTER = 1
@@ -66,6 +67,12 @@ LANE_LINES = 16384
 EXPECT_LINES = 8192
 EVENT_LIMIT = 96
 CASE_BYTES = 400_000
+
+
+def egress_stall(beats, cycles):
+    """ACT_EGRESS_STALL argument: tready low for cycles once beats egress beats have left."""
+    assert 0 <= beats < 1 << 13 and 0 < cycles < 1 << 11, (beats, cycles)
+    return (cycles << 13) | beats
 
 
 def sleep_in_bist(cycles):
@@ -107,7 +114,8 @@ class Bank(list):
 
 
 class TracingCombiner(Combiner):
-    """Model that also records the lane-0 data beat behind every egress beat.
+    """Model that also records the lane-0 data beat behind every egress beat,
+    and the slot number and shown flags of every slot start it distributes.
 
     It hooks the model's private step method, so a change there shows up as
     a failed length check in Case.run_model.
@@ -116,7 +124,12 @@ class TracingCombiner(Combiner):
     def __init__(self, *args, **kwargs):
         super().__init__(*args, **kwargs)
         self.origins = []
+        self.slot_flags = []
         self.memory = [Bank(words) for words in self.memory]
+
+    def _start_slot(self):
+        super()._start_slot()
+        self.slot_flags.append((self.slot, self.shown_flags))
 
     def _step_run(self, queues, heads, taken, egress):
         count = len(egress)
@@ -626,7 +639,7 @@ def chains(case, at, prbs, first, last, lengths, entries, base0, put_slot=None, 
 
 
 def case_backpressure():
-    """Random egress back-pressure, TVALID-first slave, sleep under a slow slave."""
+    """Random egress back-pressure, TVALID-first slave, sleep under a slow slave, flags of held beats."""
     case = Case("backpressure", 404)
     at = {}
     chains(case, at, [0, 1, 2, 3], 1, 10, [4, 5, 4, 6], [0, 2, 4, 6], 0)
@@ -637,8 +650,23 @@ def case_backpressure():
     # symbol still fills the pipeline when the sequencer reaches DRAIN
     at.setdefault(5, {}).setdefault((11, 5), []).append(
         bundle(30, 2, 1, 4, 7, [2, 11], 900, random_state(case.rng)))
+
+    # A bundle whose final slot ends with its joint estimate, then two slots
+    # without output. Slot final - 1 raises cfg_malformed, a CLEAR precedes
+    # the next slot start and a lane 3 beat raises cfg_wrong_lane, so slot
+    # final + 2, which shares the final slot's context set, shows 01. The
+    # first CLEAR and the malformed packet come after their slots' passes,
+    # so this run does not rest on the order of events during a pass.
+    final = 26
+    at.setdefault(final - 5, {}).setdefault((11, 5), []).append(
+        bundle(40, 3, 1, 4, final - 3, [13], 960, random_state(case.rng)))
+    at.setdefault(final - 2, {})[(13, 0)] = [pkt_clear()]
+    at.setdefault(final - 1, {})[(13, 0)] = [cfg_beats([header_beat(12)])]
+    at.setdefault(final + 1, {})[(0, 0)] = [pkt_clear()]
+    at[final + 1][(3, 4)] = [lambda case: case.packet(cfg_beats([header_beat(6)]), 3)]
+
     long_slots = {10, 12}
-    for ordinal in range(23):
+    for ordinal in range(final + 3):
         nsc = 24 if ordinal in long_slots else 12
         case.slot(nsc, at=at.get(ordinal))
     case.slot(12, symbols=1)
@@ -656,8 +684,26 @@ def case_backpressure():
     case.act(ACT_EGRESS, AFTER, 0, WAIT_VALID << 16)
     case.act(ACT_WAKE, AT_DATA, wake, 2000)
     case.act(ACT_EGRESS, AT_DATA, case.position(16, 0), (RANDOM_READY << 16) | 128)
+
+    # Hold the egress once 39 of the final slot's 42 beats have left, until
+    # well after slot final + 2 has started.
+    case.act(ACT_EGRESS, AT_DATA, case.position(final - 3, 0), READY << 16)
+    case.run_model()
+    held = [index for index, beat in enumerate(case.output) if decode_egress(beat)["entry"] == 40]
+    case.act(ACT_EGRESS_STALL, AFTER, 0, egress_stall(held[0] + 39, 600))
     case.extra_cycles = 10000
-    case.checks.append(expect_outputs(0, 2, 4, 6, 10, 12, 14, 16, 30))
+
+    def check(case):
+        expect_outputs(0, 2, 4, 6, 10, 12, 14, 16, 30)(case)
+        flags = dict(case.model.slot_flags)
+        if len(held) != 42 or any(decode_egress(case.output[index])["errors"] != MALFORMED for index in held):
+            raise SystemExit("backpressure: entry 40 does not give 42 beats with flags 02")
+        if flags[final] != MALFORMED or flags[final + 2] != WRONG_LANE:
+            raise SystemExit("backpressure: slots %d and %d show flags %02x and %02x"
+                             % (final, final + 2, flags[final], flags[final + 2]))
+        if any(origin >= case.slot_index[final + 1] for origin in case.origins):
+            raise SystemExit("backpressure: output after slot %d" % final)
+    case.checks.append(check)
     return case
 
 
