@@ -194,9 +194,10 @@ module top_config_parser (
     end
 
     // Act on a CLEAR at its commit, in stream order with the other flag
-    // events, and keep it out of the queue
-    assign clear_errors = commit && header_type == TYPE_CLEAR;
-    assign queue_commit = commit && header_type != TYPE_CLEAR;
+    // events, and keep it out of the queue. A CLEAR is one beat long, so
+    // only a packet closed on its header beat can be one.
+    assign clear_errors = commit && !open && header_type == TYPE_CLEAR;
+    assign queue_commit = commit && !clear_errors;
 
     assign take = cfg_valid & cfg_ready;
     assign used_next = used + {2'd0, queue_commit} - {2'd0, take};
