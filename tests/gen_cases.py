@@ -42,6 +42,7 @@ ACT_WAIT_ACK = 5
 ACT_BIST = 6
 ACT_EGRESS = 7
 ACT_BOTH_RESET = 8
+ACT_EGRESS_STALL = 13
 ACT_SLEEP_HELD = 17
 
 AT_DATA = 0
@@ -67,6 +68,12 @@ LANE_LINES = 16384
 EXPECT_LINES = 8192
 EVENT_LIMIT = 96
 CASE_BYTES = 400_000
+
+
+def egress_stall(beats, cycles):
+    """ACT_EGRESS_STALL argument: tready low for cycles once beats egress beats have left."""
+    assert 0 <= beats < 1 << 13 and 0 < cycles < 1 << 11, (beats, cycles)
+    return (cycles << 13) | beats
 
 
 def sleep_in_bist(cycles):
@@ -108,7 +115,8 @@ class Bank(list):
 
 
 class TracingCombiner(Combiner):
-    """Model that also records the lane-0 data beat behind every egress beat.
+    """Model that also records the lane-0 data beat behind every egress beat,
+    and the slot number and shown flags of every slot start it distributes.
 
     It hooks the model's private step method, so a change there shows up as
     a failed length check in Case.run_model.
@@ -117,7 +125,12 @@ class TracingCombiner(Combiner):
     def __init__(self, *args, **kwargs):
         super().__init__(*args, **kwargs)
         self.origins = []
+        self.slot_flags = []
         self.memory = [Bank(words) for words in self.memory]
+
+    def _start_slot(self):
+        super()._start_slot()
+        self.slot_flags.append((self.slot, self.shown_flags))
 
     def _step_run(self, queues, heads, taken, egress):
         count = len(egress)
@@ -636,7 +649,7 @@ def chains(case, at, prbs, first, last, lengths, entries, base0, put_slot=None, 
 
 
 def case_backpressure():
-    """Random egress back-pressure, TVALID-first slave, sleep under a slow slave."""
+    """Random egress back-pressure, TVALID-first slave, sleep under a slow slave, flags of held beats."""
     case = Case("backpressure", 404)
     at = {}
     chains(case, at, [0, 1, 2, 3], 1, 10, [4, 5, 4, 6], [0, 2, 4, 6], 0)
@@ -647,8 +660,23 @@ def case_backpressure():
     # symbol still fills the pipeline when the sequencer reaches DRAIN
     at.setdefault(5, {}).setdefault((11, 5), []).append(
         bundle(30, 2, 1, 4, 7, [2, 11], 900, random_state(case.rng)))
+
+    # A bundle whose final slot ends with its joint estimate, then two slots
+    # without output. Slot final - 1 raises cfg_malformed, a CLEAR precedes
+    # the next slot start and a lane 3 beat raises cfg_wrong_lane, so slot
+    # final + 2, which shares the final slot's context set, shows 01. The
+    # first CLEAR and the malformed packet come after their slots' passes,
+    # so this run does not rest on the order of events during a pass.
+    final = 26
+    at.setdefault(final - 5, {}).setdefault((11, 5), []).append(
+        bundle(40, 3, 1, 4, final - 3, [13], 960, random_state(case.rng)))
+    at.setdefault(final - 2, {})[(13, 0)] = [pkt_clear()]
+    at.setdefault(final - 1, {})[(13, 0)] = [cfg_beats([header_beat(12)])]
+    at.setdefault(final + 1, {})[(0, 0)] = [pkt_clear()]
+    at[final + 1][(3, 4)] = [lambda case: case.packet(cfg_beats([header_beat(6)]), 3)]
+
     long_slots = {10, 12}
-    for ordinal in range(23):
+    for ordinal in range(final + 3):
         nsc = 24 if ordinal in long_slots else 12
         case.slot(nsc, at=at.get(ordinal))
     case.slot(12, symbols=1)
@@ -666,8 +694,26 @@ def case_backpressure():
     case.act(ACT_EGRESS, AFTER, 0, WAIT_VALID << 16)
     case.act(ACT_WAKE, AT_DATA, wake, 2000)
     case.act(ACT_EGRESS, AT_DATA, case.position(16, 0), (RANDOM_READY << 16) | 128)
+
+    # Hold the egress once 39 of the final slot's 42 beats have left, until
+    # well after slot final + 2 has started.
+    case.act(ACT_EGRESS, AT_DATA, case.position(final - 3, 0), READY << 16)
+    case.run_model()
+    held = [index for index, beat in enumerate(case.output) if decode_egress(beat)["entry"] == 40]
+    case.act(ACT_EGRESS_STALL, AFTER, 0, egress_stall(held[0] + 39, 600))
     case.extra_cycles = 10000
-    case.checks.append(expect_outputs(0, 2, 4, 6, 10, 12, 14, 16, 30))
+
+    def check(case):
+        expect_outputs(0, 2, 4, 6, 10, 12, 14, 16, 30)(case)
+        flags = dict(case.model.slot_flags)
+        if len(held) != 42 or any(decode_egress(case.output[index])["errors"] != MALFORMED for index in held):
+            raise SystemExit("backpressure: entry 40 does not give 42 beats with flags 02")
+        if flags[final] != MALFORMED or flags[final + 2] != WRONG_LANE:
+            raise SystemExit("backpressure: slots %d and %d show flags %02x and %02x"
+                             % (final, final + 2, flags[final], flags[final + 2]))
+        if any(origin >= case.slot_index[final + 1] for origin in case.origins):
+            raise SystemExit("backpressure: output after slot %d" % final)
+    case.checks.append(check)
     return case
 
 
@@ -902,7 +948,7 @@ def case_bist():
 
 
 def case_errors():
-    """Every error flag set, seen on the next slot's outputs and cleared."""
+    """Every error flag set, seen on the next slot's outputs and cleared, CLEAR in stream order."""
     case = Case("errors", 909)
     rng = case.rng
     nsc = 12
@@ -990,10 +1036,63 @@ def case_errors():
     for ordinal in cause:
         put(ordinal + 1, 5, 0, pkt_clear())
 
-    for ordinal in range(last + 1):
-        case.slot(nsc, at=at.get(ordinal))
+    # Stream order of CLEAR and flag events in slots of 24 subcarriers. Each
+    # slot holds one pair or triple, and its flags show on the next slot's
+    # final pass. The pass runs during about the first 130 beats of a slot,
+    # and events in that window must act in their beats' order as later
+    # ones do, so the CLEAR positions sweep across its end.
+    wide = 24
+    first_wide = last + 1
+    clear = pkt_clear()
+    unknown = cfg_beats([header_beat(12)])
+    rejected = pkt_alloc(90, 0, 1, 2, 0, mask_of([2]), 0)
+
+    def lane2(case):
+        case.packet(cfg_beats([header_beat(6)]), 2)
+
+    order = [
+        ([(3, clear), (30, unknown)], MALFORMED),
+        ([(3, clear), (30, lane2)], WRONG_LANE),
+        ([(300, clear), (310, unknown)], MALFORMED),
+        ([(300, clear), (310, lane2)], WRONG_LANE),
+        ([(3, rejected), (30, clear)], 0),
+        ([(300, rejected), (300, clear)], 0),
+    ]
+    for beat in (1, 60, 110, 120, 129, 145):
+        order.append(([(beat, clear), (beat + 1, unknown), (beat + 2, lane2)], MALFORMED | WRONG_LANE))
+
+    # chains on PRBs 4 to 7, which only the wide slots carry, so every slot
+    # from first_wide + 3 on has a final pass
+    first_order = first_wide + 2
+    end = first_order + len(order)
+    for chain in range(4):
+        start = first_wide + chain
+        use = 0
+        while start + 3 <= end:
+            entry = 60 + 2 * chain + use % 2
+            put(start - 2, 11, 0, bundle(entry, 4 + chain, 1, 4, start, [[2], [3, 10]][use % 2],
+                                         540 + 60 * (entry - 60), random_state(rng)))
+            start += 4
+            use += 1
+    for number, (steps, _) in enumerate(order):
+        for beat, item in steps:
+            put(first_order + number, beat // wide, beat % wide, item)
+
+    for ordinal in range(end + 1):
+        case.slot(nsc if ordinal < first_wide else wide, at=at.get(ordinal))
     case.slot(nsc, symbols=1)
     case.drop_level = 16
+
+    def order_check(case):
+        for number, (steps, want) in enumerate(order):
+            ordinal = first_order + number + 1
+            start = case.slot_index[ordinal]
+            finish = case.slot_index[ordinal + 1]
+            shown = {beat[1] >> 23 for beat, origin in zip(case.output, case.origins) if start <= origin < finish}
+            if shown != {want}:
+                raise SystemExit("errors: slot %d after %s shows flags %s, not %02x"
+                                 % (ordinal, [beat for beat, _ in steps], sorted(shown), want))
+    case.checks.append(order_check)
 
     def check(case):
         for ordinal, bit in sorted(cause.items()):
