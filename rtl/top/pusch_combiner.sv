@@ -136,6 +136,7 @@ module pusch_combiner (
     logic                  err_alloc_overflow;
     logic                  err_alloc_range;
     logic                  err_bundle_lost;
+    logic                  err_sleep_lost;
     logic [63:0]           alloc_rdata;
     logic [127:0]          state_rdata;
 
@@ -346,6 +347,7 @@ module pusch_combiner (
         .lane_misalign   (err_misalign),
         .alloc_range     (err_alloc_range),
         .bundle_lost     (err_bundle_lost),
+        .sleep_lost      (err_sleep_lost),
         .flags           (error_flags)
     );
 
@@ -379,6 +381,7 @@ module pusch_combiner (
         .err_alloc_overflow (err_alloc_overflow),
         .err_alloc_range    (err_alloc_range),
         .err_bundle_lost    (err_bundle_lost),
+        .err_sleep_lost     (err_sleep_lost),
         .bist_sel           (bist_busy),
         .bist_alloc_ce      (memory_ce),
         .bist_alloc_we      (memory_we),

@@ -15,6 +15,7 @@ module top_error_flags (
     input  logic       lane_misalign,
     input  logic       alloc_range,
     input  logic       bundle_lost,
+    input  logic       sleep_lost,
     output logic [5:0] flags
 );
 
@@ -23,6 +24,7 @@ module top_error_flags (
     logic       wrong_lane;
     logic       range;
     logic [1:0] pass_events;
+    logic       lost;
     logic [5:0] events;
 
     // Open a window from a CLEAR to lane 0's next data beat. Configuration
@@ -54,7 +56,11 @@ module top_error_flags (
     assign range       = alloc_range && !clear && !range_cleared;
     assign pass_events = {bundle_lost, alloc_overflow} & {2{!clear && !pass_cleared}};
 
-    assign events = {pass_events[1], range, lane_misalign, pass_events[0], cfg_malformed, wrong_lane};
+    // Keep the drop on entering SLEEP, which comes after every CLEAR of the
+    // stopped slot in stream order
+    assign lost = pass_events[1] || sleep_lost;
+
+    assign events = {lost, range, lane_misalign, pass_events[0], cfg_malformed, wrong_lane};
 
     // Keep the events behind the CLEAR
     always_ff @(posedge clk) begin

@@ -29,6 +29,7 @@ module top_scheduler #(
     output logic                 err_alloc_overflow,
     output logic                 err_alloc_range,
     output logic                 err_bundle_lost,
+    output logic                 err_sleep_lost,
     input  logic                 bist_sel,
     input  logic                 bist_alloc_ce,
     input  logic                 bist_alloc_we,
@@ -206,6 +207,7 @@ module top_scheduler #(
     logic           err_alloc_overflow_q;
     logic           err_alloc_range_q;
     logic           err_bundle_lost_q;
+    logic           err_sleep_lost_q;
 
     // Sequence the pass and the packet writes
     assign start_request = slot_start && pass_enable && ((phase_q == IDLE) || (phase_q == PACKET));
@@ -848,15 +850,18 @@ module top_scheduler #(
             err_alloc_overflow_q <= 1'b0;
             err_alloc_range_q    <= 1'b0;
             err_bundle_lost_q    <= 1'b0;
+            err_sleep_lost_q     <= 1'b0;
         end else begin
             err_alloc_overflow_q <= flush && overflow;
             err_alloc_range_q    <= alloc_check && !range_ok;
-            err_bundle_lost_q    <= (flush && lost) || sleep_lost;
+            err_bundle_lost_q    <= flush && lost;
+            err_sleep_lost_q     <= sleep_lost;
         end
     end
 
     assign err_alloc_overflow = err_alloc_overflow_q;
     assign err_alloc_range    = err_alloc_range_q;
     assign err_bundle_lost    = err_bundle_lost_q;
+    assign err_sleep_lost     = err_sleep_lost_q;
 
 endmodule
