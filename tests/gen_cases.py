@@ -1061,9 +1061,52 @@ def case_errors():
     for beat in (1, 60, 110, 120, 129, 145):
         order.append(([(beat, clear), (beat + 1, unknown), (beat + 2, lane2)], MALFORMED | WRONG_LANE))
 
+    # Configuration beats on lanes 1 to 3 ahead of the data beat that a
+    # CLEAR precedes count as ahead of the CLEAR, and those ahead of the
+    # next data beat as behind it. Two of the lanes carry several beats, so
+    # some of them leave the FIFOs after the CLEAR is committed.
+    def lanes(counts):
+        def add(case):
+            for lane, count in zip((1, 2, 3), counts):
+                case.packet(cfg_beats([header_beat(6)] * count), lane)
+        return add
+
+    before = (lanes((1, 4, 7)), clear)
+    after = lanes((7, 1, 4))
+
+    # Pass events stand at their pass's slot start beat. The causes sit late
+    # in the slot before the pass, on PRB 9, which no wide symbol reaches,
+    # and the releases follow the pass. The four chain entries come first,
+    # so eight extra entries leave four without a context.
+    def crowd(first_entry, start):
+        return tuple(bundle(first_entry + index, 9, 1, 4, start, [3], 700 + 30 * index, random_state(rng))
+                     for index in range(8))
+
+    def release(first_entry):
+        return tuple(pkt_release(first_entry + index) for index in range(8))
+
+    def unstarted(entry, start):
+        return bundle(entry, 9, 1, 4, start, [3], 950, random_state(rng))
+
+    late = -40
+    first_order = first_wide + 2
+    pass_slot = first_order + len(order)
+    order += [
+        # a CLEAR just behind the slot start drops the pass's events and
+        # the lane beats ahead of its own data beat
+        ([(late, crowd(70, pass_slot + 1)), (1, before), (200, release(70))], 0),
+        ([(late, unstarted(78, pass_slot)), (1, clear), (2, after)], WRONG_LANE),
+        # the next slot's CLEAR and the lane beats ahead of its slot start
+        ([], 0),
+        # a CLEAR ahead of the slot start keeps the pass's events
+        ([(late, crowd(80, pass_slot + 4) + (unstarted(79, pass_slot + 2),)), (0, before), (1, after),
+          (200, release(80))], OVERFLOW | BUNDLE_LOST | WRONG_LANE),
+        ([(250, before)], 0),
+        ([(250, clear), (251, after)], WRONG_LANE),
+    ]
+
     # chains on PRBs 4 to 7, which only the wide slots carry, so every slot
     # from first_wide + 3 on has a final pass
-    first_order = first_wide + 2
     end = first_order + len(order)
     for chain in range(4):
         start = first_wide + chain
@@ -1076,7 +1119,11 @@ def case_errors():
             use += 1
     for number, (steps, _) in enumerate(order):
         for beat, item in steps:
-            put(first_order + number, beat // wide, beat % wide, item)
+            ordinal = first_order + number
+            if beat < 0:
+                ordinal -= 1
+                beat += 14 * wide
+            put(ordinal, beat // wide, beat % wide, *(item if isinstance(item, tuple) else (item,)))
 
     for ordinal in range(end + 1):
         case.slot(nsc if ordinal < first_wide else wide, at=at.get(ordinal))
