@@ -870,14 +870,50 @@ def sleep_final_segment(case):
     case.act(ACT_WAKE, AT_DATA, wake, 1000)
 
 
+def sleep_clear_segment(case, seed, entries, in_sleep):
+    """Sleep with a bundle in mid-course and CLEAR packets around the stop.
+
+    The first entry runs over slots 2 to 7 and the block stops ahead of slot
+    5. Without in_sleep, CLEAR packets in slot 4 and just ahead of slot 5's
+    start precede the drop in stream order, so the second entry, which
+    starts after the wake, shows bundle_lost. With in_sleep, a CLEAR just
+    behind slot 5's start follows the drop and clears it.
+    """
+    rng = random.Random(seed)
+    base = len(case.slot_index)
+    first, second = entries
+    at = {
+        0: {(0, 0): [pkt_slotnum(1), pkt_clear(),
+                     bundle(first, 0, 1, 6, 2, [3, 10], 660, random_state(rng))]},
+        7: {(0, 0): [pkt_slotnum(8), bundle(second, 1, 1, 4, 9, [4], 720, random_state(rng))]},
+    }
+    if in_sleep:
+        at[4] = {(0, 1): [pkt_clear()]}
+    else:
+        at[3] = {(2, 5): [pkt_clear()]}
+        at[4] = {(0, 0): [pkt_clear()]}
+    for ordinal in range(12):
+        case.slot(12, at=at.get(ordinal))
+
+    held = case.position(base + 4, 0)
+    wake = case.position(base + 6, 7)
+    case.model_event("sleep", held - 1)
+    case.model_event("wake", wake)
+    case.act(ACT_SLEEP_HELD, AT_DATA, case.position(base + 3, 7), held)
+    case.act(ACT_WAIT_ACK, AFTER, 0, 20000)
+    case.act(ACT_WAKE, AT_DATA, wake, 1000)
+
+
 def case_sleep():
-    """Sleep and wake with traffic, with and without a back-pressure episode, and bundles dropped by a sleep."""
+    """Sleep and wake with traffic, with and without a back-pressure episode, bundles dropped by a sleep, CLEAR around the stop."""
     case = Case("sleep", 707)
     middle = sleep_segment(case, 0, False)
     case.reseed()
     sleep_segment(case, 1, True)
     third = sleep_drop_segment(case)
     sleep_final_segment(case)
+    sleep_clear_segment(case, 80, (16, 17), False)
+    sleep_clear_segment(case, 81, (18, 19), True)
     case.slot(12, symbols=1)
 
     def check(case):
@@ -895,6 +931,13 @@ def case_sleep():
                 raise SystemExit("sleep: entry %d after the wake does not show bundle_lost" % entry)
         if any(beat[1] >> 23 for beat in case.outputs_of(13)):
             raise SystemExit("sleep: entry 13 after the CLEAR shows flags")
+        if case.outputs_of(16) or case.outputs_of(18):
+            raise SystemExit("sleep: a bundle in mid-course across a sleep gives outputs")
+        lost = [beat for beat in case.outputs_of(17) if (beat[1] >> 23) == BUNDLE_LOST]
+        if not lost or len(lost) != len(case.outputs_of(17)):
+            raise SystemExit("sleep: CLEAR packets ahead of the stop swallow the drop of entry 16")
+        if not case.outputs_of(19) or any(beat[1] >> 23 for beat in case.outputs_of(19)):
+            raise SystemExit("sleep: a CLEAR in the sleep leaves flags on entry 19")
     case.checks.append(check)
     return case
 
