@@ -310,7 +310,10 @@ it. The events are placed as follows:
   ahead of lane 0's configuration beats before the same data beat,
 - ``lane_misalign`` at the data beats whose marks disagree,
 - ``alloc_overflow`` and ``bundle_lost`` at the slot start beat of the pass
-  that raises them.
+  that raises them,
+- the ``bundle_lost`` of a sleep drop after every beat taken before the
+  block stopped, so a ``CLEAR`` in the stopped slot keeps it and one parsed
+  in ``SLEEP`` clears it.
 
 The parser acts on a ``CLEAR`` when it commits it. The range check of an
 ``ALLOC`` and the pass report their events well after their beats, so such an
