@@ -58,9 +58,16 @@ module pusch_combiner #(
     // resets
     logic                  core_rst_n;
     logic                  egress_rst_n;
-    logic                  core_fe_rst_n;
-    logic                  fifo_read_rst_n;
+    logic                  core_count_rst_n;
+    logic                  flush_read_stop;
+    logic                  read_clear;
+    logic                  flush_done;
     logic                  fe_domain_rst_n;
+    logic                  fe_count_rst_n;
+    logic                  flush_write_stop;
+    logic                  write_clear;
+    logic                  read_stop;
+    logic                  write_stop;
 
     // ingress
     logic [3:0][63:0]      s_tdata;
@@ -76,6 +83,7 @@ module pusch_combiner #(
     /* verilator lint_on UNUSEDSIGNAL */
     logic [3:0][2:0]       head_user;
     logic [3:0]            pop;
+    logic [3:0][3:0]       slot_count;
 
     // distributor
     logic                  distributor_stopped;
@@ -210,17 +218,28 @@ module pusch_combiner #(
     logic [63:0]           fifo_write_data;
 
     top_reset u_reset (
-        .clk_core        (clk_core),
-        .clk_fe          (clk_fe),
-        .rst_core_n      (rst_core_n),
-        .rst_fe_n        (rst_fe_n),
-        .test_mode       (test_mode),
-        .core_rst_n      (core_rst_n),
-        .egress_rst_n    (egress_rst_n),
-        .core_fe_rst_n   (core_fe_rst_n),
-        .fifo_read_rst_n (fifo_read_rst_n),
-        .fe_domain_rst_n (fe_domain_rst_n)
+        .clk_core         (clk_core),
+        .clk_fe           (clk_fe),
+        .rst_core_n       (rst_core_n),
+        .rst_fe_n         (rst_fe_n),
+        .test_mode        (test_mode),
+        .bist_launch      (bist_lane_start),
+        .core_rst_n       (core_rst_n),
+        .egress_rst_n     (egress_rst_n),
+        .core_count_rst_n (core_count_rst_n),
+        .read_stop        (flush_read_stop),
+        .read_clear       (read_clear),
+        .flush_done       (flush_done),
+        .fe_domain_rst_n  (fe_domain_rst_n),
+        .fe_count_rst_n   (fe_count_rst_n),
+        .write_stop       (flush_write_stop),
+        .write_clear      (write_clear)
     );
+
+    // Hold both FIFO sides still through BIST. The flush round that BIST
+    // starts clears them meanwhile.
+    assign read_stop = flush_read_stop || bist_busy;
+    assign write_stop = flush_write_stop || fifo_write_mode;
 
     // Gather the ingress lanes
     assign s_tdata = {s_axis_l3_tdata, s_axis_l2_tdata, s_axis_l1_tdata, s_axis_l0_tdata};
@@ -235,8 +254,9 @@ module pusch_combiner #(
     for (genvar lane = 0; lane < 4; lane++) begin : g_ingress
         top_ingress_fifo u_fifo (
             .clk_fe             (clk_fe),
-            .write_rst_n        (fe_domain_rst_n),
-            .write_flush        (fifo_write_mode),
+            .write_stop         (write_stop),
+            .write_clear        (write_clear),
+            .count_rst_n        (fe_count_rst_n),
             .s_tdata            (s_tdata[lane]),
             .s_tvalid           (s_tvalid[lane]),
             .s_tready           (s_tready[lane]),
@@ -246,9 +266,10 @@ module pusch_combiner #(
             .bist_write_enable  (fifo_write_enable),
             .bist_write_address (fifo_write_address),
             .bist_write_data    (fifo_write_data),
+            .slot_count         (slot_count[lane]),
             .clk_core           (clk_core),
-            .read_rst_n         (fifo_read_rst_n),
-            .read_flush         (bist_busy),
+            .read_stop          (read_stop),
+            .read_clear         (read_clear),
             .head_valid         (head_valid[lane]),
             .head_data          (head_data[lane]),
             .head_last          (head_last[lane]),
@@ -265,8 +286,11 @@ module pusch_combiner #(
     top_distributor u_distributor (
         .clk               (clk_core),
         .rst_n             (core_rst_n),
-        .fe_rst_n          (core_fe_rst_n),
+        .count_rst_n       (core_count_rst_n),
         .test_mode         (test_mode),
+        .flush             (read_stop),
+        .flush_done        (flush_done),
+        .slot_count        (slot_count),
         .head_valid        (head_valid),
         .head_data         (head_data),
         .head_last         (head_last[0]),
@@ -300,7 +324,7 @@ module pusch_combiner #(
     );
 
     // Drop an open packet when the FIFOs are flushed under it
-    assign parser_flush = !core_fe_rst_n || bist_busy;
+    assign parser_flush = read_stop;
 
     top_config_parser u_config_parser (
         .clk               (clk_core),

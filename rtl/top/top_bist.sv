@@ -143,7 +143,8 @@ module top_bist #(
             lane_start     <= launch;
             wake           <= finish;
             clear_entries  <= finish;
-            bist_fail      <= alloc_status | state_status | (|fifo_status) | (|lane_status);
+            // Drop the old result on the edge that lowers bist_done
+            bist_fail      <= !launch && (alloc_status | state_status | (|fifo_status) | (|lane_status));
             if (start_sync && !start_previous && !busy)
                 pending <= 1'b1;
             else if (launch)

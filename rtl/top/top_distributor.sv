@@ -2,8 +2,13 @@
 module top_distributor (
     input  logic                 clk,
     input  logic                 rst_n,
-    input  logic                 fe_rst_n,
+    input  logic                 count_rst_n,
     input  logic                 test_mode,
+
+    // FIFO flush and the slot starts each lane took before it
+    input  logic                 flush,
+    input  logic                 flush_done,
+    input  logic [3:0][3:0]      slot_count,
 
     // FIFO heads
     input  logic [3:0]           head_valid,
@@ -67,6 +72,18 @@ module top_distributor (
     logic [9:0]  slot_next;
     logic        data_load;
     logic        data_clock;
+    logic        in_step;
+    logic        flush_load;
+    logic        common_start;
+    logic        all_start;
+    logic [3:0]  skip_zero;
+    logic [3:0]  start_pop;
+    logic [3:0]  realign_drop;
+    logic [3:0][3:0] popped;
+    logic [3:0][3:0] reference;
+    logic [3:0][3:0] taken;
+    logic [3:0][3:0] skip;
+    logic [3:0]  most_taken;
 
     // Classify the heads
     for (genvar lane = 0; lane < 4; lane++) begin : g_head
@@ -96,16 +113,27 @@ module top_distributor (
     // Drop data beats of all four lanes together while asleep, so the lanes
     // stay in step while lane 0 waits on configuration beats. A slot start
     // waits for the committed packets, because it takes a SLOTNUM number.
-    assign sleep_drop = discard && !freeze && all_data && !(slot_flag[0] && slot_wait);
+    assign sleep_drop = discard && in_step && !freeze && all_data && !(slot_flag[0] && slot_wait);
     assign sleep_slot = sleep_drop & slot_flag[0];
 
-    // Drop data beats lane by lane up to the slot start while resynchronizing
+    // Drop data beats lane by lane while resynchronizing, up to the slot
+    // start at which the lane resumes. A lane skips whole slots until its
+    // skip count is used up.
+    for (genvar lane = 0; lane < 4; lane++) begin : g_skip
+        assign skip_zero[lane] = skip[lane] == '0;
+        assign realign_drop[lane] = data_head[lane] && !(slot_flag[lane] && skip_zero[lane]);
+        assign start_pop[lane] = pop[lane] && data_head[lane] && slot_flag[lane];
+        assign taken[lane] = popped[lane] - reference[lane];
+    end
+
+    assign all_start = all_data && (&slot_flag) && (&skip_zero) && !flush_done && !flush_load;
+
     always_comb begin
         drop = '0;
         if (sleep_drop)
             drop = data_head;
-        else if (!discard && !aligned && !freeze)
-            drop = data_head & ~slot_flag;
+        else if (!aligned && !freeze && (!discard || !in_step) && !flush_done && !flush_load)
+            drop = realign_drop;
     end
 
     // Hold slot starts on the pass and packet state of the cycle before, so
@@ -145,14 +173,76 @@ module top_distributor (
             stopped <= !aligned || (all_data && (&slot_flag));
     end
 
-    // Resynchronize until every head is a slot start
+    // Resynchronize until every head is the slot start at which its lane
+    // resumes. The lanes stay in step through a sleep, whose drops take all
+    // four together, and lose it with a flush or a misalignment.
     always_ff @(posedge clk) begin
         if (!rst_n)
             aligned <= 1'b0;
-        else if (!fe_rst_n || discard || freeze || err_misalign)
+        else if (flush || discard || freeze || err_misalign)
             aligned <= 1'b0;
-        else if (!aligned && all_data && (&slot_flag))
+        else if (!aligned && all_start)
             aligned <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            in_step <= 1'b0;
+        else if (flush || err_misalign)
+            in_step <= 1'b0;
+        else if (!in_step && all_start)
+            in_step <= 1'b1;
+    end
+
+    // Count each lane's slot starts. A flush sets the count to the starts
+    // that the lane took at its pin, flushed ones included, and a slot start
+    // of all four lanes together marks the common reference. Neither is
+    // cleared by a lone reset, so the next flush compares the lanes against
+    // the last slot start they shared.
+    assign common_start = take_slot || (sleep_slot && (&slot_flag));
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_count
+        always_ff @(posedge clk) begin
+            if (!count_rst_n) begin
+                popped[lane]    <= '0;
+                reference[lane] <= '0;
+            end else begin
+                if (flush_done)
+                    popped[lane] <= slot_count[lane];
+                else if (start_pop[lane])
+                    popped[lane] <= popped[lane] + 4'd1;
+                if (common_start)
+                    reference[lane] <= popped[lane] + 4'd1;
+            end
+        end
+    end
+
+    // Resume every lane at the first slot start that no lane took before
+    // the flush: a lane skips as many slot starts as it lags the lane that
+    // took the most since the common reference
+    always_comb begin
+        most_taken = taken[0];
+        for (int lane = 1; lane < 4; lane++)
+            if (taken[lane] > most_taken)
+                most_taken = taken[lane];
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            flush_load <= 1'b0;
+        else
+            flush_load <= flush_done;
+    end
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_skip_count
+        always_ff @(posedge clk) begin
+            if (!rst_n)
+                skip[lane] <= '0;
+            else if (flush_load)
+                skip[lane] <= most_taken - taken[lane];
+            else if (realign_drop[lane] && drop[lane] && slot_flag[lane])
+                skip[lane] <= skip[lane] - 4'd1;
+        end
     end
 
     // Number the beat from the previous one

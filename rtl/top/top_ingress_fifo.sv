@@ -2,8 +2,9 @@
 module top_ingress_fifo (
     // write side on clk_fe
     input  logic        clk_fe,
-    input  logic        write_rst_n,
-    input  logic        write_flush,
+    input  logic        write_stop,
+    input  logic        write_clear,
+    input  logic        count_rst_n,
     input  logic [63:0] s_tdata,
     input  logic        s_tvalid,
     output logic        s_tready,
@@ -13,11 +14,12 @@ module top_ingress_fifo (
     input  logic        bist_write_enable,
     input  logic [5:0]  bist_write_address,
     input  logic [63:0] bist_write_data,
+    output logic [3:0]  slot_count,
 
     // read side on clk_core
     input  logic        clk_core,
-    input  logic        read_rst_n,
-    input  logic        read_flush,
+    input  logic        read_stop,
+    input  logic        read_clear,
     output logic        head_valid,
     output logic [63:0] head_data,
     output logic        head_last,
@@ -40,6 +42,7 @@ module top_ingress_fifo (
     logic        ready;
     logic        ready_seen;
     logic        write;
+    logic        transfer;
     logic [6:0]  write_pointer;
     logic [6:0]  write_gray;
     logic [6:0]  read_gray_sync;
@@ -81,9 +84,11 @@ module top_ingress_fifo (
         beat_user  <= s_tuser;
     end
 
-    // Gate tready with the same reset and flush as the logic behind it
-    assign s_tready = ready & write_rst_n & ~write_flush;
-    assign write = beat_valid & ready_seen;
+    // Gate tready with the same stop as the logic behind it. A beat taken
+    // on the edge before a stop is counted but not written.
+    assign s_tready = ready & ~write_stop;
+    assign transfer = beat_valid & ready_seen;
+    assign write = transfer & ~write_stop;
     assign write_pointer_next = write_pointer + 7'd1;
 
     // Convert the synchronized read pointer
@@ -96,21 +101,39 @@ module top_ingress_fifo (
     // Keep room for the beat in the input register and one more from the
     // pin, because tready reaches the source a cycle late.
     always_ff @(posedge clk_fe) begin
-        if (!write_rst_n || write_flush) begin
-            ready             <= 1'b0;
-            ready_seen        <= 1'b0;
+        if (write_stop) begin
+            ready      <= 1'b0;
+            ready_seen <= 1'b0;
+        end else begin
+            ready_seen <= ready;
+            ready      <= ({6'd0, write} + used) <= 7'(DEPTH - 2);
+        end
+    end
+
+    // Move the pointer only on a flush round's clear, never on a stop, so
+    // that it jumps only while the read side holds its synchronizer
+    always_ff @(posedge clk_fe) begin
+        if (write_clear) begin
             write_pointer     <= '0;
             write_gray        <= '0;
             read_pointer_sync <= '0;
         end else begin
-            ready_seen        <= ready;
             read_pointer_sync <= read_gray_binary;
-            ready             <= ({6'd0, write} + used) <= 7'(DEPTH - 2);
             if (write) begin
                 write_pointer <= write_pointer_next;
                 write_gray    <= write_pointer_next ^ (write_pointer_next >> 1);
             end
         end
+    end
+
+    // Count the slot starts taken at the pin, flushed or not. Only both
+    // resets together clear the count, which the distributor compares
+    // across lanes after a flush.
+    always_ff @(posedge clk_fe) begin
+        if (!count_rst_n)
+            slot_count <= '0;
+        else if (transfer && beat_user[1] && !beat_user[2])
+            slot_count <= slot_count + 4'd1;
     end
 
     // Store tlast and tuser beside the macro, each word through its own
@@ -120,7 +143,7 @@ module top_ingress_fifo (
         logic       side_clock;
         logic [3:0] side_word;
 
-        assign side_load = (write && write_pointer[5:0] == 6'(index)) || !write_rst_n;
+        assign side_load = (write && write_pointer[5:0] == 6'(index)) || write_stop;
 
         cmb_clock_gate u_clock_gate (
             .clk       (clk_fe),
@@ -158,14 +181,14 @@ module top_ingress_fifo (
     for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : g_pointer_sync
         cmb_sync u_write_sync (
             .clk   (clk_core),
-            .rst_n (read_rst_n),
+            .rst_n (!read_stop),
             .d     (write_gray[bit_index]),
             .q     (write_gray_sync[bit_index])
         );
 
         cmb_sync u_read_sync (
             .clk   (clk_fe),
-            .rst_n (write_rst_n),
+            .rst_n (!write_clear),
             .d     (read_gray[bit_index]),
             .q     (read_gray_sync[bit_index])
         );
@@ -177,19 +200,23 @@ module top_ingress_fifo (
     // Issue the read from registered state only, so the pop stays out of
     // the pointers and the macro. Three registers cover the word in flight
     // and a pop that does not come, and still pass one word a cycle.
-    assign read = !empty && !third_full && !(next_full && in_flight);
+    assign read = !read_stop && !empty && !third_full && !(next_full && in_flight);
 
     always_ff @(posedge clk_core) begin
-        if (!read_rst_n || read_flush) begin
+        if (read_stop)
+            in_flight <= 1'b0;
+        else
+            in_flight <= read;
+    end
+
+    // Clear the pointer only on a flush round's clear, as on the write side
+    always_ff @(posedge clk_core) begin
+        if (read_clear) begin
             read_pointer <= '0;
             read_gray    <= '0;
-            in_flight    <= 1'b0;
-        end else begin
-            in_flight <= read;
-            if (read) begin
-                read_pointer <= read_pointer_next;
-                read_gray    <= read_pointer_next ^ (read_pointer_next >> 1);
-            end
+        end else if (read) begin
+            read_pointer <= read_pointer_next;
+            read_gray    <= read_pointer_next ^ (read_pointer_next >> 1);
         end
     end
 
@@ -203,7 +230,7 @@ module top_ingress_fifo (
     // A read is never issued with three words held, so a word in flight
     // always finds room.
     always_ff @(posedge clk_core) begin
-        if (!read_rst_n || read_flush) begin
+        if (read_stop) begin
             head_full  <= 1'b0;
             next_full  <= 1'b0;
             third_full <= 1'b0;
@@ -222,9 +249,9 @@ module top_ingress_fifo (
     // takes the one above it when that is full and the macro's word
     // otherwise, so the pop reaches only the full bits and the clock enables.
     // A register loaded on a pop with nothing to take is left marked empty.
-    assign head_load = pop || (!head_full && in_flight) || !read_rst_n;
-    assign next_load = pop || (head_full && !next_full && in_flight) || !read_rst_n;
-    assign third_load = (next_full && in_flight) || !read_rst_n;
+    assign head_load = pop || (!head_full && in_flight) || read_stop;
+    assign next_load = pop || (head_full && !next_full && in_flight) || read_stop;
+    assign third_load = (next_full && in_flight) || read_stop;
 
     cmb_clock_gate u_head_gate (
         .clk       (clk_core),
