@@ -24,6 +24,9 @@ Decisions
 - BIST zeroes the memories when it is entered; packets in the BIST stretch are written afterwards.
 - A state word zeroed by BIST counts as written.
 - A core reset ends sleep and drops pending sleep, wake and BIST events.
+- A flush event gives each lane's beats delivered before it; the model takes what the block can take from them, then drops the rest as the FIFO flush does.
+- After a flush all four lanes resume at the first slot start that no lane had delivered before it, each lane discarding its data beats up to there; configuration beats are still taken.
+- A front-end reset or BIST that flushes an open packet drops it with cfg_malformed.
 - Beats left over when one lane runs out are kept for the next call of run().
 - There are 256 allocation entries, as the 8-bit entry field and the 256-word memories give.
 """
@@ -141,6 +144,7 @@ class Combiner:
         self.state_written = [False] * ENTRIES
         self.passes = []
         self._carry = [[], [], [], []]
+        self._slot_starts = [0, 0, 0, 0]
         self._reset_core()
 
 
@@ -156,6 +160,7 @@ class Combiner:
         self._open = []
         self._clear_contexts()
         self._mode = RESYNC
+        self._skip = [0, 0, 0, 0]
         self._sleep_after = None
         self._wake_at = None
         self._bist = False
@@ -176,26 +181,48 @@ class Combiner:
         ('fe_reset', i), ('core_reset', i), ('sleep', i), ('wake', k) and
         ('bist', i, k), where i and k count the data beats of each lane.
         Every event takes effect after the configuration beats ahead of
-        data beat i. Each egress beat is (tdata, tuser, tlast), and the
-        error flags in tuser are those that stood when the slot start beat
-        of its slot was taken.
+        data beat i. ('flush', kind, positions) applies kind ('fe_reset',
+        'core_reset' or 'bist') once lane n has delivered exactly its first
+        positions[n] beats, counted like i but with configuration beats, and
+        the block has taken what it can of them. Flush events come in stream
+        order. Each egress beat is (tdata, tuser, tlast), and the error flags
+        in tuser are those that stood when the slot start beat of its slot
+        was taken.
         """
-        queues = [deque(self._carry[lane] + list(lanes[lane])) for lane in range(4)]
+        streams = [self._carry[lane] + list(lanes[lane]) for lane in range(4)]
         self._carry = [[], [], [], []]
+        queues = [deque() for _ in range(4)]
         taken = [0, 0, 0, 0]
-        pending = sorted(events, key=lambda event: event[1])
-        next_event = 0
+        pending = deque(sorted((event for event in events if event[0] != "flush"),
+                               key=lambda event: event[1]))
+        flushes = [event for event in events if event[0] == "flush"]
         egress = []
 
+        # feed the beats delivered before each flush, then the rest
+        cut = [0, 0, 0, 0]
+        for flush in flushes + [None]:
+            ends = flush[2] if flush else [len(stream) for stream in streams]
+            for lane in range(4):
+                if ends[lane] < cut[lane]:
+                    raise ValueError("flush positions go back on lane %d" % lane)
+                queues[lane].extend(streams[lane][cut[lane]:ends[lane]])
+                cut[lane] = ends[lane]
+            self._advance(queues, taken, pending, egress)
+            if flush:
+                self._flush(flush[1], queues, taken)
+
+        self._carry = [list(queue) for queue in queues]
+        return egress
+
+    def _advance(self, queues, taken, pending, egress):
         while True:
             self._take_configuration(queues)
             if not all(queues):
                 break
 
             # fire events due before lane 0's head
-            while next_event < len(pending) and pending[next_event][1] <= taken[0]:
-                self._fire(pending[next_event])
-                next_event += 1
+            while pending and pending[0][1] <= taken[0]:
+                self._fire(pending.popleft())
 
             heads = [queue[0] for queue in queues]
             if self._mode == RUN:
@@ -205,8 +232,48 @@ class Combiner:
             else:
                 self._step_sleep(queues, heads, taken)
 
-        self._carry = [list(queue) for queue in queues]
-        return egress
+    def _flush(self, kind, queues, taken):
+        # let lanes still resynchronizing drop their beats ahead of the flush
+        while self._mode == RESYNC:
+            self._take_configuration(queues)
+            dropping = [lane for lane in range(4)
+                        if queues[lane] and self._resync_drops(lane, queues[lane][0])]
+            if not dropping:
+                break
+            for lane in dropping:
+                self._resync_pop(queues, lane, taken)
+
+        # empty the FIFOs
+        for lane in range(4):
+            while queues[lane]:
+                _, tuser, _ = queues[lane].popleft()
+                if not tuser & CFG:
+                    taken[lane] += 1
+                    if tuser & SLOT_START:
+                        self._slot_starts[lane] += 1
+        if self._open and kind in ("fe_reset", "bist"):
+            self.flags |= MALFORMED
+        self._open = []
+
+        if kind == "fe_reset":
+            if self._mode == RUN:
+                self._mode = RESYNC
+        elif kind == "core_reset":
+            self._reset_core()
+        elif kind == "bist":
+            self._bist = True
+            self._enter_sleep()
+            self._mode = RESYNC
+        else:
+            raise ValueError("unknown flush %r" % (kind,))
+        self._realign()
+
+    def _realign(self):
+        """Resume every lane at the first slot start that no lane has passed."""
+        self._skip = [0, 0, 0, 0]
+        if self._mode == RESYNC:
+            target = max(self._slot_starts)
+            self._skip = [target - count for count in self._slot_starts]
 
     def _take_configuration(self, queues):
         busy = True
@@ -225,6 +292,8 @@ class Combiner:
     def _pop_data(self, queues, lane, taken):
         beat = queues[lane].popleft()
         taken[lane] += 1
+        if beat[1] & SLOT_START:
+            self._slot_starts[lane] += 1
         if lane == 0 and self._open:
             self._open = []
             self.flags |= MALFORMED
@@ -235,8 +304,10 @@ class Combiner:
         if kind == "fe_reset":
             if self._mode == RUN:
                 self._mode = RESYNC
+            self._realign()
         elif kind == "core_reset":
             self._reset_core()
+            self._realign()
         elif kind == "sleep":
             self._sleep_after = event[1]
         elif kind == "bist":
@@ -280,18 +351,26 @@ class Combiner:
         if slot_start:
             self._pass()
 
+    def _resync_drops(self, lane, head):
+        return not head[1] & CFG and (not head[1] & SLOT_START or self._skip[lane] > 0)
+
+    def _resync_pop(self, queues, lane, taken):
+        if self._pop_data(queues, lane, taken)[1] & SLOT_START:
+            self._skip[lane] -= 1
+
     def _step_resync(self, queues, heads, taken):
-        if all(head[1] & SLOT_START for head in heads):
+        if not any(self._resync_drops(lane, heads[lane]) for lane in range(4)):
             self._mode = RUN
             return
         for lane in range(4):
-            if not heads[lane][1] & SLOT_START:
-                self._pop_data(queues, lane, taken)
+            if self._resync_drops(lane, heads[lane]):
+                self._resync_pop(queues, lane, taken)
 
     def _step_sleep(self, queues, heads, taken):
         if self._wake_at is not None and taken[0] >= self._wake_at:
             self._wake_at = None
             self._mode = RESYNC
+            self._realign()
             return
         for lane in range(4):
             beat = self._pop_data(queues, lane, taken)

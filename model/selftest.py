@@ -186,6 +186,24 @@ def test_doppler():
     check(frequency_errors[-1] < frequency_errors[0] // 4, "frequency error does not fall")
 
 
+def test_flush_realign():
+    # five slots, lanes 0 to 2 three beats past slot 2's start and lane 3
+    # short of it when rst_fe_n flushes the FIFOs
+    grids = [[[(slot, n, k, 0) for k in range(4 * SUBCARRIERS)] for n in range(14)]
+             for slot in range(5)]
+    lanes = concat(*[slot_beats(grid) for grid in grids])
+    length = 14 * SUBCARRIERS
+    positions = [2 * length + 4, 2 * length + 4, 2 * length + 4, 2 * length]
+    model = Combiner()
+    model.run(lanes, [("flush", "fe_reset", positions)])
+
+    # every lane resumes at slot 3, so no lane has a slot left over
+    slots = [record["slot"] for record in model.passes]
+    print("  passes at slots %s, beats left %s" % (slots, [len(beats) for beats in model._carry]))
+    check(slots == [0, 1, 2, 3], "passes at slots %s" % slots)
+    check(not any(model._carry), "beats left over after the last slot")
+
+
 TESTS = [
     ("cordic", test_cordic),
     ("saturation", test_saturation),
@@ -193,6 +211,7 @@ TESTS = [
     ("coherent bundle", test_coherent_bundle),
     ("first slot", test_first_slot),
     ("doppler", test_doppler),
+    ("flush realign", test_flush_realign),
 ]
 
 
