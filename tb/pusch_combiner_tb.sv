@@ -21,6 +21,10 @@ module pusch_combiner_tb;
     localparam int ACT_BIST = 6;
     localparam int ACT_EGRESS = 7;
     localparam int ACT_BOTH_RESET = 8;
+    localparam int ACT_STOP = 9;
+    localparam int ACT_SETTLE = 10;
+    localparam int ACT_PULSE_WIDTH = 11;
+    localparam int ACT_PULSE = 12;
     localparam int AT_DATA = 0;
     localparam int AFTER = 1;
 
@@ -35,6 +39,13 @@ module pusch_combiner_tb;
     localparam logic [63:0] FNV_BASIS = 64'hCBF2_9CE4_8422_2325;
     localparam logic [63:0] FNV_PRIME = 64'h0000_0100_0000_01B3;
     localparam int STALL_LIMIT = 10000;
+
+    // Source stops and timed reset pulses. A lane that never reaches its
+    // stop is reported well before the stall watchdog ends the run, so the
+    // rest of the script still runs.
+    localparam logic [19:0] NO_STOP = 20'hF_FFFF;
+    localparam int SETTLE_LIMIT = 4000;
+    localparam real PHASE_WINDOW_NS = 0.040;
 
     // ------------------------------------------------------------------
     // DUT pins
@@ -183,6 +194,12 @@ module pusch_combiner_tb;
     bit  bist_hold_on = 1'b0;
     logic [1:0] bist_hold = '0;
 
+    // source stops and pulse timing
+    int  stop_line [4];
+    real core_rise_ns = 0.0;
+    real fe_rise_ns = 0.0;
+    int  pulse_width_ps = 0;
+
     // throughput figure
     bit  episode_seen = 1'b0;
     real episode_start_ns = 0.0;
@@ -250,6 +267,8 @@ module pusch_combiner_tb;
         forever begin
             edge_ns = edge_ns + core_period_ns / 2.0;
             #(edge_ns * unit_ns - $realtime) clk_core = ~clk_core;
+            if (clk_core)
+                core_rise_ns = edge_ns;
         end
     end
 
@@ -261,6 +280,8 @@ module pusch_combiner_tb;
         forever begin
             edge_ns = edge_ns + FE_PERIOD_NS / 2.0;
             #(edge_ns * unit_ns - $realtime) clk_fe = ~clk_fe;
+            if (clk_fe)
+                fe_rise_ns = edge_ns;
         end
     end
 
@@ -312,7 +333,8 @@ module pusch_combiner_tb;
             // offer the next beat, or drop valid for a cycle
             if (stimulus_on && (shake || !s_tvalid[lane])) begin
                 drop_state[lane] = xorshift(drop_state[lane]);
-                if (next_line[lane] < line_count[lane] && int'(drop_state[lane][7:0]) >= drop_level) begin
+                if (next_line[lane] < line_count[lane] && next_line[lane] < stop_line[lane]
+                        && int'(drop_state[lane][7:0]) >= drop_level) begin
                     line = lane_mem[lane * LANE_LINES + next_line[lane]];
                     case (line[7:6])
                         2'd1, 2'd3: begin
@@ -561,6 +583,89 @@ module pusch_combiner_tb;
         end
     endtask
 
+    // Wait until every lane has sent the beats ahead of its stop, then let
+    // the block take what it can
+    task automatic settle(input int cycles);
+        int  waited;
+        bit  behind;
+        waited = 0;
+        do begin
+            behind = 1'b0;
+            for (int lane = 0; lane < 4; lane++)
+                if (lines_sent[lane] < stop_line[lane] && lines_sent[lane] < line_count[lane])
+                    behind = 1'b1;
+            if (behind) begin
+                @(posedge clk_core);
+                waited++;
+            end
+        end while (behind && waited < SETTLE_LIMIT);
+        if (behind) begin
+            fail($sformatf("lanes short of their stops after %0d cycles: sent %0d %0d %0d %0d beats",
+                           waited, lines_sent[0], lines_sent[1], lines_sent[2], lines_sent[3]));
+        end else begin
+            note($sformatf("sources stopped after %0d %0d %0d %0d beats",
+                           lines_sent[0], lines_sent[1], lines_sent[2], lines_sent[3]));
+        end
+        repeat (cycles) @(posedge clk_core);
+    endtask
+
+    // Pulse reset pins at a time set from one clock's rising edge. With
+    // arg[10] set, take only an edge that follows the other clock's last
+    // rising edge by arg[9:0] ps, within the window, so a pulse meets both
+    // synchronizers at a known phase.
+    task automatic reset_pulse(input logic [23:0] arg);
+        bit  on_core;
+        real offset_ns;
+        real phase_ns;
+        real since_ns;
+        int  edges;
+        string pins;
+        string reference;
+        string other;
+
+        on_core = arg[21];
+        reference = on_core ? "clk_core" : "clk_fe";
+        other = on_core ? "clk_fe" : "clk_core";
+        offset_ns = real'(arg[20:11]) / 1000.0;
+        phase_ns = real'(arg[9:0]) / 1000.0;
+
+        // find the reference edge
+        edges = 0;
+        forever begin
+            if (on_core)
+                @(posedge clk_core);
+            else
+                @(posedge clk_fe);
+            since_ns = now_ns() - (on_core ? fe_rise_ns : core_rise_ns);
+            if (!arg[10] || (since_ns - phase_ns <= PHASE_WINDOW_NS && phase_ns - since_ns <= PHASE_WINDOW_NS))
+                break;
+            edges++;
+            if (edges == 64) begin
+                fail($sformatf("no %s edge %0d ps after a %s edge in 64 cycles", reference, arg[9:0], other));
+                break;
+            end
+        end
+
+        // pulse the pins
+        #(offset_ns * unit_ns);
+        pins = "";
+        if (arg[23]) begin
+            rst_core_n = 1'b0;
+            pins = "rst_core_n ";
+        end
+        if (arg[22]) begin
+            rst_fe_n = 1'b0;
+            pins = {pins, "rst_fe_n "};
+        end
+        note($sformatf("%spulsed for %0d ps, %0d ps after a %s edge that follows a %s edge by %0.0f ps",
+                       pins, pulse_width_ps, arg[20:11], reference, other, 1000.0 * since_ns));
+        #(real'(pulse_width_ps) / 1000.0 * unit_ns);
+        if (arg[23])
+            rst_core_n = 1'b1;
+        if (arg[22])
+            rst_fe_n = 1'b1;
+    endtask
+
     task automatic run_script();
         logic [63:0] word;
         int action;
@@ -643,6 +748,16 @@ module pusch_combiner_tb;
                         end
                     end
                 end
+                ACT_STOP: begin
+                    for (int lane = 0; lane < 4; lane++)
+                        if (arg[20 + lane])
+                            stop_line[lane] = arg[19:0] == NO_STOP ? LANE_LINES + 1 : int'(arg[19:0]);
+                    note($sformatf("source stops at beats %0d %0d %0d %0d", stop_line[0], stop_line[1],
+                                   stop_line[2], stop_line[3]));
+                end
+                ACT_SETTLE: settle(arg);
+                ACT_PULSE_WIDTH: pulse_width_ps = arg;
+                ACT_PULSE: reset_pulse(word[23:0]);
                 default: fail($sformatf("unknown script action %0d", action));
             endcase
             events_done = index + 1;
@@ -847,6 +962,7 @@ module pusch_combiner_tb;
             if (drop_state[lane] == 0)
                 drop_state[lane] = 32'h1;
             next_line[lane] = 0;
+            stop_line[lane] = LANE_LINES + 1;
             lines_sent[lane] = 0;
             data_sent[lane] = 0;
             last_data[lane] = '0;
