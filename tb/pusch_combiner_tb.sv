@@ -45,7 +45,7 @@ module pusch_combiner_tb;
     // rest of the script still runs.
     localparam logic [19:0] NO_STOP = 20'hF_FFFF;
     localparam int SETTLE_LIMIT = 4000;
-    localparam real PHASE_WINDOW_NS = 0.040;
+    localparam real PHASE_WINDOW_NS = 0.010;
 
     // ------------------------------------------------------------------
     // DUT pins
@@ -640,8 +640,8 @@ module pusch_combiner_tb;
             if (!arg[10] || (since_ns - phase_ns <= PHASE_WINDOW_NS && phase_ns - since_ns <= PHASE_WINDOW_NS))
                 break;
             edges++;
-            if (edges == 64) begin
-                fail($sformatf("no %s edge %0d ps after a %s edge in 64 cycles", reference, arg[9:0], other));
+            if (edges == 512) begin
+                fail($sformatf("no %s edge %0d ps after a %s edge in 512 cycles", reference, arg[9:0], other));
                 break;
             end
         end
