@@ -174,9 +174,9 @@ module top_reset (
     end
 
     // Stop the write side at once on either pin, and clear it during a
-    // round. After a lone rst_fe_n the write side runs on until the round,
-    // and the round flushes whatever it took meanwhile.
-    assign write_stop = !fe_rst_n || !fe_core_rst_n || line_fe;
+    // round. After a short rst_fe_n it stays stopped until its round, so
+    // that every beat taken after tready rises again is kept.
+    assign write_stop = !fe_rst_n || !fe_core_rst_n || pending || line_fe;
     assign write_clear = line_fe || !fe_count_rst_n;
 
 endmodule

@@ -29,10 +29,16 @@ module fifo_write_clock (
 );
 
     logic              core_rst_n;
-    logic              egress_rst_n;
-    logic              core_fe_rst_n;
-    logic              fifo_read_rst_n;
+    logic              core_count_rst_n;
+    logic              flush_read_stop;
+    logic              read_stop;
+    logic              read_clear;
     logic              fe_domain_rst_n;
+    logic              fe_count_rst_n;
+    logic              flush_write_stop;
+    logic              write_stop;
+    logic              write_clear;
+    logic              bist_launch;
     logic              s_tready;
     logic              head_valid;
     logic [63:0]       head_data;
@@ -81,17 +87,26 @@ module fifo_write_clock (
     end
 
     top_reset u_reset (
-        .clk_core        (clk_core),
-        .clk_fe          (clk_fe),
-        .rst_core_n      (rst_core_n),
-        .rst_fe_n        (rst_fe_n),
-        .test_mode       (1'b0),
-        .core_rst_n      (core_rst_n),
-        .egress_rst_n    (egress_rst_n),
-        .core_fe_rst_n   (core_fe_rst_n),
-        .fifo_read_rst_n (fifo_read_rst_n),
-        .fe_domain_rst_n (fe_domain_rst_n)
+        .clk_core         (clk_core),
+        .clk_fe           (clk_fe),
+        .rst_core_n       (rst_core_n),
+        .rst_fe_n         (rst_fe_n),
+        .test_mode        (1'b0),
+        .bist_launch      (bist_launch),
+        .core_rst_n       (core_rst_n),
+        .egress_rst_n     (),
+        .core_count_rst_n (core_count_rst_n),
+        .read_stop        (flush_read_stop),
+        .read_clear       (read_clear),
+        .flush_done       (),
+        .fe_domain_rst_n  (fe_domain_rst_n),
+        .fe_count_rst_n   (fe_count_rst_n),
+        .write_stop       (flush_write_stop),
+        .write_clear      (write_clear)
     );
+
+    assign read_stop = flush_read_stop || bist_busy;
+    assign write_stop = flush_write_stop || fifo_write_mode;
 
     // The self-test lets the BIST read port run free of the controller.
 `ifdef FREE_READ
@@ -106,8 +121,9 @@ module fifo_write_clock (
 
     top_ingress_fifo u_fifo (
         .clk_fe             (clk_fe),
-        .write_rst_n        (fe_domain_rst_n),
-        .write_flush        (fifo_write_mode),
+        .write_stop         (write_stop),
+        .write_clear        (write_clear),
+        .count_rst_n        (fe_count_rst_n),
         .s_tdata            (s_tdata),
         .s_tvalid           (s_tvalid),
         .s_tready           (s_tready),
@@ -117,9 +133,10 @@ module fifo_write_clock (
         .bist_write_enable  (fifo_write_enable),
         .bist_write_address (fifo_write_address),
         .bist_write_data    (fifo_write_data),
+        .slot_count         (),
         .clk_core           (clk_core),
-        .read_rst_n         (fifo_read_rst_n),
-        .read_flush         (bist_busy),
+        .read_stop          (read_stop),
+        .read_clear         (read_clear),
         .head_valid         (head_valid),
         .head_data          (head_data),
         .head_last          (head_last),
@@ -146,7 +163,7 @@ module fifo_write_clock (
         .freeze             (),
         .wake               (),
         .clear_entries      (),
-        .lane_start         (),
+        .lane_start         (bist_launch),
         .lane_done          (lane_done),
         .lane_fail          (lane_fail),
         .memory_ce          (),
@@ -174,14 +191,14 @@ module fifo_write_clock (
     // Check each read of the watched word that reaches a register: a FIFO
     // read qualified into the head registers, or a BIST read compared. Both
     // registers take the read data one core cycle after the read, and only
-    // when their side is out of reset and flush in that cycle. A read under
-    // a reset or flush is issued but never used.
+    // when their side is not stopped in that cycle. The FIFO issues no read
+    // while stopped.
     logic read_used;
 
 `ifdef FREE_READ
     assign read_used = free_read_seen && core_rst_n;
 `else
-    assign read_used = (u_fifo.in_flight && fifo_read_rst_n && !bist_busy) || (u_bist.fifo_check && core_rst_n);
+    assign read_used = (u_fifo.in_flight && !read_stop) || (u_bist.fifo_check && core_rst_n);
 `endif
 
     always_comb begin
@@ -192,7 +209,7 @@ module fifo_write_clock (
     // Show that a used FIFO read of the watched word, a BIST write pass and
     // a reset inside the FIFO test are reached
     always_comb begin
-        cover (u_fifo.u_regfile.u_macro.read_seen && u_fifo.in_flight && fifo_read_rst_n && !bist_busy);
+        cover (u_fifo.u_regfile.u_macro.read_seen && u_fifo.in_flight && !read_stop);
         cover (u_bist.fe_writing && fe_domain_rst_n);
         cover (u_bist.fifo_state == 2'd1 && !rst_fe_n);
     end
