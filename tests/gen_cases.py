@@ -42,6 +42,10 @@ ACT_WAIT_ACK = 5
 ACT_BIST = 6
 ACT_EGRESS = 7
 ACT_BOTH_RESET = 8
+ACT_STOP = 9
+ACT_SETTLE = 10
+ACT_PULSE_WIDTH = 11
+ACT_PULSE = 12
 
 AT_DATA = 0
 AFTER = 1
@@ -52,6 +56,12 @@ WAIT_VALID = 2
 HOLD = 3
 EPISODE = 1 << 20
 EXPECT_FAIL = 1 << 23
+NO_STOP = 0xFFFFF
+PULSE_CORE = 1 << 23
+PULSE_FE = 1 << 22
+FROM_CORE = 1 << 21
+AT_PHASE = 1 << 10
+SETTLE_CYCLES = 300
 
 WRONG_LANE = 1 << 0
 MALFORMED = 1 << 1
@@ -66,6 +76,20 @@ LANE_LINES = 16384
 EXPECT_LINES = 8192
 EVENT_LIMIT = 96
 CASE_BYTES = 400_000
+
+
+def pulse(pins, from_core, offset_ps, phase_ps=None):
+    """ACT_PULSE argument: pins offset_ps after a rising edge of one clock.
+
+    With phase_ps, only an edge that follows the other clock's last rising
+    edge by phase_ps is taken.
+    """
+    assert 0 <= offset_ps < 1024
+    arg = pins | (FROM_CORE if from_core else 0) | (offset_ps << 11)
+    if phase_ps is not None:
+        assert 0 <= phase_ps < 1024
+        arg |= AT_PHASE | phase_ps
+    return arg
 
 
 def sleep_in_bist(cycles):
@@ -216,6 +240,8 @@ class Case:
         self.prng = [SplitMix(value) for value in self.seeds]
         self.lanes = [[] for _ in range(4)]
         self.data = [0, 0, 0, 0]
+        self.data_lines = [[] for _ in range(4)]
+        self.cuts = {}
         self.slot_index = []
         self.slot_length = []
         self.marks = {}
@@ -227,6 +253,7 @@ class Case:
         self.extra_cycles = 0
         self.checks = []
         self.reseed_pending = [False] * 4
+        self.stopped = False
 
     # stream building
 
@@ -245,9 +272,10 @@ class Case:
             tdata = self.prng[lane].next()
         elif self.lanes[lane] and tdata and self.lanes[lane][-1][0] == tdata:
             gen = REPEAT
-        self.lanes[lane].append((tdata, tuser, tlast, gen))
         if not tuser & CFG:
             self.data[lane] += 1
+            self.data_lines[lane].append(len(self.lanes[lane]))
+        self.lanes[lane].append((tdata, tuser, tlast, gen))
 
     def packet(self, beats, lane=0):
         for tdata, tuser, tlast in beats:
@@ -289,13 +317,48 @@ class Case:
     def position(self, ordinal, n, j=0):
         return self.slot_index[ordinal] + sum(self.slot_length[ordinal][:n]) + j
 
+    def line(self, lane, ordinal, n, j=0):
+        """Beat count of a lane, configuration beats included, ahead of a data beat."""
+        return self.data_lines[lane][self.position(ordinal, n, j)]
+
+    def cut(self, name):
+        """Item that records every lane's beat count at its place in the stream."""
+        def record(case):
+            case.cuts[name] = [len(beats) for beats in case.lanes]
+        return record
+
     # events
 
     def model_event(self, *event):
         self.events.append(event)
 
     def act(self, action, trigger, value, arg=0):
+        if self.stopped and action != ACT_STOP:
+            self.stop([None] * 4)
         self.script.append((action, trigger, value, arg))
+
+    def stop(self, lines):
+        """Stop each lane's source ahead of its beat lines[lane], or release it with None."""
+        self.stopped = False
+        masks = {}
+        for lane, line in enumerate(lines):
+            line = NO_STOP if line is None else line
+            masks[line] = masks.get(line, 0) | 1 << lane
+        for line, mask in sorted(masks.items()):
+            self.script.append((ACT_STOP, AFTER, 0, (mask << 20) | line))
+
+    def flush(self, kind, lines, *actions):
+        """Pause every lane at its own beat and run the actions.
+
+        The lanes go on at the next action, or at the next flush's stops.
+        """
+        self.stop(lines)
+        self.act(ACT_SETTLE, AFTER, 0, SETTLE_CYCLES)
+        for action in actions:
+            self.act(*action)
+        self.stopped = True
+        self.model_event("flush", kind, list(lines))
+        self.extra_cycles += 2 * SETTLE_CYCLES
 
     # model and checks
 
@@ -341,6 +404,8 @@ class Case:
         with open(os.path.join(folder, "expect.hex"), "w") as handle:
             handle.write("\n".join(lines) + "\n")
 
+        if self.stopped:
+            self.stop([None] * 4)
         if len(self.script) > EVENT_LIMIT:
             raise SystemExit("%s: %d script events" % (self.name, len(self.script)))
         words = [0] * (32 + len(self.script))
@@ -661,38 +726,107 @@ def case_backpressure():
     return case
 
 
+def skewed_stops(case, ordinal, behind, ahead):
+    """Beat counts with lane behind short of a slot start and the others ahead[lane] beats past it."""
+    lines = []
+    for lane in range(4):
+        beats = 0 if lane == behind else ahead[lane] + 1
+        lines.append(case.line(lane, ordinal, 0, beats))
+    return lines
+
+
 def case_reset_fe():
-    """A lone rst_fe_n in mid-traffic."""
+    """A lone rst_fe_n in mid-traffic, with lanes skewed across a slot start, and pulses of one cycle or less."""
     case = Case("reset_fe", 505)
+    rng = case.rng
     at = {}
     chains(case, at, [0, 1, 2, 3], 1, 4, [4], [0, 2, 4, 6], 0, stagger=0)
     chains(case, at, [0, 1, 2, 3], 6, 10, [4, 5], [10, 12, 14, 16], 300,
            put_slot=lambda start: 0, stagger=0)
     chains(case, at, [0, 1, 2, 3], 12, 16, [4, 5], [20, 22, 24, 26], 600,
            put_slot=lambda start: 7, stagger=0)
+
+    # Skewed lanes: one lane short of slot S's start, the others 1 to 6
+    # beats past it, then rst_fe_n for 3 to 20 cycles. Every lane resumes at
+    # S + 1, where a SLOTNUM sets the numbers of the bundle after it.
+    skews = [(3, 3, (1, 1, 1, 0)), (20, 3, (6, 6, 6, 0)), (8, 3, (2, 5, 3, 0)), (13, 1, (6, 0, 1, 4))]
+    first = 19
+    skewed = []
+    for index, (width, behind, ahead) in enumerate(skews):
+        ordinal = first + 8 * index
+        skewed.append((ordinal, width, behind, ahead))
+        at.setdefault(ordinal + 1, {})[(7, 0)] = [
+            pkt_slotnum(ordinal + 2),
+            bundle(30 + index, index, 1, 4, ordinal + 3, [[2], [2, 11], [3, 7, 11]][index % 3],
+                   60 * index, random_state(rng))]
     long_slots = {5, 11}
-    for ordinal in range(18):
+    for ordinal in range(first + 8 * len(skews)):
         nsc = 24 if ordinal in long_slots else 12
         case.slot(nsc, at=at.get(ordinal))
-    case.slot(12, symbols=1)
+
+    # One-cycle rst_fe_n pulses between bundles of one PRB, each given as
+    # its offset from a clk_fe edge and that edge's phase after clk_core,
+    # in ps. A pulse that falls just after a clk_fe edge lying 730 to 830 ps
+    # after a clk_core edge is seen by one clk_core edge, and that domain's
+    # reset ends before the clk_fe one begins. A pulse of 900 ps between
+    # two clk_core edges comes first.
+    pulses = [(30, 400), (30, 760), (60, 300), (0, 740), (200, 100),
+              (80, 755), (500, 500), (30, 800), (900, 900), (0, 820)]
+    base = len(case.slot_index)
+    at = {0: {(3, 0): [pkt_slotnum(base + 1)]}}
+    for index in range(len(pulses)):
+        start = base + 2 + 4 * index
+        at.setdefault(start - 2 - base, {})[(7, 0)] = [
+            bundle(40 + index % 2, 0, 1, 4, start, [[2, 11], [4]][index % 2], 200 * (index % 2),
+                   random_state(rng))]
+    for ordinal in range(base, base + 2 + 4 * len(pulses)):
+        case.slot(3, at=at.get(ordinal - base))
+    case.slot(3, symbols=1)
 
     for ordinal, hold in ((5, 40), (11, 1)):
         index = case.position(ordinal, 7)
         case.model_event("fe_reset", index)
         case.act(ACT_FE_RESET, AT_DATA, index, hold)
+    for ordinal, width, behind, ahead in skewed:
+        case.flush("fe_reset", skewed_stops(case, ordinal, behind, ahead), (ACT_FE_RESET, AFTER, 0, width))
+    lines = [case.line(lane, base + 1, 0) for lane in range(4)]
+    case.flush("fe_reset", lines, (ACT_PULSE_WIDTH, AFTER, 0, 900),
+               (ACT_PULSE, AFTER, 0, pulse(PULSE_FE, True, 30, 500)))
+    for index, (offset, phase) in enumerate(pulses):
+        lines = [case.line(lane, base + 2 + 4 * index, 0) for lane in range(4)]
+        case.flush("fe_reset", lines, (ACT_PULSE_WIDTH, AFTER, 0, 1017),
+                   (ACT_PULSE, AFTER, 0, pulse(PULSE_FE, False, offset, phase)))
+
     case.checks.append(expect_clean)
-    case.checks.append(expect_outputs(0, 2, 4, 6, 10, 12, 14, 16, 20, 22, 24, 26))
+    case.checks.append(expect_outputs(0, 2, 4, 6, 10, 12, 14, 16, 20, 22, 24, 26, 30, 31, 32, 33, 40, 41))
     return case
 
 
 def case_reset_core():
-    """A lone rst_core_n in mid-traffic and while the partitions sleep."""
+    """A lone rst_core_n of one clk_core edge, in mid-traffic and while the partitions sleep."""
     case = Case("reset_core", 606)
     rng = case.rng
+
+    # Bundles that finish, then ALLOC and STATE of entry 60 as lane 0's last
+    # words, padded so lane 0's FIFO write pointer stands at 100 of 128.
+    # The rst_core_n pulse that follows is seen by one clk_core edge and no
+    # clk_fe edge.
+    opening = {(0, 0): [bundle(50 + index, index, 1, 4, 1, [2, 9], 100 + 60 * index, random_state(rng))
+                        for index in range(2)]}
+    for ordinal in range(5):
+        case.slot(12, at=opening if ordinal == 0 else None)
+    late = pkt_alloc(60, 3, 1, 4, 2, mask_of([3, 10]), 700) + pkt_state(60, *random_state(rng))
+
+    def pad(case):
+        count = (100 - len(late) - len(case.lanes[0])) % 128
+        case.packet([beat for _ in range(count) for beat in pkt_gains(2, 7, 12, 2)])
+
+    base = len(case.slot_index)
     at = {}
+    at[0] = {(0, 0): [pad, late, case.cut("pulse")]}
     chains(case, at, [0, 1, 2], 1, 4, [4], [0, 2, 4], 0, stagger=0)
 
-    # tables after the first reset: slot numbers restart at ordinal 6
+    # tables after the second reset: slot numbers restart at ordinal 6
     packets = [bundle(10 + index, index, 1, 4 + index, 1, [2, 9], 100 + 60 * index, random_state(rng))
                for index in range(3)]
     at.setdefault(5, {})[(10, 0)] = packets
@@ -708,18 +842,32 @@ def case_reset_core():
         case.slot(nsc, at=at.get(ordinal))
     case.slot(12, symbols=1)
 
-    first = case.position(5, 7)
+    # pulse rst_core_n, then the block wakes and a fresh stream follows
+    if case.cuts["pulse"][0] % 128 != 100:
+        raise SystemExit("reset_core: lane 0's write pointer stands at %d" % (case.cuts["pulse"][0] % 128))
+    case.flush("core_reset", case.cuts["pulse"],
+               (ACT_PULSE_WIDTH, AFTER, 0, 941),
+               (ACT_PULSE, AFTER, 0, pulse(PULSE_CORE, False, 30)),
+               (ACT_WAIT_ACK, AFTER, 0, 2000),
+               (ACT_WAKE, AFTER, 0, 1000))
+
+    first = case.position(base + 5, 7)
     case.model_event("core_reset", first)
     case.act(ACT_CORE_RESET, AT_DATA, first, 30)
-    sleep = case.position(12, 7)
-    second = case.position(13, 7)
+    sleep = case.position(base + 12, 7)
+    second = case.position(base + 13, 7)
     case.model_event("sleep", sleep)
     case.model_event("core_reset", second)
     case.act(ACT_SLEEP, AT_DATA, sleep)
     case.act(ACT_WAIT_ACK, AFTER, 0, 20000)
     case.act(ACT_CORE_RESET, AT_DATA, second, 30)
     case.act(ACT_WAKE, AFTER, 40, 1000)
-    case.checks.append(expect_outputs(0, 2, 4, 10, 11, 12, 20, 21, 22))
+
+    def check(case):
+        expect_outputs(0, 2, 4, 10, 11, 12, 20, 21, 22, 50, 51)(case)
+        if case.outputs_of(60):
+            raise SystemExit("reset_core: entry 60 gives outputs after the reset")
+    case.checks.append(check)
     return case
 
 
@@ -774,7 +922,7 @@ def case_sleep():
 
 
 def case_bist():
-    """BIST in run and in sleep, and a sleep request during BIST."""
+    """BIST in run and in sleep, a sleep request during BIST, and BIST with lanes skewed across a slot start."""
     case = Case("bist", 808)
     rng = case.rng
     at = {}
@@ -788,8 +936,22 @@ def case_bist():
     at.setdefault(26, {})[(10, 0)] = [pkt_slotnum(200)] + [
         bundle(30 + index, index, 1, 4, 202, [2, 11], 700 + 60 * index, random_state(rng))
         for index in range(2)]
+    # Skewed lanes as BIST starts: one lane short of slot S's start, the
+    # others past it. Every lane resumes at S + 1, where a SLOTNUM sets the
+    # numbers of the bundle after it.
+    skews = [(3, (1, 1, 1, 0)), (3, (6, 3, 2, 0)), (0, (0, 5, 1, 3))]
+    first = 34
+    skewed = []
+    for index, (behind, ahead) in enumerate(skews):
+        ordinal = first + 8 * index
+        skewed.append((ordinal, behind, ahead))
+        at.setdefault(ordinal + 1, {})[(7, 0)] = [
+            pkt_slotnum(ordinal + 2),
+            bundle(40 + index, index, 1, 4, ordinal + 3, [[2], [3, 10], [2, 7, 11]][index], 60 * index,
+                   random_state(rng))]
+
     long_slots = {5, 6, 7, 13, 15, 23}
-    for ordinal in range(33):
+    for ordinal in range(first + 8 * len(skews)):
         nsc = 24 if ordinal in long_slots else 12
         case.slot(nsc, at=at.get(ordinal))
     case.slot(12, symbols=1)
@@ -815,9 +977,11 @@ def case_bist():
     case.act(ACT_BIST, AT_DATA, start, sleep_in_bist(400) | 20000)
     case.act(ACT_WAIT_ACK, AFTER, 0, 2000)
     case.act(ACT_WAKE, AT_DATA, wake, 1000)
-    case.extra_cycles = 16000
+    for ordinal, behind, ahead in skewed:
+        case.flush("bist", skewed_stops(case, ordinal, behind, ahead), (ACT_BIST, AFTER, 0, 20000))
+    case.extra_cycles += 16000 + 4000 * len(skewed)
     case.checks.append(expect_clean)
-    case.checks.append(expect_outputs(0, 2, 10, 11, 12, 20, 21, 30, 31))
+    case.checks.append(expect_outputs(0, 2, 10, 11, 12, 20, 21, 30, 31, 40, 41, 42))
     return case
 
 
@@ -933,7 +1097,7 @@ def case_errors():
 
 
 def case_realign():
-    """Resets while lane 0 lags lanes 1 to 3 by its packets, and both resets together."""
+    """Resets while lane 0 lags lanes 1 to 3 by its packets, also across a slot start, and both resets together."""
     case = Case("realign", 1010)
     rng = case.rng
     at = {}
@@ -954,8 +1118,25 @@ def case_realign():
     at.setdefault(16, {})[(12, 0)] = [
         bundle(30 + index, index, 1, 4, 1, [3, 9], 300 + 60 * index, random_state(rng))
         for index in range(3)]
+    # Lane 0 lags across a slot start: lanes 1 to 3 have sent the start of
+    # slot S + 1 and 1 to 4 beats after it, lane 0 has 1 to 4 beats of S left
+    # behind an ALLOC and a STATE, then rst_core_n for 2 to 40 cycles. Every
+    # lane resumes at S + 2, slot 0 after the reset.
+    lags = [(2, 1, (1, 1, 1)), (40, 4, (4, 4, 4)), (11, 2, (3, 1, 4)), (25, 3, (2, 4, 1))]
+    first = 24
+    lagging = []
+    for index, (width, left, ahead) in enumerate(lags):
+        ordinal = first + 9 * index
+        name = "lag%d" % index
+        lagging.append((ordinal, width, name, ahead))
+        at.setdefault(ordinal, {})[(12, 0)] = [pkt_gains(2, 7, 12, 2)] + [pkt_clear() for _ in range(3)]
+        at[ordinal][(13, 12 - left)] = [
+            case.cut(name),
+            bundle(50 + index, index % 3, 1, 4, 2, [[2, 11], [3], [2, 7, 11]][index % 3], 60 * index,
+                   random_state(rng))]
+
     long_slots = {5, 10, 16}
-    for ordinal in range(23):
+    for ordinal in range(first + 9 * len(lags)):
         nsc = 24 if ordinal in long_slots else 12
         case.slot(nsc, at=at.get(ordinal))
     case.slot(12, symbols=1)
@@ -970,8 +1151,12 @@ def case_realign():
     case.model_event("core_reset", index)
     case.act(ACT_BOTH_RESET, AT_DATA, index, 20)
     case.act(ACT_WAKE, AFTER, 0, 1000)
+    for ordinal, width, name, ahead in lagging:
+        lines = [case.cuts[name][0]] + [case.line(lane, ordinal + 1, 0, ahead[lane - 1] + 1)
+                                         for lane in (1, 2, 3)]
+        case.flush("core_reset", lines, (ACT_CORE_RESET, AFTER, 0, width))
     case.checks.append(expect_clean)
-    case.checks.append(expect_outputs(0, 2, 4, 10, 12, 14, 20, 21, 22, 30, 31, 32))
+    case.checks.append(expect_outputs(0, 2, 4, 10, 12, 14, 20, 21, 22, 30, 31, 32, 50, 51, 52, 53))
     return case
 
 
