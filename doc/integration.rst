@@ -158,29 +158,42 @@ synchronized into each clock domain by two flip-flops that synchronize
 assertion as well as release, so the domain's reset follows the pin two
 edges of its own clock later. Every control register
 has a synchronous reset, so the clock of the domain must run while you hold
-its reset. The testbench applies lone resets of 1 to 40 cycles of the
-domain's clock, and both resets for 16 cycles of ``clk_core`` at power-up.
+its reset.
+
+A lone reset of either pin may have any width. Once a rising edge of the
+pin's own clock (``clk_core`` for ``rst_core_n``, ``clk_fe`` for ``rst_fe_n``)
+has sampled it low, the block flushes both sides of every FIFO in a
+handshake between the two domains. A pulse that no such edge samples has no
+effect. Whenever both pins are low at the same time, hold them low together
+for at least four cycles of each clock, because only such a joint reset
+clears the handshake and the lanes' slot start counts. The testbench applies
+lone resets from one ``clk_core`` period (941 ps) to 40 cycles, and both
+resets for 16 cycles of ``clk_core`` at power-up.
 
 =======================  ===========================================================
 event                    what the ports do
 =======================  ===========================================================
 ``rst_fe_n`` alone       ``s_axis_*_tready`` falls at a ``clk_fe`` edge and stays low
-                         while the reset is held. The FIFOs are flushed on both
-                         sides. The core keeps its tables, contexts and loop
-                         state. After the release the lanes resynchronize at the
-                         next slot start.
+                         while the reset is held. After a short reset it stays
+                         low until the FIFOs are flushed on both sides, which
+                         takes two round trips between the clock domains (about
+                         12 ``clk_fe`` cycles). The core keeps its tables,
+                         contexts and loop state.
 ``rst_core_n`` alone     ``m_axis_tvalid`` falls at a ``clk_core`` edge. The whole
-                         core and the FIFOs are reset, the allocation table is
-                         cleared, and ``s_axis_*_tready`` stays low until the core
-                         side runs again. ``pwr_sleep_ack`` rises, because the
-                         sequencer restarts in ``SLEEP``, and the partitions wake
-                         once ``pwr_sleep_req`` is seen low.
+                         core is reset and the FIFOs are flushed, the allocation
+                         table is cleared, and ``s_axis_*_tready`` stays low until
+                         the flush has ended after the release. ``pwr_sleep_ack``
+                         rises, because the sequencer restarts in ``SLEEP``, and
+                         the partitions wake once ``pwr_sleep_req`` is seen low.
 =======================  ===========================================================
 
-No port accepts a transfer while the logic behind it is in reset. The last
-transfer completes on the edge before the reset takes effect, and a
-transfer offered in the first cycle after the release is accepted. Beats of
-the slot in progress that were not yet taken are lost.
+No port accepts a transfer while the logic behind it is in reset or being
+flushed. The last transfer completes on the edge before the reset takes
+effect. Beats taken before the flush are lost, and every beat taken after
+``s_axis_*_tready`` rises again is kept. Your source may go on with its
+streams across a flush. Every lane then resumes at the first slot start that
+no lane had delivered before the flush, and discards its data beats up to
+there (configuration beats are kept). The same holds after BIST.
 
 Power handshake
 ---------------
@@ -200,8 +213,8 @@ sequence of the specification's Power sequence section:
    ``pwr_sleep_req``. The sequencer opens the clock gates with the partition
    reset held for 16 cycles, releases the reset, then releases isolation and
    lowers ``pwr_sleep_ack``.
-4. The distributor resynchronizes the lanes and sends the first beat at the
-   next slot start.
+4. The lanes resume together and send their first beat at the next slot
+   start.
 
 ================================================  ===============================
 interval                                          measured

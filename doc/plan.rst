@@ -64,13 +64,21 @@ slot. Inside a slot the symbols are numbered 0, 1, 2 and so on by their
 subcarrier. A slot has 14 symbols. Beats of symbols 14 and 15 match no
 context, and both counters saturate (at 15 and 1023).
 
-The lanes are aligned at every slot start. After a reset, after a BIST run,
-after wake-up, and whenever the four lane heads disagree in ``sym_start`` or
-``slot_start``, the distributor enters resynchronization. It then discards
-the data beats of each lane separately until that lane's head is a slot start,
-and resumes when all four heads are slot starts. A disagreement also sets the
-sticky flag ``lane_misalign``. Configuration beats are still taken during
-resynchronization.
+The lanes are aligned at every slot start. The four lanes are separate
+streams, so when a flush comes (see Resets) one lane can have taken a slot
+start that another has not, by as many beats as the FIFOs and input
+registers hold. Each FIFO counts the slot starts taken at its pin, and only
+a reset of both pins clears the count. The distributor keeps each lane's
+count at the last slot start that the four lanes passed together. After a
+flush every lane resumes at the first slot start that no lane had taken
+before the flush. A lane skips as many slot starts as it lags the lane that
+took the most, and discards its data beats up to the slot start where it
+resumes. A skipped slot start is not counted as a slot.
+
+After wake-up, and whenever the four lane heads disagree in ``sym_start`` or
+``slot_start``, each lane discards its data beats up to its own next slot
+start. A disagreement also sets the sticky flag ``lane_misalign``.
+Configuration beats are still taken during resynchronization.
 
 The top counts slots. The number of the first slot after reset is 0, and
 every later slot start adds one modulo 1024, unless a ``SLOTNUM`` packet has
@@ -319,30 +327,45 @@ has its own synchronizer of ``rst_core_n`` beside its output flip-flops. When
 the pin changes inside the capture window, the merge can enter or leave reset
 one ``clk_core`` cycle apart from the rest of the core.
 
+A lone reset of either pin flushes both sides of every FIFO in a flush round
+on ``clk_core``. The core stops its side (no reads, head registers empty, its
+synchronizer of the write pointer held in reset) and raises a request. The
+front end stops its side while it sees the request, clears its write pointer,
+holds its synchronizer of the read pointer in reset and echoes the request.
+Only then does the core clear its read pointer, drop the request and run
+again, and it starts no new round until the echo has fallen. A pointer
+therefore jumps to 0 only while the other domain holds its synchronizer of
+that pointer in reset, and both sides are in reset together in every round.
+A reset starts a round as soon as its own domain samples it, whatever its
+width. The start of BIST also starts a round.
+
+The round's state and the slot start counts are reset only while both pins
+are low together, so a lone reset never loses them. Both pins must then stay
+low together for at least four cycles of each clock.
+
 ====================  =========================================================
 event                 outcome
 ====================  =========================================================
-``rst_fe_n`` alone    Both sides of every FIFO are flushed, ``s_axis_*_tready``
-                      falls at a ``clk_fe`` edge and stays low while the
-                      reset is held. The core keeps its tables, contexts and
-                      loop state. The distributor resynchronizes at the next
-                      slot start.
+``rst_fe_n`` alone    ``s_axis_*_tready`` falls at a ``clk_fe`` edge and stays
+                      low while the reset is held and until its flush round
+                      has cleared both sides of every FIFO. The core keeps
+                      its tables, contexts and loop state. The lanes realign
+                      as in Slots, symbols and bundles.
 ``rst_core_n`` alone  The whole core domain is reset, including the
-                      allocation valid bits, and both sides of every FIFO are
-                      flushed. ``m_axis_tvalid`` falls at a ``clk_core``
-                      edge. The sequencer restarts in its sleep state and
-                      wakes the partitions when ``pwr_sleep_req`` is low.
-                      ``s_axis_*_tready`` stays low until the core side is
-                      running again.
+                      allocation valid bits, and its flush round clears both
+                      sides of every FIFO. ``m_axis_tvalid`` falls at a
+                      ``clk_core`` edge. The sequencer restarts in its sleep
+                      state and wakes the partitions when ``pwr_sleep_req``
+                      is low. ``s_axis_*_tready`` stays low until the round
+                      has ended after the release.
 ====================  =========================================================
 
-No port accepts a transfer while the logic behind it is in reset. The ready
-and valid outputs are gated with the same synchronized reset that the logic
-behind them uses, so the last transfer completes on the edge before the reset
-takes effect. A transfer offered in the first cycle after the reset ends is
-accepted normally. Beats of the slot in progress that were not yet taken when
-a reset flushed the FIFOs are lost, so a bundle that spans a reset gives
-results that depend on the reset's timing.
+No port accepts a transfer while the logic behind it is in reset or
+stopped. The ready and valid outputs are gated with the same reset or stop
+that the logic behind them uses, so the last transfer completes on the edge
+before it takes effect. Beats taken before a round clears the FIFOs are lost,
+and every beat taken after ``s_axis_*_tready`` rises again is kept. A bundle
+that spans a flush therefore gives results that depend on the beats lost.
 
 Every control flip-flop (valid bits, pointers, counters, states and flags)
 has a synchronous reset, because ASAP7 has no scan flip-flop with an
@@ -380,9 +403,9 @@ state        action and exit                                             ack
 In ``SLEEP`` the distributor still reads every lane, discards data beats and
 parses configuration packets, and no pass runs. Entering ``SLEEP`` clears the
 started mark of every entry, so a bundle that was in progress is dropped with
-``bundle_lost`` at its next pass. After ``RELEASE`` the distributor
-resynchronizes at the next slot start. A change of ``pwr_sleep_req`` during a
-sequence waits until the sequence ends.
+``bundle_lost`` at its next pass. ``SLEEP`` discards the data beats of all four
+lanes together, so after ``RELEASE`` the lanes resume at the next slot start. A
+change of ``pwr_sleep_req`` during a sequence waits until the sequence ends.
 
 The legal power states and transitions are RUN to SLEEP (through ``STOP``,
 ``TRANSIT``, ``DRAIN`` and ``ISOLATE``) and SLEEP to RUN (through ``WAKE`` and
@@ -411,7 +434,8 @@ rises when all have finished. Both hold until the next start.
 
 BIST overwrites every memory, so at its end every allocation entry is invalid,
 the FIFOs are flushed, and the partitions get the wake reset if they are
-powered.
+powered. The flush round that BIST starts drops the beats taken before it,
+and the lanes realign after BIST as after a reset.
 
 Test
 ----

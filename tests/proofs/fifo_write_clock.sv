@@ -59,22 +59,28 @@ module fifo_write_clock (
     // Drive each reset pin from a register on clk_core, which covers every
     // arrival time of the pin at the synchronizers, since clk_fe is free.
     // Hold it low for at least three rising edges of both clocks, and assert
-    // it again only after clk_fe has seen its release, so that both domains
-    // see every reset, as the reset table requires.
+    // it again only after clk_fe has seen its release. Both pins start low
+    // together, and afterwards each falls only while the other is high, so
+    // every later reset is a lone one, as the integration notes require.
     logic       rst_core_n = 1'b0;
     logic       rst_fe_n = 1'b0;
     logic [1:0] core_pin_core_edges = '0;
     logic [1:0] core_pin_fe_edges = '0;
     logic [1:0] fe_pin_core_edges = '0;
     logic [1:0] fe_pin_fe_edges = '0;
+    logic       core_fall;
+    logic       fe_fall;
+
+    assign core_fall = core_reset_request && core_pin_fe_edges == 2'd0 && rst_fe_n;
+    assign fe_fall = fe_reset_request && fe_pin_fe_edges == 2'd0 && rst_core_n && !core_fall;
 
     always_ff @(posedge clk_core) begin
         if (rst_core_n)
-            rst_core_n <= !(core_reset_request && core_pin_fe_edges == 2'd0);
+            rst_core_n <= !core_fall;
         else
             rst_core_n <= !core_reset_request && core_pin_core_edges == 2'd3 && core_pin_fe_edges == 2'd3;
         if (rst_fe_n)
-            rst_fe_n <= !(fe_reset_request && fe_pin_fe_edges == 2'd0);
+            rst_fe_n <= !fe_fall;
         else
             rst_fe_n <= !fe_reset_request && fe_pin_core_edges == 2'd3 && fe_pin_fe_edges == 2'd3;
         core_pin_core_edges <= rst_core_n ? 2'd0 : core_pin_core_edges + {1'b0, core_pin_core_edges != 2'd3};

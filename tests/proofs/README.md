@@ -2,7 +2,8 @@
 
 The sign-off's mutant check draws mutants from the top's RTL and counts those
 that no run of the testbench catches. Three survive the testbench, and this
-folder holds the proofs and arguments written for them. A mutant is listed as
+folder holds the proofs and arguments written for them, and the proof of the
+FIFO reset overlap. A mutant is listed as
 equivalent only where the argument below is complete. Each proof harness is
 a SymbiYosys script on the RTL of the units involved, with a self-test task
 that must fail.
@@ -33,16 +34,23 @@ this commit.
 | `fifo_write_clock.sby` | `selftest` | the same claim with the BIST read port driven freely | `smtbmc`, depth 60 | fails at step 16, as it must |
 | `bist_read_after_write.sby` | `prove` | every March read address of the scheduler memories was written earlier in the same run, and BIST is busy while the March runs | `abc pdr` | proved |
 | `bist_read_after_write.sby` | `selftest` | the same claim with the record of writes cleared at every March element | `abc pdr` | fails at step 3,587, as it must |
+| `fifo_reset_overlap.sby` | `prove` | with lone pulses of either pin of any width, each FIFO pointer jumps to 0 only while the other domain holds its synchronizer of that pointer in reset, until that domain's next rising clock edge | `abc pdr` | proved |
+| `fifo_reset_overlap.sby` | `cover` | a flush round after a lone pulse of each pin, a BIST start and a word through the FIFO are reachable | `smtbmc` | all four reached (steps 20 to 40) |
+| `fifo_reset_overlap.sby` | `selftest` | the same claim with the write side cleared on `rst_fe_n` at once | `smtbmc`, depth 80 | fails at step 29, as it must |
 
-Both harnesses run with `multiclock on`, so `clk_core` and `clk_fe` toggle
+Every harness runs with `multiclock on`, so `clk_core` and `clk_fe` toggle
 freely and every phase relation between them is covered. Registers start at
 zero, as in the sign-off's own proofs, which puts every reset synchronizer
-in reset. The FIFO harness drives both reset pins from registers on
+in reset. The write clock harness drives both reset pins from registers on
 `clk_core` and holds each assertion for at least three rising edges of both
-clocks, since the reset table requires that both domains see every reset.
-A reset pulse that only one domain sees lets the write side restart at
-address 0 while the read side still reads the old word 0, and the first
-version of the harness, with free reset pins, found exactly that.
+clocks. Both pins start low together, and afterwards a pin falls only while
+the other is high, since the integration notes ask for a joint reset of at
+least four cycles of each clock whenever both pins are low. Without that
+rule, a short overlap of the two pins that resets the flush handshake in
+one domain only lets a stale echo end a round early, and the write clock
+proof then finds a counterexample at step 78. The reset overlap harness
+leaves both pins free after a joint reset of four rising edges of each
+clock, apart from never being low together.
 
 ## Inverted write clock of a FIFO register file
 
@@ -65,10 +73,11 @@ outputs differ only if a read of that word in that window is used:
   word written, which happens at or after the rising edge of the write, and
   the write side overwrites a word only once the synchronized read pointer
   shows it read. The `ready` check keeps two words of margin on top of that.
-  A read that is issued while its side is in reset or flushed (`in_flight`
+  A read that is issued while its side is in reset or stopped (`in_flight`
   cleared) is never used, and only such reads can meet a write that
-  restarts at address 0 after a reset, because both sides of the FIFO are
-  flushed by every reset that lasts long enough for both domains.
+  restarts at address 0 after a reset, because the flush handshake clears
+  each side's pointer only while the other side is stopped
+  (`fifo_reset_overlap.sby`).
 - A BIST read of background `b` starts only after the acknowledge of the
   write pass, which is set on the rising edge that writes word 63 and then
   passes two `clk_core` flip-flops. The writes of background `b + 1` start
