@@ -66,6 +66,7 @@ module pusch_combiner #(
     logic                  fe_count_rst_n;
     logic                  flush_write_stop;
     logic                  write_clear;
+    logic                  write_hold;
     logic                  read_stop;
     logic                  write_stop;
 
@@ -233,7 +234,8 @@ module pusch_combiner #(
         .fe_domain_rst_n  (fe_domain_rst_n),
         .fe_count_rst_n   (fe_count_rst_n),
         .write_stop       (flush_write_stop),
-        .write_clear      (write_clear)
+        .write_clear      (write_clear),
+        .write_hold       (write_hold)
     );
 
     // Hold both FIFO sides still through BIST. The flush round that BIST
@@ -256,6 +258,7 @@ module pusch_combiner #(
             .clk_fe             (clk_fe),
             .write_stop         (write_stop),
             .write_clear        (write_clear),
+            .write_hold         (write_hold),
             .count_rst_n        (fe_count_rst_n),
             .s_tdata            (s_tdata[lane]),
             .s_tvalid           (s_tvalid[lane]),

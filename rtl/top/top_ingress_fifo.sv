@@ -4,6 +4,7 @@ module top_ingress_fifo (
     input  logic        clk_fe,
     input  logic        write_stop,
     input  logic        write_clear,
+    input  logic        write_hold,
     input  logic        count_rst_n,
     input  logic [63:0] s_tdata,
     input  logic        s_tvalid,
@@ -43,6 +44,8 @@ module top_ingress_fifo (
     logic        ready_seen;
     logic        write;
     logic        transfer;
+    logic [3:0]  start_count;
+    logic [3:0]  start_count_next;
     logic [6:0]  write_pointer;
     logic [6:0]  write_gray;
     logic [6:0]  read_gray_sync;
@@ -114,36 +117,49 @@ module top_ingress_fifo (
     // that it jumps only while the read side holds its synchronizer
     always_ff @(posedge clk_fe) begin
         if (write_clear) begin
-            write_pointer     <= '0;
-            write_gray        <= '0;
-            read_pointer_sync <= '0;
-        end else begin
-            read_pointer_sync <= read_gray_binary;
-            if (write) begin
-                write_pointer <= write_pointer_next;
-                write_gray    <= write_pointer_next ^ (write_pointer_next >> 1);
-            end
+            write_pointer <= '0;
+            write_gray    <= '0;
+        end else if (write) begin
+            write_pointer <= write_pointer_next;
+            write_gray    <= write_pointer_next ^ (write_pointer_next >> 1);
         end
     end
 
-    // Count the slot starts taken at the pin, flushed or not. Only both
-    // resets together clear the count, which the distributor compares
-    // across lanes after a flush.
+    // Take the read pointer as 0 while the round holds its synchronizer,
+    // since the read side restarts there
     always_ff @(posedge clk_fe) begin
-        if (!count_rst_n)
-            slot_count <= '0;
-        else if (transfer && beat_user[1] && !beat_user[2])
-            slot_count <= slot_count + 4'd1;
+        if (write_hold)
+            read_pointer_sync <= '0;
+        else
+            read_pointer_sync <= read_gray_binary;
+    end
+
+    // Count the slot starts taken at the pin, flushed or not, and hold the
+    // count at each clear for the distributor, which compares it across
+    // lanes once the flush round ends. Only both resets together clear the
+    // counts.
+    assign start_count_next = start_count + {3'd0, transfer && beat_user[1] && !beat_user[2]};
+
+    always_ff @(posedge clk_fe) begin
+        if (!count_rst_n) begin
+            start_count <= '0;
+            slot_count  <= '0;
+        end else begin
+            start_count <= start_count_next;
+            if (write_clear)
+                slot_count <= start_count_next;
+        end
     end
 
     // Store tlast and tuser beside the macro, each word through its own
-    // clock gate
+    // clock gate. The gates open on a clear only: a stop keeps the words,
+    // which the read side may still take.
     for (genvar index = 0; index < DEPTH; index++) begin : g_side
         logic       side_load;
         logic       side_clock;
         logic [3:0] side_word;
 
-        assign side_load = (write && write_pointer[5:0] == 6'(index)) || write_stop;
+        assign side_load = (write && write_pointer[5:0] == 6'(index)) || write_clear;
 
         cmb_clock_gate u_clock_gate (
             .clk       (clk_fe),
@@ -188,7 +204,7 @@ module top_ingress_fifo (
 
         cmb_sync u_read_sync (
             .clk   (clk_fe),
-            .rst_n (!write_clear),
+            .rst_n (!write_hold),
             .d     (read_gray[bit_index]),
             .q     (read_gray_sync[bit_index])
         );

@@ -19,7 +19,8 @@ module top_reset (
     output logic fe_domain_rst_n,
     output logic fe_count_rst_n,
     output logic write_stop,
-    output logic write_clear
+    output logic write_clear,
+    output logic write_hold
 );
 
     logic fe_rst_n;
@@ -32,6 +33,8 @@ module top_reset (
     logic pending_sync;
     logic round_end;
     logic line_fe;
+    logic line_fe_q;
+    logic clear_edge;
     logic echo;
     logic pending;
     logic served;
@@ -155,28 +158,37 @@ module top_reset (
         .q     (line_fe)
     );
 
-    // Ask for a round once rst_fe_n is seen, unless a round clears the FIFOs
-    // while the pin is held. The request falls on the edge that raises echo,
-    // so the core sees it low long before echo falls.
+    // Clear the write side once, on the edge at which it first sees line.
+    // It may write again at once, counting from 0, because the core clears
+    // its read pointer to 0 before it runs again. The synchronizer of the
+    // read pointer stays in reset until line falls.
+    assign clear_edge = line_fe && !line_fe_q;
+
+    // Ask for a round once rst_fe_n is seen, unless a clear comes while the
+    // pin is held. The request falls on the edge that raises echo, so the
+    // core sees it low long before echo falls.
     always_ff @(posedge clk_fe) begin
         if (!fe_count_rst_n) begin
-            echo    <= 1'b0;
-            pending <= 1'b0;
-            served  <= 1'b0;
+            line_fe_q <= 1'b1;
+            echo      <= 1'b0;
+            pending   <= 1'b0;
+            served    <= 1'b0;
         end else begin
-            echo   <= line_fe;
-            served <= !fe_rst_n && (served || line_fe);
-            if (line_fe)
+            line_fe_q <= line_fe;
+            echo      <= line_fe;
+            served    <= !fe_rst_n && (served || clear_edge);
+            if (clear_edge)
                 pending <= 1'b0;
             else if (!fe_rst_n && !served)
                 pending <= 1'b1;
         end
     end
 
-    // Stop the write side at once on either pin, and clear it during a
-    // round. After a short rst_fe_n it stays stopped until its round, so
-    // that every beat taken after tready rises again is kept.
-    assign write_stop = !fe_rst_n || !fe_core_rst_n || pending || line_fe;
-    assign write_clear = line_fe || !fe_count_rst_n;
+    // Stop the write side at once on either pin. After a short rst_fe_n it
+    // stays stopped until its clear, so that every beat taken after tready
+    // rises again is kept.
+    assign write_stop = !fe_rst_n || !fe_core_rst_n || pending || clear_edge;
+    assign write_clear = clear_edge || !fe_count_rst_n;
+    assign write_hold = line_fe || !fe_count_rst_n;
 
 endmodule

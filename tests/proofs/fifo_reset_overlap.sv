@@ -6,6 +6,8 @@
 // together. Each pointer may jump (change in more than one bit) only while
 // the other domain holds its synchronizer of that pointer in reset, and that
 // domain must keep it in reset until its clock has risen after the jump.
+// Whenever the read side runs, it stands at most a FIFO depth behind the
+// write side and never ahead of it.
 module fifo_reset_overlap (
     input logic        clk_core,
     input logic        clk_fe,
@@ -28,6 +30,7 @@ module fifo_reset_overlap (
     logic       fe_count_rst_n;
     logic       write_stop;
     logic       write_clear;
+    logic       write_hold;
     logic       s_tready;
     logic       head_valid;
     logic [63:0] head_data;
@@ -81,7 +84,8 @@ module fifo_reset_overlap (
         .fe_domain_rst_n  (fe_domain_rst_n),
         .fe_count_rst_n   (fe_count_rst_n),
         .write_stop       (write_stop),
-        .write_clear      (write_clear)
+        .write_clear      (write_clear),
+        .write_hold       (write_hold)
     );
 
     // The self-test clears the write side on rst_fe_n at once, as a reset
@@ -98,6 +102,7 @@ module fifo_reset_overlap (
         .clk_fe             (clk_fe),
         .write_stop         (write_stop),
         .write_clear        (fifo_write_clear),
+        .write_hold         (write_hold),
         .count_rst_n        (fe_count_rst_n),
         .s_tdata            (s_tdata),
         .s_tvalid           (s_tvalid),
@@ -141,7 +146,7 @@ module fifo_reset_overlap (
             write_jump_toggle <= !write_jump_toggle;
         end
         if (settled && read_jump_toggle != read_jump_seen)
-            assert (fifo_write_clear);
+            assert (write_hold);
         read_jump_seen <= read_jump_toggle;
     end
 
@@ -150,13 +155,26 @@ module fifo_reset_overlap (
             settled <= 1'b1;
         if (read_clear && u_fifo.read_gray != '0) begin
             if (settled)
-                assert (fifo_write_clear);
+                assert (write_hold);
             read_jump_toggle <= !read_jump_toggle;
         end
         if (settled && write_jump_toggle != write_jump_seen)
             assert (read_stop);
         write_jump_seen <= write_jump_toggle;
     end
+
+    // Keep the read pointer at or behind the write pointer, and the write
+    // pointer at most a FIFO depth ahead, whenever the read side runs
+    logic [6:0] occupancy;
+
+    assign occupancy = u_fifo.write_pointer - u_fifo.read_pointer;
+
+`ifdef OCCUPANCY
+    always_comb begin
+        if (settled && !read_stop)
+            assert (occupancy <= 7'd64);
+    end
+`endif
 
     // Show that lone pulses of either pin, a BIST start and data through
     // the FIFO are reached

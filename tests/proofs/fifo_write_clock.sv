@@ -38,6 +38,7 @@ module fifo_write_clock (
     logic              flush_write_stop;
     logic              write_stop;
     logic              write_clear;
+    logic              write_hold;
     logic              bist_launch;
     logic              s_tready;
     logic              head_valid;
@@ -108,7 +109,8 @@ module fifo_write_clock (
         .fe_domain_rst_n  (fe_domain_rst_n),
         .fe_count_rst_n   (fe_count_rst_n),
         .write_stop       (flush_write_stop),
-        .write_clear      (write_clear)
+        .write_clear      (write_clear),
+        .write_hold       (write_hold)
     );
 
     assign read_stop = flush_read_stop || bist_busy;
@@ -129,6 +131,7 @@ module fifo_write_clock (
         .clk_fe             (clk_fe),
         .write_stop         (write_stop),
         .write_clear        (write_clear),
+        .write_hold         (write_hold),
         .count_rst_n        (fe_count_rst_n),
         .s_tdata            (s_tdata),
         .s_tvalid           (s_tvalid),
