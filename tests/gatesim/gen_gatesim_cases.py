@@ -22,7 +22,7 @@ from gen_cases import (ACT_BIST, ACT_CORE_RESET, ACT_EGRESS, ACT_FE_RESET, ACT_S
 # counts lane 0's data beats popped by the distributor up to the cycle in
 # which the event reaches it (the synchronized reset, or the sequencer's
 # next state for a sleep or wake request).
-SHORT_RESET = {"fe_reset": (99, 95), "core_reset": (285, 222)}
+SHORT_RESET = {"fe_reset": (99, 98), "core_reset": (285, 222)}
 SHORT_SLEEP = {"sleep": (244, 188), "wake": (358, 307)}
 
 
