@@ -174,15 +174,16 @@ resets for 16 cycles of ``clk_core`` at power-up.
 event                    what the ports do
 =======================  ===========================================================
 ``rst_fe_n`` alone       ``s_axis_*_tready`` falls at a ``clk_fe`` edge and stays low
-                         while the reset is held. After a short reset it stays
-                         low until the FIFOs are flushed on both sides, which
-                         takes two round trips between the clock domains (about
-                         12 ``clk_fe`` cycles). The core keeps its tables,
-                         contexts and loop state.
+                         while the reset is held, and after a reset shorter than
+                         about 8 ``clk_fe`` cycles until the flush has cleared
+                         the front end's side of the FIFOs, one round trip
+                         between the clock domains after the pin fell. The core
+                         keeps its tables, contexts and loop state.
 ``rst_core_n`` alone     ``m_axis_tvalid`` falls at a ``clk_core`` edge. The whole
                          core is reset and the FIFOs are flushed, the allocation
-                         table is cleared, and ``s_axis_*_tready`` stays low until
-                         the flush has ended after the release. ``pwr_sleep_ack``
+                         table is cleared, and ``s_axis_*_tready`` stays low while
+                         the reset is held and until the flush has cleared the
+                         front end's side. ``pwr_sleep_ack``
                          rises, because the sequencer restarts in ``SLEEP``, and
                          the partitions wake once ``pwr_sleep_req`` is seen low.
 =======================  ===========================================================

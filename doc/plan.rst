@@ -330,14 +330,17 @@ one ``clk_core`` cycle apart from the rest of the core.
 A lone reset of either pin flushes both sides of every FIFO in a flush round
 on ``clk_core``. The core stops its side (no reads, head registers empty, its
 synchronizer of the write pointer held in reset) and raises a request. The
-front end stops its side while it sees the request, clears its write pointer,
-holds its synchronizer of the read pointer in reset and echoes the request.
-Only then does the core clear its read pointer, drop the request and run
-again, and it starts no new round until the echo has fallen. A pointer
-therefore jumps to 0 only while the other domain holds its synchronizer of
-that pointer in reset, and both sides are in reset together in every round.
-A reset starts a round as soon as its own domain samples it, whatever its
-width. The start of BIST also starts a round.
+front end clears its write pointer on the edge at which it first sees the
+request and echoes it. It may then write again from address 0, while it
+holds its synchronizer of the read pointer in reset and takes the read
+pointer as 0. Once the echo arrives, the core clears its read pointer, drops
+the request and runs again, and it starts no new round until the echo has
+fallen. A pointer therefore jumps to 0 only while the other domain holds its
+synchronizer of that pointer in reset, and both sides are in reset together
+in every round. A reset starts a round as soon as its own domain samples
+it, whatever its width. The start of BIST also starts a round. The slot
+start counts that the distributor compares are those at the front end's
+clear.
 
 The round's state and the slot start counts are reset only while both pins
 are low together, so a lone reset never loses them. Both pins must then stay
@@ -348,16 +351,17 @@ event                 outcome
 ====================  =========================================================
 ``rst_fe_n`` alone    ``s_axis_*_tready`` falls at a ``clk_fe`` edge and stays
                       low while the reset is held and until its flush round
-                      has cleared both sides of every FIFO. The core keeps
-                      its tables, contexts and loop state. The lanes realign
-                      as in Slots, symbols and bundles.
+                      has cleared the front end's side of every FIFO. The
+                      core keeps its tables, contexts and loop state. The
+                      lanes realign as in Slots, symbols and bundles.
 ``rst_core_n`` alone  The whole core domain is reset, including the
                       allocation valid bits, and its flush round clears both
                       sides of every FIFO. ``m_axis_tvalid`` falls at a
                       ``clk_core`` edge. The sequencer restarts in its sleep
                       state and wakes the partitions when ``pwr_sleep_req``
-                      is low. ``s_axis_*_tready`` stays low until the round
-                      has ended after the release.
+                      is low. ``s_axis_*_tready`` stays low while the reset
+                      is held and until the round has cleared the front
+                      end's side.
 ====================  =========================================================
 
 No port accepts a transfer while the logic behind it is in reset or

@@ -104,8 +104,8 @@ module top_reset (
     );
 
     // Run one flush round per event. The core stops its FIFO half first and
-    // raises line; the front end clears its half while it sees line and
-    // answers with echo; the core then clears its own half and drops line,
+    // raises line; the front end clears its half when it first sees line
+    // and answers with echo; the core then clears its own half and drops line,
     // and waits for echo to fall before it starts another round. Each
     // pointer therefore jumps to 0 only while the other domain holds its
     // synchronizer of that pointer in reset.

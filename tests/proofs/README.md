@@ -21,22 +21,24 @@ You run a task from this folder, with its output in your build folder:
 
 ## Tasks and results
 
-The results come from runs in `build/tests_bench/proofs`, and those of the
-`induct` task and the second `prove` run from `build/proofs`, on the RTL of
-this commit.
+The results come from runs in `build/proofs` on the RTL of this commit,
+except the first three rows of `fifo_write_clock.sby`, which ran on the RTL
+before the flush handshake.
 
 | script | task | claim | engine | result |
 |---|---|---|---|---|
 | `fifo_write_clock.sby` | `prove` | a used read of a FIFO register file word never falls between a write's falling and rising `clk_fe` edge | `abc pdr` | undecided, with neither proof nor counterexample when the 3,000 s limit stopped it at frame 77 |
 | `fifo_write_clock.sby` | `induct` | the same claim as `prove`, by k-induction | `smtbmc yices`, depth 80 | undecided: the base case holds for 80 steps, and the induction step fails with a trace from a free start state; whether that state can be reached was not analysed, and no invariant was added to strengthen the step (1 h 40 min) |
 | `fifo_write_clock.sby` | `prove`, again | the same claim, given 4 h | `abc pdr` | undecided: its passes reached frame 59 within 2 h 23 min, and the passes that followed, reusing their clauses, had not gone past it when the run was stopped after 3 h 22 min |
-| `fifo_write_clock.sby` | `cover` | a used FIFO read of the watched word, a BIST write pass and an `rst_fe_n` inside the FIFO test are reachable | `smtbmc` | all three reached (steps 21, 24 and 19) |
+| `fifo_write_clock.sby` | `prove`, with the handshake | the same claim, with pins that overlap only in the first joint reset | `abc pdr` | undecided, with neither proof nor counterexample when the 1,500 s limit stopped it (frame 40) |
+| `fifo_write_clock.sby` | `cover` | a used FIFO read of the watched word, a BIST write pass and an `rst_fe_n` inside the FIFO test are reachable | `smtbmc` | all three reached (steps 23, 24 and 19) |
 | `fifo_write_clock.sby` | `selftest` | the same claim with the BIST read port driven freely | `smtbmc`, depth 60 | fails at step 16, as it must |
 | `bist_read_after_write.sby` | `prove` | every March read address of the scheduler memories was written earlier in the same run, and BIST is busy while the March runs | `abc pdr` | proved |
 | `bist_read_after_write.sby` | `selftest` | the same claim with the record of writes cleared at every March element | `abc pdr` | fails at step 3,587, as it must |
 | `fifo_reset_overlap.sby` | `prove` | with lone pulses of either pin of any width, each FIFO pointer jumps to 0 only while the other domain holds its synchronizer of that pointer in reset, until that domain's next rising clock edge | `abc pdr` | proved |
+| `fifo_reset_overlap.sby` | `occupancy` | with the same pins, the read pointer never passes the write pointer and stays at most 64 words behind it while the read side runs | `smtbmc`, depth 60 | holds for 60 steps (7 min), a bound and not a proof |
 | `fifo_reset_overlap.sby` | `cover` | a flush round after a lone pulse of each pin, a BIST start and a word through the FIFO are reachable | `smtbmc` | all four reached (steps 20 to 40) |
-| `fifo_reset_overlap.sby` | `selftest` | the same claim with the write side cleared on `rst_fe_n` at once | `smtbmc`, depth 80 | fails at step 29, as it must |
+| `fifo_reset_overlap.sby` | `selftest` | the `prove` claim with the write side cleared on `rst_fe_n` at once | `smtbmc`, depth 80 | fails at step 21, as it must |
 
 Every harness runs with `multiclock on`, so `clk_core` and `clk_fe` toggle
 freely and every phase relation between them is covered. Registers start at
