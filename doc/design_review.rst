@@ -10,7 +10,9 @@ the clock distribution, in which the trunk and the budgets were recomputed
 from the Liberty tables and the flow's wire figures. Findings F1 to F6 come
 from a review of the FIFO register files' new place and grid, the region of
 the link stages and the second stitch of the top's scan chains, and their fix
-column gives the change that the specification still needs. Bench runs are
+column gives the change that the specification still needs. Findings D1 to D7
+come from cases worked against the RTL of release 1.0, and their fix column
+gives the change now in the RTL and the specification. Bench runs are
 named as in the testbench (``+test=NAME``).
 
 =====  ===============================================  ========  =================================================  ====================================
@@ -59,8 +61,10 @@ R18    the correlator stood before the bank read but    minor     correlator on 
 S1     odd-width contexts make a bank read and write    serious   write-back in the first cycle in which its bank    bank schedule check over widths and
        in one cycle                                               has no read, at most five cycles after the read,   base banks, run ``workload``
                                                                   with forwarding from pending writes
-S2     a reset of one domain leaves the lanes offset    serious   each lane discards its data beats up to its next   run ``realign``
-       by the configuration beats of lane 0                       slot start, then all four start together
+S2     a reset of one domain leaves the lanes offset    serious   each lane discards its data beats up to the slot   run ``realign``
+       by the configuration beats of lane 0                       start at which it resumes (its next one, or after
+                                                                  a flush the one that D2 gives), then all four
+                                                                  start together
 S3     a core reset during sleep releases isolation     serious   the sequencer's reset state is ``SLEEP`` with      run ``reset_core`` (reset while
        of unpowered partitions                                    ``pwr_sleep_ack`` high, left only by a wake        asleep)
 S4     whether a packet reaches the next slot depends   serious   packets written only between passes, slot start    run ``config``
@@ -150,4 +154,25 @@ F6     the top's chains are stitched again after        minor     the stitch reo
        two ``clk_core`` chains. The 19 chains of the
        Test section and their ports are not said to
        hold
+D1     a lone reset of about one cycle (a               serious   every lone reset and BIST start runs one flush     runs ``reset_core`` and ``reset_fe``
+       ``rst_core_n`` of 941 ps between two ``clk_fe``            handshake round between the FIFO sides, and a      (timed pulses), proof
+       edges, a one-cycle ``rst_fe_n``) resets one                pointer is cleared only while the other domain     ``fifo_reset_overlap``
+       half of each FIFO, which then hands out old                holds its synchronizer of it in reset
+       words or stops
+D2     lanes skewed across a slot start when a flush    serious   each FIFO counts the slot starts taken at its      runs ``reset_fe``, ``bist`` and
+       comes resume a slot apart, because a slot start            pin, and after a flush every lane resumes at the   ``realign`` (skewed lanes)
+       carries no number                                          first slot start that no lane had taken
+D3     a ``CLEAR`` acts when it leaves the packet       serious   a ``CLEAR`` acts at its commit, and late events    run ``errors`` (stream-order pairs,
+       queue and the range rejection one cycle late,              that a ``CLEAR`` has overtaken are dropped         position sweep)
+       so the flags depend on cycle timing
+D4     result beats held by a long egress stall take    serious   each beat stores its slot's flags as it enters     run ``backpressure`` (held beats)
+       the flags of a later slot of the same set                  the egress buffer
+D5     a sleep drops bundles without ``bundle_lost``,   serious   entering ``SLEEP`` invalidates every bundle in     run ``sleep``
+       and one runs again when the slot count comes               progress, preloaded final passes included, and
+       round                                                      sets ``bundle_lost``
+D6     with ``ALLOCS`` above 8 the partitions keep 8    serious   both levels read ``ALLOCS`` from one package       ``make bench-allocs`` (``ALLOCS`` =
+       contexts and the extra contexts lose every beat                                                               10)
+D7     a symbol that ends inside an allocation gives    serious   the write-back queue takes the add stage's sum as  bank schedule check with cut rows
+       three reads of one bank in a row, and a                    a fourth slot, so a write-back has the cycles two  and short symbols, run
+       write-back misses its five cycles                          to five after its read                             ``short_symbols``
 =====  ===============================================  ========  =================================================  ====================================
