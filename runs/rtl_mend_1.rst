@@ -1,0 +1,103 @@
+RTL mends after release 1.0
+===========================
+
+Seven faults were shown against the RTL of release 1.0 by worked cases
+(design review, findings D1 to D7). Each was mended in the RTL at the
+cause, the specification and interface documents state the new rules, and
+each case went into the testbench, where it fails on the RTL of release 1.0
+and passes on the mended RTL. The RTL of every figure below is that of
+commit e0333cc (unchanged since, up to the commit that carries this
+record). The layout and sign-off figures of the README are those of
+release 1.0 and are not of this RTL: the partition's layout was started
+again from it, and the top's was not (see the last section).
+
+Mends and the tests that show them
+----------------------------------
+
+========================  ==================================================  ==============================================
+fault                     mend                                                failing on release 1.0's RTL
+========================  ==================================================  ==============================================
+D1 short lone resets      one flush handshake round between the FIFO sides    ``reset_core``: entry 60 runs after the reset
+                          for every lone reset and BIST start                 (259 errors); ``reset_fe``: one-cycle pulses
+                          (``top_reset.sv``, ``top_ingress_fifo.sv``)         stop the block (246 errors, with D2)
+D2 realignment            slot start counts at each FIFO's pin, and every     ``reset_fe``, ``realign``, ``bist``: the lanes
+                          lane resumes at the first slot start that no lane   resume a slot apart (240, 156 and 117
+                          had taken (``top_distributor.sv``)                  mismatches)
+D3 flag order             a ``CLEAR`` acts at its commit, and late events     ``errors``: 324 mismatches (errors 00 for 02,
+                          that it overtook are dropped                        10 for 00)
+                          (``top_config_parser.sv``, ``top_error_flags.sv``)
+D4 flags of held beats    the merge stores each beat's flags as it enters     ``backpressure``: 2 beats of entry 40 with
+                          the buffer (``top_merge.sv``)                       errors 01 for 02
+D5 sleep drop             entering ``SLEEP`` invalidates every bundle in      ``sleep``: no ``bundle_lost`` after the wake,
+                          progress and sets ``bundle_lost``                   and entry 11 runs again (162 mismatches)
+                          (``top_scheduler.sv``), which a ``CLEAR`` of the
+                          stopped slot keeps (``top_error_flags.sv``)
+D6 ``ALLOCS`` above 8     both levels read ``ALLOCS`` from the package        ``make bench-allocs``: 312 mismatches,
+                          ``cmb_sizes``                                       contexts 8 and 9 give nothing
+D7 short symbols          four-slot write-back queue whose slot 0 is the add  ``short_symbols``: ``write_in_queue`` fails in
+                          stage's sum (``lane_accumulator.sv``,               lane 1 at 592 ns
+                          ``lane_bank_port.sv``)
+========================  ==================================================  ==============================================
+
+The bank schedule check (``python3 -m model.bank_schedule``) now replays the
+partition's schedule beat by beat over 544,957 cases, among them contexts
+cut by lower contexts and symbols that end inside an allocation. With the
+write-back first ready three cycles after its read, as in release 1.0
+(``--ready 3``), it fails 869 of them, the case of finding D7 among them
+(``entries 10 to 13: write-back of word 271 read at cycle 2 lost``); with the
+mend it passes, with at most five cycles from a read to its write-back and
+at most two write-backs waiting on one bank.
+
+Three further scenarios guard mechanisms that the seven cases do not reach
+(run ``errors``: configuration beats of lanes 1 to 3 on both sides of a
+``CLEAR``, and pass events on both sides of their slot start; run
+``sleep``: a ``CLEAR`` in the stopped slot keeps the sleep drop's
+``bundle_lost``, and one parsed during the sleep clears it). Each fails on a
+copy of the RTL with its mechanism removed (120, 78 and 42 mismatches) and
+passes on the RTL.
+
+Checks run on the mended RTL
+----------------------------
+
+=======================================  =========================================================
+check                                    result
+=======================================  =========================================================
+``make bench``, top                      lock, design, bench (12 runs, 16 of 16 items), coverage
+                                         and mutants pass
+``make bench``, partition                lock, design, bench and coverage pass
+``make bench-allocs``                    pass (``ALLOCS = 10``)
+``make model-check``                     model self-test and bank schedule check pass
+gate-level cases on the RTL              ``short_reset``, ``short_sleep``, ``reset``, ``sleep``,
+                                         ``bist`` and ``bist_alone`` pass; ``make
+                                         gatesim-bist-rtl`` passes (``bist_fail`` 1 with the
+                                         planted fault)
+``fifo_reset_overlap`` proof             proved (abc pdr); its self-test fails as it must
+``fifo_write_clock`` proof               cover reached, self-test fails as it must, the proof
+                                         undecided at its limit, as before
+=======================================  =========================================================
+
+The flush round stops the core a few beats later than the old reset
+synchronizers did, so the gate-level reset cases, whose events enter the
+model at the beats the distributor had taken, moved: the front-end reset
+enters at beat 99 of the short case and 199 of the long one (fired at 99
+and 198). Each is the only figure of those tried (95 to 101, and 196 to
+202) for which the RTL's output matched the model's.
+
+Not run on this RTL: the gate-level runs on netlists, the scan shift, the
+exit criteria, and every check that reads a layout (among them
+``crossings``, whose new entries for the flush handshake and the slot start
+counts name registers that the synthesized top holds, but are not yet
+judged). The new write-back path of finding D7 was timed only on the
+partition's synthesized netlist at the slow corner, with ideal clocks and
+no wires: from the add stage's select register through the forwarding
+select, the 16-bit saturating add, the saturation and the write-data
+select to the macro's data pin, it arrives at 696 ps, 166.9 ps inside the
+setup time.
+
+Layout
+------
+
+The partition's layout was started from this RTL with ``make lane-final``,
+its sign-off extraction and ``make lane-eco``, as ``make signoff`` runs
+them. The top's layout from this RTL has not been run, so the top's
+figures in the README remain those of release 1.0.

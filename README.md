@@ -18,6 +18,27 @@ allocation memories in the middle of the south strip and the merge at the
 east edge. The routed partition is pictured in
 [runs/combiner_lane_routed.png](runs/combiner_lane_routed.png).
 
+## RTL after release 1.0
+
+The RTL at this commit is not the RTL of release 1.0. Seven faults were
+shown against release 1.0's RTL by worked cases (findings D1 to D7 in
+`doc/design_review.rst`) and mended at their cause: a lone reset of about
+one cycle now reaches both halves of every ingress FIFO through a flush
+handshake; after a flush every lane resumes at the first slot start that no
+lane had taken; flag events and `CLEAR` act in stream order; a result beat
+keeps its slot's flags however long the egress holds it; a sleep drops every
+bundle in progress with `bundle_lost`; both levels read `ALLOCS` from one
+package; and the partition's write-back queue takes the add stage's sum, so
+that a symbol that ends inside an allocation cannot starve a bank's
+write-back. Each case is in the testbench, fails on release 1.0's RTL and
+passes now (`runs/rtl_mend_1.rst`, on the RTL of commit e0333cc): the top's
+bench (12 runs), coverage and mutants, the partition's bench and coverage,
+`make bench-allocs` and the model checks pass.
+
+The layout of this RTL has not been through sign-off. The partition's
+layout was started from it, the top's was not, and every layout, sign-off
+and gate-level figure below is release 1.0's, of its own RTL.
+
 ## Release 1.0
 
 Release 1.0 is the build of commit 7fdd825: `make signoff` in a clone of
@@ -66,14 +87,14 @@ row names another run; runs are described in [runs/](runs/README.rst).
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at least 3.99 subcarriers per cycle | 4.00 | sign-off `goals`, both levels |
-| bench | every run passes | bench check 15 of 15 items (top), 14 of 14 (partition) | whole sign-off of each level |
+| bench | every run passes | bench check 15 of 15 items (top), 14 of 14 (partition); on the mended RTL 16 of 16 (top, 12 runs) and 15 of 15 (partition) | whole sign-off of each level; `runs/rtl_mend_1.rst` |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 with one more proved equivalent (18 of 20 in control logic); partition 27 of 30 (20 of 20) | whole sign-off of each level |
 | coverage | 90% of lines and branches | top 99.7% lines, 99.3% branches; partition 99.7%, 99.5% | whole sign-off of each level |
 | `clk_core` setup at placement | no worse than -47 ps | partition -28.2 ps; top -57.4 ps, **missed** (ideal clocks; the routed top meets setup) | placement stages |
 | hold at placement | not negative | partition +17.5 ps, top +20.7 ps, ideal clocks | placement stages |
 | cells a partition | limit's planned 57,000, bar 85,500 | 82,907 after synthesis, 70,944 logic cells (the size check's figure) | partition sign-off |
 | cells in the top | limit's planned 33,000, bar 49,500 | 44,760 after synthesis, 41,244 logic cells (the size check's figure) | top sign-off |
-| `ALLOCS` | 8, accepted 6 to 10 | 8 | |
+| `ALLOCS` | 8, accepted 6 to 10 | 8, both levels from the package `cmb_sizes`; the top built at 10 passes its case (`make bench-allocs`, mended RTL) | `runs/rtl_mend_1.rst` |
 | partition utilization | 53% at the start | 56% after placement | partition placement |
 | SLVT share | at most 25% | partition 0.7%, top 1.5% (finishing stages, fill included) | finishing stages |
 | die | about 3 to 1; 32,300 and 235,200 um2 | top 840 x 280 um (235,200 um2, aspect 3.00), partition 32,300 um2 | `make check-physical`, sign-off `goals` |
@@ -103,6 +124,32 @@ check, whose bars follow the port budgets, passes. Runs `top_cts_a` to
 the tree, and `top_grid_1` to `top_grid_3` on the grid.
 
 Known weaknesses:
+
+- A short symbol in a bundle's first pass can leave words of the
+  allocation untouched, and a later pass then reads whatever those words
+  last held, since a data word's first touch is defined as the first pass.
+  No case covers it and the specification does not settle it.
+- A reset of both pins must hold both low together for at least four
+  cycles of each clock (integration notes, Resets). A shorter overlap can
+  reset the flush handshake in one domain only; the design does not
+  tolerate it.
+- After a lone `rst_fe_n` shorter than about eight `clk_fe` cycles,
+  `s_axis_*_tready` stays low until the flush has cleared the front end's
+  side, an estimate from the design, not a measurement. The bench's check
+  that a beat offered after the release is taken within four cycles passed
+  in every run, but a pulse of one to three cycles with a source still
+  offering beats was not run against it.
+- The slot start counts of the realignment are four bits, so flushes that
+  follow each other without a slot start between them could wrap them.
+- A `rst_core_n` short enough that the BIST write side misses it, during
+  BIST, can leave that side's acknowledge stale for the next BIST.
+- The new crossing entries of the flush handshake and the slot start
+  counts, the timing of the distributor's skip terms and of the
+  partition's new write-back path (166.9 ps inside the setup time on the
+  synthesized partition, no wires) have not been judged on a layout.
+- The gate-level reset cases place the front-end reset on the beat for
+  which the RTL's output matched the model's (199 taken for 198 fired, 99
+  for 99), not on a trace.
 
 - The top's setup at placement (-57.4 ps with ideal clocks) misses the
   specification's -47 ps, on the distributor's `slot_next` registers: the
