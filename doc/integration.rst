@@ -175,9 +175,11 @@ event                    what the ports do
 =======================  ===========================================================
 ``rst_fe_n`` alone       ``s_axis_*_tready`` falls at a ``clk_fe`` edge and stays low
                          while the reset is held, and after a reset shorter than
-                         about 8 ``clk_fe`` cycles until the flush has cleared
-                         the front end's side of the FIFOs, one round trip
-                         between the clock domains after the pin fell. The core
+                         6 ``clk_fe`` cycles until the flush has cleared the
+                         front end's side of the FIFOs, one round trip between
+                         the clock domains after the pin fell. It is high again
+                         by the fourth ``clk_fe`` edge after the release or the
+                         tenth after the pin fell, whichever is later. The core
                          keeps its tables, contexts and loop state. A packet
                          still open is dropped and sets ``cfg_malformed``.
 ``rst_core_n`` alone     ``m_axis_tvalid`` falls at a ``clk_core`` edge. The whole

@@ -381,7 +381,11 @@ event                 outcome
 ====================  =========================================================
 ``rst_fe_n`` alone    ``s_axis_*_tready`` falls at a ``clk_fe`` edge and stays
                       low while the reset is held and until its flush round
-                      has cleared the front end's side of every FIFO. The
+                      has cleared the front end's side of every FIFO, which
+                      outlasts a reset shorter than 6 ``clk_fe`` cycles. It is
+                      high again by the fourth ``clk_fe`` edge after the
+                      release or the tenth after the pin fell, whichever is
+                      later. The
                       core keeps its tables, contexts and loop state. A
                       packet still open is dropped and sets
                       ``cfg_malformed``. The lanes realign as in Slots,
