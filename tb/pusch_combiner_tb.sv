@@ -51,6 +51,12 @@ module pusch_combiner_tb;
     localparam int SETTLE_LIMIT = 4000;
     localparam real PHASE_WINDOW_NS = 0.010;
 
+    // Ready after a lone rst_fe_n, in clk_fe edges (integration notes,
+    // Resets). The flush round outlasts a reset shorter than FLUSH_EDGES,
+    // so tready then comes back as after one of FLUSH_EDGES.
+    localparam int FLUSH_EDGES = 6;
+    localparam int RELEASE_EDGES = 4;
+
     // ------------------------------------------------------------------
     // DUT pins
 
@@ -194,10 +200,12 @@ module pusch_combiner_tb;
     bit  fe_ready_reported = 1'b0;
     bit  core_valid_reported = 1'b0;
     bit  core_ack_reported = 1'b0;
-    bit  fe_release_watch = 1'b0;
-    int  fe_release_edges = 0;
-    logic [3:0] fe_release_taken = '0;
-    logic [3:0] fe_release_offered = '0;
+    bit  fe_watch = 1'b0;
+    bit  fe_watch_released = 1'b0;
+    int  fe_watch_edges = 0;
+    int  fe_low_edges = 0;
+    logic [3:0] fe_ready_fell = '0;
+    logic [3:0] fe_ready_back = '0;
     bit  ack_prev = 1'b0;
     bit  req_seen = 1'b0;
     int  req_high_cycles = 0;
@@ -329,16 +337,39 @@ module pusch_combiner_tb;
         if (fe_pin_low == 0 && core_pin_low_fe == 0)
             fe_ready_reported = 1'b0;
 
-        // check that a beat offered after rst_fe_n is taken at once
-        if (fe_release_watch) begin
-            fe_release_edges++;
-            fe_release_taken |= s_tvalid & s_tready;
-            fe_release_offered &= s_tvalid;
-            if (fe_release_edges == 4) begin
-                fe_release_watch = 1'b0;
-                if ((fe_release_offered & ~fe_release_taken) != 4'b0000)
-                    fail($sformatf("lanes %b offered a beat after rst_fe_n and were not ready within 4 cycles",
-                                   fe_release_offered & ~fe_release_taken));
+        // Watch tready from the first edge that samples rst_fe_n low. It
+        // must be high RELEASE_EDGES edges after the release or after edge
+        // FLUSH_EDGES, whichever is later, and must not fall again once
+        // back. A core reset runs a round of its own, so it ends the watch.
+        if (!rst_fe_n && stimulus_on && (!fe_watch || fe_watch_released)) begin
+            fe_watch = 1'b1;
+            fe_watch_released = 1'b0;
+            fe_watch_edges = 0;
+            fe_low_edges = 0;
+            fe_ready_fell = 4'b0000;
+            fe_ready_back = 4'b0000;
+        end
+        if (!rst_core_n)
+            fe_watch = 1'b0;
+        if (fe_watch) begin
+            fe_watch_edges++;
+            if (rst_fe_n)
+                fe_watch_released = 1'b1;
+            else
+                fe_low_edges = fe_watch_edges;
+            if ((fe_ready_back & ~s_tready) != 4'b0000) begin
+                fail($sformatf("s_axis tready of lanes %b fell again %0d clk_fe edges after rst_fe_n fell (held %0d edges)",
+                               fe_ready_back & ~s_tready, fe_watch_edges, fe_low_edges));
+                fe_watch = 1'b0;
+            end
+            fe_ready_back |= fe_ready_fell & s_tready;
+            fe_ready_fell |= ~s_tready;
+            if (fe_watch && fe_watch_released
+                    && fe_watch_edges == (fe_low_edges > FLUSH_EDGES ? fe_low_edges : FLUSH_EDGES) + RELEASE_EDGES) begin
+                fe_watch = 1'b0;
+                if (s_tready != 4'b1111)
+                    fail($sformatf("s_axis tready %b %0d clk_fe edges after rst_fe_n fell (held %0d edges), not ready by then",
+                                   s_tready, fe_watch_edges, fe_low_edges));
             end
         end
 
@@ -732,10 +763,6 @@ module pusch_combiner_tb;
                     repeat (arg) @(posedge clk_fe);
                     @(negedge clk_fe);
                     rst_fe_n = 1'b1;
-                    fe_release_watch = rst_core_n;
-                    fe_release_edges = 0;
-                    fe_release_taken = 4'b0000;
-                    fe_release_offered = 4'b1111;
                     note("rst_fe_n released");
                 end
                 ACT_CORE_RESET: begin
