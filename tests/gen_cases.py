@@ -792,7 +792,7 @@ def skewed_stops(case, ordinal, behind, ahead):
 
 
 def case_reset_fe():
-    """A lone rst_fe_n in mid-traffic, with lanes skewed across a slot start, and pulses of one cycle or less."""
+    """A lone rst_fe_n in mid-traffic, pulses of 1 to 3 cycles while the sources go on, lanes skewed across a slot start, and pulses of one cycle or less."""
     case = Case("reset_fe", 505)
     rng = case.rng
     at = {}
@@ -802,11 +802,18 @@ def case_reset_fe():
     chains(case, at, [0, 1, 2, 3], 12, 16, [4, 5], [20, 22, 24, 26], 600,
            put_slot=lambda start: 7, stagger=0)
 
+    # Pulses of 1, 2 and 3 cycles in slots 17 to 19 while the sources go
+    # on, so the flush round and not the release ends each one. Entry 34
+    # spans slots 16 to 19, and its DMRS comes before each pulse.
+    short = [(17, 1), (18, 2), (19, 3)]
+    at.setdefault(14, {}).setdefault((7, 0), []).append(
+        bundle(34, 0, 1, 4, 16, [2], 900, random_state(rng)))
+
     # Skewed lanes: one lane short of slot S's start, the others 1 to 6
     # beats past it, then rst_fe_n for 3 to 20 cycles. Every lane resumes at
     # S + 1, where a SLOTNUM sets the numbers of the bundle after it.
     skews = [(3, 3, (1, 1, 1, 0)), (20, 3, (6, 6, 6, 0)), (8, 3, (2, 5, 3, 0)), (13, 1, (6, 0, 1, 4))]
-    first = 19
+    first = 20
     skewed = []
     for index, (width, behind, ahead) in enumerate(skews):
         ordinal = first + 8 * index
@@ -815,7 +822,7 @@ def case_reset_fe():
             pkt_slotnum(ordinal + 2),
             bundle(30 + index, index, 1, 4, ordinal + 3, [[2], [2, 11], [3, 7, 11]][index % 3],
                    60 * index, random_state(rng))]
-    long_slots = {5, 11}
+    long_slots = {5, 11, 17, 18, 19}
     for ordinal in range(first + 8 * len(skews)):
         nsc = 24 if ordinal in long_slots else 12
         case.slot(nsc, at=at.get(ordinal))
@@ -843,6 +850,14 @@ def case_reset_fe():
         index = case.position(ordinal, 7)
         case.model_event("fe_reset", index)
         case.act(ACT_FE_RESET, AT_DATA, index, hold)
+
+    # Start each short pulse at PRB 1, which no bundle uses, because the
+    # beats taken on the two edges before tready falls may still reach the
+    # lanes.
+    for ordinal, hold in short:
+        index = case.position(ordinal, 7, 3)
+        case.model_event("fe_reset", index)
+        case.act(ACT_FE_RESET, AT_DATA, index, hold)
     for ordinal, width, behind, ahead in skewed:
         case.flush("fe_reset", skewed_stops(case, ordinal, behind, ahead), (ACT_FE_RESET, AFTER, 0, width))
     lines = [case.line(lane, base + 1, 0) for lane in range(4)]
@@ -854,7 +869,7 @@ def case_reset_fe():
                    (ACT_PULSE, AFTER, 0, pulse(PULSE_FE, False, offset, phase)))
 
     case.checks.append(expect_clean)
-    case.checks.append(expect_outputs(0, 2, 4, 6, 10, 12, 14, 16, 20, 22, 24, 26, 30, 31, 32, 33, 40, 41))
+    case.checks.append(expect_outputs(0, 2, 4, 6, 10, 12, 14, 16, 20, 22, 24, 26, 30, 31, 32, 33, 34, 40, 41))
     return case
 
 
