@@ -193,8 +193,9 @@ event                    what the ports do
 
 No port accepts a transfer while the logic behind it is in reset or being
 flushed. The last transfer completes on the edge before the reset takes
-effect. Beats taken before the flush are lost, and every beat taken after
-``s_axis_*_tready`` rises again is kept. Your source may go on with its
+effect. Beats still in the FIFOs when the flush clears them are lost, while
+a beat that the core had already read is processed, and every beat taken
+after ``s_axis_*_tready`` rises again is kept. Your source may go on with its
 streams across a flush. Every lane then resumes at the first slot start that
 no lane had delivered before the flush, and discards its data beats up to
 there (configuration beats are kept). The same holds after BIST.

@@ -403,8 +403,9 @@ event                 outcome
 No port accepts a transfer while the logic behind it is in reset or
 stopped. The ready and valid outputs are gated with the same reset or stop
 that the logic behind them uses, so the last transfer completes on the edge
-before it takes effect. Beats taken before a round clears the FIFOs are lost,
-and every beat taken after ``s_axis_*_tready`` rises again is kept. A bundle
+before it takes effect. Beats still in the FIFOs when a round clears them are
+lost, a beat that the core had already read is processed, and every beat
+taken after ``s_axis_*_tready`` rises again is kept. A bundle
 that spans a flush therefore gives results that depend on the beats lost.
 
 Every control flip-flop (valid bits, pointers, counters, states and flags)

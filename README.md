@@ -133,12 +133,13 @@ Known weaknesses:
   cycles of each clock (integration notes, Resets). A shorter overlap can
   reset the flush handshake in one domain only; the design does not
   tolerate it.
-- After a lone `rst_fe_n` shorter than about eight `clk_fe` cycles,
-  `s_axis_*_tready` stays low until the flush has cleared the front end's
-  side, an estimate from the design, not a measurement. The bench's check
-  that a beat offered after the release is taken within four cycles passed
-  in every run, but a pulse of one to three cycles with a source still
-  offering beats was not run against it.
+- The ready bound after a lone `rst_fe_n` (`s_axis_*_tready` high by the
+  fourth `clk_fe` edge after the release, or the tenth after the pin fell,
+  whichever is later) was measured on the RTL at 941 and 1017 ps over 2,280
+  pulses of 1 to 40 cycles and equals the worst case found, with no margin;
+  the bench checks it at those periods only. A beat that the core has
+  already read when the flush comes is processed, and the model does not
+  follow that, so the bench's short pulses start where it does not matter.
 - The slot start counts of the realignment are four bits, so flushes that
   follow each other without a slot start between them could wrap them.
 - A `rst_core_n` short enough that the BIST write side misses it, during
