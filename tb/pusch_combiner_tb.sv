@@ -51,6 +51,10 @@ module pusch_combiner_tb;
     localparam int SETTLE_LIMIT = 4000;
     localparam real PHASE_WINDOW_NS = 0.010;
 
+    // A rst_core_n held this many clk_core cycles has its flush round clear
+    // the front end while it is held, so tready must return with the pin.
+    localparam int CLEARED_HOLD = 8;
+
     // ------------------------------------------------------------------
     // DUT pins
 
@@ -195,6 +199,7 @@ module pusch_combiner_tb;
     bit  core_valid_reported = 1'b0;
     bit  core_ack_reported = 1'b0;
     bit  fe_release_watch = 1'b0;
+    string release_pin = "rst_fe_n";
     int  fe_release_edges = 0;
     logic [3:0] fe_release_taken = '0;
     logic [3:0] fe_release_offered = '0;
@@ -329,7 +334,7 @@ module pusch_combiner_tb;
         if (fe_pin_low == 0 && core_pin_low_fe == 0)
             fe_ready_reported = 1'b0;
 
-        // check that a beat offered after rst_fe_n is taken at once
+        // check that a beat offered after a reset is taken at once
         if (fe_release_watch) begin
             fe_release_edges++;
             fe_release_taken |= s_tvalid & s_tready;
@@ -337,8 +342,8 @@ module pusch_combiner_tb;
             if (fe_release_edges == 4) begin
                 fe_release_watch = 1'b0;
                 if ((fe_release_offered & ~fe_release_taken) != 4'b0000)
-                    fail($sformatf("lanes %b offered a beat after rst_fe_n and were not ready within 4 cycles",
-                                   fe_release_offered & ~fe_release_taken));
+                    fail($sformatf("lanes %b offered a beat after %s and were not ready within 4 cycles",
+                                   fe_release_offered & ~fe_release_taken, release_pin));
             end
         end
 
@@ -733,6 +738,7 @@ module pusch_combiner_tb;
                     @(negedge clk_fe);
                     rst_fe_n = 1'b1;
                     fe_release_watch = rst_core_n;
+                    release_pin = "rst_fe_n";
                     fe_release_edges = 0;
                     fe_release_taken = 4'b0000;
                     fe_release_offered = 4'b1111;
@@ -745,6 +751,13 @@ module pusch_combiner_tb;
                     repeat (arg) @(posedge clk_core);
                     @(negedge clk_core);
                     rst_core_n = 1'b1;
+                    if (arg >= CLEARED_HOLD && rst_fe_n) begin
+                        fe_release_watch = 1'b1;
+                        release_pin = "rst_core_n";
+                        fe_release_edges = 0;
+                        fe_release_taken = 4'b0000;
+                        fe_release_offered = 4'b1111;
+                    end
                     note("rst_core_n released");
                 end
                 ACT_BOTH_RESET: begin
