@@ -368,13 +368,15 @@ class Case:
         for line, mask in sorted(masks.items()):
             self.script.append((ACT_STOP, AFTER, 0, (mask << 20) | line))
 
-    def flush(self, kind, lines, *actions):
+    def flush(self, kind, lines, *actions, settle=SETTLE_CYCLES):
         """Pause every lane at its own beat and run the actions.
 
-        The lanes go on at the next action, or at the next flush's stops.
+        The actions start settle clk_core cycles after the last beat ahead of
+        the stops was taken. The lanes go on at the next action, or at the
+        next flush's stops.
         """
         self.stop(lines)
-        self.act(ACT_SETTLE, AFTER, 0, SETTLE_CYCLES)
+        self.act(ACT_SETTLE, AFTER, 0, settle)
         for action in actions:
             self.act(*action)
         self.stopped = True
@@ -859,7 +861,7 @@ def case_reset_fe():
 
 
 def case_reset_core():
-    """A lone rst_core_n of one clk_core edge, in mid-traffic and while the partitions sleep."""
+    """A lone rst_core_n of one clk_core edge, also behind a train of packets, in mid-traffic and while the partitions sleep."""
     case = Case("reset_core", 606)
     rng = case.rng
 
@@ -877,9 +879,17 @@ def case_reset_core():
         count = (100 - len(late) - len(case.lanes[0])) % 128
         case.packet([beat for _ in range(count) for beat in pkt_gains(2, 7, 12, 2)])
 
+    # A train of ALLOC packets follows on lane 0 alone. The scheduler takes
+    # them slower than they arrive, so they back up in the FIFO and drain
+    # about 30 cycles after the last beat is sent. The next pulse comes 12
+    # cycles after that beat and meets packets still held. They are
+    # flushed, so no part of a packet reaches the parser after the pulse
+    # and cfg_malformed stays clear.
+    train = [beat for _ in range(16) for beat in pkt_alloc(61, 0, 1, 4, 1, mask_of([2]), 0)]
+
     base = len(case.slot_index)
     at = {}
-    at[0] = {(0, 0): [pad, late, case.cut("pulse")]}
+    at[0] = {(0, 0): [pad, late, case.cut("pulse"), train, case.cut("train")]}
     chains(case, at, [0, 1, 2], 1, 4, [4], [0, 2, 4], 0, stagger=0)
 
     # tables after the second reset: slot numbers restart at ordinal 6
@@ -906,6 +916,11 @@ def case_reset_core():
                (ACT_PULSE, AFTER, 0, pulse(PULSE_CORE, False, 30)),
                (ACT_WAIT_ACK, AFTER, 0, 2000),
                (ACT_WAKE, AFTER, 0, 1000))
+    case.flush("core_reset", case.cuts["train"],
+               (ACT_PULSE_WIDTH, AFTER, 0, 941),
+               (ACT_PULSE, AFTER, 0, pulse(PULSE_CORE, False, 30)),
+               (ACT_WAIT_ACK, AFTER, 0, 2000),
+               (ACT_WAKE, AFTER, 0, 1000), settle=12)
 
     first = case.position(base + 5, 7)
     case.model_event("core_reset", first)
