@@ -57,6 +57,10 @@ module pusch_combiner_tb;
     localparam int FLUSH_EDGES = 6;
     localparam int RELEASE_EDGES = 4;
 
+    // A rst_core_n held this many clk_core cycles has its flush round clear
+    // the front end while it is held, so tready must return with the pin.
+    localparam int CLEARED_HOLD = 8;
+
     // ------------------------------------------------------------------
     // DUT pins
 
@@ -206,6 +210,11 @@ module pusch_combiner_tb;
     int  fe_low_edges = 0;
     logic [3:0] fe_ready_fell = '0;
     logic [3:0] fe_ready_back = '0;
+    bit  fe_release_watch = 1'b0;
+    string release_pin = "rst_fe_n";
+    int  fe_release_edges = 0;
+    logic [3:0] fe_release_taken = '0;
+    logic [3:0] fe_release_offered = '0;
     bit  ack_prev = 1'b0;
     bit  req_seen = 1'b0;
     int  req_high_cycles = 0;
@@ -370,6 +379,19 @@ module pusch_combiner_tb;
                 if (s_tready != 4'b1111)
                     fail($sformatf("s_axis tready %b %0d clk_fe edges after rst_fe_n fell (held %0d edges), not ready by then",
                                    s_tready, fe_watch_edges, fe_low_edges));
+            end
+        end
+
+        // check that a beat offered after a reset is taken at once
+        if (fe_release_watch) begin
+            fe_release_edges++;
+            fe_release_taken |= s_tvalid & s_tready;
+            fe_release_offered &= s_tvalid;
+            if (fe_release_edges == 4) begin
+                fe_release_watch = 1'b0;
+                if ((fe_release_offered & ~fe_release_taken) != 4'b0000)
+                    fail($sformatf("lanes %b offered a beat after %s and were not ready within 4 cycles",
+                                   fe_release_offered & ~fe_release_taken, release_pin));
             end
         end
 
@@ -772,6 +794,13 @@ module pusch_combiner_tb;
                     repeat (arg) @(posedge clk_core);
                     @(negedge clk_core);
                     rst_core_n = 1'b1;
+                    if (arg >= CLEARED_HOLD && rst_fe_n) begin
+                        fe_release_watch = 1'b1;
+                        release_pin = "rst_core_n";
+                        fe_release_edges = 0;
+                        fe_release_taken = 4'b0000;
+                        fe_release_offered = 4'b1111;
+                    end
                     note("rst_core_n released");
                 end
                 ACT_BOTH_RESET: begin
