@@ -7,7 +7,7 @@ cause, the specification and interface documents state the new rules, and
 each case went into the testbench, where it fails on the RTL of release 1.0
 and passes on the mended RTL. The RTL of every figure below is that of
 commit e0333cc (unchanged since, up to the commit that carries this
-record). The layout and sign-off figures of the README are those of
+record); the testbench figures are of the testbench at that commit. The layout and sign-off figures of the README are those of
 release 1.0 and are not of this RTL: the partition's layout was started
 again from it, and the top's was not (see the last section).
 
@@ -55,6 +55,24 @@ Three further scenarios guard mechanisms that the seven cases do not reach
 ``bundle_lost``, and one parsed during the sleep clears it). Each fails on a
 copy of the RTL with its mechanism removed (120, 78 and 42 mismatches) and
 passes on the RTL.
+
+The ready bound after a lone ``rst_fe_n`` was measured on the RTL over 2,280
+timed pulses of 1 to 40 ``clk_fe`` cycles at 19 phases of ``clk_core``, with
+the sources offering beats throughout: the first beat is taken 9 to 10
+edges after the pin fell for pulses of up to 5 cycles, and 4 edges after
+the release for longer ones. The documents' first estimate (about 8
+cycles) was replaced by that figure, and the testbench's check follows it;
+the check fails on a copy of the RTL that holds the write side stopped two
+cycles longer (14 errors) and passes on the RTL.
+
+The first mutant check on the mended RTL left two mutants of the flush
+handshake besides the three known survivors: the core reset term of
+``read_stop`` stuck at 0, and ``clear_edge`` held for the whole request.
+Neither is equivalent. A one-edge ``rst_core_n`` behind a train of 16
+``ALLOC`` packets on lane 0 (run ``reset_core``) catches the first (117
+mismatches with it applied), and a check that ``s_axis_*_tready`` returns
+within 4 ``clk_fe`` cycles of a core reset held 8 cycles or more catches the
+second; the mutant check then leaves only the three known survivors.
 
 Checks run on the mended RTL
 ----------------------------
