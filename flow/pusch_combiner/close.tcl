@@ -140,63 +140,8 @@ if {[regexp -all {violation type} $text] != $markers} {
 puts "close: $markers router markers, [dict size $marker_nets] nets, [dict size $crowded] cells under them"
 
 # clock pin slew
-# A leaf net whose registers were spread along a link's path ran up to
-# 154 um on the lower metals (255 ps of slew at TT in top_signoff_8). Each
-# such net's sinks are split into groups of at most 20 um, each behind a
-# leaf buffer of the tree's own kind at its centre, so every sink of the net
-# keeps the same added delay.
-set slew_limit 60.0
-set counts {50 0 60 0 70 0 80 0 100 0 150 0 200 0}
-set slow_nets {}
-foreach pin [get_pins -hierarchical */CLK] {
-    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
-    set slew [get_property $pin slew_max]
-    foreach threshold [dict keys $counts] {
-        if {$slew > $threshold} { dict incr counts $threshold }
-    }
-    if {$slew > $slew_limit} {
-        set net [$pin net]
-        dict set slow_nets [get_full_name $net] $net
-    }
-}
-dict for {threshold count} $counts { puts "close: $count register clock pins over $threshold ps at SS" }
-
-set leaf_master BUFx12_ASAP7_75t_[string range [lindex $tree_vt_list 0] 0 end-2]
-set leaf_buffers 0
-dict for {name net} $slow_nets {
-    set sinks {}
-    foreach pin [get_pins -of_objects $net] {
-        if {[get_property $pin direction] ne "input"} continue
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        lappend sinks [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $pin]
-    }
-    set groups 0
-    while {[llength $sinks]} {
-        lassign [lindex [lsort -real -index 0 $sinks] 0] seed_x seed_y
-        set group {}
-        set rest {}
-        foreach sink $sinks {
-            lassign $sink x y
-            if {abs($x - $seed_x) + abs($y - $seed_y) <= 20.0} { lappend group $sink } else { lappend rest $sink }
-        }
-        set sinks $rest
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach sink $group {
-            set sum_x [expr {$sum_x + [lindex $sink 0]}]
-            set sum_y [expr {$sum_y + [lindex $sink 1]}]
-        }
-        set location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-        insert_buffer -buffer_cell $leaf_master -load_pins [lmap sink $group {lindex $sink 2}] \
-            -location $location -buffer_name close_leaf_$leaf_buffers -net_name close_leaf_net_$leaf_buffers
-        [[sta::sta_to_db_pin [lindex $group 0 2]] getNet] setSigType CLOCK
-        incr leaf_buffers
-        incr groups
-    }
-    puts "close: $name split into $groups groups"
-}
-puts "close: $leaf_buffers leaf buffers on [dict size $slow_nets] clock nets"
+source $flow_root/scripts/leaf_split.tcl
+split_slow_leaves close
 report_corner_slack "close: after the leaf buffers"
 
 # scan input hold

@@ -79,6 +79,13 @@ if {[info exists eco_buffered_ports]} {
     puts "eco: $count port buffers"
 }
 
+# clock pin slew
+# The tree is not rebuilt after routing, so leaf nets over the slew limit
+# are split here, ahead of the repair that times their new delay.
+source [file dirname [info script]]/leaf_split.tcl
+split_slow_leaves eco
+report_corner_slack "eco: after the leaf buffers"
+
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 
 # repair
