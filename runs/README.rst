@@ -87,6 +87,7 @@ release_1_0 lane signoff  7fdd825       sign-off       +10.7                    
 release_1_0 top signoff   7fdd825       sign-off       +7.2                         0                                +5.9      0         0        not read  not read
 release_1_0 lane release  e922bc8       release bars   +10.7                        0.0                              +8.1      0         0        not read  not read
 release_1_0 top release   e922bc8       release bars   +7.2                         0                                +5.9      0         0        not read  not read
+lane_mend_1               0b3150a       sign-off       +9.6                         0.0                              +7.8      0         0        93,967    not read
 ========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
 
 Records:
@@ -210,3 +211,7 @@ for the flow's stages).
   build folder, with the time of each stage, both levels' whole sign-off
   and release-bar runs, the own checks, gate-level runs, exit criteria and
   views on its final databases.
+* ``rtl_mend_1.rst``: the seven RTL mends after release 1.0 with the
+  tests that show them and the checks run on the mended RTL, and the
+  partition laid out again from it (``lane_mend_1``, whose sign-off failed
+  on clock pin slew and on the record).

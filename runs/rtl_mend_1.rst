@@ -115,7 +115,44 @@ setup time.
 Layout
 ------
 
-The partition's layout was started from this RTL with ``make lane-final``,
-its sign-off extraction and ``make lane-eco``, as ``make signoff`` runs
-them. The top's layout from this RTL has not been run, so the top's
-figures in the README remain those of release 1.0.
+``lane_mend_1``: the partition laid out again from the mended RTL (its
+RTL is the same from commit 0b3150a on) with ``make lane-final``, its
+sign-off extraction and ``make lane-eco``, as ``make signoff`` runs them,
+at four threads. The stages took 4 min (synthesis), 2.5 (floorplan to
+scan), 20 (global placement), 5 (clock tree), 57 (detailed route, 0 DRC
+violations), 6 (finishing), 6 (extraction) and 45 (ECO round, with one
+DRT-1231 retry, and its finishing stage and views).
+
+==============================  ================  ================
+figure                          ``lane_mend_1``   release 1.0
+==============================  ================  ================
+slow setup, finishing stage     -52.4 ps          -34.2 ps
+after the ECO round (flow)      +9.6 ps           +10.7 ps
+fast hold after the round       +7.8 ps           +8.1 ps
+clock insertion (SS, flow)      257.2 ps mean     261.4 ps mean
+sign-off setup, hold            +9.6, +7.8 ps     +10.7, +8.1 ps
+synthesized cells               83,109            82,907
+wire length                     618,034 um        589,870 um
+==============================  ================  ================
+
+The partition's whole sign-off of this layout (six jobs, 25 minutes) gave
+SIGNOFF FAIL with 27 checks passing, among them slack, DRC, LVS, the grid
+and ``ir`` (0.30%), gate-level runs (24 items) and mutants. Two failed:
+
+- ``clocks``: 15 of 10,428 register clock pins over the 60 ps slew limit
+  at TT, up to 70.5 ps (``u_correlator/middle_q[743]``), on two leaf nets
+  of the pipeline clock whose registers are spread out.
+- ``record``: the wire length lies 4.8% above the recorded 589,870 um,
+  outside the 2% band, since the layout is a new one.
+
+The ECO rounds of both levels now split clock leaf nets whose register
+pins exceed 60 ps at SS (``flow/scripts/leaf_split.tcl``, the closing
+round's rule, moved there). On this layout the rule finds 25 pins on three
+nets and puts 15 leaf buffers on them, after which the flow reads slow
+setup +5.7 ps and fast hold +7.4 ps before repair. The partition's
+finishing stage, extraction and ECO round are being run again with it, and
+its figures will be recorded with ``--record`` once the new layout passes.
+The top's layout from this RTL has not been run: its first stages were
+started on ``lane_mend_1`` and stopped when the partition had to be
+finished again, so the top's figures in the README remain those of
+release 1.0.
