@@ -88,6 +88,7 @@ release_1_0 top signoff   7fdd825       sign-off       +7.2                     
 release_1_0 lane release  e922bc8       release bars   +10.7                        0.0                              +8.1      0         0        not read  not read
 release_1_0 top release   e922bc8       release bars   +7.2                         0                                +5.9      0         0        not read  not read
 lane_mend_1               0b3150a       sign-off       +9.6                         0.0                              +7.8      0         0        93,967    not read
+lane_mend_2               267a447       sign-off       +3.3                         0.0                              +4.3      0         0        93,982    not read
 ========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
 
 Records:
@@ -214,4 +215,5 @@ for the flow's stages).
 * ``rtl_mend_1.rst``: the seven RTL mends after release 1.0 with the
   tests that show them and the checks run on the mended RTL, and the
   partition laid out again from it (``lane_mend_1``, whose sign-off failed
-  on clock pin slew and on the record).
+  on clock pin slew and on the record, and ``lane_mend_2`` with the leaf
+  split in its ECO round, SIGNOFF PASS).

@@ -148,11 +148,29 @@ and ``ir`` (0.30%), gate-level runs (24 items) and mutants. Two failed:
 The ECO rounds of both levels now split clock leaf nets whose register
 pins exceed 60 ps at SS (``flow/scripts/leaf_split.tcl``, the closing
 round's rule, moved there). On this layout the rule finds 25 pins on three
-nets and puts 15 leaf buffers on them, after which the flow reads slow
-setup +5.7 ps and fast hold +7.4 ps before repair. The partition's
-finishing stage, extraction and ECO round are being run again with it, and
-its figures will be recorded with ``--record`` once the new layout passes.
-The top's layout from this RTL has not been run: its first stages were
-started on ``lane_mend_1`` and stopped when the partition had to be
-finished again, so the top's figures in the README remain those of
-release 1.0.
+nets and puts 15 leaf buffers on them.
+
+``lane_mend_2``: the partition's finishing stage, sign-off extraction and
+ECO round run again from ``lane_mend_1``'s routed layout with the split
+(commit 267a447). The round split the same three nets into 15 groups,
+rerouted 326 nets (one DRT-1231 retry), and its finishing stage reads slow
+setup +3.3 ps and fast hold +4.3 ps. The partition's whole sign-off with
+``--record`` (six jobs, 26 minutes) gives SIGNOFF PASS, 28 checks,
+``clocks`` among them; ``record`` wrote the new figures to
+``runs/signoff.csv`` in place of those of ``lane_signoff_6``:
+
+======================  =================  ==================
+figure                  ``lane_mend_2``    ``lane_signoff_6``
+======================  =================  ==================
+setup slack (SS)        +3.3 ps            +13.3 ps
+hold slack (FF)         +4.3 ps            +7.9 ps
+power                   50.37 mW           49.73 mW
+static drop             0.30%              0.30%
+synthesized cells       83,109             82,907
+wire length             618,168 um         589,869 um
+======================  =================  ==================
+
+The top's layout from this RTL has not been run: ``make signoff`` was
+started on ``lane_mend_2`` and had reached the top's clock tree when the
+work stopped, so the top's figures in the README remain those of release
+1.0.

@@ -2,18 +2,18 @@ name,figure,value
 combiner_lane,bench_power_from_ns,4542.78
 combiner_lane,bench_power_to_ns,5226.21
 combiner_lane,bench_subcarriers_per_cycle,4
-combiner_lane,cell_area_um2,13218.3
+combiner_lane,cell_area_um2,13221.1
 combiner_lane,core_area_um2,31490.4
 combiner_lane,die_area_um2,32300
 combiner_lane,excepted_endpoints,0
 combiner_lane,exceptions,4
-combiner_lane,hold_slack_ns,0.007895
+combiner_lane,hold_slack_ns,0.00428
 combiner_lane,period_ns,0.941
-combiner_lane,power_mw,49.7253
-combiner_lane,setup_slack_ns,0.013279
-combiner_lane,synth_cells,82907
-combiner_lane,timed_endpoints,42880
-combiner_lane,wire_length_um,589869
+combiner_lane,power_mw,50.3746
+combiner_lane,setup_slack_ns,0.003275
+combiner_lane,synth_cells,83109
+combiner_lane,timed_endpoints,42884
+combiner_lane,wire_length_um,618168
 pusch_combiner,bench_power_from_ns,4542.78
 pusch_combiner,bench_power_to_ns,5226.21
 pusch_combiner,bench_subcarriers_per_cycle,4

@@ -35,9 +35,13 @@ passes now (`runs/rtl_mend_1.rst`, on the RTL of commit e0333cc): the top's
 bench (12 runs), coverage and mutants, the partition's bench and coverage,
 `make bench-allocs` and the model checks pass.
 
-The layout of this RTL has not been through sign-off. The partition's
-layout was started from it, the top's was not, and every layout, sign-off
-and gate-level figure below is release 1.0's, of its own RTL.
+The partition laid out from this RTL is signed off: its whole sign-off
+gives SIGNOFF PASS with 28 checks (setup +3.3 ps at SS, hold +4.3 ps at FF,
+`runs/signoff.csv` recorded from it; run `lane_mend_2` in
+`runs/rtl_mend_1.rst`), after its ECO round split three clock leaf nets
+that had left 15 register clock pins over the slew limit. The top has not
+been laid out from this RTL, so every other layout, sign-off and
+gate-level figure below is release 1.0's, of its own RTL.
 
 ## Release 1.0
 
