@@ -156,7 +156,7 @@ ECO round run again from ``lane_mend_1``'s routed layout with the split
 rerouted 326 nets (one DRT-1231 retry), and its finishing stage reads slow
 setup +3.3 ps and fast hold +4.3 ps. The partition's whole sign-off with
 ``--record`` (six jobs, 26 minutes) gives SIGNOFF PASS, 28 checks,
-``clocks`` among them; ``record`` wrote the new figures to
+``clocks`` among them (static drop 0.30%); ``record`` wrote the new figures to
 ``runs/signoff.csv`` in place of those of ``lane_signoff_6``:
 
 ======================  =================  ==================
@@ -165,7 +165,6 @@ figure                  ``lane_mend_2``    ``lane_signoff_6``
 setup slack (SS)        +3.3 ps            +13.3 ps
 hold slack (FF)         +4.3 ps            +7.9 ps
 power                   50.37 mW           49.73 mW
-static drop             0.30%              0.30%
 synthesized cells       83,109             82,907
 wire length             618,168 um         589,869 um
 ======================  =================  ==================
