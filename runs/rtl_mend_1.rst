@@ -169,7 +169,10 @@ synthesized cells       83,109             82,907
 wire length             618,168 um         589,869 um
 ======================  =================  ==================
 
-The top's layout from this RTL has not been run: ``make signoff`` was
-started on ``lane_mend_2`` and had reached the top's clock tree when the
-work stopped, so the top's figures in the README remain those of release
-1.0.
+The top's layout from this RTL has not been run to the end: ``make
+signoff`` was started on ``lane_mend_2`` and had reached the top's clock
+tree when the work stopped, so the top's figures in the README remain
+those of release 1.0. Its placement read -35.7 ps of setup after detailed
+placement (-180.6 ps after global placement, 49,305 cells), and the first
+start, on ``lane_mend_1``'s views, read -54.4 ps; the specification's
+bound at placement is -47 ps.
