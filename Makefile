@@ -88,6 +88,11 @@ signoff-lane:
 	fi; \
 	exit $$status
 
+# A layout that changed the figures of runs/signoff.csv is signed off with
+# TOP_SIGNOFF_ARGS=--record (make signoff-top), which writes its figures
+# there in place of comparing them; the file is then committed.
+TOP_SIGNOFF_ARGS ?=
+
 # The parts of make signoff that read the closed top but not its sign-off
 # run: they go beside that run, which takes the most time and memory. They
 # start with the highest score for the kernel's out-of-memory killer, so
@@ -100,7 +105,7 @@ signoff-top:
 	( sh -c 'echo 1000 > /proc/self/oom_score_adj; exec $(SIDE_MAKE)' \
 	    > $(SIDE_OUT)/side.log 2>&1; echo $$? > $(SIDE_OUT)/status ) & side=$$!; \
 	status=0; $(TOP_STEP) build/signoff/pusch_combiner $(TOP_KEY) $(TOP_OUT)/eco.rounds $(TOP_OUT)/close.rounds \
-	    -- run $(TOP) -j $(JOBS) || status=$$?; \
+	    -- run $(TOP) -j $(JOBS) $(TOP_SIGNOFF_ARGS) || status=$$?; \
 	wait $$side; side_status=$$(cat $(SIDE_OUT)/status 2>/dev/null || echo missing); \
 	if [ "$$side_status" != 0 ] && grep -q "Error 137\|Killed" $(SIDE_OUT)/side.log; then \
 	    echo "signoff: a job beside the sign-off was killed for memory, run again after it"; \
