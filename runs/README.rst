@@ -89,6 +89,12 @@ release_1_0 lane release  e922bc8       release bars   +10.7                    
 release_1_0 top release   e922bc8       release bars   +7.2                         0                                +5.9      0         0        not read  not read
 lane_mend_1               0b3150a       sign-off       +9.6                         0.0                              +7.8      0         0        93,967    not read
 lane_mend_2               267a447       sign-off       +3.3                         0.0                              +4.3      0         0        93,982    not read
+lane_mend_2 again         472b67e       sign-off       +3.3                         0.0                              +4.3      0         0        93,982    not read
+top_mend_1 place          472b67e       placement      -35.7                        -0.24                            +19.5     not run   none     49,305    not read
+top_mend_1 route          472b67e       GDS            -12.1                        -0.012                           -20.1     0         0        not read  not read
+top_mend_1 ECO            8480894       ECO, slack     +7.9                         0.0                              +2.7      0         964      not read  not read
+top_mend_1 close          8480894       closing, GDS   +8.9                         0.0                              +3.8      0         0        not read  not read
+top_mend_1 signoff        8480894       not ended      met (slack)                  0                                met       0         routing  not read  not read
 ========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
 
 Records:
@@ -217,3 +223,8 @@ for the flow's stages).
   partition laid out again from it (``lane_mend_1``, whose sign-off failed
   on clock pin slew and on the record, and ``lane_mend_2`` with the leaf
   split in its ECO round, SIGNOFF PASS).
+* ``top_mend_1.rst``: the top laid out from the mended RTL on
+  ``lane_mend_2`` by ``make signoff``, with its ECO round's stuck router,
+  the closing round that cleared it, the top's whole sign-off with
+  ``--record``, the own checks, gate-level runs, exit criteria and views;
+  ``lane_mend_2 again`` is the partition's whole sign-off beside it.

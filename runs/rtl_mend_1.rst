@@ -7,9 +7,8 @@ cause, the specification and interface documents state the new rules, and
 each case went into the testbench, where it fails on the RTL of release 1.0
 and passes on the mended RTL. The RTL of every figure below is that of
 commit e0333cc (unchanged since, up to the commit that carries this
-record); the testbench figures are of the testbench at that commit. The layout and sign-off figures of the README are those of
-release 1.0 and are not of this RTL: the partition's layout was started
-again from it, and the top's was not (see the last section).
+record); the testbench figures are of the testbench at that commit. Both levels were laid out again from this RTL: the partition here, the
+top in ``runs/top_mend_1.rst``.
 
 Mends and the tests that show them
 ----------------------------------
@@ -169,10 +168,6 @@ synthesized cells       83,109             82,907
 wire length             618,168 um         589,869 um
 ======================  =================  ==================
 
-The top's layout from this RTL has not been run to the end: ``make
-signoff`` was started on ``lane_mend_2`` and had reached the top's clock
-tree when the work stopped, so the top's figures in the README remain
-those of release 1.0. Its placement read -35.7 ps of setup after detailed
-placement (-180.6 ps after global placement, 49,305 cells), and the first
-start, on ``lane_mend_1``'s views, read -54.4 ps; the specification's
-bound at placement is -47 ps.
+The top's layout from this RTL (``top_mend_1``), built by ``make signoff``
+on ``lane_mend_2`` with the partition's whole sign-off run again beside it
+(SIGNOFF PASS, 29 checks), is recorded in ``runs/top_mend_1.rst``.

@@ -9,16 +9,18 @@ combined symbols to the equalizer on one 256-bit stream. It is built in ASAP7
 at 1.0625 GHz as four copies of a hardened partition (`combiner_lane`) under a
 top (`pusch_combiner`), with 22 SRAM macros.
 
-![pusch_combiner of release 1.0, cell density](runs/pusch_combiner_release.png)
+![pusch_combiner laid out from the mended RTL, cell density](runs/pusch_combiner_mend.png)
 
-The picture is the top of release 1.0 after its closing round: the four
-partitions stand in a row along the north edge, the FIFO register files
-at the west edge (three under the first bump column), the loop state and
-allocation memories in the middle of the south strip and the merge at the
-east edge. The routed partition is pictured in
+The picture is the top laid out from this commit's RTL (`top_mend_1`),
+after its closing round: the four partitions stand in a row along the
+north edge, the FIFO register files at the west edge (three under the
+first bump column), the loop state and allocation memories in the middle
+of the south strip and the merge at the east edge. Release 1.0's top is
+pictured in [runs/pusch_combiner_release.png](runs/pusch_combiner_release.png),
+the routed partition in
 [runs/combiner_lane_routed.png](runs/combiner_lane_routed.png).
 
-## RTL after release 1.0
+## Where the design stands
 
 The RTL at this commit is not the RTL of release 1.0. Seven faults were
 shown against release 1.0's RTL by worked cases (findings D1 to D7 in
@@ -35,95 +37,105 @@ passes now (`runs/rtl_mend_1.rst`, on the RTL of commit e0333cc): the top's
 bench (12 runs), coverage and mutants, the partition's bench and coverage,
 `make bench-allocs` and the model checks pass.
 
-The partition laid out from this RTL is signed off: its whole sign-off
-gives SIGNOFF PASS with 28 checks (setup +3.3 ps at SS, hold +4.3 ps at FF,
-`runs/signoff.csv` recorded from it; run `lane_mend_2` in
-`runs/rtl_mend_1.rst`), after its ECO round split three clock leaf nets
-that had left 15 register clock pins over the slew limit. The top has not
-been laid out from this RTL, so every other layout, sign-off and
-gate-level figure below is release 1.0's, of its own RTL.
+Both levels were laid out again from this RTL, and the figures below come
+from that build unless a row names another run: the partition
+`lane_mend_2` (`runs/rtl_mend_1.rst`) and the top `top_mend_1`
+(`runs/top_mend_1.rst`), built by `make signoff JOBS=14` in one build
+folder on 2026-12-26. Every stage of that build is current at commit
+8480894 (its RTL is that of e0333cc, its flow scripts that of 267a447),
+and the later commits change run records, the README and the pending list
+only. The top's whole sign-off was started with `--record` (`make
+signoff-top TOP_SIGNOFF_ARGS=--record`), since its layout is new, and had
+not ended when work stopped.
 
-## Release 1.0
-
-Release 1.0 is the build of commit 7fdd825: `make signoff` in a clone of
-its own, from an empty build folder, on 2026-12-25 and 26
-(`runs/release_1_0.rst` gives each stage's time, the stops and restarts,
-and the commits taken on the way; each layout stage ran once on its
-inputs, and sign-off runs were repeated where a commit changed the files
-they read).
-Every figure below comes from that build unless its row names another
-run. The README and the pending list were last updated at the commit that
-carries them, after the build, from its reports.
-
-- `combiner_lane` is signed off: its whole sign-off gives SIGNOFF PASS
-  (29 checks; setup +10.7 ps at SS, hold +8.1 ps at FF), and so does
-  `signoff run signoff/combiner_lane.toml --release` on the same layout.
-- `pusch_combiner` is **not signed off**. Its whole sign-off passes 28
-  checks, among them slack in every mode at every corner (setup +7.2 ps
-  at SS, hold +5.9 ps at FF), DRC, LVS, clocks, electrical limits, power,
-  the grid, the macros, the levels and the record. It leaves the static
-  drop on `VDD` open (2.25% against 2.0%, at lane 2's FIFO register file;
-  an estimate on the memories' assumed powers), and its routing check
-  failed only because the pending row of the M6 spacing marker found no
-  marker under it: the trunk's wider spacing removed the marker, and the
-  row is gone. Under the release bars, with that row removed, 29 checks
-  pass and `ir` alone fails (`signoff run signoff/pusch_combiner.toml
-  --release`, SIGNOFF FAIL).
+- `combiner_lane` is signed off on this RTL: its whole sign-off, run
+  again in this build beside the top's, gives SIGNOFF PASS with 29 checks
+  (setup +3.3 ps at SS, hold +4.3 ps at FF; the record check passes 17 of
+  17 against `lane_mend_2`'s recorded figures).
+- `pusch_combiner` is **not signed off**: its whole sign-off (`--record`)
+  had not ended when work stopped. Of its checks, 18 had passed: lock,
+  size, design, equiv, structure, bench (16 of 16), coverage, gatesim,
+  mutants, crossings (13 of 13, the flush handshake's and slot counts'
+  entries among them), rtl, placement, drc, lvs, grid, parasitics,
+  electrical and slack (54 of 54; setup and hold met in every mode and
+  corner); `routing` was still reading its tiles and had found router
+  markers in one window over the west FIFO logic (38 in its first read:
+  corner spacing, end-of-line and metal spacing on M3 and M4), which the
+  flow's router had not reported; `ir`, `power`, `clocks`, `macros`, the
+  constraint checks, `levels`, `goals` and `record` had not reported.
+  `runs/signoff.csv` therefore still holds release 1.0's `top_close_2`
+  figures for the top.
 - The project's own flat check passes setup and hold in every mode at SS
-  and FF on the final netlists of both levels (func setup +7.2 ps at SS,
-  hold +5.9 ps at FF) and misses the specification's clock targets:
-  `clk_core` reaches its registers at 557.9 to 662.6 ps at SS against
-  595 ps, with 104.7 ps of skew at SS and 128.4 ps at FF against 100 ps.
-- The exit criteria hold on the final netlists of both levels:
-  isolation, clamps, BIST on all 22 macros and the scan shift through all
-  19 chains (the scan part from a second run of its target, after its
-  first compile was killed for memory), and the gate-level runs pass;
-  `make views` built the 35 hand-off files from the same databases.
+  and FF on the final netlists of both levels (func setup +2.5 ps at SS,
+  hold +3.8 ps at FF) and misses the specification's clock targets:
+  `clk_core` reaches its registers at 554.9 to 657.5 ps at SS against
+  595 ps, with 102.6 ps of skew at SS and 112.0 ps at FF against 100 ps.
+  The clamps and the physical check pass.
+- The gate-level runs pass on the final netlists (scan shift of both
+  levels, both resets, power-aware sleep, BIST). Of the exit criteria,
+  isolation had passed when work stopped and the other parts had not
+  run; the hand-off views were not built from this layout.
 
 Every open item stands in `signoff/pending` with its figure, cause and the
 attempts made on it.
 
+## Release 1.0
+
+Release 1.0 is the build of commit 7fdd825, of release 1.0's RTL:
+`make signoff` in a clone of its own, from an empty build folder, on
+2026-12-25 and 26. `runs/release_1_0.rst` gives its stages, figures and
+the commits taken on the way. Its partition was signed off (SIGNOFF PASS,
+29 checks, and under the release bars), and its top was not: 28 checks
+passed and the static drop on `VDD` stayed open (2.25% against 2.0%); its
+flat check missed the clock targets (insertion up to 662.6 ps against
+595 ps, skew 104.7 ps at SS and 128.4 ps at FF against 100 ps). Its
+layouts are not of this commit's RTL.
+
 ## Targets and results
 
-Figures of release 1.0 (commit 7fdd825, `runs/release_1_0.rst`) unless a
-row names another run; runs are described in [runs/](runs/README.rst).
+Figures of the build of this RTL (`lane_mend_2` and `top_mend_1`,
+`runs/rtl_mend_1.rst` and `runs/top_mend_1.rst`, every stage current at
+commit 8480894) unless a row names another run; runs are described in
+[runs/](runs/README.rst). Release 1.0's figures are in
+`runs/release_1_0.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at least 3.99 subcarriers per cycle | 4.00 | sign-off `goals`, both levels |
-| bench | every run passes | bench check 15 of 15 items (top), 14 of 14 (partition); on the mended RTL 16 of 16 (top, 12 runs) and 15 of 15 (partition) | whole sign-off of each level; `runs/rtl_mend_1.rst` |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 with one more proved equivalent (18 of 20 in control logic); partition 27 of 30 (20 of 20) | whole sign-off of each level |
-| coverage | 90% of lines and branches | top 99.7% lines, 99.3% branches; partition 99.7%, 99.5% | whole sign-off of each level |
-| `clk_core` setup at placement | no worse than -47 ps | partition -28.2 ps; top -57.4 ps, **missed** (ideal clocks; the routed top meets setup) | placement stages |
-| hold at placement | not negative | partition +17.5 ps, top +20.7 ps, ideal clocks | placement stages |
-| cells a partition | limit's planned 57,000, bar 85,500 | 82,907 after synthesis, 70,944 logic cells (the size check's figure) | partition sign-off |
-| cells in the top | limit's planned 33,000, bar 49,500 | 44,760 after synthesis, 41,244 logic cells (the size check's figure) | top sign-off |
-| `ALLOCS` | 8, accepted 6 to 10 | 8, both levels from the package `cmb_sizes`; the top built at 10 passes its case (`make bench-allocs`, mended RTL) | `runs/rtl_mend_1.rst` |
-| partition utilization | 53% at the start | 56% after placement | partition placement |
-| SLVT share | at most 25% | partition 0.7%, top 1.5% (finishing stages, fill included) | finishing stages |
+| bench | every run passes | 16 of 16 items (top, 12 runs), 15 of 15 (partition) | whole sign-off of each level |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 with one more proved equivalent (18 of 20 in control logic); partition 26 of 30 (19 of 20 in control logic) | whole sign-off of each level |
+| coverage | 90% of lines and branches | top passes (3 of 3 items); partition 99.7% lines, 99.5% branches | whole sign-off of each level |
+| `clk_core` setup at placement | no worse than -47 ps | top -35.7 ps; partition -57.8 ps, **missed** (ideal clocks; the routed partition meets setup) | placement stages (`lane_mend_1`'s placement, which `lane_mend_2` keeps) |
+| hold at placement | not negative | partition +17.5 ps, top +19.5 ps, ideal clocks | placement stages |
+| cells a partition | limit's planned 57,000, bar 85,500 | 83,109 after synthesis, 70,981 logic cells (the size check's figure) | partition sign-off |
+| cells in the top | limit's planned 33,000, bar 49,500 | 46,816 after synthesis, within the bar (the size check passes; its figure was not read before the stop) logic cells (the size check's figure) | top sign-off |
+| `ALLOCS` | 8, accepted 6 to 10 | 8, both levels from the package `cmb_sizes`; the top built at 10 passes its case (`make bench-allocs`) | `runs/rtl_mend_1.rst` |
+| partition utilization | 53% at the start | 56% after placement (the flow's figure), 54.0% of the area free of macros and halos in the routed partition | partition placement, `make check-physical` |
+| SLVT share | at most 25% | partition 0.7%, top 1.5% (finishing stages, fill included); 1.2% and 4.8% (over both levels 1.7%) without fill | finishing stages, `make check-physical` |
 | die | about 3 to 1; 32,300 and 235,200 um2 | top 840 x 280 um (235,200 um2, aspect 3.00), partition 32,300 um2 | `make check-physical`, sign-off `goals` |
 | channels | at most 12 um | 10.02 um between partitions | `make check-physical` |
 | partition to GDS | routed, no DRC marker | sign-off's routing check: 0 rule violations, 0 opens, 0 shorts; DRC and LVS pass | partition sign-off |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and SIGNOFF PASS under the release bars | partition sign-off, release-bar run |
-| partition setup, hold (routed) | not negative | +10.7 ps (SS), +8.1 ps (FF) | partition sign-off |
-| partition clock | 230 ps of tree | 261.4 ps mean at SS (235.5 to 294.8 ps) in the flow's finishing stage; port registers within 20.5 ps (SS); clock-pin slew 48.1 ps (TT) | partition finishing stage and sign-off |
-| insertion delay, skew (whole chip, flat) | 595 ps, 100 ps, port registers 30 ps | `clk_core` 557.9 to 662.6 ps (SS), **missed**; skew 104.7 ps (SS) and 128.4 ps (FF), **missed**; port registers within 29.7 ps (SS) and 21.1 ps (FF) of their mean, `clk_fe`'s within 5.7 ps, met. Sign-off's own clock check passes (port registers 31.6 ps against 47.05 ps, clock-pin slew 46.2 ps) | flat check, top sign-off |
-| flat timing across the hierarchy (own check) | not negative | func setup +7.2 ps (SS), hold +13.1 ps (SS) and +5.9 ps (FF); func_cmb_off the same; scan_shift hold +13.1 ps and +5.9 ps; the check fails on the clock targets alone | flat check |
-| top to GDS | routed, no DRC marker | 0 router markers; sign-off's DRC finds no judged marker in its 493 windows, LVS passes, the routing check finds no marker | top sign-off |
-| top sign-off | SIGNOFF PASS | **not signed off**: 28 checks pass; `ir` open; `routing` failed on the emptied pending row, since removed; under the release bars 29 checks pass and `ir` fails | top sign-off, release-bar run |
-| top setup, hold (routed) | not negative | +7.2 ps setup (SS), +5.9 ps hold (FF), every mode and corner | top sign-off |
-| static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.30% `VDD`, 0.31% `VSS`; top `VDD` 2.25%, **missed** (lane 2's FIFO register file), `VSS` 1.95%, `VDD_CMB` 1.28%; all estimates on the memories' assumed powers | both sign-offs |
-| power | | 49.7 mW a partition, 264.7 mW the top with four partitions, in the workload (macros from their views: estimates) | both sign-offs |
-| constraints | clean `sdc`, `constrained`, `exceptions` | pass at both levels | both sign-offs |
-| clamps against the UPF | every partition output through one clamp, enabled by the net the UPF names | pass, and the check's bad netlists caught | `make exit-criteria` |
-| isolation | no top output unknown while `VDD_CMB` is off; sleep and wake in the specified order; outputs match the model after wake | pass, and the sequence check's bad cases caught | `make exit-criteria` |
-| scan chains | every chain shifts | all 19 chains shift on both levels' final netlists | `make gatesim`, and the exit criteria's scan part run again by its target |
-| BIST | all 22 macros pass | `bist_done` after 2,577 cycles, `bist_fail` 0, with both levels' final netlists; one faulted word in a bank, the allocation memory and a FIFO register file raises `bist_fail` each time | `make exit-criteria` |
-| four-state reset, power-aware sleep | no unknown control output; outputs match the model after wake | pass | `make gatesim` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (the record check passes 17 of 17 on the figures that `lane_mend_2`'s run wrote) | partition sign-off in this build |
+| partition setup, hold (routed) | not negative | +3.3 ps (SS), +4.3 ps (FF) | partition sign-off |
+| partition clock | 230 ps of tree | 257.4 ps mean at SS (232.5 to 293.7 ps) in the flow's finishing stage; port registers within 33.1 ps of their mean (SS, sign-off's bar 47.05 ps); clock-pin slew 50.0 ps (TT) | partition finishing stage and sign-off |
+| insertion delay, skew (whole chip, flat) | 595 ps, 100 ps, port registers 30 ps | `clk_core` 554.9 to 657.5 ps (SS, mean 583.6 ps), **missed**; skew 102.6 ps (SS) and 112.0 ps (FF), **missed**; port registers within 9.7 ps (SS) and 19.2 ps (FF) of their mean, `clk_fe`'s within 7.9 ps, met. Sign-off's own clock check had not reported at the stop | flat check, top sign-off |
+| flat timing across the hierarchy (own check) | not negative | func setup +2.5 ps (SS), hold +16.1 ps (SS) and +3.8 ps (FF); func_cmb_off setup +8.9 ps (SS), hold +3.8 ps (FF); scan_shift hold +16.1 ps and +3.8 ps; the check fails on the clock targets alone | flat check |
+| top to GDS | routed, no DRC marker | 0 router markers in the flow's router after the closing round; sign-off's DRC and LVS pass; sign-off's routing check had found markers in one window at the stop (see above) | top sign-off |
+| top sign-off | SIGNOFF PASS | **not signed off**: the whole sign-off had not ended at the stop; 18 checks had passed, `routing` had found markers, 13 checks had not reported | top sign-off |
+| top setup, hold (routed) | not negative | met in every mode and corner (sign-off's `slack`, 54 of 54 items); the flow's finishing stage reads +8.9 ps setup (SS), +3.8 ps hold (FF) | top sign-off |
+| static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.30% `VDD`, 0.28% `VSS`; top not read on this layout (release 1.0: `VDD` 2.25%, **missed**, `VSS` 1.95%, `VDD_CMB` 1.28%); all estimates on the memories' assumed powers | both sign-offs |
+| power | | 50.4 mW a partition, not read on this layout (release 1.0: 264.7 mW) the top with four partitions, in the workload (macros from their views: estimates) | both sign-offs |
+| constraints | clean `sdc`, `constrained`, `exceptions` | pass at the partition; the top's had not reported at the stop (its early check passes in CI) | both sign-offs |
+| clock crossings | every crossing listed, with its structure | pass at both levels (top 13 of 13 items) | both sign-offs |
+| clamps against the UPF | every partition output through one clamp, enabled by the net the UPF names | pass on the final netlists (`make checks`); the exit criteria's part had not run at the stop | `make exit-criteria` |
+| isolation | no top output unknown while `VDD_CMB` is off; sleep and wake in the specified order; outputs match the model after wake | pass, on the final netlists; its self-test had not ended at the stop | `make exit-criteria` |
+| scan chains | every chain shifts | all 19 chains shift on both levels' final netlists | `make gatesim`, `make exit-criteria` |
+| BIST | all 22 macros pass | `bist_done` with `bist_fail` 0 on both levels' final netlists (`make gatesim`); the fault runs of the exit criteria had not run at the stop | `make exit-criteria` |
+| four-state reset, power-aware sleep | no unknown control output; outputs match the model after wake | pass (the four-state reset run counts 42 egress beats with unknown content, which it does not judge) | `make gatesim` |
 
-The drop on `VDD` is the top's one open sign-off item. The flat check's
-clock targets are the project's other open item; sign-off's own clock
-check, whose bars follow the port budgets, passes. Runs `top_cts_a` to
+In release 1.0 the drop on `VDD` was the top's one open sign-off item;
+on this layout sign-off had not read it at the stop. The flat check's clock
+targets are the project's other open item. Runs `top_cts_a` to
 `top_cts_l` and `top_route_5` to `top_route_10` record what was tried on
 the tree, and `top_grid_1` to `top_grid_3` on the grid.
 
@@ -148,22 +160,31 @@ Known weaknesses:
   follow each other without a slot start between them could wrap them.
 - A `rst_core_n` short enough that the BIST write side misses it, during
   BIST, can leave that side's acknowledge stale for the next BIST.
-- The new crossing entries of the flush handshake and the slot start
-  counts, the timing of the distributor's skip terms and of the
-  partition's new write-back path (166.9 ps inside the setup time on the
-  synthesized partition, no wires) have not been judged on a layout.
+- The crossing entries of the flush handshake and the slot start counts
+  are judged by sign-off's `crossings` check on the top's final netlist
+  (it passes, 13 of 13 items); the check reads structure only, and the
+  handshake's timing across the two clocks rests on the bench and the
+  proof `fifo_reset_overlap`.
+- The gate-level four-state reset run on the final netlists counts 42
+  egress beats with unknown content, which that run does not judge
+  (`tests/gatesim/README.md`); their source was not traced
+  (`runs/top_mend_1.rst`).
 - The gate-level reset cases place the front-end reset on the beat for
   which the RTL's output matched the model's (199 taken for 198 fired, 99
   for 99), not on a trace.
 
-- The top's setup at placement (-57.4 ps with ideal clocks) misses the
-  specification's -47 ps, on the distributor's `slot_next` registers: the
-  path from `u_sequencer/discard` runs west to two of the distributor's
-  gates placed with the ingress logic and back, about 440 um of wire. The
-  routed top meets setup in sign-off; no attempt was made on the
-  placement figure.
-- `clk_core`'s port registers lie within 29.7 ps of their mean at SS, 0.3
-  ps inside the specification's 30 ps.
+- The partition's setup at placement (-57.8 ps with ideal clocks) misses
+  the specification's -47 ps, on bits of `u_report/rpt_data` behind the
+  fan-out of `report_select[4]` (219 loads through a chain of four
+  buffers); the routed partition meets setup in sign-off and no attempt
+  was made on the placement figure. The top, which missed it in release
+  1.0 (-57.4 ps), now reads -35.7 ps.
+- The top's ECO round stopped twice on DRT-1231 and its third detailed
+  route, in the same session, left 964 router markers that it stopped
+  working on after its fourth iteration; the closing round, in a session of
+  its own, rerouted their nets to 0 markers (`runs/top_mend_1.rst`). The
+  ECO round's retry in its own session was not changed, since the
+  partition's rounds share its script.
 - A sign-off run of make that fails writes no key, so a resumed `make
   signoff` repeats the run of the top's ECO layout (32 minutes) whenever
   that layout misses slack, as the release's did. The release ran the
@@ -180,15 +201,22 @@ Known weaknesses:
   gate clone from sign-off's reports, since the flow's timer reads that
   clone's clock net without parasitics (STA-1650, a flat name with a
   slash).
-- `runs/signoff.csv` holds the figures of `top_close_2` from its whole
-  run `top_signoff_10` (`--record`); the release top's record check
-  passes 18 of 18 against them. The release build's figures were not
-  recorded.
+- `runs/signoff.csv` holds the figures of `lane_mend_2` (written by its
+  whole sign-off with `--record`) and, for the top, still those of
+  release 1.0's `top_close_2`; the top's run with `--record` on
+  `top_mend_1` had not ended at the stop.
 - The design review of the FIFO files' move (findings F1 to F6 in
   `doc/design_review.rst`) foresaw that sign-off would read more drop than
   the own solver: it read 1.32 times as much, and where the remaining drop
   is spent was not traced.
-- Mutants that survive the bench: `wclk` inverted at one FIFO macro
+- Mutants of the partition that survive its bench in this build's draw (26
+  of 30 caught, 19 of 20 in control logic): a bit of `store_word0` stuck
+  at 0 in `lane_context.sv`, the clear of `add_written` stuck at 0 in
+  `lane_accumulator.sv`, the reset of `load_valid` (`combiner_lane.sv`)
+  and of `add_odd_select` (`lane_accumulator.sv`) held off, and
+  `last_address` stuck at 1 in the partition's BIST. None has a better
+  test yet.
+- Mutants that survive the top's bench: `wclk` inverted at one FIFO macro
   (equivalent by a written argument in `tests/proofs`, whose formal proof
   stayed undecided), the BIST controller's `fifo_check` stuck at 0 (a real
   miss of the bench, caught only by the BIST fault run), and a scheduler
@@ -203,8 +231,7 @@ Known weaknesses:
   extraction (`runs/timer_correlation.rst`). The ECO round's own closing
   lines estimate hold on global routes and read it far worse than the
   extraction that follows; the build does not judge by them.
-- The ECO stage retries DRT-1231 in the same session; a retry in a fresh
-  session was not tried.
+- The ECO stage retries DRT-1231 in the same session (see above).
 - The finishing stage looks for the partition's GDS beside make's views
   folder only.
 - The tree builder's clock-net repair cloned a clock gate without its
