@@ -120,7 +120,7 @@ The top's whole sign-off
 
 ``make signoff-top JOBS=14 TOP_SIGNOFF_ARGS=--record`` started the top's
 whole sign-off at 23:07 (``build/signoff/pusch_combiner``, 14 jobs). It
-had not ended when work stopped at 01:15; these checks had reported::
+had not ended when work stopped at 01:20, reading the second window; these checks had reported::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  size         2 of 2 items passed, 103 s
@@ -141,6 +141,9 @@ had not ended when work stopped at 01:15; these checks had reported::
     PASS  electrical   19 of 19 items passed, 5695 s
     PASS  slack        54 of 54 items passed, 5699 s
     PASS  corners      14 of 14 items passed, 5699 s
+    PASS  sdc          30 of 30 items passed, 7166 s
+    PASS  macros       19 of 19 items passed, 7178 s
+    PASS  power        4 of 4 items passed, 7486 s
 
 The crossing entries of the flush handshake and of the slot start counts
 pass on the final netlist, and setup and hold are met in every mode and
@@ -152,9 +155,9 @@ spacing, 15 end-of-line keep-out, 3 end-of-line spacing, 9 metal spacing,
 on M3 and M4, between FIFO nets and between them and ``clk_fe``'s leaf
 net), which the flow's router, after the closing round, had not reported;
 it was reading that window again in six parts (5, 7, 48, 0, 0 and 15
-markers) and had a second window (``tile21``) to read. ``ir``, ``power``,
-``clocks``, ``macros``, ``routing``, ``sdc``, ``constrained``,
-``exceptions``, ``levels``, ``goals`` and ``record`` had not reported, so
+markers) and had a second window (``tile21``) to read. ``ir``, ``clocks``,
+``routing``, ``constrained``, ``exceptions``, ``levels``, ``goals`` and
+``record`` had not reported, so
 ``runs/signoff.csv`` was not written and still holds release 1.0's
 ``top_close_2`` figures for the top. Why the closing round's router
 reported no marker where sign-off finds them was not traced.

@@ -53,16 +53,16 @@ not ended when work stopped.
   (setup +3.3 ps at SS, hold +4.3 ps at FF; the record check passes 17 of
   17 against `lane_mend_2`'s recorded figures).
 - `pusch_combiner` is **not signed off**: its whole sign-off (`--record`)
-  had not ended when work stopped. Of its checks, 18 had passed: lock,
+  had not ended when work stopped. Of its checks, 22 had passed: lock,
   size, design, equiv, structure, bench (16 of 16), coverage, gatesim,
   mutants, crossings (13 of 13, the flush handshake's and slot counts'
   entries among them), rtl, placement, drc, lvs, grid, parasitics,
-  electrical and slack (54 of 54; setup and hold met in every mode and
-  corner); `routing` was still reading its tiles and had found router
+  electrical, slack (54 of 54; setup and hold met in every mode and
+  corner), corners, sdc, macros and power; `routing` was still reading its tiles and had found router
   markers in one window over the west FIFO logic (38 in its first read:
   corner spacing, end-of-line and metal spacing on M3 and M4), which the
-  flow's router had not reported; `ir`, `power`, `clocks`, `macros`, the
-  constraint checks, `levels`, `goals` and `record` had not reported.
+  flow's router had not reported; `ir`, `clocks`, `constrained`,
+  `exceptions`, `levels`, `goals` and `record` had not reported.
   `runs/signoff.csv` therefore still holds release 1.0's `top_close_2`
   figures for the top.
 - The project's own flat check passes setup and hold in every mode at SS
@@ -121,7 +121,7 @@ commit 8480894) unless a row names another run; runs are described in
 | insertion delay, skew (whole chip, flat) | 595 ps, 100 ps, port registers 30 ps | `clk_core` 554.9 to 657.5 ps (SS, mean 583.6 ps), **missed**; skew 102.6 ps (SS) and 112.0 ps (FF), **missed**; port registers within 9.7 ps (SS) and 19.2 ps (FF) of their mean, `clk_fe`'s within 7.9 ps, met. Sign-off's own clock check had not reported at the stop | flat check, top sign-off |
 | flat timing across the hierarchy (own check) | not negative | func setup +2.5 ps (SS), hold +16.1 ps (SS) and +3.8 ps (FF); func_cmb_off setup +8.9 ps (SS), hold +3.8 ps (FF); scan_shift hold +16.1 ps and +3.8 ps; the check fails on the clock targets alone | flat check |
 | top to GDS | routed, no DRC marker | 0 router markers in the flow's router after the closing round; sign-off's DRC and LVS pass; sign-off's routing check had found markers in one window at the stop (see above) | top sign-off |
-| top sign-off | SIGNOFF PASS | **not signed off**: the whole sign-off had not ended at the stop; 18 checks had passed, `routing` had found markers, 13 checks had not reported | top sign-off |
+| top sign-off | SIGNOFF PASS | **not signed off**: the whole sign-off had not ended at the stop; 22 checks had passed, `routing` had found markers, 7 checks had not reported | top sign-off |
 | top setup, hold (routed) | not negative | met in every mode and corner (sign-off's `slack`, 54 of 54 items); the flow's finishing stage reads +8.9 ps setup (SS), +3.8 ps hold (FF) | top sign-off |
 | static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.30% `VDD`, 0.28% `VSS`; top not read on this layout (release 1.0: `VDD` 2.25%, **missed**, `VSS` 1.95%, `VDD_CMB` 1.28%); all estimates on the memories' assumed powers | both sign-offs |
 | power | | 50.4 mW a partition, not read on this layout (release 1.0: 264.7 mW) the top with four partitions, in the workload (macros from their views: estimates) | both sign-offs |
