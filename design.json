@@ -29,6 +29,7 @@
     "rtl/lane/lane_saturating_add.sv",
     "rtl/lane/lane_sincos.sv",
     "rtl/lane/lane_sine_table.sv",
+    "rtl/lane/lane_touch.sv",
     "rtl/top/pusch_combiner.sv",
     "rtl/top/top_bist.sv",
     "rtl/top/top_config_parser.sv",

@@ -23,7 +23,8 @@
     "rtl/lane/lane_report.sv",
     "rtl/lane/lane_saturating_add.sv",
     "rtl/lane/lane_sincos.sv",
-    "rtl/lane/lane_sine_table.sv"
+    "rtl/lane/lane_sine_table.sv",
+    "rtl/lane/lane_touch.sv"
   ],
   "inc": [],
   "clocks": [

@@ -104,6 +104,16 @@ module lane_context #(
         end
     end
 
+    logic [1:0][ALLOCS-1:0]      store_first;
+    logic [1:0][ALLOCS-1:0][9:0] store_base;
+
+    for (genvar set = 0; set < 2; set++) begin : g_fields
+        for (genvar index = 0; index < ALLOCS; index++) begin : g_context
+            assign store_first[set][index] = store_word0[set][index][62];
+            assign store_base[set][index] = store_word2[set][index][9:0];
+        end
+    end
+
     // Word 2 makes a context valid, word 3 clears the set
     always_ff @(posedge clk_free) begin
         if (!rst_n) begin
@@ -246,7 +256,10 @@ module lane_context #(
     logic        hit_2;
     logic [3:0]  index_2;
     logic        follows_2;
+    // The touch marks read the first-pass bit from the store
+    // verilator lint_off UNUSEDSIGNAL
     logic [63:0] word0_2;
+    // verilator lint_on UNUSEDSIGNAL
     logic [57:0] word1_2;
     logic [29:0] word2_2;
 
@@ -289,21 +302,17 @@ module lane_context #(
     logic [13:0] below;
     logic [13:0] current;
     logic        is_dmrs;
-    logic        first_dmrs;
     logic        last_dmrs;
     logic [3:0]  data_row;
     logic [9:0]  offset;
-    logic        first_touch;
 
     assign dmrs_mask = word1_2[57:44];
     assign current = 14'(1) << symbol_2;
     assign below = current - 14'd1;
     assign is_dmrs = (dmrs_mask & current) != '0;
-    assign first_dmrs = (dmrs_mask & below) == '0;
     assign last_dmrs = (dmrs_mask & ~below & ~current) == '0;
     assign data_row = 4'($countones(~dmrs_mask & below));
     assign offset = subcarrier_2 - word1_2[33:24];
-    assign first_touch = word0_2[62] && (!is_dmrs || first_dmrs);
 
     logic        valid_3;
     logic [3:0]  symbol_3;
@@ -317,8 +326,6 @@ module lane_context #(
     logic        last_3;
     logic        dmrs_3;
     logic        output_3;
-    logic        first_3;
-    logic        correlate_3;
     logic        difference_3;
     logic [2:0]  shift_3;
     logic [9:0]  offset_3;
@@ -341,8 +348,6 @@ module lane_context #(
             last_3       <= 1'b0;
             dmrs_3       <= 1'b0;
             output_3     <= 1'b0;
-            first_3      <= 1'b0;
-            correlate_3  <= 1'b0;
             difference_3 <= 1'b0;
             shift_3      <= '0;
             offset_3     <= '0;
@@ -363,8 +368,6 @@ module lane_context #(
             last_3       <= subcarrier_2 == word1_2[43:34];
             dmrs_3       <= is_dmrs;
             output_3     <= hit_2 && word0_2[63] && (!is_dmrs || last_dmrs);
-            first_3      <= first_touch;
-            correlate_3  <= hit_2 && is_dmrs && !first_touch;
             difference_3 <= hit_2 && is_dmrs && follows_2 && (offset != '0);
             shift_3      <= is_dmrs ? word0_2[61:59] : word0_2[58:56];
             offset_3     <= offset;
@@ -416,8 +419,6 @@ module lane_context #(
     logic        last_4;
     logic        dmrs_4;
     logic        output_4;
-    logic        first_4;
-    logic        correlate_4;
     logic        difference_4;
     logic [2:0]  shift_4;
     logic [9:0]  word_4;
@@ -437,8 +438,6 @@ module lane_context #(
             last_4       <= 1'b0;
             dmrs_4       <= 1'b0;
             output_4     <= 1'b0;
-            first_4      <= 1'b0;
-            correlate_4  <= 1'b0;
             difference_4 <= 1'b0;
             shift_4      <= '0;
             word_4       <= '0;
@@ -456,14 +455,42 @@ module lane_context #(
             last_4       <= last_3;
             dmrs_4       <= dmrs_3;
             output_4     <= output_3;
-            first_4      <= first_3;
-            correlate_4  <= correlate_3;
             difference_4 <= difference_3;
             shift_4      <= shift_3;
             word_4       <= word;
             odd_4        <= offset_3[0];
         end
     end
+
+    // Decide the first touch of the word in its bundle
+    logic first_4;
+
+    lane_touch #(
+        .ALLOCS (ALLOCS)
+    ) u_touch (
+        .clk             (clk),
+        .clk_free        (clk_free),
+        .rst_n           (rst_n),
+        .test_mode       (test_mode),
+        .ctx_valid       (ctx_valid),
+        .ctx_set         (ctx_set),
+        .ctx_index       (ctx_index),
+        .ctx_word        (ctx_word),
+        .ctx_dmrs        (ctx_data[57:44]),
+        .ctx_width       (ctx_data[29:20]),
+        .ctx_base        (ctx_data[9:0]),
+        .context_valid   (store_valid),
+        .context_first   (store_first),
+        .context_base    (store_base),
+        .beat_valid      (valid_4),
+        .beat_slot_start (slot_start_4),
+        .beat_set        (set_4),
+        .beat_hit        (hit_4),
+        .beat_word       (word_4),
+        .beat_odd        (odd_4),
+        .beat_follows    (follows_4),
+        .first           (first_4)
+    );
 
     // An odd beat right behind the even beat of its word shares its op
     always_ff @(posedge clk) begin
@@ -500,7 +527,7 @@ module lane_context #(
             beat_dmrs       <= dmrs_4;
             beat_output     <= output_4;
             beat_first      <= first_4;
-            beat_correlate  <= correlate_4;
+            beat_correlate  <= hit_4 && dmrs_4 && !first_4;
             beat_difference <= difference_4;
             beat_shift      <= shift_4;
             beat_word       <= word_4;
