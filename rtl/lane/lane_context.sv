@@ -104,6 +104,7 @@ module lane_context #(
         end
     end
 
+    // Fields for the touch marks
     logic [1:0][ALLOCS-1:0]      store_first;
     logic [1:0][ALLOCS-1:0][9:0] store_base;
 
@@ -468,28 +469,31 @@ module lane_context #(
     lane_touch #(
         .ALLOCS (ALLOCS)
     ) u_touch (
-        .clk             (clk),
-        .clk_free        (clk_free),
-        .rst_n           (rst_n),
-        .test_mode       (test_mode),
-        .ctx_valid       (ctx_valid),
-        .ctx_set         (ctx_set),
-        .ctx_index       (ctx_index),
-        .ctx_word        (ctx_word),
-        .ctx_dmrs        (ctx_data[57:44]),
-        .ctx_width       (ctx_data[29:20]),
-        .ctx_base        (ctx_data[9:0]),
-        .context_valid   (store_valid),
-        .context_first   (store_first),
-        .context_base    (store_base),
-        .beat_valid      (valid_4),
-        .beat_slot_start (slot_start_4),
-        .beat_set        (set_4),
-        .beat_hit        (hit_4),
-        .beat_word       (word_4),
-        .beat_odd        (odd_4),
-        .beat_follows    (follows_4),
-        .first           (first_4)
+        .clk              (clk),
+        .clk_free         (clk_free),
+        .rst_n            (rst_n),
+        .test_mode        (test_mode),
+        .ctx_valid        (ctx_valid),
+        .ctx_set          (ctx_set),
+        .ctx_index        (ctx_index),
+        .ctx_word         (ctx_word),
+        .ctx_dmrs         (ctx_data[57:44]),
+        .ctx_width        (ctx_data[29:20]),
+        .ctx_base         (ctx_data[9:0]),
+        .context_valid    (store_valid),
+        .context_first    (store_first),
+        .context_base     (store_base),
+        .ahead_valid      (valid_3),
+        .ahead_slot_start (slot_start_3),
+        .ahead_set        (set_3),
+        .beat_valid       (valid_4),
+        .beat_slot_start  (slot_start_4),
+        .beat_set         (set_4),
+        .beat_hit         (hit_4),
+        .beat_word        (word_4),
+        .beat_odd         (odd_4),
+        .beat_follows     (follows_4),
+        .first            (first_4)
     );
 
     // An odd beat right behind the even beat of its word shares its op

@@ -21,6 +21,11 @@ module lane_touch #(
     input  logic [1:0][ALLOCS-1:0]        context_first,
     input  logic [1:0][ALLOCS-1:0][9:0]   context_base,
 
+    // Beat a stage ahead of the lookup
+    input  logic                          ahead_valid,
+    input  logic                          ahead_slot_start,
+    input  logic                          ahead_set,
+
     // Beat at the lookup stage
     input  logic                          beat_valid,
     input  logic                          beat_slot_start,
@@ -33,7 +38,8 @@ module lane_touch #(
 );
 
     localparam int WORDS = 1024;
-    localparam int INDEX = $clog2(ALLOCS);
+    localparam int PAIRS = (ALLOCS + 1) / 2;
+    localparam int PAIR_BITS = $clog2(PAIRS);
 
     // Region end of each context, worked out as its word 2 is loaded. The
     // top sends words 0, 1 and 2 of a context back to back, so the rows
@@ -92,14 +98,228 @@ module lane_touch #(
 
     assign in_region = contains != '0;
 
-    // Marks since the slot start and since the bundle start
-    logic [WORDS-1:0] slot_mark;
-    logic [WORDS-1:0] bundle_mark;
-    logic [WORDS-1:0] copy_region;
+    // Walk the set's contexts two at a time. The first pair is selected
+    // while the slot start beat is one stage ahead of the lookup, so its
+    // region is cleared as that beat passes the lookup.
+    logic                 walk_start;
+    logic                 walking;
+    logic [PAIR_BITS-1:0] walk_pair;
+    logic                 walk_set;
+    logic                 select;
+    logic [PAIR_BITS-1:0] select_pair;
+    logic                 select_set;
+
+    assign walk_start = ahead_valid && ahead_slot_start;
+    assign select = walk_start || walking;
+    assign select_pair = walk_start ? '0 : walk_pair;
+    assign select_set = walk_start ? ahead_set : walk_set;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            walking   <= 1'b0;
+            walk_pair <= '0;
+            walk_set  <= 1'b0;
+        end else if (walk_start) begin
+            walking   <= 1'b1;
+            walk_pair <= PAIR_BITS'(1);
+            walk_set  <= ahead_set;
+        end else if (walking) begin
+            walking   <= walk_pair != PAIR_BITS'(PAIRS - 1);
+            walk_pair <= walk_pair + 1'b1;
+        end
+    end
+
+    // Pick the pair's first-pass contexts
+    logic [1:0]      pick_first;
+    logic [1:0][9:0] pick_base;
+    logic [1:0][9:0] pick_end;
+    logic [1:0]      pick_wraps;
+    logic [1:0]      pick_whole;
+
+    always_comb begin
+        pick_first = '0;
+        pick_base  = '0;
+        pick_end   = '0;
+        pick_wraps = '0;
+        pick_whole = '0;
+        for (int index = 0; index < ALLOCS; index++) begin
+            if (PAIR_BITS'(index / 2) == select_pair) begin
+                pick_first[index%2] = context_valid[select_set][index] && context_first[select_set][index];
+                pick_base[index%2]  = context_base[select_set][index];
+                pick_end[index%2]   = region_end[select_set][index];
+                pick_wraps[index%2] = region_wraps[select_set][index];
+                pick_whole[index%2] = region_whole[select_set][index];
+            end
+        end
+    end
+
+    logic            clearing;
+    logic [1:0]      clear_valid;
+    logic [1:0][9:0] clear_base;
+    logic [1:0][9:0] clear_end;
+    logic [1:0]      clear_wraps;
+    logic [1:0]      clear_whole;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            clearing    <= 1'b0;
+            clear_valid <= '0;
+        end else begin
+            clearing    <= select;
+            clear_valid <= select ? pick_first : '0;
+        end
+    end
+
+    for (genvar member = 0; member < 2; member++) begin : g_pick
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                clear_base[member]  <= '0;
+                clear_end[member]   <= '0;
+                clear_wraps[member] <= 1'b0;
+                clear_whole[member] <= 1'b0;
+            end else if (select && pick_first[member]) begin
+                clear_base[member]  <= pick_base[member];
+                clear_end[member]   <= pick_end[member];
+                clear_wraps[member] <= pick_wraps[member];
+                clear_whole[member] <= pick_whole[member];
+            end
+        end
+    end
+
+    // Expand each region into 16 chunks of 64 words: whole chunks, the
+    // chunk of the base and the chunk of the end
+    logic [1:0][WORDS-1:0] erase;
+
+    // verilator lint_off CMPCONST
+    // verilator lint_off UNSIGNED
+    for (genvar member = 0; member < 2; member++) begin : g_region
+        logic [63:0] from_base_bits;
+        logic [63:0] below_end_bits;
+        logic [63:0] base_bits;
+        logic        same_chunk;
+
+        for (genvar index = 0; index < 64; index++) begin : g_bits
+            assign from_base_bits[index] = 6'(index) >= clear_base[member][5:0];
+            assign below_end_bits[index] = 6'(index) < clear_end[member][5:0];
+        end
+
+        assign same_chunk = clear_base[member][9:6] == clear_end[member][9:6];
+        assign base_bits = (same_chunk && !clear_wraps[member]) ? (from_base_bits & below_end_bits)
+                                                                 : from_base_bits;
+
+        for (genvar chunk = 0; chunk < 16; chunk++) begin : g_chunk
+            logic above_base;
+            logic at_base;
+            logic under_end;
+            logic at_end;
+            logic chunk_full;
+            logic chunk_base;
+            logic chunk_end;
+
+            assign above_base = 4'(chunk) > clear_base[member][9:6];
+            assign at_base = 4'(chunk) == clear_base[member][9:6];
+            assign under_end = 4'(chunk) < clear_end[member][9:6];
+            assign at_end = 4'(chunk) == clear_end[member][9:6];
+
+            assign chunk_full = !rst_n || (clear_valid[member] && (clear_whole[member]
+                || (clear_wraps[member] ? (above_base || under_end) : (above_base && under_end))));
+            assign chunk_base = clear_valid[member] && !clear_whole[member] && at_base;
+            assign chunk_end = clear_valid[member] && !clear_whole[member] && at_end
+                && (clear_wraps[member] || above_base);
+
+            for (genvar index = 0; index < 64; index++) begin : g_word
+                assign erase[member][64*chunk+index] = chunk_full
+                    || (chunk_base && base_bits[index]) || (chunk_end && below_end_bits[index]);
+            end
+        end
+    end
+    // verilator lint_on UNSIGNED
+    // verilator lint_on CMPCONST
+
+    // Record the words hit while regions are still being cleared, since a
+    // later clear of the walk can take their marks. They are set again,
+    // one a cycle, once the walk has ended.
+    logic                      slot_clear;
+    logic [PAIRS-1:0]          record_valid;
+    logic [PAIRS-1:0][9:0]     record_word;
+    logic [PAIR_BITS-1:0]      record_count;
+    logic                      replaying;
+    logic [PAIR_BITS-1:0]      replay_index;
+
+    assign slot_clear = beat_valid && beat_slot_start;
+
+    always_comb begin
+        replay_index = '0;
+        for (int index = PAIRS - 1; index >= 0; index--) begin
+            if (record_valid[index])
+                replay_index = PAIR_BITS'(index);
+        end
+    end
+
+    assign replaying = !clearing && (record_valid != '0);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            record_valid <= '0;
+            record_count <= '0;
+        end else if (slot_clear) begin
+            record_valid[0] <= beat_hit;
+            record_count    <= PAIR_BITS'(beat_hit);
+        end else if (clearing && beat_valid && beat_hit) begin
+            record_valid[record_count] <= 1'b1;
+            record_count               <= record_count + 1'b1;
+        end else if (replaying) begin
+            record_valid[replay_index] <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (slot_clear)
+            record_word[0] <= beat_word;
+        else if (clearing && beat_valid && beat_hit)
+            record_word[record_count] <= beat_word;
+    end
+
+    // Decode the beat's word and the replayed word in two halves each
+    logic [9:0]  replay_word;
+    logic [31:0] word_row;
+    logic [31:0] word_column;
+    logic [31:0] hit_row;
+    logic [31:0] replay_row;
+    logic [31:0] replay_column;
+
+    assign replay_word = record_word[replay_index];
+
+    for (genvar index = 0; index < 32; index++) begin : g_decode
+        assign word_row[index] = beat_word[9:5] == 5'(index);
+        assign word_column[index] = beat_word[4:0] == 5'(index);
+        assign hit_row[index] = rst_n && beat_valid && beat_hit && word_row[index];
+        assign replay_row[index] = rst_n && replaying && (replay_word[9:5] == 5'(index));
+        assign replay_column[index] = replay_word[4:0] == 5'(index);
+    end
+
+    // Look up the mark. While a first-pass region may still hold marks from
+    // before the slot start, only the recorded words count there.
+    logic [WORDS-1:0] mark;
+    logic [31:0]      row_marked;
+    logic             marked;
+    logic             recorded;
     logic             touched;
     logic             previous_first;
 
-    assign touched = in_region ? (slot_mark[beat_word] && !beat_slot_start) : bundle_mark[beat_word];
+    for (genvar index = 0; index < 32; index++) begin : g_look
+        assign row_marked[index] = (mark[32*index+:32] & word_column) != '0;
+    end
+
+    assign marked = (row_marked & word_row) != '0;
+
+    always_comb begin
+        recorded = 1'b0;
+        for (int index = 0; index < PAIRS; index++)
+            recorded = recorded || (record_valid[index] && (record_word[index] == beat_word));
+    end
+
+    assign touched = recorded || (marked && !(clearing && in_region));
     assign first = !touched || (beat_odd && beat_follows && previous_first);
 
     always_ff @(posedge clk) begin
@@ -109,135 +329,19 @@ module lane_touch #(
             previous_first <= first;
     end
 
-    // Decode the word of a hit in two halves
-    logic [31:0] mark_row;
-    logic [31:0] mark_column;
-
-    for (genvar index = 0; index < 32; index++) begin : g_decode
-        assign mark_row[index] = beat_valid && beat_hit && (beat_word[9:5] == 5'(index));
-        assign mark_column[index] = beat_word[4:0] == 5'(index);
-    end
-
-    // Clear the slot marks at the slot start. The bundle marks always hold
-    // every slot mark, so copying a region means clearing the bundle marks
-    // there that have no slot mark.
-    logic slot_clear;
-
-    assign slot_clear = beat_valid && beat_slot_start;
-
+    // Clear the regions of the pair and set the hit and the replayed word.
+    // Reset erases every mark and holds both decoders off, which saves a
+    // gate in each bit.
     for (genvar bit_index = 0; bit_index < WORDS; bit_index++) begin : g_mark
-        logic set_mark;
-
-        assign set_mark = mark_row[bit_index/32] && mark_column[bit_index%32];
-
         always_ff @(posedge clk) begin
-            if (!rst_n) begin
-                slot_mark[bit_index]   <= 1'b0;
-                bundle_mark[bit_index] <= 1'b0;
-            end else begin
-                slot_mark[bit_index] <= (slot_mark[bit_index] && !slot_clear) || set_mark;
-                bundle_mark[bit_index] <= (bundle_mark[bit_index]
-                    && (slot_mark[bit_index] || !copy_region[bit_index])) || set_mark;
-            end
+            mark[bit_index] <= (mark[bit_index] && !erase[0][bit_index] && !erase[1][bit_index])
+                || (hit_row[bit_index/32] && word_column[bit_index%32])
+                || (replay_row[bit_index/32] && replay_column[bit_index%32]);
         end
     end
 
-    // Walk the contexts of the set after its slot start beat, one a cycle
-    logic       walking;
-    logic [INDEX-1:0] walk_index;
-    logic             walk_set;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            walking    <= 1'b0;
-            walk_index <= '0;
-            walk_set   <= 1'b0;
-        end else if (slot_clear) begin
-            walking    <= 1'b1;
-            walk_index <= '0;
-            walk_set   <= beat_set;
-        end else if (walking) begin
-            walking    <= walk_index != INDEX'(ALLOCS - 1);
-            walk_index <= walk_index + 1'b1;
-        end
-    end
-
-    // Register the region of the walked context
-    logic       copying;
-    logic [9:0] copy_base;
-    logic [9:0] copy_end;
-    logic       copy_wraps;
-    logic       copy_whole;
-    logic       walk_first;
-
-    assign walk_first = walking && context_valid[walk_set][walk_index]
-        && context_first[walk_set][walk_index];
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            copying    <= 1'b0;
-            copy_base  <= '0;
-            copy_end   <= '0;
-            copy_wraps <= 1'b0;
-            copy_whole <= 1'b0;
-        end else begin
-            copying <= walk_first;
-            if (walk_first) begin
-                copy_base  <= context_base[walk_set][walk_index];
-                copy_end   <= region_end[walk_set][walk_index];
-                copy_wraps <= region_wraps[walk_set][walk_index];
-                copy_whole <= region_whole[walk_set][walk_index];
-            end
-        end
-    end
-
-    // Expand the region into 16 chunks of 64 words: whole chunks, the
-    // chunk of the base and the chunk of the end
-    logic [63:0] from_base_bits;
-    logic [63:0] below_end_bits;
-    logic [63:0] base_bits;
-    logic        same_chunk;
-
-    // verilator lint_off CMPCONST
-    // verilator lint_off UNSIGNED
-    for (genvar index = 0; index < 64; index++) begin : g_bits
-        assign from_base_bits[index] = 6'(index) >= copy_base[5:0];
-        assign below_end_bits[index] = 6'(index) < copy_end[5:0];
-    end
-
-    assign same_chunk = copy_base[9:6] == copy_end[9:6];
-    assign base_bits = (same_chunk && !copy_wraps) ? (from_base_bits & below_end_bits) : from_base_bits;
-
-    logic [15:0] chunk_full;
-    logic [15:0] chunk_base;
-    logic [15:0] chunk_end;
-
-    for (genvar chunk = 0; chunk < 16; chunk++) begin : g_chunk
-        logic above_base;
-        logic at_base;
-        logic under_end;
-        logic at_end;
-
-        assign above_base = 4'(chunk) > copy_base[9:6];
-        assign at_base = 4'(chunk) == copy_base[9:6];
-        assign under_end = 4'(chunk) < copy_end[9:6];
-        assign at_end = 4'(chunk) == copy_end[9:6];
-
-        assign chunk_full[chunk] = copying && (copy_whole
-            || (copy_wraps ? (above_base || under_end) : (above_base && under_end)));
-        assign chunk_base[chunk] = copying && !copy_whole && at_base;
-        assign chunk_end[chunk] = copying && !copy_whole && at_end && (copy_wraps || above_base);
-
-        for (genvar index = 0; index < 64; index++) begin : g_word
-            assign copy_region[64*chunk+index] = chunk_full[chunk]
-                || (chunk_base[chunk] && base_bits[index]) || (chunk_end[chunk] && below_end_bits[index]);
-        end
-    end
-    // verilator lint_on UNSIGNED
-    // verilator lint_on CMPCONST
-
-    // The walk must end before the next slot start reaches the lookup
+    // Every recorded word must be set again before the next walk starts
     walk_before_slot_start : assert property (@(posedge clk) disable iff (!rst_n)
-        !(slot_clear && (walking || copying)));
+        !(walk_start && (walking || clearing || (record_valid != '0))));
 
 endmodule
