@@ -53,11 +53,47 @@ module lane_touch #(
             load_rows <= 4'(5'd15 - 5'($countones(ctx_dmrs)));
     end
 
-    logic [13:0] load_length;
-    logic [10:0] load_end;
+    // Add the rows times the width to the base in carry-save form. The
+    // region takes the whole bank when the width reaches 1024 / rows,
+    // rounded up, and the sum is exact otherwise.
+    logic [4:0][10:0] load_terms;
+    logic [1:0][10:0] load_sum;
+    logic [10:0]      load_end;
+    logic [10:0]      whole_width;
+    logic             load_whole;
 
-    assign load_length = 14'(load_rows) * 14'(ctx_width);
-    assign load_end = 11'(ctx_base) + 11'(load_length[9:0]);
+    assign load_terms[0] = 11'(ctx_base);
+    for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_load_term
+        assign load_terms[bit_index+1] = load_rows[bit_index] ? (11'(ctx_width) << bit_index) : '0;
+    end
+
+    lane_csa_tree #(
+        .ROWS     (5),
+        .WIDTH    (11),
+        .OUT_ROWS (2)
+    ) u_end_tree (
+        .rows_in  (load_terms),
+        .rows_out (load_sum)
+    );
+
+    lane_prefix_adder #(
+        .WIDTH (11)
+    ) u_end_adder (
+        .a        (load_sum[0]),
+        .b        (load_sum[1]),
+        .carry_in (1'b0),
+        .sum      (load_end)
+    );
+
+    always_comb begin
+        whole_width = 11'd1024;
+        for (int rows = 1; rows < 16; rows++) begin
+            if (load_rows == 4'(rows))
+                whole_width = 11'((1024 + rows - 1) / rows);
+        end
+    end
+
+    assign load_whole = 11'(ctx_width) >= whole_width;
 
     logic [1:0][ALLOCS-1:0][9:0] region_end;
     logic [1:0][ALLOCS-1:0]      region_wraps;
@@ -74,7 +110,7 @@ module lane_touch #(
                 .enable    (ctx_valid && (ctx_set == 1'(set)) && (ctx_index == 4'(index))
                             && (ctx_word == 2'd2)),
                 .test_mode (test_mode),
-                .data      ({load_length[13:10] != '0, load_end}),
+                .data      ({load_whole, load_end}),
                 .value     ({region_whole[set][index], region_wraps[set][index],
                              region_end[set][index]})
             );
