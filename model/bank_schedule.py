@@ -44,11 +44,14 @@ def operations(beats):
     An odd beat right behind the even beat of its word joins that beat's op.
     A beat that opens an op skips the read when an op of the last WINDOW
     cycles holds its word, and a first touch writes without a read unless it
-    is an odd beat whose even beat went ahead in an op of its own.
+    is an odd beat whose even beat went ahead in an op of its own. Only the
+    first beat that reaches a word can be its first touch, because that beat
+    marks the word.
     """
     ops = []
     last = None
     previous = None
+    marked = set()
     for cycle, beat in enumerate(beats):
         if beat is None:
             previous = None
@@ -58,21 +61,24 @@ def operations(beats):
                    and last.symbol == beat.symbol)
         paired = (follows and beat.odd and previous is not None
                   and previous.context is not None and not previous.odd)
+        fresh = hit and beat.first and beat.word not in marked
+        if hit:
+            marked.add(beat.word)
         if hit and not paired:
             ahead = any(op.word == beat.word for op in ops[-WINDOW:] if op.cycle >= cycle - WINDOW)
-            first = beat.first and not (beat.odd and follows)
+            first = fresh and not (beat.odd and follows)
             ops.append(Op(cycle, beat.word, not ahead and not first))
         last = beat
         previous = beat
     return ops
 
 
-def schedule(ops, ready):
+def schedule(ops, ready, limit=LIMIT):
     """Issue the write-backs and return the faults, the worst latency and the deepest bank queue.
 
     A write-back waits from ready cycles after its read. In every cycle each
     bank without a read issues its oldest waiting write, and a write still
-    waiting LIMIT cycles after its read is lost.
+    waiting limit cycles after its read is lost.
     """
     reads = {op.cycle: op.bank for op in ops if op.read}
     queues = [[] for _ in range(BANKS)]
@@ -88,7 +94,7 @@ def schedule(ops, ready):
             depth = max(depth, len(queue))
             if queue and reads.get(cycle) != bank:
                 queue.pop(0).issued = cycle
-            if queue and queue[0].cycle + LIMIT <= cycle:
+            if queue and queue[0].cycle + limit <= cycle:
                 lost = queue.pop(0)
                 faults.append("write-back of word %d read at cycle %d lost" % (lost.word, lost.cycle))
         cycle += 1
@@ -119,7 +125,8 @@ def beats_of(layout, symbols, gaps=()):
     """Lay the symbols out as beats, one a cycle, with empty cycles before some beats.
 
     A symbol is its length and, for every context, the word that starts its
-    row and whether this is the word's first touch. A gap is the index of a
+    row and whether its words are unmarked: True or False for the whole row,
+    or the offsets of the unmarked words in the row. A gap is the index of a
     beat in the stream and the empty cycles ahead of it.
     """
     stretches = dict(gaps)
@@ -134,6 +141,8 @@ def beats_of(layout, symbols, gaps=()):
                 beats.append(Beat(None, number))
             else:
                 start, first = rows[context]
+                if not isinstance(first, bool):
+                    first = offset // 2 in first
                 beats.append(Beat(context, number, (start + offset // 2) % WORDS,
                                   offset % 2 == 1, first))
     return beats
@@ -167,8 +176,8 @@ class Totals:
         self.failures = 0
         self.first_failure = None
 
-    def add(self, beats, ready, label, *values):
-        faults, worst, depth = schedule(operations(beats), ready)
+    def add(self, beats, timing, label, *values):
+        faults, worst, depth = schedule(operations(beats), *timing)
         self.cases += 1
         self.worst = max(self.worst, worst)
         self.depth = max(self.depth, depth)
@@ -178,7 +187,7 @@ class Totals:
                 self.first_failure = "%s: %s" % (label % values, faults[0])
 
     def report(self, seconds):
-        print("%-28s %7d cases  latency %d  depth %d  failing %d  (%.1f s)"
+        print("%-34s %7d cases  latency %d  depth %d  failing %d  (%.1f s)"
               % (self.name, self.cases, self.worst, self.depth, self.failures, seconds))
         if self.first_failure:
             print("    first failing case: %s" % self.first_failure)
@@ -195,7 +204,7 @@ def row_starts(count, phases):
     return [100 * context + ([0] + list(phases))[context] for context in range(count)]
 
 
-def run_cut_symbols(ready, count, span):
+def run_cut_symbols(timing, count, span):
     """Symbols cut by lower contexts and ending anywhere, into short next symbols.
 
     Every beat reads here. A first touch or a re-read inside the window only
@@ -219,14 +228,14 @@ def run_cut_symbols(ready, count, span):
                         symbols = [(length, rows), (next_length, following)]
                         if next_length < 6:
                             symbols.append((6, after))
-                        totals.add(beats_of(layout, symbols), ready,
+                        totals.add(beats_of(layout, symbols), timing,
                                    "layout %s rows %s then %s, lengths %s",
                                    layout, [start for start, _ in rows],
                                    [start for start, _ in following], [n for n, _ in symbols])
     return totals
 
 
-def run_touches(ready, count):
+def run_touches(timing, count):
     """First touches, and the joint-estimate row or the next data row in the next symbol."""
     totals = Totals("%d context(s), touches" % count)
     touches = list(itertools.product((False, True), repeat=2))
@@ -240,13 +249,54 @@ def run_touches(ready, count):
                     rows = [(start, first) for start, (first, _) in zip(starts, firsts)]
                     next_rows = [(start, first) for start, (_, first) in zip(following, firsts)]
                     for length in range(3, 13):
-                        totals.add(beats_of(layout, [(length, rows), (6, next_rows)]), ready,
+                        totals.add(beats_of(layout, [(length, rows), (6, next_rows)]), timing,
                                    "layout %s rows %s, %s, first touches %s, length %d",
                                    layout, starts, kinds, firsts, length)
     return totals
 
 
-def run_gaps(ready, count, variants):
+def unmarked_words(width):
+    """Unmarked words of a row in a later pass: none, all, a head, a tail or a middle stretch.
+
+    A later pass finds a word unmarked when no beat reached it since its
+    region was cleared: beyond the end of a short symbol, under a lower
+    context, or after another bundle's first pass cleared an overlapping
+    region.
+    """
+    half = max(width // 2, 1)
+    stretches = {(0, 0), (0, width), (0, half), (half, width), (0, 1), (width - 1, width)}
+    if width > 2:
+        stretches.add((1, width - 1))
+    return sorted(frozenset(range(low, high)) for low, high in stretches)
+
+
+def run_later_touches(timing, count, lengths):
+    """First touches on some words of a row in any pass, beside read-modify-writes of the others."""
+    totals = Totals("%d context(s), later first touches" % count)
+    for layout in layouts(count, 4):
+        choices = [unmarked_words(row_words(prbs)) for _, prbs in layout]
+        for phases in itertools.product(range(BANKS), repeat=count - 1):
+            starts = row_starts(count, phases)
+            for unmarked in itertools.product(*choices):
+                rows = list(zip(starts, unmarked))
+                nexts = {
+                    "same row": rows,
+                    "next row alike": [(start + row_words(prbs), words)
+                                       for (start, words), (_, prbs) in zip(rows, layout)],
+                    "next row marked": [(start + row_words(prbs), False)
+                                        for start, (_, prbs) in zip(starts, layout)],
+                    "next row unmarked": [(start + row_words(prbs), True)
+                                          for start, (_, prbs) in zip(starts, layout)],
+                }
+                for kind, next_rows in nexts.items():
+                    for length in lengths:
+                        totals.add(beats_of(layout, [(length, rows), (6, next_rows)]), timing,
+                                   "layout %s rows %s, unmarked words %s, %s, length %d",
+                                   layout, starts, [sorted(words) for words in unmarked], kind, length)
+    return totals
+
+
+def run_gaps(timing, count, variants):
     """Empty cycles of 1 to 5 anywhere in a symbol and the next one, splitting words."""
     totals = Totals("%d context(s), gaps" % count)
     for layout in layouts(count, 4):
@@ -260,25 +310,25 @@ def run_gaps(ready, count, variants):
                     for position in range(1, length + 6):
                         for stretch in range(1, 6):
                             beats = beats_of(layout, [(length, rows), (6, following)], [(position, stretch)])
-                            totals.add(beats, ready,
+                            totals.add(beats, timing,
                                        "layout %s rows %s, %s, first touch %s, length %d, %d empty before beat %d",
                                        layout, starts, kind, first, length, stretch, position)
     return totals
 
 
-def run_shared_words(ready):
+def run_shared_words(timing):
     """Two contexts whose rows share words, over three symbols on the same rows."""
     totals = Totals("2 contexts, shared words")
     for layout in layouts(2, 4):
         for shift in range(-6, 7):
             rows = [(0, False), (shift % WORDS, False)]
             for length in range(3, 13):
-                totals.add(beats_of(layout, [(length, rows), (length, rows), (6, rows)]), ready,
+                totals.add(beats_of(layout, [(length, rows), (length, rows), (6, rows)]), timing,
                            "layout %s second row at word %d, length %d", layout, shift, length)
     return totals
 
 
-def run_short_symbols(ready, count):
+def run_short_symbols(timing, count):
     """Three symbols of 3 to 5 subcarriers in a row, every row at any bank."""
     totals = Totals("%d context(s), short symbols" % count)
     for layout in layouts(count, 2):
@@ -288,18 +338,18 @@ def run_short_symbols(ready, count):
                     for number in range(3)]
             for lengths in itertools.product(range(3, 6), repeat=3):
                 symbols = list(zip(lengths, rows)) + [(6, rows[0])]
-                totals.add(beats_of(layout, symbols), ready,
+                totals.add(beats_of(layout, symbols), timing,
                            "layout %s rows %s, lengths %s", layout, starts, lengths)
     return totals
 
 
-def run_four_entries(ready):
+def run_four_entries(timing):
     """Entries 10 to 13 on lane subcarriers 3-5, 6-11, 0-8 and 0-5, symbols 3 and 4 of a slot."""
     totals = Totals("4 entries, symbol of 7")
     layout = [(1, 1), (2, 2), (0, 3), (0, 2)]
     rows = [(6, False), (139, False), (270, False), (390, False)]
     following = [(8, False), (142, False), (275, False), (393, False)]
-    totals.add(beats_of(layout, [(7, rows), (12, following)]), ready, "entries 10 to 13")
+    totals.add(beats_of(layout, [(7, rows), (12, following)]), timing, "entries 10 to 13")
     return totals
 
 
@@ -307,9 +357,11 @@ def main():
     parser = argparse.ArgumentParser(description="Check the partition's bank port schedule.")
     parser.add_argument("--ready", type=int, default=READY,
                         help="cycles from a read until its write-back may be issued")
+    parser.add_argument("--limit", type=int, default=LIMIT,
+                        help="cycles from a read until its waiting write-back is lost")
     args = parser.parse_args()
     print("write-back issued from %d to %d cycles after its read, forwarding over %d cycles"
-          % (args.ready, LIMIT, WINDOW))
+          % (args.ready, args.limit, WINDOW))
     sys.stdout.flush()
 
     every = [(first, kind) for first in (False, True) for kind in ("same row", "next row")]
@@ -319,6 +371,8 @@ def main():
             (run_cut_symbols, (3, 3)),
             (run_touches, (1,)),
             (run_touches, (2,)),
+            (run_later_touches, (1, range(3, 13))),
+            (run_later_touches, (2, (3, 4, 5, 7, 9, 12))),
             (run_gaps, (1, every)),
             (run_gaps, (2, [(False, "next row")])),
             (run_shared_words, ()),
@@ -327,7 +381,7 @@ def main():
     groups = []
     for function, arguments in runs:
         start = time.time()
-        groups.append(function(args.ready, *arguments))
+        groups.append(function((args.ready, args.limit), *arguments))
         groups[-1].report(time.time() - start)
 
     cases = sum(group.cases for group in groups)
@@ -336,7 +390,7 @@ def main():
     depth = max(group.depth for group in groups)
     print("cases %d, largest write latency %d, most write-backs waiting on a bank %d, failing %d"
           % (cases, worst, depth, failures))
-    if failures or worst > LIMIT:
+    if failures or worst > args.limit:
         print("SCHEDULE FAIL")
         return 1
     print("SCHEDULE PASS")

@@ -14,6 +14,9 @@ Decisions
 - An entry active at its final position is invalidated by that pass, whether or not it got a context.
 - An entry that gets no context (alloc_overflow) is neither started nor advanced.
 - The differential term is formed by every DMRS beat at j > j0 whose beat before it was taken by the same context in the same symbol, first touch included.
+- One set of touch marks stands for the marks of all four partitions, which see the same beat positions. The marks start clear.
+- At a slot start, every context of that slot on its first pass clears the marks of its (15 - D) * W words from its base, modulo 1024.
+- Every beat that a context takes marks its word. A beat is a first touch when its word is unmarked, or when it is the odd beat right behind its word's even beat in the same context and symbol and that even beat was a first touch.
 - A first touch writes the whole word, so a half whose beat the context did not take is written as zero.
 - Beats beyond 1024 in a symbol all carry j = 1023 and are processed like any other beat.
 - The 40-bit correlation accumulators wrap.
@@ -26,7 +29,7 @@ Decisions
 - A state word zeroed by BIST counts as written.
 - A core reset ends sleep and drops pending sleep, wake and BIST events.
 - A flush event gives each lane's beats delivered before it; the model takes what the block can take from them, then drops the rest as the FIFO flush does.
-- After a flush all four lanes resume at the first slot start that no lane had delivered before it, each lane discarding its data beats up to there; configuration beats are still taken.
+- After a flush the lanes wait until each has a data beat at its head, taking configuration beats meanwhile. If every head is a slot start, every lane resumes there. Otherwise all four lanes resume at the first slot start that no lane had delivered before the flush, each lane discarding its data beats up to there.
 - A front-end reset or BIST that flushes an open packet drops it with cfg_malformed.
 - Beats left over when one lane runs out are kept for the next call of run().
 - There are 256 allocation entries, as the 8-bit entry field and the 256-word memories give.
@@ -115,6 +118,7 @@ class Context:
         self.dmrs = alloc["dmrs"]
         self.width = (3 * alloc["prb_count"] + 1) // 2
         self.base = alloc["base"]
+        self.region = (15 - alloc["D"]) * self.width
         self.je_base = (self.base + (14 - alloc["D"]) * self.width) % BANK_WORDS
         self.generation = generation
 
@@ -133,13 +137,15 @@ class Combiner:
 
     The model keeps its state between calls of run(), so a stream can be fed
     in pieces. Public state for checking: flags, slot, gains, valid,
-    started, alloc_words, state_words and the pass log passes.
+    started, alloc_words, state_words, the touch marks touched and the pass
+    log passes.
     """
 
     def __init__(self, allocs=8):
         """Model a block with allocs contexts a set, in its state after reset."""
         self.allocs = allocs
         self.memory = [[[ZERO, ZERO] for _ in range(BANK_WORDS)] for _ in range(4)]
+        self.touched = [False] * BANK_WORDS
         self.alloc_words = [0] * ENTRIES
         self.state_words = [0] * ENTRIES
         self.state_written = [False] * ENTRIES
@@ -162,6 +168,7 @@ class Combiner:
         self._clear_contexts()
         self._mode = RESYNC
         self._skip = [0, 0, 0, 0]
+        self._examine = False
         self._sleep_after = None
         self._wake_at = None
         self._bist = False
@@ -235,7 +242,7 @@ class Combiner:
 
     def _flush(self, kind, queues, taken):
         # let lanes still resynchronizing drop their beats ahead of the flush
-        while self._mode == RESYNC:
+        while self._mode == RESYNC and not self._examine:
             self._take_configuration(queues)
             dropping = [lane for lane in range(4)
                         if queues[lane] and self._resync_drops(lane, queues[lane][0])]
@@ -270,9 +277,14 @@ class Combiner:
         self._realign()
 
     def _realign(self):
-        """Resume every lane at the first slot start that no lane has passed."""
+        """Hold the lanes until each has a data beat to examine at its head."""
         self._skip = [0, 0, 0, 0]
-        if self._mode == RESYNC:
+        self._examine = self._mode == RESYNC
+
+    def _examine_heads(self, heads):
+        """Resume at the heads when all are slot starts, else where no lane had been."""
+        self._examine = False
+        if not all(head[1] & SLOT_START for head in heads):
             target = max(self._slot_starts)
             self._skip = [target - count for count in self._slot_starts]
 
@@ -360,6 +372,8 @@ class Combiner:
             self._skip[lane] -= 1
 
     def _step_resync(self, queues, heads, taken):
+        if self._examine:
+            self._examine_heads(heads)
         if not any(self._resync_drops(lane, heads[lane]) for lane in range(4)):
             self._mode = RUN
             return
@@ -466,6 +480,12 @@ class Combiner:
         self._current = self._next
         self._next = []
 
+        # clear the marks of the regions that start a bundle
+        for context in self._current:
+            if context.first:
+                for offset in range(min(context.region, BANK_WORDS)):
+                    self.touched[(context.base + offset) % BANK_WORDS] = False
+
     def state_fields(self, entry):
         """Return [theta, f, r, rho, upper 32 bits] of an entry's state word."""
         word = self.state_words[entry]
@@ -562,12 +582,12 @@ class Combiner:
         half = offset & 1
         if is_dmrs:
             word = (context.je_base + offset // 2) % BANK_WORDS
-            first = context.first and n == context.first_dmrs
             shift = context.se
         else:
             word = (context.base + context.rows[n] * context.width + offset // 2) % BANK_WORDS
-            first = context.first
             shift = context.sd
+        first = not self.touched[word] or (half == 1 and follows and previous[3])
+        self.touched[word] = True
 
         results = []
         derotated = []
@@ -605,7 +625,7 @@ class Combiner:
 
             results.append(new)
 
-        self._last_beat = (context, n, derotated)
+        self._last_beat = (context, n, derotated, first)
 
         # stream the final pass
         if not context.final:

@@ -204,6 +204,48 @@ def test_flush_realign():
     check(not any(model._carry), "beats left over after the last slot")
 
 
+def test_flush_fresh_stream():
+    # lanes 0 to 2 three beats past slot 2's start and lane 3 short of it,
+    # then a fresh stream from a slot start on every lane
+    grids = [[[(slot, n, k, 0) for k in range(4 * SUBCARRIERS)] for n in range(14)]
+             for slot in range(3)]
+    old = concat(*[slot_beats(grid) for grid in grids])
+    length = 14 * SUBCARRIERS
+    old = [beats[:2 * length + 4] for beats in old[:3]] + [old[3][:2 * length]]
+    positions = [len(beats) for beats in old]
+    fresh = concat(*[slot_beats(grid) for grid in grids])
+    model = Combiner()
+    model.run(concat(old, fresh), [("flush", "fe_reset", positions)])
+
+    # every lane resumes at the fresh stream's first slot start
+    slots = [record["slot"] for record in model.passes]
+    print("  passes at slots %s, beats left %s" % (slots, [len(beats) for beats in model._carry]))
+    check(slots == [0, 1, 2, 3, 4], "passes at slots %s" % slots)
+    check(not any(model._carry), "beats left over after the last slot")
+
+
+def test_later_first_touch():
+    # entry 6 reuses entry 5's bank region, and its first slot ends symbol 5
+    # after three subcarriers, so its next slot first touches the word of
+    # subcarriers 4 and 5 in that row
+    cfg = (pkt_state(5, 0, 0, 0, 0) + pkt_alloc(5, 0, 2, 4, 1, 1 << 3, 100)
+           + pkt_state(6, 0, 0, 0, 0) + pkt_alloc(6, 0, 2, 4, 6, 1 << 3, 100))
+    value = (4000, -800, 1200, 640)
+    full = [[value] * 24 for _ in range(14)]
+    short = [[value] * (12 if n == 5 else 24) for n in range(14)]
+    grids = [full] * 6 + [short] + [full] * 3
+    model, out = run_bundle(grids, cfg)
+
+    # entry 6 sums slots 7 to 9 from j 3 on, and slots 6 to 9 below
+    beats = {(beat["symbol"], beat["j"]): beat["lanes"][0] for beat in out
+             if beat["entry"] == 6 and beat["kind"] == 0}
+    three = tuple(3 * (part >> 2) for part in value)
+    four = tuple(4 * (part >> 2) for part in value)
+    print("  symbol 5 at j 2: %s, at j 4: %s" % (beats[(5, 2)], beats[(5, 4)]))
+    check(all(beats[(5, j)] == three for j in (3, 4, 5)), "later first touch")
+    check(all(beats[(5, j)] == four for j in (0, 1, 2)), "words reached by the first slot")
+
+
 TESTS = [
     ("cordic", test_cordic),
     ("saturation", test_saturation),
@@ -212,6 +254,8 @@ TESTS = [
     ("first slot", test_first_slot),
     ("doppler", test_doppler),
     ("flush realign", test_flush_realign),
+    ("flush fresh stream", test_flush_fresh_stream),
+    ("later first touch", test_later_first_touch),
 ]
 
 

@@ -1314,7 +1314,9 @@ def case_errors():
     # Pass events stand at their pass's slot start beat. The causes sit late
     # in the slot before the pass, on PRB 9, which no wide symbol reaches,
     # and the releases follow the pass. The four chain entries come first,
-    # so eight extra entries leave four without a context.
+    # so eight extra entries leave four without a context. The first passes
+    # of entries 70 and 71 clear the marks of their bank regions, which
+    # overlap that of entry 63, so 63 starts again from zero in that slot.
     def crowd(first_entry, start):
         return tuple(bundle(first_entry + index, 9, 1, 4, start, [3], 700 + 30 * index, random_state(rng))
                      for index in range(8))
@@ -1493,10 +1495,12 @@ def case_loop():
 
     # Overlapping contexts from slot 13 on. Entry 40 takes PRB 0 from entry
     # 41, so 41 first touches the word of subcarriers 2 and 3 with its odd
-    # beat alone. Its bank base puts that word of row 5 on the word that 40
-    # has just written. Entries 42 and 43 lie under 40 and report no sums.
-    # Entry 39 writes the whole region of 41 first, because 41 later reads
-    # the words of subcarriers 0 and 1 that it never touched.
+    # beat alone, except in row 5, where its bank base puts that word on the
+    # word that 40 has just written. From slot 17 on 41 takes PRB 0 too, and
+    # a word there that no beat has reached since slot 13 is a first touch.
+    # Entries 42 and 43 lie under 40 and report no sums. Entry 39 writes the
+    # whole region of 41 first, so a word that 41 reads instead of first
+    # touching shows 39's sums rather than zero.
     first = 13
     wide = 36
     packets.append(bundle(39, 0, 2, 4, first - 4, [2, 9], 600, random_state(rng)))
