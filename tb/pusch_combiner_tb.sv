@@ -6,9 +6,9 @@
 module pusch_combiner_tb;
 
     // Case file limits
-    localparam int LANE_LINES = 16384;
+    localparam int LANE_LINES = 32768;
     localparam int EXPECT_LINES = 8192;
-    localparam int CONTROL_WORDS = 128;
+    localparam int CONTROL_WORDS = 256;
     localparam int EVENT_BASE = 32;
     localparam logic [63:0] MAGIC = 64'h5055_5343_4843_0001;
 
@@ -26,6 +26,10 @@ module pusch_combiner_tb;
     localparam int ACT_SETTLE = 10;
     localparam int ACT_PULSE_WIDTH = 11;
     localparam int ACT_PULSE = 12;
+    localparam int ACT_GAPS = 14;
+    localparam int ACT_BIST_START = 15;
+    localparam int ACT_WAIT_DONE = 16;
+    localparam int ACT_PHASE_WINDOW = 18;
     localparam int AT_DATA = 0;
     localparam int AFTER = 1;
 
@@ -49,7 +53,6 @@ module pusch_combiner_tb;
     // rest of the script still runs.
     localparam logic [19:0] NO_STOP = 20'hF_FFFF;
     localparam int SETTLE_LIMIT = 4000;
-    localparam real PHASE_WINDOW_NS = 0.010;
 
     // Ready after a lone rst_fe_n, in clk_fe edges (integration notes,
     // Resets). The flush round outlasts a reset shorter than FLUSH_EDGES,
@@ -60,6 +63,9 @@ module pusch_combiner_tb;
     // A rst_core_n held this many clk_core cycles has its flush round clear
     // the front end while it is held, so tready must return with the pin.
     localparam int CLEARED_HOLD = 8;
+
+    // Wait for the end of a BIST run that a reset voided
+    localparam int VOIDED_BIST_LIMIT = 6000;
 
     // ------------------------------------------------------------------
     // DUT pins
@@ -205,6 +211,7 @@ module pusch_combiner_tb;
     bit  core_valid_reported = 1'b0;
     bit  core_ack_reported = 1'b0;
     bit  fe_watch = 1'b0;
+    bit  core_reset_seen = 1'b0;
     bit  fe_watch_released = 1'b0;
     int  fe_watch_edges = 0;
     int  fe_low_edges = 0;
@@ -219,6 +226,7 @@ module pusch_combiner_tb;
     bit  req_seen = 1'b0;
     int  req_high_cycles = 0;
     bit  bist_hold_on = 1'b0;
+    bit  bist_busy = 1'b0;
     logic [1:0] bist_hold = '0;
 
     // sources held for a sleep request
@@ -230,6 +238,7 @@ module pusch_combiner_tb;
     real core_rise_ns = 0.0;
     real fe_rise_ns = 0.0;
     int  pulse_width_ps = 0;
+    int  phase_window_ps = 10;
 
     // throughput figure
     bit  episode_seen = 1'b0;
@@ -346,11 +355,19 @@ module pusch_combiner_tb;
         if (fe_pin_low == 0 && core_pin_low_fe == 0)
             fe_ready_reported = 1'b0;
 
-        // Watch tready from the first edge that samples rst_fe_n low. It
-        // must be high RELEASE_EDGES edges after the release or after edge
-        // FLUSH_EDGES, whichever is later, and must not fall again once
-        // back. A core reset runs a round of its own, so it ends the watch.
-        if (!rst_fe_n && stimulus_on && (!fe_watch || fe_watch_released)) begin
+        // Watch tready from the first edge that samples rst_fe_n low, or
+        // rst_core_n low before any clk_core edge has. It must be high
+        // RELEASE_EDGES edges after the release or after edge FLUSH_EDGES,
+        // whichever is later, and must not fall again once back. A core
+        // reset runs a round of its own, so the clk_core edge that samples
+        // rst_core_n ends the watch and keeps it off until the pin rises.
+        // BIST holds tready low until it ends, so it has no watch either.
+        if (rst_core_n)
+            core_reset_seen = 1'b0;
+        if (bist_busy)
+            fe_watch = 1'b0;
+        if ((!rst_fe_n || !rst_core_n) && !core_reset_seen && !bist_busy && stimulus_on
+                && (!fe_watch || fe_watch_released)) begin
             fe_watch = 1'b1;
             fe_watch_released = 1'b0;
             fe_watch_edges = 0;
@@ -358,16 +375,14 @@ module pusch_combiner_tb;
             fe_ready_fell = 4'b0000;
             fe_ready_back = 4'b0000;
         end
-        if (!rst_core_n)
-            fe_watch = 1'b0;
         if (fe_watch) begin
             fe_watch_edges++;
-            if (rst_fe_n)
+            if (rst_fe_n && rst_core_n)
                 fe_watch_released = 1'b1;
             else
                 fe_low_edges = fe_watch_edges;
             if ((fe_ready_back & ~s_tready) != 4'b0000) begin
-                fail($sformatf("s_axis tready of lanes %b fell again %0d clk_fe edges after rst_fe_n fell (held %0d edges)",
+                fail($sformatf("s_axis tready of lanes %b fell again %0d clk_fe edges after a reset pin fell (held %0d edges)",
                                fe_ready_back & ~s_tready, fe_watch_edges, fe_low_edges));
                 fe_watch = 1'b0;
             end
@@ -377,7 +392,7 @@ module pusch_combiner_tb;
                     && fe_watch_edges == (fe_low_edges > FLUSH_EDGES ? fe_low_edges : FLUSH_EDGES) + RELEASE_EDGES) begin
                 fe_watch = 1'b0;
                 if (s_tready != 4'b1111)
-                    fail($sformatf("s_axis tready %b %0d clk_fe edges after rst_fe_n fell (held %0d edges), not ready by then",
+                    fail($sformatf("s_axis tready %b %0d clk_fe edges after a reset pin fell (held %0d edges), not ready by then",
                                    s_tready, fe_watch_edges, fe_low_edges));
             end
         end
@@ -480,6 +495,10 @@ module pusch_combiner_tb;
 
         core_cycle++;
         core_pin_low = rst_core_n ? 0 : core_pin_low + 1;
+        if (!rst_core_n) begin
+            core_reset_seen = 1'b1;
+            fe_watch = 1'b0;
+        end
         since_core_release = !rst_core_n ? 0 : since_core_release + 1;
         reset_recent = core_pin_low > 0 || since_core_release < 4 || !stimulus_on;
         shake = m_axis_tvalid && m_axis_tready;
@@ -604,6 +623,17 @@ module pusch_combiner_tb;
             note($sformatf("pwr_sleep_ack %0d after %0d cycles", level, cycles));
     endtask
 
+    task automatic start_bist();
+        @(negedge clk_fe);
+        bist_hold_on = 1'b0;
+        bist_busy = 1'b1;
+        bist_start = 1'b1;
+        note("bist_start raised");
+        repeat (4) @(posedge clk_core);
+        @(negedge clk_fe);
+        bist_start = 1'b0;
+    endtask
+
     task automatic run_bist(input bit expect_fail, input int limit, input int sleep_delay);
         int     cycles;
         bit     fail_seen;
@@ -613,13 +643,7 @@ module pusch_combiner_tb;
         longint ready_cycles;
         longint history [512];
 
-        @(negedge clk_fe);
-        bist_hold_on = 1'b0;
-        bist_start = 1'b1;
-        note("bist_start raised");
-        repeat (4) @(posedge clk_core);
-        @(negedge clk_fe);
-        bist_start = 1'b0;
+        start_bist();
 
         cycles = 0;
         while (bist_done && cycles < 256) begin
@@ -660,6 +684,10 @@ module pusch_combiner_tb;
         if (!bist_done) begin
             fail($sformatf("bist_done not high within %0d cycles", limit));
         end else begin
+            // count a finished run as progress, since the sources may rest
+            // through several runs in a row
+            last_progress = core_cycle;
+            bist_busy = 1'b0;
             note($sformatf("bist_done after %0d cycles, bist_fail %0d", cycles, bist_fail));
             bist_hold = {bist_done, bist_fail};
             bist_hold_on = 1'b1;
@@ -702,12 +730,13 @@ module pusch_combiner_tb;
 
     // Pulse reset pins at a time set from one clock's rising edge. With
     // arg[10] set, take only an edge that follows the other clock's last
-    // rising edge by arg[9:0] ps, within the window, so a pulse meets both
-    // synchronizers at a known phase.
+    // rising edge by arg[9:0] ps, within phase_window_ps, so a pulse meets
+    // both synchronizers at a known phase.
     task automatic reset_pulse(input logic [23:0] arg);
         bit  on_core;
         real offset_ns;
         real phase_ns;
+        real window_ns;
         real since_ns;
         int  edges;
         string pins;
@@ -719,6 +748,7 @@ module pusch_combiner_tb;
         other = on_core ? "clk_fe" : "clk_core";
         offset_ns = real'(arg[20:11]) / 1000.0;
         phase_ns = real'(arg[9:0]) / 1000.0;
+        window_ns = real'(phase_window_ps) / 1000.0;
 
         // find the reference edge
         edges = 0;
@@ -728,7 +758,7 @@ module pusch_combiner_tb;
             else
                 @(posedge clk_fe);
             since_ns = now_ns() - (on_core ? fe_rise_ns : core_rise_ns);
-            if (!arg[10] || (since_ns - phase_ns <= PHASE_WINDOW_NS && phase_ns - since_ns <= PHASE_WINDOW_NS))
+            if (!arg[10] || (since_ns - phase_ns <= window_ns && phase_ns - since_ns <= window_ns))
                 break;
             edges++;
             if (edges == 512) begin
@@ -763,6 +793,7 @@ module pusch_combiner_tb;
         int trigger;
         int value;
         int arg;
+        int waited;
 
         for (int index = 0; index < event_count; index++) begin
             word = control_mem[EVENT_BASE + index];
@@ -871,7 +902,24 @@ module pusch_combiner_tb;
                 end
                 ACT_SETTLE: settle(arg);
                 ACT_PULSE_WIDTH: pulse_width_ps = arg;
+                ACT_PHASE_WINDOW: phase_window_ps = arg;
                 ACT_PULSE: reset_pulse(word[23:0]);
+                ACT_GAPS: begin
+                    drop_level = arg;
+                    note($sformatf("sources drop valid at level %0d of 256", drop_level));
+                end
+                ACT_BIST_START: start_bist();
+                ACT_WAIT_DONE: begin
+                    waited = 0;
+                    while (!bist_done && waited < VOIDED_BIST_LIMIT) begin
+                        @(posedge clk_core);
+                        waited++;
+                    end
+                    last_progress = core_cycle;
+                    bist_busy = !bist_done;
+                    note($sformatf("voided BIST: bist_done %0d bist_fail %0d after %0d more cycles",
+                                   bist_done, bist_fail, waited));
+                end
                 default: fail($sformatf("unknown script action %0d", action));
             endcase
             events_done = index + 1;

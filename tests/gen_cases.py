@@ -47,7 +47,11 @@ ACT_SETTLE = 10
 ACT_PULSE_WIDTH = 11
 ACT_PULSE = 12
 ACT_EGRESS_STALL = 13
+ACT_GAPS = 14
+ACT_BIST_START = 15
+ACT_WAIT_DONE = 16
 ACT_SLEEP_HELD = 17
+ACT_PHASE_WINDOW = 18
 
 AT_DATA = 0
 AFTER = 1
@@ -74,10 +78,10 @@ BUNDLE_LOST = 1 << 5
 FLAG_NAMES = ["cfg_wrong_lane", "cfg_malformed", "alloc_overflow", "lane_misalign",
               "alloc_range", "bundle_lost"]
 
-LANE_LINES = 16384
+LANE_LINES = 32768
 EXPECT_LINES = 8192
-EVENT_LIMIT = 96
-CASE_BYTES = 400_000
+EVENT_LIMIT = 224
+CASE_BYTES = 600_000
 
 
 def egress_stall(beats, cycles):
@@ -258,6 +262,7 @@ class Case:
         self.data_lines = [[] for _ in range(4)]
         self.cuts = {}
         self.slot_index = []
+        self.slot_lanes = []
         self.slot_length = []
         self.marks = {}
         self.events = []
@@ -321,6 +326,7 @@ class Case:
             if n >= len(sizes) or j >= sizes[n]:
                 raise SystemExit("%s: slot %d has no beat %d in symbol %d for its packets" % (self.name, ordinal, j, n))
         self.slot_index.append(self.here())
+        self.slot_lanes.append(list(self.data))
         self.slot_length.append(sizes)
         at = at or {}
         for n, count in enumerate(sizes):
@@ -335,12 +341,29 @@ class Case:
                     self.beat(lane, value, flags)
         return ordinal
 
+    def partial(self, nsc, counts):
+        """Append the first counts[lane] beats of a slot of 14 symbols to each lane.
+
+        The lanes then hold different numbers of data beats, so the slot gets
+        no ordinal. Every later slot still knows each lane's beats ahead of it.
+        """
+        for lane, count in enumerate(counts):
+            for index in range(count):
+                n, j = divmod(index, nsc)
+                flags = SYM_START | (SLOT_START if n == 0 else 0) if j == 0 else 0
+                self.beat(lane, None, flags)
+
     def position(self, ordinal, n, j=0):
         return self.slot_index[ordinal] + sum(self.slot_length[ordinal][:n]) + j
 
     def line(self, lane, ordinal, n, j=0):
         """Beat count of a lane, configuration beats included, ahead of a data beat."""
-        return self.data_lines[lane][self.position(ordinal, n, j)]
+        offset = self.position(ordinal, n, j) - self.slot_index[ordinal]
+        return self.data_lines[lane][self.slot_lanes[ordinal][lane] + offset]
+
+    def ends(self):
+        """Every lane's beat count so far, for stops at the end of what each lane holds."""
+        return [len(beats) for beats in self.lanes]
 
     def cut(self, name):
         """Item that records every lane's beat count at its place in the stream."""
@@ -876,7 +899,7 @@ def case_reset_fe():
 
 
 def case_reset_core():
-    """A lone rst_core_n of one clk_core edge, also behind a train of packets, in mid-traffic and while the partitions sleep."""
+    """A lone rst_core_n of one clk_core edge, also behind a train of packets, in mid-traffic and while the partitions sleep, and pulses of either pin that only the other clock samples."""
     case = Case("reset_core", 606)
     rng = case.rng
 
@@ -921,7 +944,6 @@ def case_reset_core():
     for ordinal in range(21):
         nsc = 24 if ordinal in long_slots else 12
         case.slot(nsc, at=at.get(ordinal))
-    case.slot(12, symbols=1)
 
     # pulse rst_core_n, then the block wakes and a fresh stream follows
     if case.cuts["pulse"][0] % 128 != 100:
@@ -949,12 +971,67 @@ def case_reset_core():
     case.act(ACT_CORE_RESET, AT_DATA, second, 30)
     case.act(ACT_WAKE, AFTER, 40, 1000)
 
+    rng = random.Random(607)
+    for _ in range(2):
+        core_pulses(case, rng)
+    case.slot(12, symbols=1)
+
     def check(case):
-        expect_outputs(0, 2, 4, 10, 11, 12, 20, 21, 22, 50, 51)(case)
+        expect_outputs(0, 2, 4, 10, 11, 12, 20, 21, 22, 50, 51, 70, 71, 72, 73)(case)
         if case.outputs_of(60):
             raise SystemExit("reset_core: entry 60 gives outputs after the reset")
+        if any(beat[1] >> 23 for beat in case.outputs_of(70) + case.outputs_of(73)):
+            raise SystemExit("reset_core: flags on the bundles across rst_core_n pulses that only clk_fe samples")
     case.checks.append(check)
     return case
+
+
+# symbol 15 of the slots with a pulse, long enough for every lane
+TAIL = 260
+
+
+def core_pulses(case, rng):
+    """rst_core_n pulses that only clk_fe samples, in the tails of slots 4 to 8,
+    and rst_fe_n pulses that only clk_core samples, in slots 9 and 10.
+
+    Four bundles of L = 6 run across them while the sources offer with random
+    gaps. A rst_core_n pulse flushes the FIFOs as a lone rst_fe_n does. It
+    comes in symbol 15, which no context matches, once lane 0 is 100 beats
+    into it, so every lane has delivered its slot's symbols 0 to 13 and none
+    can reach the next slot start before the flush, however the gaps fall.
+    """
+    base = len(case.slot_index)
+    packets = [pkt_slotnum(0)] + [bundle(70 + prb, prb, 1, 6, 2 + prb, PATTERNS[prb % 3], 100 + 60 * prb,
+                                         random_state(rng)) for prb in range(4)]
+    case.act(ACT_GAPS, AT_DATA, case.here(), rng.randint(13, 51))
+    for ordinal in range(12):
+        sizes = [12] * 14 + [12, TAIL] if 4 <= ordinal <= 8 else None
+        case.slot(12, at={(0, 0): packets} if ordinal == 0 else None, sizes=sizes)
+
+    # Fall before a clk_fe edge and rise after it. The phase of the edge
+    # before, after the last clk_core edge, keeps every clk_core edge out.
+    for ordinal in range(base + 4, base + 9):
+        before = rng.randint(30, 400)
+        after = rng.randint(max(30, 100 - before), 400)
+        low = max(10, before - 66)
+        high = 855 - after
+        at = case.position(ordinal, 15, 100)
+        case.model_event("fe_reset", at)
+        case.act(ACT_PHASE_WINDOW, AFTER, 0, (high - low) // 2)
+        case.act(ACT_PULSE_WIDTH, AFTER, 0, before + after)
+        case.act(ACT_PULSE, AT_DATA, at, pulse(PULSE_CORE, False, 1017 - before, (low + high) // 2))
+
+    # the same around a clk_core edge on rst_fe_n, which has no effect
+    for ordinal in range(base + 9, base + 11):
+        before = rng.randint(30, 400)
+        after = rng.randint(max(30, 100 - before), 400)
+        low = before + 86
+        high = min(1083 - after, 1006)
+        case.act(ACT_PHASE_WINDOW, AFTER, 0, (high - low) // 2)
+        case.act(ACT_PULSE_WIDTH, AFTER, 0, before + after)
+        case.act(ACT_PULSE, AT_DATA, case.position(ordinal, 7, 0), pulse(PULSE_FE, True, 941 - before, (low + high) // 2))
+    case.act(ACT_PHASE_WINDOW, AFTER, 0, 10)
+    case.act(ACT_GAPS, AFTER, 0, 0)
 
 
 def sleep_segment(case, segment, episode):
@@ -1121,7 +1198,7 @@ def case_sleep():
 
 
 def case_bist():
-    """BIST in run and in sleep, a sleep request during BIST, and BIST with lanes skewed across a slot start."""
+    """BIST in run and in sleep, a sleep request during BIST, BIST with lanes skewed across a slot start or stopped in one slot before a fresh stream, and lone resets that void a BIST."""
     case = Case("bist", 808)
     rng = case.rng
     at = {}
@@ -1153,7 +1230,6 @@ def case_bist():
     for ordinal in range(first + 8 * len(skews)):
         nsc = 24 if ordinal in long_slots else 12
         case.slot(nsc, at=at.get(ordinal))
-    case.slot(12, symbols=1)
 
     start = case.position(5, 5)
     resume = case.position(6, 7)
@@ -1179,9 +1255,69 @@ def case_bist():
     for ordinal, behind, ahead in skewed:
         case.flush("bist", skewed_stops(case, ordinal, behind, ahead), (ACT_BIST, AFTER, 0, 20000))
     case.extra_cycles += 16000 + 4000 * len(skewed)
+
+    # BIST with lanes 0 to 2 past a slot start and lane 3 short of it, and
+    # BIST after sources stopped at random places in one slot. A stream
+    # that starts afresh follows each.
+    rng = random.Random(809)
+    realign_skewed(case, rng, "bist", [(ACT_BIST, AFTER, 0, 20000)])
+    for _ in range(2):
+        opening(case, rng, 6, count=2)
+        first = rng.randint(20, 110)
+        case.partial(12, [first + rng.randint(0, 40) for _ in range(4)])
+        case.flush("bist", case.ends(), (ACT_BIST, AFTER, 0, 20000))
+        start = fresh_stream(case, rng, entries=1)
+        case.checks.append(expect_fresh(start, case.here(), (20,)))
+    case.extra_cycles += 3 * 4000
+
+    # Lone resets during BIST with the sources at rest, each followed by a
+    # BIST that must pass. The first rst_core_n falls 935 ps before a
+    # clk_core edge and rises 5 ps after it, between two clk_fe edges, in
+    # the FIFO pass.
+    lines = case.ends()
+    bist_voided(case, lines, "core_reset",
+                (ACT_PHASE_WINDOW, AFTER, 0, 30), (ACT_PULSE_WIDTH, AFTER, 0, 940),
+                (ACT_PULSE, AFTER, rng.randint(336, 370), pulse(PULSE_CORE, True, 6, 35)),
+                (ACT_WAIT_ACK, AFTER, 0, 2000), (ACT_WAKE, AFTER, 0, 1000))
+    bist_voided(case, lines, "core_reset",
+                (ACT_CORE_RESET, AFTER, rng.randint(50, 2400), rng.randint(1, 40)),
+                (ACT_WAIT_ACK, AFTER, 0, 2000), (ACT_WAKE, AFTER, 0, 1000))
+    bist_voided(case, lines, "fe_reset",
+                (ACT_FE_RESET, AFTER, rng.randint(50, 2400), rng.randint(1, 40)),
+                (ACT_WAIT_DONE, AFTER, 0, 0))
+    before, after = rng.randint(30, 400), rng.randint(30, 400)
+    bist_voided(case, lines, "fe_reset",
+                (ACT_PULSE_WIDTH, AFTER, 0, before + after),
+                (ACT_PULSE, AFTER, rng.randint(50, 2400), pulse(PULSE_FE, False, 1017 - before)),
+                (ACT_WAIT_DONE, AFTER, 0, 0))
+    before, after = rng.randint(30, 400), rng.randint(30, 400)
+    bist_voided(case, lines, "core_reset",
+                (ACT_PULSE_WIDTH, AFTER, 0, before + after),
+                (ACT_PULSE, AFTER, rng.randint(50, 2400), pulse(PULSE_CORE, True, 941 - before)),
+                (ACT_WAIT_ACK, AFTER, 0, 2000), (ACT_WAKE, AFTER, 0, 1000))
+    start = fresh_stream(case, rng, entries=1)
+    case.checks.append(expect_fresh(start, case.here(), (20,)))
+    case.slot(12, symbols=1)
+
     case.checks.append(expect_clean)
     case.checks.append(expect_outputs(0, 2, 10, 11, 12, 20, 21, 30, 31, 40, 41, 42))
     return case
+
+
+def bist_voided(case, lines, kind, *actions):
+    """BIST with the sources stopped at lines, the actions of a lone reset that
+    voids it, then a second BIST that must pass."""
+    case.stop(lines)
+    case.act(ACT_SETTLE, AFTER, 0, SETTLE_CYCLES)
+    case.act(ACT_BIST_START, AFTER, 0)
+    for action in actions:
+        case.act(*action)
+    case.act(ACT_PHASE_WINDOW, AFTER, 0, 10)
+    case.act(ACT_BIST, AFTER, 100, 20000)
+    case.stopped = True
+    for flush in ("bist", kind, "bist"):
+        case.model_event("flush", flush, list(lines))
+    case.extra_cycles += SETTLE_CYCLES + 10000
 
 
 def case_errors():
@@ -1397,8 +1533,86 @@ def case_errors():
     return case
 
 
+PATTERNS = [[2], [2, 11], [3, 7, 11]]
+
+
+def opening(case, rng, slots, count=4, first_entry=10, base=600):
+    """SLOTNUM 0 and one-PRB bundles of L = 4 that start in slots 1 on, then whole slots."""
+    packets = [pkt_slotnum(0)] + [
+        bundle(first_entry + prb, prb, 1, 4, 1 + prb, PATTERNS[prb % 3], base + 60 * prb, random_state(rng))
+        for prb in range(count)]
+    for ordinal in range(slots):
+        case.slot(12, at={(0, 0): packets} if ordinal == 0 else None)
+
+
+def fresh_stream(case, rng, entries=3, base=300):
+    """A stream that starts afresh: CLEAR, the reset gains and SLOTNUM 40 ahead of its
+    first slot start, and entries 20 on, one PRB each, L = 4, from slot 42 on, each
+    configured two slots ahead. Returns the lane-0 data beats ahead of it."""
+    start = case.here()
+    at = {0: {(0, 0): [pkt_clear(), pkt_gains(2, 7, 12, 2), pkt_slotnum(40)]}}
+    for index in range(entries):
+        at.setdefault(index, {})[(7, 0)] = [
+            bundle(20 + index, index, 1, 4, 42 + index, PATTERNS[index % 3], base + 60 * index,
+                   random_state(rng))]
+    for ordinal in range(entries + 6):
+        case.slot(12, at=at.get(ordinal))
+    return start
+
+
+def expect_fresh(start, end, entries):
+    """Check that each entry of a fresh stream gives its beats of every symbol."""
+    def check(case):
+        for entry in entries:
+            beats = [beat for beat, origin in zip(case.output, case.origins)
+                     if start <= origin < end and decode_egress(beat)["entry"] == entry]
+            if len(beats) not in (36, 39, 42):
+                raise SystemExit("%s: entry %d gives %d beats in the stream from data beat %d"
+                                 % (case.name, entry, len(beats), start))
+    return check
+
+
+def skew_lines(case, behind, ahead):
+    """Add a slot and the next slot's start, lane l short of that start by
+    behind[l] beats or past it by ahead[l], and return the stops at the ends."""
+    case.partial(12, [168 - count for count in behind])
+    case.partial(12, ahead)
+    return case.ends()
+
+
+def realign_skewed(case, rng, kind, actions, gaps=0):
+    """Lanes 0 to 2 past slot 8's start by 1 to 6 beats and lane 3 short of it,
+    a flush, then a fresh stream from a slot start on every lane."""
+    if gaps:
+        case.act(ACT_GAPS, AT_DATA, case.here(), gaps)
+    opening(case, rng, 7)
+    lines = skew_lines(case, [0] * 4, [1 + rng.randint(1, 6)] * 3 + [0])
+    case.flush(kind, lines, *actions)
+    start = fresh_stream(case, rng)
+    case.checks.append(expect_fresh(start, case.here(), (20, 21, 22)))
+
+
+def random_skew(rng):
+    """Each lane short of a slot start by up to 4 beats or past it by up to 6,
+    with at least one lane on each side."""
+    while True:
+        offsets = [rng.randint(-4, 6) for _ in range(4)]
+        if min(offsets) <= 0 < max(offsets):
+            return [max(-offset, 0) for offset in offsets], [max(offset, 0) for offset in offsets]
+
+
+def realign_random(case, rng, kind, actions):
+    """Sources with random gaps, stopped around a slot start, a flush, and a fresh stream."""
+    case.act(ACT_GAPS, AT_DATA, case.here(), rng.randint(13, 51))
+    opening(case, rng, 6, count=2)
+    lines = skew_lines(case, *random_skew(rng))
+    case.flush(kind, lines, *actions, (ACT_GAPS, AFTER, 0, 0))
+    start = fresh_stream(case, rng, entries=1)
+    case.checks.append(expect_fresh(start, case.here(), (20,)))
+
+
 def case_realign():
-    """Resets while lane 0 lags lanes 1 to 3 by its packets, also across a slot start, and both resets together."""
+    """Resets while lane 0 lags lanes 1 to 3 by its packets, also across a slot start, both resets together, and lone resets of lanes skewed across a slot start before a fresh stream."""
     case = Case("realign", 1010)
     rng = case.rng
     at = {}
@@ -1440,7 +1654,6 @@ def case_realign():
     for ordinal in range(first + 9 * len(lags)):
         nsc = 24 if ordinal in long_slots else 12
         case.slot(nsc, at=at.get(ordinal))
-    case.slot(12, symbols=1)
 
     index = case.position(5, 9)
     case.model_event("fe_reset", index)
@@ -1456,6 +1669,25 @@ def case_realign():
         lines = [case.cuts[name][0]] + [case.line(lane, ordinal + 1, 0, ahead[lane - 1] + 1)
                                          for lane in (1, 2, 3)]
         case.flush("core_reset", lines, (ACT_CORE_RESET, AFTER, 0, width))
+
+    # Lanes 0 to 2 past a slot start and lane 3 short of it when the source
+    # stops, then a flush and a stream that starts afresh on every lane. All
+    # four lanes resume at its first slot start, after rst_fe_n and after
+    # rst_core_n. The random skews come with random gaps in the sources.
+    rng = random.Random(1011)
+    realign_skewed(case, rng, "fe_reset", [(ACT_FE_RESET, AFTER, 0, rng.randint(1, 40))])
+    realign_skewed(case, rng, "core_reset", [(ACT_CORE_RESET, AFTER, 0, rng.randint(1, 40)),
+                                             (ACT_WAIT_ACK, AFTER, 0, 2000), (ACT_WAKE, AFTER, 0, 1000)])
+    for kind in ("fe_reset", "core_reset", "fe_reset", "core_reset"):
+        width = rng.randint(1, 40)
+        if kind == "fe_reset":
+            actions = [(ACT_FE_RESET, AFTER, 0, width)]
+        else:
+            actions = [(ACT_CORE_RESET, AFTER, 0, width), (ACT_WAIT_ACK, AFTER, 0, 2000),
+                       (ACT_WAKE, AFTER, 0, 1000)]
+        realign_random(case, rng, kind, actions)
+    case.slot(12, symbols=1)
+
     case.checks.append(expect_clean)
     case.checks.append(expect_outputs(0, 2, 4, 10, 12, 14, 20, 21, 22, 30, 31, 32, 50, 51, 52, 53))
     return case
@@ -1543,7 +1775,7 @@ def case_loop():
 
 
 def case_short_symbols():
-    """Symbols that end inside an allocation, beside cut rows and odd last words."""
+    """Symbols that end inside an allocation, beside cut rows and odd last words, and first touches after the first slot of a bundle."""
     case = Case("short_symbols", 1213)
     rng = case.rng
     case.core_phase_ps = 600
@@ -1581,11 +1813,51 @@ def case_short_symbols():
     for ordinal in range(last + 2):
         case.slot(None, at=at.get(ordinal),
                   sizes=sizes.get(ordinal) or [rng.randint(3, 17) for _ in range(14)])
+
+    # Entry 6 reuses the bank region of entry 5, which has finished. A short
+    # symbol in its first slot leaves words of a data row, or of its only
+    # DMRS symbol's joint-estimate row, that it first touches a slot later.
+    rng = random.Random(1214)
+    for short in (5, 3):
+        packets = [pkt_slotnum(0), bundle(5, 0, 2, 4, 1, [3], 100, random_state(rng)),
+                   bundle(6, 0, 2, 4, 6, [3], 100, random_state(rng))]
+        for ordinal in range(10):
+            sizes = [3 if n == short else 12 for n in range(14)] if ordinal == 6 else None
+            case.slot(12, at={(0, 0): packets} if ordinal == 0 else None, sizes=sizes)
+
+    # Entry 1 takes subcarriers 0 to 5 from entry 2 for four slots, and
+    # entry 2 first touches those words when it gets them in slot 10.
+    packets = [pkt_slotnum(0), bundle(3, 0, 4, 4, 1, [4], 200, random_state(rng)),
+               bundle(1, 0, 2, 4, 6, [3], 0, random_state(rng)),
+               bundle(2, 0, 4, 6, 6, [4], 200, random_state(rng))]
+    for ordinal in range(12):
+        case.slot(12, at={(0, 0): packets} if ordinal == 0 else None)
+
+    # random symbol lengths under overlapping allocations and bank regions
+    for seed in range(1215, 1219):
+        overlapping(case, random.Random(seed))
     case.slot(12, symbols=1)
 
     case.checks.append(expect_clean)
-    case.checks.append(expect_outputs(10, 11, 12, 20, 21, 22, 30, 31, 32, 33))
+    case.checks.append(expect_outputs(1, 2, 3, 5, 6, 10, 11, 12, 20, 21, 22, 30, 31, 32, 33))
     return case
+
+
+def overlapping(case, rng):
+    """Four to six bundles on overlapping subcarriers and bank regions, symbols of 3 to 17 subcarriers."""
+    packets = [pkt_slotnum(0)]
+    finals = []
+    for entry in range(40, 40 + rng.randint(4, 6)):
+        prb = rng.randint(0, 4)
+        count = rng.randint(1, 6 - prb)
+        L = rng.randint(4, 6)
+        start = rng.randint(1, 4)
+        dmrs = sorted(rng.sample(range(14), rng.randint(1, 3)))
+        packets.append(bundle(entry, prb, count, L, start, dmrs, rng.randrange(120), random_state(rng)))
+        finals.append(start + L - 1)
+    for ordinal in range(max(finals) + 1):
+        case.slot(None, at={(0, 0): packets} if ordinal == 0 else None,
+                  sizes=[rng.randint(3, 17) for _ in range(14)])
 
 
 def case_allocs10():
