@@ -124,7 +124,6 @@ class Context:
 
         # locate DMRS symbols and data rows
         dmrs_symbols = [n for n in range(14) if (self.dmrs >> n) & 1]
-        self.first_dmrs = dmrs_symbols[0]
         self.last_dmrs = dmrs_symbols[-1]
         self.rows = [n - sum(1 for m in dmrs_symbols if m < n) for n in range(14)]
 

@@ -1537,7 +1537,7 @@ PATTERNS = [[2], [2, 11], [3, 7, 11]]
 
 
 def opening(case, rng, slots, count=4, first_entry=10, base=600):
-    """SLOTNUM 0 and one-PRB bundles of L = 4 that start in slots 1 on, then whole slots."""
+    """Whole slots numbered from 0 by a SLOTNUM, with one-PRB bundles of L = 4 that start in slots 1, 2 and on."""
     packets = [pkt_slotnum(0)] + [
         bundle(first_entry + prb, prb, 1, 4, 1 + prb, PATTERNS[prb % 3], base + 60 * prb, random_state(rng))
         for prb in range(count)]
@@ -1573,18 +1573,16 @@ def expect_fresh(start, end, entries):
 
 
 def skew_lines(case, behind, ahead):
-    """Add a slot and the next slot's start, lane l short of that start by
-    behind[l] beats or past it by ahead[l], and return the stops at the ends."""
+    """Add a slot less its last behind[l] beats on lane l, then the first
+    ahead[l] beats of the next slot, and return the stops at the lanes' ends."""
     case.partial(12, [168 - count for count in behind])
     case.partial(12, ahead)
     return case.ends()
 
 
-def realign_skewed(case, rng, kind, actions, gaps=0):
+def realign_skewed(case, rng, kind, actions):
     """Lanes 0 to 2 past slot 8's start by 1 to 6 beats and lane 3 short of it,
     a flush, then a fresh stream from a slot start on every lane."""
-    if gaps:
-        case.act(ACT_GAPS, AT_DATA, case.here(), gaps)
     opening(case, rng, 7)
     lines = skew_lines(case, [0] * 4, [1 + rng.randint(1, 6)] * 3 + [0])
     case.flush(kind, lines, *actions)
