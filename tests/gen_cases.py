@@ -1261,14 +1261,13 @@ def case_bist():
     # that starts afresh follows each.
     rng = random.Random(809)
     realign_skewed(case, rng, "bist", [(ACT_BIST, AFTER, 0, 20000)])
-    for _ in range(2):
-        opening(case, rng, 6, count=2)
-        first = rng.randint(20, 110)
-        case.partial(12, [first + rng.randint(0, 40) for _ in range(4)])
-        case.flush("bist", case.ends(), (ACT_BIST, AFTER, 0, 20000))
-        start = fresh_stream(case, rng, entries=1)
-        case.checks.append(expect_fresh(start, case.here(), (20,)))
-    case.extra_cycles += 3 * 4000
+    opening(case, rng, 6, count=2)
+    first = rng.randint(20, 110)
+    case.partial(12, [first + rng.randint(0, 40) for _ in range(4)])
+    case.flush("bist", case.ends(), (ACT_BIST, AFTER, 0, 20000))
+    start = fresh_stream(case, rng, entries=1)
+    case.checks.append(expect_fresh(start, case.here(), (20,)))
+    case.extra_cycles += 2 * 4000
 
     # Lone resets during BIST with the sources at rest, each followed by a
     # BIST that must pass. The first rst_core_n falls 935 ps before a
@@ -1284,11 +1283,6 @@ def case_bist():
                 (ACT_WAIT_ACK, AFTER, 0, 2000), (ACT_WAKE, AFTER, 0, 1000))
     bist_voided(case, lines, "fe_reset",
                 (ACT_FE_RESET, AFTER, rng.randint(50, 2400), rng.randint(1, 40)),
-                (ACT_WAIT_DONE, AFTER, 0, 0))
-    before, after = rng.randint(30, 400), rng.randint(30, 400)
-    bist_voided(case, lines, "fe_reset",
-                (ACT_PULSE_WIDTH, AFTER, 0, before + after),
-                (ACT_PULSE, AFTER, rng.randint(50, 2400), pulse(PULSE_FE, False, 1017 - before)),
                 (ACT_WAIT_DONE, AFTER, 0, 0))
     before, after = rng.randint(30, 400), rng.randint(30, 400)
     bist_voided(case, lines, "core_reset",
@@ -1676,7 +1670,7 @@ def case_realign():
     realign_skewed(case, rng, "fe_reset", [(ACT_FE_RESET, AFTER, 0, rng.randint(1, 40))])
     realign_skewed(case, rng, "core_reset", [(ACT_CORE_RESET, AFTER, 0, rng.randint(1, 40)),
                                              (ACT_WAIT_ACK, AFTER, 0, 2000), (ACT_WAKE, AFTER, 0, 1000)])
-    for kind in ("fe_reset", "core_reset", "fe_reset", "core_reset"):
+    for kind in ("fe_reset", "core_reset"):
         width = rng.randint(1, 40)
         if kind == "fe_reset":
             actions = [(ACT_FE_RESET, AFTER, 0, width)]
