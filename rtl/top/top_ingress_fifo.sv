@@ -88,7 +88,8 @@ module top_ingress_fifo (
     end
 
     // Gate tready with the same stop as the logic behind it. A beat taken
-    // on the edge before a stop is counted but not written.
+    // on the edge before a stop is counted but not written, and the clear
+    // of the flush round that follows every stop accounts for it.
     assign s_tready = ready & ~write_stop;
     assign transfer = beat_valid & ready_seen;
     assign write = transfer & ~write_stop;

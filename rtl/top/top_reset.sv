@@ -85,7 +85,7 @@ module top_reset (
     assign core_count_rst_n = core_rst_n | core_fe_rst_n;
     assign fe_count_rst_n = fe_rst_n | fe_core_rst_n;
 
-    // Keep the BIST write side in reset with either pin
+    // Reset the front end's BIST side and stop its FIFO writes with either pin
     assign fe_domain_rst_n = fe_rst_n & fe_core_rst_n;
 
     // Bring the handshake answers into the core
@@ -164,30 +164,33 @@ module top_reset (
     // read pointer stays in reset until line falls.
     assign clear_edge = line_fe && !line_fe_q;
 
-    // Ask for a round once rst_fe_n is seen, unless a clear comes while the
-    // pin is held. The request falls on the edge that raises echo, so the
-    // core sees it low long before echo falls.
+    // Ask for a round once either pin is seen low here, unless a clear comes
+    // while it is held. A rst_core_n seen here stops the write side and drops
+    // the beat in each input register as rst_fe_n does, so it needs a round
+    // too, whether or not clk_core sampled it. The request falls on the edge
+    // that raises echo, so the core sees it low long before echo falls. A
+    // joint reset clears the write side itself and counts as served until
+    // both pins are high here.
     always_ff @(posedge clk_fe) begin
         if (!fe_count_rst_n) begin
             line_fe_q <= 1'b1;
             echo      <= 1'b0;
             pending   <= 1'b0;
-            served    <= 1'b0;
+            served    <= 1'b1;
         end else begin
             line_fe_q <= line_fe;
             echo      <= line_fe;
-            served    <= !fe_rst_n && (served || clear_edge);
+            served    <= !fe_domain_rst_n && (served || clear_edge);
             if (clear_edge)
                 pending <= 1'b0;
-            else if (!fe_rst_n && !served)
+            else if (!fe_domain_rst_n && !served)
                 pending <= 1'b1;
         end
     end
 
-    // Stop the write side at once on either pin. After a short rst_fe_n it
-    // stays stopped until its clear, so that every beat taken after tready
-    // rises again is kept.
-    assign write_stop = !fe_rst_n || !fe_core_rst_n || pending || clear_edge;
+    // Stop the write side at once on either pin, and after a short one until
+    // its clear, so that every beat taken after tready rises again is kept
+    assign write_stop = !fe_domain_rst_n || pending || clear_edge;
     assign write_clear = clear_edge || !fe_count_rst_n;
     assign write_hold = line_fe || !fe_count_rst_n;
 
