@@ -89,6 +89,7 @@ module top_bist #(
     logic [1:0]              background;
     logic                    request;
     logic                    acknowledge_sync;
+    logic [1:0]              acknowledge_background;
     logic                    fifo_check;
     logic [1:0]              fifo_check_background;
     logic [3:0][7:0]         fifo_partial;
@@ -273,13 +274,32 @@ module top_bist #(
         end
     end
 
-    // Ask the write side for each background, then read it back
-    cmb_sync u_acknowledge_sync (
+    // Ask the write side for each background, then read it back. Request
+    // and acknowledge return to zero between backgrounds, and the request
+    // rises only once the acknowledge is seen low. The synchronizer resets
+    // high, because a core reset that clk_fe never sampled leaves the
+    // acknowledge as it was.
+    cmb_sync #(
+        .RESET_VALUE (1'b1)
+    ) u_acknowledge_sync (
         .clk   (clk_core),
         .rst_n (rst_n),
         .d     (fe_acknowledge),
         .q     (acknowledge_sync)
     );
+
+    // Bring back the background of the acknowledged pass beside the
+    // acknowledge. It is held from the start of the pass until the
+    // acknowledge has fallen, so each sample that shows the acknowledge high
+    // shows it too.
+    for (genvar index = 0; index < 2; index++) begin : g_background_sync
+        cmb_sync u_background_sync (
+            .clk   (clk_core),
+            .rst_n (rst_n),
+            .d     (fe_background[index]),
+            .q     (acknowledge_background[index])
+        );
+    end
 
     assign fifo_read_enable = fifo_state == FIFO_READ;
 
@@ -294,24 +314,34 @@ module top_bist #(
             fifo_state  <= FIFO_WAIT;
             fifo_active <= 1'b1;
             background  <= '0;
-            request     <= ~request;
         end else begin
             case (fifo_state)
+                // Ask again when a pass of another background answers. A
+                // core reset can leave the write side finishing a pass that
+                // it took before, and the request may rise again before
+                // clk_fe has seen it low.
                 FIFO_WAIT: begin
-                    if (acknowledge_sync == request) begin
-                        fifo_state        <= FIFO_READ;
-                        fifo_read_address <= '0;
+                    if (!request) begin
+                        if (!acknowledge_sync)
+                            request <= 1'b1;
+                    end else if (acknowledge_sync) begin
+                        if (acknowledge_background == background) begin
+                            fifo_state        <= FIFO_READ;
+                            fifo_read_address <= '0;
+                        end else begin
+                            request <= 1'b0;
+                        end
                     end
                 end
                 FIFO_READ: begin
                     fifo_read_address <= fifo_read_address + 6'd1;
                     if (fifo_read_address == 6'd63) begin
+                        request <= 1'b0;
                         if (background == 2'd3) begin
                             fifo_state <= FIFO_FLUSH;
                         end else begin
                             fifo_state <= FIFO_WAIT;
                             background <= background + 2'd1;
-                            request    <= ~request;
                         end
                     end
                 end
@@ -369,21 +399,25 @@ module top_bist #(
         .q     (fe_request)
     );
 
-    // Take the background when the request arrives; the core holds it
-    // stable until the acknowledge returns.
+    // Take the background when a request arrives, write every word and
+    // acknowledge. Drop the pass and the acknowledge once the request or the
+    // BIST mode has fallen.
     always_ff @(posedge clk_fe) begin
         if (!fe_rst_n) begin
             fe_writing         <= 1'b0;
             fe_acknowledge     <= 1'b0;
             fe_background      <= '0;
             fifo_write_address <= '0;
+        end else if (!fe_request || !fifo_write_mode) begin
+            fe_writing     <= 1'b0;
+            fe_acknowledge <= 1'b0;
         end else if (fe_writing) begin
             fifo_write_address <= fifo_write_address + 6'd1;
             if (fifo_write_address == 6'd63) begin
                 fe_writing     <= 1'b0;
-                fe_acknowledge <= fe_request;
+                fe_acknowledge <= 1'b1;
             end
-        end else if (fifo_write_mode && fe_request != fe_acknowledge) begin
+        end else if (!fe_acknowledge) begin
             fe_writing         <= 1'b1;
             fe_background      <= background;
             fifo_write_address <= '0;
