@@ -74,6 +74,10 @@ module top_distributor (
     logic        data_clock;
     logic        in_step;
     logic        flush_load;
+    logic        deciding;
+    logic        went_on;
+    logic        afresh;
+    logic        decide;
     logic        common_start;
     logic        all_start;
     logic [3:0]  skip_zero;
@@ -118,15 +122,16 @@ module top_distributor (
 
     // Drop data beats lane by lane while resynchronizing, up to the slot
     // start at which the lane resumes. A lane skips whole slots until its
-    // skip count is used up.
+    // skip count is used up, and holds a slot start while the source's
+    // restart is undecided.
     for (genvar lane = 0; lane < 4; lane++) begin : g_skip
         assign skip_zero[lane] = skip[lane] == '0;
-        assign realign_drop[lane] = data_head[lane] && !(slot_flag[lane] && skip_zero[lane]);
+        assign realign_drop[lane] = data_head[lane] && !(slot_flag[lane] && (skip_zero[lane] || deciding));
         assign start_pop[lane] = pop[lane] && data_head[lane] && slot_flag[lane];
         assign taken[lane] = popped[lane] - reference[lane];
     end
 
-    assign all_start = all_data && (&slot_flag) && (&skip_zero) && !flush_done && !flush_load;
+    assign all_start = all_data && (&slot_flag) && (&skip_zero) && !deciding && !flush_done && !flush_load;
 
     always_comb begin
         drop = '0;
@@ -234,12 +239,36 @@ module top_distributor (
             flush_load <= flush_done;
     end
 
+    // Tell from each lane's first data beat after the flush whether the
+    // source went on with its streams or started them afresh. While
+    // deciding, every data head is its lane's first, since only a beat that
+    // is not a slot start leaves, and that beat decides at once. If every
+    // first beat is a slot start, every lane resumes at its own head.
+    // Note that a source that goes on and has stopped every lane exactly at
+    // a slot boundary, one lane a whole slot ahead of another, gives the
+    // same heads. That needs slots no longer than a FIFO holds, and the
+    // block then takes it as a fresh start, so the lanes resume a slot apart.
+    assign went_on = |(data_head & ~slot_flag);
+    assign afresh = all_data && (&slot_flag);
+    assign decide = deciding && (went_on || afresh) && !freeze && !flush_done && !flush_load;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            deciding <= 1'b1;
+        else if (flush)
+            deciding <= 1'b1;
+        else if (decide)
+            deciding <= 1'b0;
+    end
+
     for (genvar lane = 0; lane < 4; lane++) begin : g_skip_count
         always_ff @(posedge clk) begin
             if (!rst_n)
                 skip[lane] <= '0;
             else if (flush_load)
                 skip[lane] <= most_taken - taken[lane];
+            else if (decide && !went_on)
+                skip[lane] <= '0;
             else if (realign_drop[lane] && drop[lane] && slot_flag[lane])
                 skip[lane] <= skip[lane] - 4'd1;
         end
