@@ -7,7 +7,9 @@
 // the other domain holds its synchronizer of that pointer in reset, and that
 // domain must keep it in reset until its clock has risen after the jump.
 // Whenever the read side runs, it stands at most a FIFO depth behind the
-// write side and never ahead of it.
+// write side and never ahead of it. A beat that the write side drops from
+// its input register is always followed by a clear before the next write,
+// so that only a flush round loses beats.
 module fifo_reset_overlap (
     input logic        clk_core,
     input logic        clk_fe,
@@ -88,9 +90,10 @@ module fifo_reset_overlap (
         .write_hold       (write_hold)
     );
 
-    // The self-test clears the write side on rst_fe_n at once, as a reset
-    // without the handshake would
+    // The self-tests clear the write side on rst_fe_n at once, as a reset
+    // without the handshake would, or stop it only while a pin is seen low
     logic fifo_write_clear;
+    logic fifo_write_stop;
 
 `ifdef EARLY_CLEAR
     assign fifo_write_clear = write_clear || !u_reset.fe_rst_n;
@@ -98,9 +101,15 @@ module fifo_reset_overlap (
     assign fifo_write_clear = write_clear;
 `endif
 
+`ifdef SHORT_STOP
+    assign fifo_write_stop = !fe_domain_rst_n || u_reset.clear_edge;
+`else
+    assign fifo_write_stop = write_stop;
+`endif
+
     top_ingress_fifo u_fifo (
         .clk_fe             (clk_fe),
-        .write_stop         (write_stop),
+        .write_stop         (fifo_write_stop),
         .write_clear        (fifo_write_clear),
         .write_hold         (write_hold),
         .count_rst_n        (fe_count_rst_n),
@@ -161,6 +170,21 @@ module fifo_reset_overlap (
         if (settled && write_jump_toggle != write_jump_seen)
             assert (read_stop);
         write_jump_seen <= write_jump_toggle;
+    end
+
+    // Allow no write between a dropped beat and the next clear
+    logic dropped = 1'b0;
+
+    always_ff @(posedge clk_fe) begin
+        if (fifo_write_clear)
+            dropped <= 1'b0;
+        else if (u_fifo.transfer && fifo_write_stop)
+            dropped <= 1'b1;
+    end
+
+    always_comb begin
+        if (dropped)
+            assert (!u_fifo.write);
     end
 
     // Keep the read pointer at or behind the write pointer, and the write
