@@ -89,7 +89,7 @@ module top_bist #(
     logic [1:0]              background;
     logic                    request;
     logic                    acknowledge_sync;
-    logic [1:0]              acknowledge_background;
+    logic                    request_echo;
     logic                    fifo_check;
     logic [1:0]              fifo_check_background;
     logic [3:0][7:0]         fifo_partial;
@@ -275,10 +275,12 @@ module top_bist #(
     end
 
     // Ask the write side for each background, then read it back. Request
-    // and acknowledge return to zero between backgrounds, and the request
-    // rises only once the acknowledge is seen low. The synchronizer resets
-    // high, because a core reset that clk_fe never sampled leaves the
-    // acknowledge as it was.
+    // and acknowledge return to zero between backgrounds. The front end also
+    // returns its own copy of the request, and a request rises only once both
+    // are seen low, so the front end has dropped any pass of the request
+    // before it can see the next one. Both synchronizers reset high, because
+    // a core reset that clk_fe never sampled can leave the front end in a
+    // pass.
     cmb_sync #(
         .RESET_VALUE (1'b1)
     ) u_acknowledge_sync (
@@ -288,18 +290,14 @@ module top_bist #(
         .q     (acknowledge_sync)
     );
 
-    // Bring back the background of the acknowledged pass beside the
-    // acknowledge. It is held from the start of the pass until the
-    // acknowledge has fallen, so each sample that shows the acknowledge high
-    // shows it too.
-    for (genvar index = 0; index < 2; index++) begin : g_background_sync
-        cmb_sync u_background_sync (
-            .clk   (clk_core),
-            .rst_n (rst_n),
-            .d     (fe_background[index]),
-            .q     (acknowledge_background[index])
-        );
-    end
+    cmb_sync #(
+        .RESET_VALUE (1'b1)
+    ) u_echo_sync (
+        .clk   (clk_core),
+        .rst_n (rst_n),
+        .d     (fe_request),
+        .q     (request_echo)
+    );
 
     assign fifo_read_enable = fifo_state == FIFO_READ;
 
@@ -316,21 +314,13 @@ module top_bist #(
             background  <= '0;
         end else begin
             case (fifo_state)
-                // Ask again when a pass of another background answers. A
-                // core reset can leave the write side finishing a pass that
-                // it took before, and the request may rise again before
-                // clk_fe has seen it low.
                 FIFO_WAIT: begin
                     if (!request) begin
-                        if (!acknowledge_sync)
+                        if (!acknowledge_sync && !request_echo)
                             request <= 1'b1;
                     end else if (acknowledge_sync) begin
-                        if (acknowledge_background == background) begin
-                            fifo_state        <= FIFO_READ;
-                            fifo_read_address <= '0;
-                        end else begin
-                            request <= 1'b0;
-                        end
+                        fifo_state        <= FIFO_READ;
+                        fifo_read_address <= '0;
                     end
                 end
                 FIFO_READ: begin
