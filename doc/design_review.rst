@@ -11,8 +11,9 @@ from the Liberty tables and the flow's wire figures. Findings F1 to F6 come
 from a review of the FIFO register files' new place and grid, the region of
 the link stages and the second stitch of the top's scan chains, and their fix
 column gives the change that the specification still needs. Findings D1 to D7
-come from cases worked against the RTL of release 1.0, and their fix column
-gives the change now in the RTL and the specification. Bench runs are
+come from cases worked against the RTL of release 1.0, and findings D8 to D11
+from cases worked against the RTL that mended them. Their fix column gives
+the change now in the RTL and the specification. Bench runs are
 named as in the testbench (``+test=NAME``).
 
 =====  ===============================================  ========  =================================================  ====================================
@@ -175,4 +176,16 @@ D6     with ``ALLOCS`` above 8 the partitions keep 8    serious   both levels re
 D7     a symbol that ends inside an allocation gives    serious   the write-back queue takes the add stage's sum as  bank schedule check with cut rows
        three reads of one bank in a row, and a                    a fourth slot, so a write-back has the cycles two  and short symbols, run
        write-back misses its five cycles                          to five after its read                             ``short_symbols``
+D8     after a flush that finds the lanes skewed        serious   each lane's first data beat after a flush shows    runs ``realign`` and ``bist``
+       across a slot start, a source that starts all              whether the source went on (skip counts) or        (fresh streams after skewed lanes)
+       four lanes afresh gets them a slot apart                   started afresh (every lane resumes at its head)
+D9     a word that a bundle's first pass does not       serious   a touch mark for each bank word, cleared over      run ``short_symbols``, bank schedule
+       reach is later read as it stood                            each first-pass region at its slot start,          check with first touches in any pass
+                                                                  decides the first touch in any pass
+D10    a one-period ``rst_core_n`` during BIST's FIFO   serious   the FIFO backgrounds cross in a return-to-zero     run ``bist`` (voided runs), proof
+       pass leaves the BIST handshake stale, and the              handshake that both domains leave at rest after    ``bist_fifo_handshake``
+       next BIST fails                                            a lone reset of either pin
+D11    a ``rst_core_n`` pulse that only ``clk_fe``      serious   such a pulse asks for a flush round as a lone      run ``reset_core`` (timed pulses),
+       samples drops the beats in the ingress input               ``rst_fe_n`` does                                  proof ``fifo_reset_overlap``
+       registers
 =====  ===============================================  ========  =================================================  ====================================

@@ -160,11 +160,13 @@ edges of its own clock later. Every control register
 has a synchronous reset, so the clock of the domain must run while you hold
 its reset.
 
-A lone reset of either pin may have any width. Once a rising edge of the
-pin's own clock (``clk_core`` for ``rst_core_n``, ``clk_fe`` for ``rst_fe_n``)
-has sampled it low, the block flushes both sides of every FIFO in a
-handshake between the two domains. A pulse that no such edge samples has no
-effect. Whenever both pins are low at the same time, hold them low together
+A lone reset of either pin may have any width. Once a rising edge of
+``clk_fe`` has sampled ``rst_fe_n`` low, or a rising edge of either clock has
+sampled ``rst_core_n`` low, the block flushes both sides of every FIFO in a
+handshake between the two domains. The core is reset only when a
+``clk_core`` edge samples ``rst_core_n``, so a ``rst_core_n`` pulse that only
+``clk_fe`` samples acts as a lone ``rst_fe_n``. A pulse that no such edge
+samples has no effect. Whenever both pins are low at the same time, hold them low together
 for at least four cycles of each clock, because only such a joint reset
 clears the handshake and the lanes' slot start counts. The testbench applies
 lone resets from one ``clk_core`` period (941 ps) to 40 cycles, and both
@@ -189,16 +191,32 @@ event                    what the ports do
                          front end's side. ``pwr_sleep_ack``
                          rises, because the sequencer restarts in ``SLEEP``, and
                          the partitions wake once ``pwr_sleep_req`` is seen low.
+                         A pulse that no ``clk_core`` edge samples and a
+                         ``clk_fe`` edge does acts as ``rst_fe_n`` alone.
 =======================  ===========================================================
 
 No port accepts a transfer while the logic behind it is in reset or being
 flushed. The last transfer completes on the edge before the reset takes
 effect. Beats still in the FIFOs when the flush clears them are lost, while
 a beat that the core had already read is processed, and every beat taken
-after ``s_axis_*_tready`` rises again is kept. Your source may go on with its
-streams across a flush. Every lane then resumes at the first slot start that
-no lane had delivered before the flush, and discards its data beats up to
-there (configuration beats are kept). The same holds after BIST.
+after ``s_axis_*_tready`` rises again is kept.
+
+Your source may go on with its streams across a flush, or start all four
+lanes afresh from one slot start. The block tells the two apart by each
+lane's first data beat after the flush (configuration beats are kept and do
+not count):
+
+- If some lane's first data beat is not a slot start, your source went on.
+  Every lane then resumes at the first slot start that no lane had
+  delivered before the flush, and discards its data beats up to there.
+- If every lane's first data beat is a slot start, your source started
+  afresh, and every lane resumes at that slot start.
+
+The same holds after BIST. If your source goes on, make sure that no lane
+stops exactly at a slot start a whole slot ahead of another when a flush
+comes. This is possible only with slots of at most 64 beats a lane, and the
+block would then take the streams for fresh ones and resume the lanes a slot
+apart.
 
 Power handshake
 ---------------
@@ -363,8 +381,11 @@ four backgrounds. ``bist_done`` rises when all 22 macros have finished and
 BIST holds ``s_axis_*_tready`` low, overwrites every memory, and leaves every
 allocation entry invalid, so configure the block again after it.
 Start BIST only with the sources idle and every output out, or while the
-block sleeps. Beats taken after the ``bist_start`` edge are flushed. A reset
-of either domain during BIST voids the run, so start BIST again.
+block sleeps. Beats taken after the ``bist_start`` edge are flushed, and the
+lanes resume after BIST as after a flush (see Resets), so your source may go
+on with its streams or start them afresh. A reset of either domain during
+BIST voids the run, so start BIST again. The next BIST runs normally,
+whatever the width of that reset.
 
 BIST ran to ``bist_done`` after 2,626 cycles with ``bist_fail`` low on the
 final top netlist of ``top_route_3``, with the partitions as their RTL

@@ -69,11 +69,27 @@ streams, so when a flush comes (see Resets) one lane can have taken a slot
 start that another has not, by as many beats as the FIFOs and input
 registers hold. Each FIFO counts the slot starts taken at its pin, and only
 a reset of both pins clears the count. The distributor keeps each lane's
-count at the last slot start that the four lanes passed together. After a
-flush every lane resumes at the first slot start that no lane had taken
-before the flush. A lane skips as many slot starts as it lags the lane that
-took the most, and discards its data beats up to the slot start where it
-resumes. A skipped slot start is not counted as a slot.
+count at the last slot start that the four lanes passed together.
+
+After a flush the distributor looks at each lane's first data beat, since
+the source may either go on with its streams or start all four afresh.
+Configuration beats are taken as usual and do not count.
+
+- If some lane's first data beat after the flush is not a slot start, the
+  source went on. Every lane then resumes at the first slot start that no
+  lane had taken before the flush. A lane skips as many slot starts as it
+  lags the lane that took the most, and discards its data beats up to the
+  slot start where it resumes.
+- If every lane's first data beat after the flush is a slot start, the
+  source started afresh, and every lane resumes at that slot start.
+
+Until one of the two is known, a lane whose first data beat is a slot start
+waits with it at its head. A skipped slot start is not counted as a slot.
+The two cases look the same when a source that goes on has stopped every
+lane exactly at a slot start with one lane a whole slot ahead of another,
+which needs slots no longer than a FIFO holds (64 beats). The lanes then
+resume at their heads' slot starts, a slot apart, and stay so until the next
+flush or misalignment.
 
 After wake-up, and whenever the four lane heads disagree in ``sym_start`` or
 ``slot_start``, each lane discards its data beats up to its own next slot
@@ -155,17 +171,36 @@ contributes ``y' >> se`` to the joint-estimate word of its subcarrier, where
 ``se = ceil(log2(L * D))``. Every add is ``sat16(old + x)`` for each
 component.
 
-The first touch of a word in a bundle writes without reading. A data word is
-touched once a slot, so its first touch is the first pass. A joint-estimate
-word is touched by every DMRS symbol, so its first touch is the first DMRS
-symbol of the first pass. A first touch writes the contribution of both beats
-of the word. A first touch writes zero to the half whose beat does not reach
-the context: the odd half of a row's last word when ``N`` is odd, a beat taken
-by a lower context, or a beat beyond the end of its symbol. Every later touch
-reads the word, adds the contribution of its beats, and writes it back.
+The first touch of a word in a bundle writes without reading. Each
+partition keeps a touch mark for each of its 1024 bank words to find it. The
+region of a context is the ``(15 - D) * W`` words from its bank base, modulo
+1024, and all 1024 words when ``(15 - D) * W`` is 1024 or more. At every slot
+start, the marks of the regions of the contexts that make their bundle's
+first pass in that slot are cleared. Every beat that a context takes sets
+the mark of its word. A beat is a first touch when the mark of its word is
+clear. The odd beat of a word that directly follows the word's even beat in
+the same context and symbol is a first touch too when that even beat was
+one.
+
+A word's first touch is therefore the first beat of the bundle that reaches
+it, in whatever pass, unless another bundle's first pass clears the mark
+while the bundle is in progress (see below). A word that a short symbol or a lower context keeps
+from the first pass starts from zero in the pass that first reaches it. A
+first touch writes the contribution of both beats of the word. A first touch
+writes zero to the half whose beat does not reach the context: the odd half
+of a row's last word when ``N`` is odd, a beat taken by a lower context, or a
+beat beyond the end of its symbol. Every later touch reads the word, adds
+the contribution of its beats, and writes it back.
+
+Where the regions of two bundles in progress overlap, the first pass of the
+later one clears the marks of the earlier one's words in the overlap, whether
+or not it takes beats there. The earlier bundle's next beat on such a word
+is then a first touch and starts the word from zero. Give bundles that are in
+progress at the same time regions that do not overlap when each must keep its
+own sums.
 
 The result is exactly that of processing the beats one at a time in stream
-order, each seeing every update of the beats before it. This holds for every
+order with these marks, each seeing every update of the beats before it. This holds for every
 context width, every bank base, overlapping bank regions, contexts cut by
 lower contexts, symbols that end inside an allocation, and re-reads of a
 word soon after its write (two DMRS symbols of one small context on adjacent
@@ -344,8 +379,8 @@ An ``ALLOC`` packet is rejected with ``alloc_range`` when ``L`` is outside 4 to
 
 Overlapping allocations are legal. A beat is taken by the lowest-numbered
 matching context, and in touches after the first, a context that loses beats
-to another one leaves its words untouched there. Overlapping bank regions are legal and follow the
-stream-order rule.
+to another one leaves its words untouched there. Overlapping bank regions are
+legal and follow the stream-order rule with the touch marks of Accumulation.
 
 Resets
 ------
@@ -367,10 +402,17 @@ pointer as 0. Once the echo arrives, the core clears its read pointer, drops
 the request and runs again, and it starts no new round until the echo has
 fallen. A pointer therefore jumps to 0 only while the other domain holds its
 synchronizer of that pointer in reset, and both sides are in reset together
-in every round. A reset starts a round as soon as its own domain samples
-it, whatever its width. The start of BIST also starts a round. The slot
-start counts that the distributor compares are those at the front end's
-clear.
+in every round. A reset starts a round as soon as a domain samples it,
+whatever its width. ``rst_fe_n`` counts once a ``clk_fe`` edge samples it
+low, and ``rst_core_n`` once an edge of either clock does. The core domain
+is reset only when a ``clk_core`` edge samples ``rst_core_n``, so a pulse that
+only ``clk_fe`` samples acts as a lone ``rst_fe_n``. A pulse that no edge
+samples has no effect. The start of BIST also starts a round. The slot start
+counts that the distributor compares are those at the front end's clear.
+
+Every handshake between the two domains (the flush round and BIST's FIFO
+backgrounds) comes out of a lone reset of either pin, of any width, in the
+same state on both sides.
 
 The round's state and the slot start counts are reset only while both pins
 are low together, so a lone reset never loses them. Both pins must then stay
@@ -397,7 +439,8 @@ event                 outcome
                       state and wakes the partitions when ``pwr_sleep_req``
                       is low. ``s_axis_*_tready`` stays low while the reset
                       is held and until the round has cleared the front
-                      end's side.
+                      end's side. A pulse that no ``clk_core`` edge samples
+                      and a ``clk_fe`` edge does acts as ``rst_fe_n`` alone.
 ====================  =========================================================
 
 No port accepts a transfer while the logic behind it is in reset or
