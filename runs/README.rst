@@ -95,6 +95,7 @@ top_mend_1 route          472b67e       GDS            -12.1                    
 top_mend_1 ECO            8480894       ECO, slack     +7.9                         0.0                              +2.7      0         964      not read  not read
 top_mend_1 close          8480894       closing, GDS   +8.9                         0.0                              +3.8      0         0        not read  not read
 top_mend_1 signoff        8480894       not ended      met (slack)                  0                                met       0         routing  not read  not read
+lane_mend_3 place         4486bf1       placement      -47.1                        -0.156                           +17.7     not run   none     90,346    not read
 ========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
 
 Records:
@@ -228,3 +229,8 @@ for the flow's stages).
   the closing round that cleared it, the top's whole sign-off with
   ``--record``, the own checks, gate-level runs, exit criteria and views;
   ``lane_mend_2 again`` is the partition's whole sign-off beside it.
+* ``rtl_mend_2.rst``: the four RTL mends of findings D8 to D11 (a fresh
+  stream after a flush, first touches in any pass by touch marks, the BIST
+  handshake and a ``rst_core_n`` that only ``clk_fe`` samples), the tests
+  that show them and the checks run on the RTL, and the partition laid out
+  again from it (``lane_mend_3``).

@@ -1,0 +1,117 @@
+RTL mends after the first layout of the mended RTL
+===================================================
+
+Four more faults were shown against the mended RTL of ``runs/rtl_mend_1.rst``
+by worked cases (design review, findings D8 to D11). Each was mended in the
+RTL at its cause, the specification and the integration notes state the new
+rules, and each case went into the testbench, where it fails on the RTL of
+commit e0333cc and passes on the RTL of commit d890cb4. The figures below are
+of that RTL and of the testbench at commit 3e59aab, which is the one merged
+there. Both levels are being laid out again from this RTL (``lane_mend_3``
+and ``top_mend_2``).
+
+Mends and the tests that show them
+----------------------------------
+
+========================  ==================================================  ==============================================
+fault                     mend                                                failing on the RTL of commit e0333cc
+========================  ==================================================  ==============================================
+D8 fresh stream after a   each lane's first data beat after a flush shows     ``realign`` (``rst_fe_n``, ``rst_core_n``) and
+flush                     whether the source went on or started afresh        ``bist``: lane 3 resumes at slot 41, 117
+                          (``top_distributor.sv``)                            mismatches each; two random skews with source
+                                                                              gaps, 42 each
+D9 first touch in a       a touch mark for each bank word, cleared over the   ``short_symbols``: case (a) 2 mismatches (entry
+later pass                regions of the contexts on their first pass at      6, symbol 5, subcarriers 4 and 5), cases (b)
+                          each slot start (``lane_touch.sv``,                 and (c) 84 each, four random layouts 11, 158,
+                          ``lane_context.sv``)                                6 and 110
+D10 stale BIST handshake  four-phase request and acknowledge, with the front  ``bist``: ``bist_fail`` rises in the BIST after
+                          end's copy of the request returned                  a 940 ps ``rst_core_n``
+                          (``top_bist.sv``)
+D11 ``rst_core_n`` seen   the front end asks for a flush round on either pin  ``reset_core``: 159 mismatches in each of two
+by ``clk_fe`` alone       and keeps ``s_axis_*_tready`` low until its clear   segments of five pulses, all with
+                          (``top_reset.sv``)                                  ``lane_misalign``
+========================  ==================================================  ==============================================
+
+The testbench holds 12 runs, the most that sign-off takes, so the cases went
+into existing runs: ``realign``, ``bist``, ``reset_core`` and
+``short_symbols``. The testbench gained source gaps, a BIST start that does
+not wait, a wait for a voided BIST and a phase window for timed pulses; its
+ready check also covers a ``rst_core_n`` that only ``clk_fe`` samples. Two
+existing runs change their expected output under the new first-touch rule:
+``errors`` (72 beats, entry 7 after the misaligned slot of its first pass and
+entry 63, whose region the first passes of entries 70 and 71 overlap) and
+``loop`` (117 beats, entries 40 and 41, whose first passes share a slot and
+overlapping regions). Entry 63 is the case of the overlap rule in the
+specification's Accumulation section: the first pass of a later bundle
+clears the marks of an earlier bundle's words in the overlap, whether or not
+it takes beats there.
+
+Results
+-------
+
+========================================  ==============================================
+check                                     result on the RTL of commit d890cb4
+========================================  ==============================================
+top bench (sign-off ``bench``)            16 of 16 items
+top coverage                              3 of 3 items
+top mutants                               2 of 2 items; survivors: ``wclk`` inverted at
+                                          one FIFO macro, ``fifo_check`` stuck at 0, a
+                                          scheduler select of loop-state bits 127:96, as
+                                          before
+partition bench, coverage                 15 of 15 items, 3 of 3 items
+``make bench-allocs`` (``ALLOCS`` = 10)   pass (in CI on commit 4486bf1)
+``make model-check``                      pass, 677,141 schedule cases, at most 5 cycles
+                                          from a read to its write-back
+proof ``fifo_reset_overlap``              proved in 12 s, with the new claim that a
+                                          dropped beat is followed by a clear before the
+                                          next write; fails on the RTL of e0333cc at
+                                          step 31
+proof ``bist_fifo_handshake`` (new)       proved in 21 s under free lone pulses of
+                                          either pin; with its lemmas removed, the claim
+                                          fails on the toggle handshake at step 169
+proof ``bist_read_after_write``           proved in 19 s
+proof ``fifo_write_clock``                undecided at the 1,500 s limit, as before
+========================================  ==============================================
+
+The bench, coverage and mutants figures come from ``make bench`` in a
+worktree of its own; the proofs were run from ``tests/proofs`` by hand.
+
+The touch marks
+---------------
+
+One map of 1024 marks stands beside the word address at the fourth stage of
+the context unit. A walk over the slot's contexts starts while the slot
+start beat is one stage ahead of the lookup and clears the regions of two
+first-pass contexts a cycle. A hit while regions are still being cleared is
+recorded and written to the map again after the last clear, and until then
+a word in a first-pass region counts as touched only when it was recorded.
+The walk and the write-back take ``2 * ceil(ALLOCS / 2) + 1`` cycles from the
+slot start beat (9 at 8 contexts, 11 at 10), and the assertion
+``walk_before_slot_start`` fails if the next slot start comes sooner. The
+closest slot starts in the twelve runs were 44 pipeline cycles apart. From
+the RTL the floor is about 19 (11 cycles from the lookup to ``rpt_valid`` and
+about 8 from the distributor back to the lookup), an estimate that no
+simulation came near.
+
+A first version with two maps took the partition to 84,443 logic cells,
+within 1,057 of the bar. The map as built gives:
+
+===========================  ==============  ==============
+partition                    before          after
+===========================  ==============  ==============
+logic cells (size check)     70,981          80,960
+cells after synthesis        83,109          94,570
+area with the banks          16,951 um2      18,475 um2
+===========================  ==============  ==============
+
+Noticed and left alone
+----------------------
+
+- The top holds ``in_slot_start`` high while ``in_valid`` is low, and the
+  partition's correlator reads it without ``in_valid``. The marks read it
+  with ``in_valid``.
+- A ``rst_core_n`` pulse that only ``clk_core`` samples still flushes beats
+  that were taken while ``s_axis_*_tready`` stayed high; the front end cannot
+  see such a pulse, and those beats count as flushed.
+- A joint reset released one pin at a time now runs one flush round, where
+  it ran two.

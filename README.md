@@ -22,38 +22,54 @@ the routed partition in
 
 ## Where the design stands
 
-The RTL at this commit is not the RTL of release 1.0. Seven faults were
-shown against release 1.0's RTL by worked cases (findings D1 to D7 in
-`doc/design_review.rst`) and mended at their cause: a lone reset of about
-one cycle now reaches both halves of every ingress FIFO through a flush
-handshake; after a flush every lane resumes at the first slot start that no
-lane had taken; flag events and `CLEAR` act in stream order; a result beat
-keeps its slot's flags however long the egress holds it; a sleep drops every
-bundle in progress with `bundle_lost`; both levels read `ALLOCS` from one
-package; and the partition's write-back queue takes the add stage's sum, so
-that a symbol that ends inside an allocation cannot starve a bank's
-write-back. Each case is in the testbench, fails on release 1.0's RTL and
-passes now (`runs/rtl_mend_1.rst`, on the RTL of commit e0333cc): the top's
-bench (12 runs), coverage and mutants, the partition's bench and coverage,
-`make bench-allocs` and the model checks pass.
+The RTL at this commit is not the RTL of release 1.0. Eleven faults were
+shown by worked cases, findings D1 to D7 against release 1.0's RTL and D8
+to D11 against the RTL that mended them (`doc/design_review.rst`), and
+each was mended at its cause:
 
-Both levels were laid out again from this RTL, and the figures below come
-from that build unless a row names another run: the partition
-`lane_mend_2` (`runs/rtl_mend_1.rst`) and the top `top_mend_1`
-(`runs/top_mend_1.rst`), built by `make signoff JOBS=14` in one build
-folder on 2026-12-26. Every stage of that build is current at commit
-8480894 (its RTL is that of e0333cc, its flow scripts that of 267a447),
-and the later commits change run records, the README and the pending list
-only. The top's whole sign-off was started with `--record` (`make
-signoff-top TOP_SIGNOFF_ARGS=--record`), since its layout is new, and had
-not ended when work stopped.
+- A lone reset of either pin, of any width, reaches both halves of every
+  ingress FIFO through a flush handshake, and a `rst_core_n` that only
+  `clk_fe` samples flushes as a lone `rst_fe_n` instead of dropping beats.
+- After a flush or BIST the four lanes resume on one slot, whether the
+  source goes on with its streams or starts all four afresh. Each lane's
+  first data beat after the flush tells the two apart.
+- The handshakes between the clock domains, BIST's FIFO backgrounds among
+  them, come out of any lone reset at rest.
+- Flag events and `CLEAR` act in stream order, and a result beat keeps its
+  slot's flags however long the egress holds it.
+- A sleep drops every bundle in progress with `bundle_lost`, and both
+  levels read `ALLOCS` from one package.
+- A bank word's first touch is the first beat of its bundle that reaches
+  it, in whatever pass. The partition keeps a touch mark for each word.
+- The write-back queue takes the add stage's sum, so that a symbol that
+  ends inside an allocation cannot starve a bank's write-back.
 
-- `combiner_lane` is signed off on this RTL: its whole sign-off, run
-  again in this build beside the top's, gives SIGNOFF PASS with 29 checks
+Each case is in the testbench, fails on the RTL before its mend and passes
+now (`runs/rtl_mend_1.rst`, `runs/rtl_mend_2.rst`). On this commit's RTL
+the top's bench (12 runs, 16 of 16 items), coverage and mutants, the
+partition's bench and coverage, `make bench-allocs`, the model checks and
+the proofs in `tests/proofs` pass, except the write-clock proof, which stays
+undecided as before.
+
+**Neither level is laid out from this commit's RTL yet.** The touch marks
+add about 10,000 logic cells to each partition (80,960 against the bar of
+85,500), so both levels are being laid out again by `make signoff`
+(`lane_mend_3`, then `top_mend_2`). The partition's layout had passed its
+clock tree when work stopped (placement -47.1 ps with ideal clocks, on the
+bank write-data path); its figures are in `runs/rtl_mend_2.rst`.
+
+The figures below are therefore of the previous RTL, that of commit e0333cc,
+unless a row names another run: the partition `lane_mend_2`
+(`runs/rtl_mend_1.rst`) and the top `top_mend_1` (`runs/top_mend_1.rst`),
+built by `make signoff JOBS=14` on 2026-12-26 from commit 8480894. The
+top's whole sign-off of that build had not ended when its work stopped.
+
+- `combiner_lane` was signed off on the RTL of e0333cc: its whole
+  sign-off, run beside the top's, gives SIGNOFF PASS with 29 checks
   (setup +3.3 ps at SS, hold +4.3 ps at FF; the record check passes 17 of
   17 against `lane_mend_2`'s recorded figures).
-- `pusch_combiner` is **not signed off**: its whole sign-off (`--record`)
-  had not ended when work stopped. Of its checks, 22 had passed: lock,
+- `pusch_combiner` was **not signed off** on that RTL: its whole sign-off
+  (`--record`) had not ended when that build's work stopped. Of its checks, 22 had passed: lock,
   size, design, equiv, structure, bench (16 of 16), coverage, gatesim,
   mutants, crossings (13 of 13, the flush handshake's and slot counts'
   entries among them), rtl, placement, drc, lvs, grid, parasitics,
@@ -93,21 +109,22 @@ layouts are not of this commit's RTL.
 
 ## Targets and results
 
-Figures of the build of this RTL (`lane_mend_2` and `top_mend_1`,
-`runs/rtl_mend_1.rst` and `runs/top_mend_1.rst`, every stage current at
-commit 8480894) unless a row names another run; runs are described in
+Figures of the build of the previous RTL, that of commit e0333cc
+(`lane_mend_2` and `top_mend_1`, `runs/rtl_mend_1.rst` and
+`runs/top_mend_1.rst`, every stage current at commit 8480894), unless a row
+names this commit's RTL (`runs/rtl_mend_2.rst`) or another run; runs are described in
 [runs/](runs/README.rst). Release 1.0's figures are in
 `runs/release_1_0.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at least 3.99 subcarriers per cycle | 4.00 | sign-off `goals`, both levels |
-| bench | every run passes | 16 of 16 items (top, 12 runs), 15 of 15 (partition) | whole sign-off of each level |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 29 of 30 with one more proved equivalent (18 of 20 in control logic); partition 26 of 30 (19 of 20 in control logic) | whole sign-off of each level |
-| coverage | 90% of lines and branches | top passes (3 of 3 items); partition 99.7% lines, 99.5% branches | whole sign-off of each level |
+| bench | every run passes | this RTL: 16 of 16 items (top, 12 runs), 15 of 15 (partition) | sign-off `bench` of each level, `runs/rtl_mend_2.rst` |
+| mutants | 26 of 30, and 14 of 20 in control logic | this RTL: top 29 of 30 with one more proved equivalent (18 of 20 in control logic); previous RTL: partition 26 of 30 (19 of 20 in control logic), not drawn on this RTL yet | top: sign-off `mutants`, `runs/rtl_mend_2.rst`; partition: its whole sign-off |
+| coverage | 90% of lines and branches | this RTL: top and partition pass (3 of 3 items each); previous RTL: partition 99.7% lines, 99.5% branches | sign-off `coverage`, `runs/rtl_mend_2.rst` |
 | `clk_core` setup at placement | no worse than -47 ps | top -35.7 ps; partition -57.8 ps, **missed** (ideal clocks; the routed partition meets setup) | placement stages (`lane_mend_1`'s placement, which `lane_mend_2` keeps) |
 | hold at placement | not negative | partition +17.5 ps, top +19.5 ps, ideal clocks | placement stages |
-| cells a partition | limit's planned 57,000, bar 85,500 | 83,109 after synthesis, 70,981 logic cells (the size check's figure) | partition sign-off |
+| cells a partition | limit's planned 57,000, bar 85,500 | this RTL: 94,570 after synthesis, 80,960 logic cells (the size check's figure); previous RTL: 83,109 and 70,981 | sign-off `size`, `runs/rtl_mend_2.rst` |
 | cells in the top | limit's planned 33,000, bar 49,500 | 46,816 after synthesis, within the bar (the size check passes; its figure was not read before the stop) logic cells (the size check's figure) | top sign-off |
 | `ALLOCS` | 8, accepted 6 to 10 | 8, both levels from the package `cmb_sizes`; the top built at 10 passes its case (`make bench-allocs`) | `runs/rtl_mend_1.rst` |
 | partition utilization | 53% at the start | 56% after placement (the flow's figure), 54.0% of the area free of macros and halos in the routed partition | partition placement, `make check-physical` |
@@ -141,10 +158,23 @@ the tree, and `top_grid_1` to `top_grid_3` on the grid.
 
 Known weaknesses:
 
-- A short symbol in a bundle's first pass can leave words of the
-  allocation untouched, and a later pass then reads whatever those words
-  last held, since a data word's first touch is defined as the first pass.
-  No case covers it and the specification does not settle it.
+- Where the bank regions of two bundles in progress overlap, the first
+  pass of the later one clears the earlier one's touch marks there, so the
+  earlier bundle's next beat on such a word starts it from zero, whether or
+  not the later bundle takes beats there (specification, Accumulation). A
+  first touch by bundle as well as by word would need marks for every
+  bundle in progress. Release 1.0 left such words alone unless the later
+  bundle wrote them.
+- A source that goes on with its streams across a flush, and has stopped
+  every lane exactly at a slot start with one lane a whole slot ahead of
+  another, looks like a source that starts afresh. Its lanes then resume a
+  slot apart (integration notes, Resets). This needs slots of at most 64
+  beats a lane.
+- The touch marks' walk over a slot's contexts takes 9 cycles (11 at ten
+  contexts) after a slot start, and the next slot start must come later,
+  which an assertion checks. The closest slot starts in the bench were 44
+  cycles apart; the floor read from the RTL, about 19 cycles, is an
+  estimate.
 - A reset of both pins must hold both low together for at least four
   cycles of each clock (integration notes, Resets). A shorter overlap can
   reset the flush handshake in one domain only; the design does not
@@ -158,8 +188,6 @@ Known weaknesses:
   follow that, so the bench's short pulses start where it does not matter.
 - The slot start counts of the realignment are four bits, so flushes that
   follow each other without a slot start between them could wrap them.
-- A `rst_core_n` short enough that the BIST write side misses it, during
-  BIST, can leave that side's acknowledge stale for the next BIST.
 - The crossing entries of the flush handshake and the slot start counts
   are judged by sign-off's `crossings` check on the top's final netlist
   (it passes, 13 of 13 items); the check reads structure only, and the
@@ -209,13 +237,18 @@ Known weaknesses:
   `doc/design_review.rst`) foresaw that sign-off would read more drop than
   the own solver: it read 1.32 times as much, and where the remaining drop
   is spent was not traced.
-- Mutants of the partition that survive its bench in this build's draw (26
-  of 30 caught, 19 of 20 in control logic): a bit of `store_word0` stuck
+- Mutants of the partition that survived its bench in the draw of the
+  previous RTL's sign-off (`lane_mend_2`, 26 of 30 caught, 19 of 20 in
+  control logic): a bit of `store_word0` stuck
   at 0 in `lane_context.sv`, the clear of `add_written` stuck at 0 in
   `lane_accumulator.sv`, the reset of `load_valid` (`combiner_lane.sv`)
   and of `add_odd_select` (`lane_accumulator.sv`) held off, and
   `last_address` stuck at 1 in the partition's BIST. None has a better
   test yet.
+- The clause of the first-touch rule for an odd beat right behind its
+  word's first-touch even beat changed no output of the bench when it was
+  removed by hand, since that beat's correlation term is zero either way.
+  Only the report's reference flag can differ, and no case shows it.
 - Mutants that survive the top's bench: `wclk` inverted at one FIFO macro
   (equivalent by a written argument in `tests/proofs`, whose formal proof
   stayed undecided), the BIST controller's `fifo_check` stuck at 0 (a real
