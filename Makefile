@@ -73,12 +73,13 @@ signoff: lane-final
 # reads only the partition's layout and views, not that run. It reports
 # when the top's build has ended, and a failure of either stops make.
 LANE_SIDE_JOBS ?= 6
+LANE_SIGNOFF_ARGS ?=
 TOP_FINAL_MAKE  = $(MAKE) top-final
 .PHONY: signoff-lane
 signoff-lane:
 	@mkdir -p $(SIDE_OUT); rm -f $(SIDE_OUT)/lane.status; \
 	echo "signoff: the partition's whole sign-off beside the top's build, log $(SIDE_OUT)/lane.log"; \
-	( $(STEP) build/signoff/combiner_lane $(LANE_KEY) $(LANE_OUT)/eco.rounds -- run $(LANE) -j $(LANE_SIDE_JOBS) \
+	( $(STEP) build/signoff/combiner_lane $(LANE_KEY) $(LANE_OUT)/eco.rounds -- run $(LANE) -j $(LANE_SIDE_JOBS) $(LANE_SIGNOFF_ARGS) \
 	    > $(SIDE_OUT)/lane.log 2>&1; echo $$? > $(SIDE_OUT)/lane.status ) & lane=$$!; \
 	status=0; $(TOP_FINAL_MAKE) || status=$$?; \
 	wait $$lane; lane_status=$$(cat $(SIDE_OUT)/lane.status 2>/dev/null || echo missing); \
@@ -89,8 +90,9 @@ signoff-lane:
 	exit $$status
 
 # A layout that changed the figures of runs/signoff.csv is signed off with
-# TOP_SIGNOFF_ARGS=--record (make signoff-top), which writes its figures
-# there in place of comparing them; the file is then committed.
+# LANE_SIGNOFF_ARGS=--record (partition) or TOP_SIGNOFF_ARGS=--record
+# (make signoff-top), which writes its figures there in place of comparing
+# them; the file is then committed.
 TOP_SIGNOFF_ARGS ?=
 
 # The parts of make signoff that read the closed top but not its sign-off
