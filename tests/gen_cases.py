@@ -1767,7 +1767,7 @@ def case_loop():
 
 
 def case_short_symbols():
-    """Symbols that end inside an allocation, beside cut rows and odd last words, and first touches after the first slot of a bundle."""
+    """Symbols that end inside an allocation, beside cut rows and odd last words, first touches after the first slot of a bundle, and stale marks in the regions of every context index."""
     case = Case("short_symbols", 1213)
     rng = case.rng
     case.core_phase_ps = 600
@@ -1828,11 +1828,104 @@ def case_short_symbols():
     # random symbol lengths under overlapping allocations and bank regions
     for seed in range(1215, 1219):
         overlapping(case, random.Random(seed))
+
+    stale_regions(case, random.Random(1219))
     case.slot(12, symbols=1)
 
     case.checks.append(expect_clean)
-    case.checks.append(expect_outputs(1, 2, 3, 5, 6, 10, 11, 12, 20, 21, 22, 30, 31, 32, 33))
+    case.checks.append(expect_outputs(1, 2, 3, 5, 6, 10, 11, 12, 20, 21, 22, 30, 31, 32, 33,
+                                      *STALE_ENTRIES))
+    case.checks.append(expect_cleared(STALE_ENTRIES, STALE_LAYOUT))
     return case
+
+
+# One bundle for each context index, as (PRBs, DMRS symbols, bank base).
+# The regions do not overlap. Context 0 stays inside one chunk, contexts 4
+# and 5 end and start on a chunk boundary, contexts 1, 2, 3 and 6 span whole
+# chunks between their base and end chunks, and context 7 ends at word 1024.
+STALE_LAYOUT = [
+    (2, [3, 10], 8),
+    (7, [5, 8], 60),
+    (9, [2], 210),
+    (5, [1, 12], 420),
+    (2, [2, 7, 11], 540),
+    (3, [9], 576),
+    (9, [4, 11], 660),
+    (5, [3], 912),
+]
+STALE_ENTRIES = list(range(70, 70 + len(STALE_LAYOUT)))
+
+
+def stale_regions(case, rng):
+    """Bundles that first touch words in later passes over marks left by earlier bundles."""
+    packets = [pkt_slotnum(0)]
+    prb = 0
+    for index, (count, dmrs, base) in enumerate(STALE_LAYOUT):
+        packets.append(bundle(60 + index, prb, count, 4, 1, dmrs, base, random_state(rng)))
+        packets.append(bundle(STALE_ENTRIES[index], prb, count, 4, 5, dmrs, base, random_state(rng)))
+        prb += count
+    nsc = 3 * prb
+
+    # The earlier bundles mark the rows of odd symbols in their first slot.
+    # The later ones take only even symbols in their first slot, so their
+    # first touches of the odd rows come a slot later, where a mark left
+    # standing by the clear turns them into reads of the earlier sums.
+    # Symbols of three subcarriers fill the other slots to keep the run short.
+    odd = [nsc if n % 2 else 3 for n in range(14)]
+    even = [3 if n % 2 else nsc for n in range(14)]
+    short = [3] * 14
+    sizes = [short, odd, short, short, short, even, odd, short, [nsc] * 14]
+    for ordinal, lengths in enumerate(sizes):
+        case.slot(None, at={(0, 0): packets} if ordinal == 0 else None, sizes=lengths)
+
+
+def whole_chunks(base, count, dmrs):
+    """Chunks of 64 bank words that a bundle's region spans from end to end."""
+    words = (15 - len(dmrs)) * ((3 * count + 1) // 2)
+    return range(base // 64 + 1, (base + words) // 64)
+
+
+class KeptMarks(TracingCombiner):
+    """Model whose slot start clear leaves the marks that kept(context, word) names."""
+
+    def __init__(self, allocs, kept):
+        super().__init__(allocs)
+        self.kept = kept
+
+    def _start_slot(self):
+        before = list(self.touched)
+        super()._start_slot()
+        cleared = {}
+        for context in self._current:
+            if context.first:
+                for offset in range(min(context.region, 1024)):
+                    word = (context.base + offset) % 1024
+                    cleared[word] = cleared.get(word, True) and self.kept(context, word)
+        for word, kept in cleared.items():
+            if kept:
+                self.touched[word] = before[word]
+
+
+def expect_cleared(entries, layout):
+    """Check that a mark left standing in any one context's region, or in
+    any whole chunk of a member of a pair, changes the outputs."""
+    def check(case):
+        variants = []
+        for index in range(len(entries)):
+            variants.append(("context %d" % index,
+                             lambda context, word, index=index: context.entry == entries[index]))
+        for index, (count, dmrs, base) in enumerate(layout):
+            for chunk in whole_chunks(base, count, dmrs):
+                variants.append(("chunk %d of member %d" % (chunk, index % 2),
+                                 lambda context, word, index=index, chunk=chunk:
+                                 context.entry == entries[index] and word // 64 == chunk))
+        lanes = [[(d, u, l) for d, u, l, _ in beats] for beats in case.lanes]
+        for name, kept in variants:
+            print("%s: clear without %s" % (case.name, name), flush=True)
+            output = KeptMarks(case.allocs, kept).run(lanes, case.events)
+            if output == case.output:
+                raise SystemExit("%s: the outputs do not show the clear of %s" % (case.name, name))
+    return check
 
 
 def overlapping(case, rng):
