@@ -1829,13 +1829,13 @@ def case_short_symbols():
     for seed in range(1215, 1219):
         overlapping(case, random.Random(seed))
 
-    stale_regions(case, random.Random(1219))
+    first = stale_regions(case, random.Random(1219))
     case.slot(12, symbols=1)
 
     case.checks.append(expect_clean)
     case.checks.append(expect_outputs(1, 2, 3, 5, 6, 10, 11, 12, 20, 21, 22, 30, 31, 32, 33,
                                       *STALE_ENTRIES))
-    case.checks.append(expect_cleared(STALE_ENTRIES, STALE_LAYOUT))
+    case.checks.append(expect_cleared(first))
     return case
 
 
@@ -1856,15 +1856,22 @@ STALE_LAYOUT = [
 STALE_ENTRIES = list(range(70, 70 + len(STALE_LAYOUT)))
 
 
-def stale_regions(case, rng):
-    """Bundles that first touch words in later passes over marks left by earlier bundles."""
-    packets = [pkt_slotnum(0)]
+def stacked(layout):
+    """Each bundle of a layout with its first PRB, the bundles side by side from PRB 0."""
     prb = 0
-    for index, (count, dmrs, base) in enumerate(STALE_LAYOUT):
+    for count, dmrs, base in layout:
+        yield prb, count, dmrs, base
+        prb += count
+
+
+def stale_regions(case, rng):
+    """Bundles that first touch words in later passes over marks left by earlier
+    bundles. Return the ordinal of their first slot."""
+    packets = [pkt_slotnum(0)]
+    for index, (prb, count, dmrs, base) in enumerate(stacked(STALE_LAYOUT)):
         packets.append(bundle(60 + index, prb, count, 4, 1, dmrs, base, random_state(rng)))
         packets.append(bundle(STALE_ENTRIES[index], prb, count, 4, 5, dmrs, base, random_state(rng)))
-        prb += count
-    nsc = 3 * prb
+    nsc = 3 * sum(count for count, _, _ in STALE_LAYOUT)
 
     # The earlier bundles mark the rows of odd symbols in their first slot.
     # The later ones take only even symbols in their first slot, so their
@@ -1875,14 +1882,32 @@ def stale_regions(case, rng):
     even = [3 if n % 2 else nsc for n in range(14)]
     short = [3] * 14
     sizes = [short, odd, short, short, short, even, odd, short, [nsc] * 14]
-    for ordinal, lengths in enumerate(sizes):
-        case.slot(None, at={(0, 0): packets} if ordinal == 0 else None, sizes=lengths)
+    ordinals = [case.slot(None, at={(0, 0): packets} if ordinal == 0 else None, sizes=lengths)
+                for ordinal, lengths in enumerate(sizes)]
+    return ordinals[5]
+
+
+def reached_words(prb, count, dmrs, base, sizes):
+    """Bank words that a bundle's beats reach in a slot of the given symbol lengths."""
+    width = (3 * count + 1) // 2
+    words = set()
+    for n, length in enumerate(sizes):
+        if n in dmrs:
+            row = 14 - len(dmrs)
+        else:
+            row = n - sum(1 for m in dmrs if m < n)
+        for offset in range(min(3 * count, length - 3 * prb)):
+            words.add(base + row * width + offset // 2)
+    return words
+
+
+def region_words(count, dmrs):
+    return (15 - len(dmrs)) * ((3 * count + 1) // 2)
 
 
 def whole_chunks(base, count, dmrs):
     """Chunks of 64 bank words that a bundle's region spans from end to end."""
-    words = (15 - len(dmrs)) * ((3 * count + 1) // 2)
-    return range(base // 64 + 1, (base + words) // 64)
+    return range(base // 64 + 1, (base + region_words(count, dmrs)) // 64)
 
 
 class KeptMarks(TracingCombiner):
@@ -1906,19 +1931,23 @@ class KeptMarks(TracingCombiner):
                 self.touched[word] = before[word]
 
 
-def expect_cleared(entries, layout):
-    """Check that a mark left standing in any one context's region, or in
-    any whole chunk of a member of a pair, changes the outputs."""
+def expect_cleared(first):
+    """Check that the outputs change when the clear in slot ordinal first
+    keeps the marks of the words that a context's first pass misses, over
+    its whole region or over any chunk that it spans whole."""
     def check(case):
         variants = []
-        for index in range(len(entries)):
+        for index, (prb, count, dmrs, base) in enumerate(stacked(STALE_LAYOUT)):
+            entry = STALE_ENTRIES[index]
+            missed = set(range(base, base + region_words(count, dmrs)))
+            missed -= reached_words(prb, count, dmrs, base, case.slot_length[first])
             variants.append(("context %d" % index,
-                             lambda context, word, index=index: context.entry == entries[index]))
-        for index, (count, dmrs, base) in enumerate(layout):
+                             lambda context, word, entry=entry, missed=missed:
+                             context.entry == entry and word in missed))
             for chunk in whole_chunks(base, count, dmrs):
                 variants.append(("chunk %d of member %d" % (chunk, index % 2),
-                                 lambda context, word, index=index, chunk=chunk:
-                                 context.entry == entries[index] and word // 64 == chunk))
+                                 lambda context, word, entry=entry, missed=missed, chunk=chunk:
+                                 context.entry == entry and word in missed and word // 64 == chunk))
         lanes = [[(d, u, l) for d, u, l, _ in beats] for beats in case.lanes]
         for name, kept in variants:
             print("%s: clear without %s" % (case.name, name), flush=True)
