@@ -1829,7 +1829,9 @@ def case_short_symbols():
     for seed in range(1215, 1219):
         overlapping(case, random.Random(seed))
 
-    first = stale_regions(case, random.Random(1219))
+    # The seed draws states under which bit 8 of the phase of context 7
+    # moves the derotator's rounded phase in slots of both context sets.
+    first = stale_regions(case, random.Random(1234))
     case.slot(12, symbols=1)
 
     case.checks.append(expect_clean)
