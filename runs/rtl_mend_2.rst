@@ -59,6 +59,8 @@ top mutants                               2 of 2 items; survivors: ``wclk`` inve
                                           scheduler select of loop-state bits 127:96, as
                                           before
 partition bench, coverage                 15 of 15 items, 3 of 3 items
+partition mutants                         27 of 30, 19 of 20 in control logic (see
+                                          below)
 ``make bench-allocs`` (``ALLOCS`` = 10)   pass (in CI on commit 4486bf1)
 ``make model-check``                      pass, 677,141 schedule cases, at most 5 cycles
                                           from a read to its write-back
@@ -73,8 +75,26 @@ proof ``bist_read_after_write``           proved in 19 s
 proof ``fifo_write_clock``                undecided at the 1,500 s limit, as before
 ========================================  ==============================================
 
-The bench, coverage and mutants figures come from ``make bench`` in a
-worktree of its own; the proofs were run from ``tests/proofs`` by hand.
+The bench, coverage and mutants figures of the top come from ``make bench``
+in a worktree of its own, the partition's mutants from ``signoff run
+signoff/combiner_lane.toml --only mutants`` at commit d524a21; the proofs
+were run from ``tests/proofs`` by hand.
+
+The partition's mutation check first caught 25 of 30, under the bar of 85%.
+Two of its survivors were in the touch marks (the chunk-5 term of an even
+context's region, and context 6's first-pass flag in the walk) and one was
+bit 8 of a context's phase in word 0. ``short_symbols`` gained a section in
+which eight bundles on context indices 0 to 7 run over the regions of eight
+earlier ones, with first touches in their second slot over the stale
+marks, regions across whole chunks and one that ends at word 1024. The
+generator checks that each context's clear and each whole chunk's clear
+shows in the model's outputs. With each of the three mutants planted by
+hand the run fails (67, 351 and 7 mismatches), and the draw now catches 27
+of 30. Its survivors are the clear of ``add_written``, the reset of
+``load_valid``, ``last_address`` of the partition's BIST (all three
+survivors of the previous RTL too) and the walk's whole-bank flag, which an
+accepted ``ALLOC`` never sets: ``(15 - D) * W`` would have to be exactly
+1024, and 12, 13 and 14 do not divide it.
 
 The touch marks
 ---------------

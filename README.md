@@ -47,7 +47,7 @@ each was mended at its cause:
 Each case is in the testbench, fails on the RTL before its mend and passes
 now (`runs/rtl_mend_1.rst`, `runs/rtl_mend_2.rst`). On this commit's RTL
 the top's bench (12 runs, 16 of 16 items), coverage and mutants, the
-partition's bench and coverage, `make bench-allocs`, the model checks and
+partition's bench, coverage and mutants, `make bench-allocs`, the model checks and
 the proofs in `tests/proofs` pass, except the write-clock proof, which stays
 undecided as before.
 
@@ -120,7 +120,7 @@ names this commit's RTL (`runs/rtl_mend_2.rst`) or another run; runs are describ
 |---|---|---|---|
 | throughput | at least 3.99 subcarriers per cycle | 4.00 | sign-off `goals`, both levels |
 | bench | every run passes | this RTL: 16 of 16 items (top, 12 runs), 15 of 15 (partition) | sign-off `bench` of each level, `runs/rtl_mend_2.rst` |
-| mutants | 26 of 30, and 14 of 20 in control logic | this RTL: top 29 of 30 with one more proved equivalent (18 of 20 in control logic); previous RTL: partition 26 of 30 (19 of 20 in control logic), not drawn on this RTL yet | top: sign-off `mutants`, `runs/rtl_mend_2.rst`; partition: its whole sign-off |
+| mutants | 26 of 30, and 14 of 20 in control logic | this RTL: top 29 of 30 with one more proved equivalent (18 of 20 in control logic); partition 27 of 30 (19 of 20 in control logic) | sign-off `mutants`, `runs/rtl_mend_2.rst` |
 | coverage | 90% of lines and branches | this RTL: top and partition pass (3 of 3 items each); previous RTL: partition 99.7% lines, 99.5% branches | sign-off `coverage`, `runs/rtl_mend_2.rst` |
 | `clk_core` setup at placement | no worse than -47 ps | top -35.7 ps; partition -57.8 ps, **missed** (ideal clocks; the routed partition meets setup) | placement stages (`lane_mend_1`'s placement, which `lane_mend_2` keeps) |
 | hold at placement | not negative | partition +17.5 ps, top +19.5 ps, ideal clocks | placement stages |
@@ -237,14 +237,12 @@ Known weaknesses:
   `doc/design_review.rst`) foresaw that sign-off would read more drop than
   the own solver: it read 1.32 times as much, and where the remaining drop
   is spent was not traced.
-- Mutants of the partition that survived its bench in the draw of the
-  previous RTL's sign-off (`lane_mend_2`, 26 of 30 caught, 19 of 20 in
-  control logic): a bit of `store_word0` stuck
-  at 0 in `lane_context.sv`, the clear of `add_written` stuck at 0 in
-  `lane_accumulator.sv`, the reset of `load_valid` (`combiner_lane.sv`)
-  and of `add_odd_select` (`lane_accumulator.sv`) held off, and
-  `last_address` stuck at 1 in the partition's BIST. None has a better
-  test yet.
+- Mutants of the partition that survive its bench in the draw of this
+  RTL (27 of 30 caught, 19 of 20 in control logic): the clear of
+  `add_written` stuck at 0 in `lane_accumulator.sv`, the reset of
+  `load_valid` (`combiner_lane.sv`) held off, `last_address` stuck at 1 in
+  the partition's BIST, and the touch marks' whole-bank flag stuck at 0,
+  which no accepted `ALLOC` sets. None has a better test yet.
 - The clause of the first-touch rule for an odd beat right behind its
   word's first-touch even beat changed no output of the bench when it was
   removed by hand, since that beat's correlation term is zero either way.
