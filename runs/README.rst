@@ -96,6 +96,7 @@ top_mend_1 ECO            8480894       ECO, slack     +7.9                     
 top_mend_1 close          8480894       closing, GDS   +8.9                         0.0                              +3.8      0         0        not read  not read
 top_mend_1 signoff        8480894       not ended      met (slack)                  0                                met       0         routing  not read  not read
 lane_mend_3 place         4486bf1       placement      -47.1                        -0.156                           +17.7     not run   none     90,346    not read
+lane_mend_3 route         4486bf1       GDS            -49.7                        -0.884                           -3.2      0         0        not read  not read
 ========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
 
 Records:

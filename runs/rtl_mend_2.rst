@@ -124,6 +124,41 @@ cells after synthesis        83,109          94,570
 area with the banks          16,951 um2      18,475 um2
 ===========================  ==============  ==============
 
+Partition layout ``lane_mend_3``
+--------------------------------
+
+``make signoff JOBS=14`` laid the partition out from this RTL (its stages
+keyed on commit 4486bf1's RTL) at four threads, beside the mutation runs
+and CI. It had reached its sign-off extraction when work stopped, and the
+ECO round has not run.
+
+==============================  ==================  ==================
+figure                          ``lane_mend_3``     ``lane_mend_1``
+==============================  ==================  ==================
+cells after synthesis           94,570              83,109
+utilization after placement     62%                 56%
+setup at placement (ideal)      -47.1 ps            -57.8 ps
+slow setup after the tree       -0.7 ps             not recorded
+global route                    no overflow         no overflow
+slow setup at global route      -8.3 ps (repaired)  not recorded
+detailed route                  111 min, 0 DRC      57 min, 0 DRC
+wire length (detailed route)    816,416 um          618,034 um
+clock insertion (SS, flow)      298.2 ps mean       257.2 ps mean
+slow setup, finishing stage     -49.7 ps            -52.4 ps
+fast hold, finishing stage      -3.2 ps             not recorded
+==============================  ==================  ==================
+
+The worst path at placement runs from ``u_accumulator/add_odd_select[4]``
+through the odd half's saturating add to bank 3's write data
+(``wd_in[126]``); ten bank write-data pins and two report bits miss, and the
+specification's bound of -47 ps is missed by 0.1 ps (pending row
+``placement_setup``). The detailed router needed seven iterations (42,685
+violations after the first pass, 9,792 after the third, 0 after the
+seventh), twice the time of ``lane_mend_1``, with a third more wire. The
+partition's clock tree reaches its registers about 41 ps later than
+before (248.3 to 377.6 ps at SS over 11,741 registers), which the top's
+clock targets, already missed, will feel.
+
 Noticed and left alone
 ----------------------
 

@@ -54,9 +54,12 @@ undecided as before.
 **Neither level is laid out from this commit's RTL yet.** The touch marks
 add about 10,000 logic cells to each partition (80,960 against the bar of
 85,500), so both levels are being laid out again by `make signoff`
-(`lane_mend_3`, then `top_mend_2`). The partition's layout had passed its
-clock tree when work stopped (placement -47.1 ps with ideal clocks, on the
-bank write-data path); its figures are in `runs/rtl_mend_2.rst`.
+(`lane_mend_3`, then `top_mend_2`). When work stopped, the partition was
+routed to GDS with 0 DRC violations (-49.7 ps of setup at SS and -3.2 ps
+of hold at FF in the finishing stage, before its ECO round) and extracted
+for that round; the top was synthesized. The partition's figures are in
+`runs/rtl_mend_2.rst`. `make signoff JOBS=14 LANE_SIGNOFF_ARGS=--record`
+goes on from there, since the partition's layout is new.
 
 The figures below are therefore of the previous RTL, that of commit e0333cc,
 unless a row names another run: the partition `lane_mend_2`
