@@ -214,7 +214,7 @@ not count):
 
 The same holds after BIST. If your source goes on, make sure that no lane
 stops exactly at a slot start a whole slot ahead of another when a flush
-comes. This is possible only with slots of at most 64 beats a lane, and the
+comes. This is possible only with slots of at most 67 beats a lane, and the
 block would then take the streams for fresh ones and resume the lanes a slot
 apart.
 

@@ -87,9 +87,10 @@ Until one of the two is known, a lane whose first data beat is a slot start
 waits with it at its head. A skipped slot start is not counted as a slot.
 The two cases look the same when a source that goes on has stopped every
 lane exactly at a slot start with one lane a whole slot ahead of another,
-which needs slots no longer than a FIFO holds (64 beats). The lanes then
-resume at their heads' slot starts, a slot apart, and stay so until the next
-flush or misalignment.
+which needs slots of at most 67 beats a lane: what a lane's input register,
+FIFO and two read-side registers hold together, not the FIFO's 64 words. The
+lanes then resume at their heads' slot starts, a slot apart, and stay so until
+the next flush or misalignment.
 
 After wake-up, and whenever the four lane heads disagree in ``sym_start`` or
 ``slot_start``, each lane discards its data beats up to its own next slot

@@ -246,7 +246,7 @@ module top_distributor (
     // first beat is a slot start, every lane resumes at its own head.
     // Note that a source that goes on and has stopped every lane exactly at
     // a slot boundary, one lane a whole slot ahead of another, gives the
-    // same heads. That needs slots no longer than a FIFO holds, and the
+    // same heads. That needs slots of at most 67 beats a lane, and the
     // block then takes it as a fresh start, so the lanes resume a slot apart.
     assign went_on = |(data_head & ~slot_flag);
     assign afresh = all_data && (&slot_flag);

@@ -171,7 +171,7 @@ Known weaknesses:
 - A source that goes on with its streams across a flush, and has stopped
   every lane exactly at a slot start with one lane a whole slot ahead of
   another, looks like a source that starts afresh. Its lanes then resume a
-  slot apart (integration notes, Resets). This needs slots of at most 64
+  slot apart (integration notes, Resets). This needs slots of at most 67
   beats a lane.
 - The touch marks' walk over a slot's contexts takes 9 cycles (11 at ten
   contexts) after a slot start, and the next slot start must come later,
