@@ -41,6 +41,26 @@ define flow_stage
 	@grep -E '^(stage|floorplan|macros|pins|scan|global|global_ci|place|views|selftest|cts|route|finish|eco|close|relink|grid):|^\[ERROR' $(FLOW_OUT)/$(1)/logs/$(3).log || true
 endef
 
+# Route an ECO or closing round's layout in passes, each in an openroad
+# session of its own (flow/scripts/route_pass.tcl): up to ROUTE_PASSES of
+# them, until one ends clean. A pass that ends neither clean nor asking for
+# another, or a last pass with markers left, stops make.
+ROUTE_PASSES ?= 3
+define flow_route_passes
+	@for pass in $$(seq 1 $(ROUTE_PASSES)); do \
+	    echo "flow: $(1) $(2)_route pass $$pass"; \
+	    log=$(FLOW_OUT)/$(1)/logs/$(2)_route_$$pass.log; \
+	    FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_OUT)/$(1) NUM_CORES=$(CORES_$(1)) ROUTE_STAGE=$(2) ROUTE_PASS=$$pass \
+	        openroad -no_init -exit -threads $(CORES_$(1)) $(FLOW_DIR)/scripts/route_pass.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; echo "flow: $(1) $(2)_route pass $$pass failed"; exit 1; }; \
+	    grep -E '^(stage|$(2)_route):|^\[ERROR' $$log; \
+	    if grep -q '^$(2)_route: clean' $$log; then exit 0; fi; \
+	    grep -q '^$(2)_route: route again' $$log \
+	        || { tail -20 $$log; echo "flow: $(1) $(2)_route pass $$pass ended without a verdict"; exit 1; }; \
+	done; \
+	echo "flow: $(1) $(2)_route left markers after $(ROUTE_PASSES) passes"; exit 1
+endef
+
 # Key a stage's output to its upstream outputs, committed files and recipe
 # environment. The line runs under make -n too, so a dry run names exactly
 # the stages that would run, and it leaves its new stamps behind: an edit
@@ -126,7 +146,7 @@ $(LANE_OUT)/route.odb: $(LANE_OUT)/cts.odb $(LANE_OUT)/route.odb.stamp
 	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/route.tcl,route)
 # The finishing stage is keyed on its ECO round's scripts as well, because a
 # round rewrites the final layout and can be redone only from a new one.
-$(eval $(call flow_key,$(LANE_OUT)/final.gds,$(LANE_OUT)/route.odb,$(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/views.tcl))
+$(eval $(call flow_key,$(LANE_OUT)/final.gds,$(LANE_OUT)/route.odb,$(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/route_pass.tcl $(FLOW_DIR)/scripts/views.tcl))
 $(LANE_OUT)/final.gds: $(LANE_OUT)/route.odb $(LANE_OUT)/final.gds.stamp
 	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/finish.tcl,finish)
 
@@ -149,10 +169,11 @@ TOP_ECO_SPEF    ?= $(CURDIR)/build/signoff/pusch_combiner_route/parasitics
 
 lane-eco: $(LANE_OUT)/eco.rounds
 
-$(eval $(call flow_round,$(LANE_OUT)/eco.rounds,$(LANE_OUT)/final.gds,$(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/views.tcl,$(LANE_ECO_SPEF), \
+$(eval $(call flow_round,$(LANE_OUT)/eco.rounds,$(LANE_OUT)/final.gds,$(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/route_pass.tcl $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/views.tcl,$(LANE_ECO_SPEF), \
     ECO_SPEF_DIR=$(LANE_ECO_SPEF) ECO_SETUP_MARGIN=$(LANE_ECO_MARGIN) FINISH_SOURCE=eco VIEW_CORNER=SS VIEW_CORNER=TT VIEW_CORNER=FF))
 $(LANE_OUT)/eco.rounds: $(LANE_OUT)/final.gds $(LANE_OUT)/eco.rounds.stamp
 	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/eco.tcl,eco,ECO_SPEF_DIR=$(LANE_ECO_SPEF) ECO_SETUP_MARGIN=$(LANE_ECO_MARGIN))
+	$(call flow_route_passes,combiner_lane,eco)
 	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/finish.tcl,finish_eco,FINISH_SOURCE=eco)
 	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/views.tcl,views_slow,VIEW_CORNER=SS)
 	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/views.tcl,views_typ,VIEW_CORNER=TT)
@@ -219,7 +240,7 @@ $(TOP_OUT)/cts.odb: $(TOP_OUT)/place.odb $(TOP_OUT)/cts.odb.stamp
 $(eval $(call flow_key,$(TOP_OUT)/route.odb,$(TOP_OUT)/cts.odb,$(FLOW_DIR)/scripts/route.tcl))
 $(TOP_OUT)/route.odb: $(TOP_OUT)/cts.odb $(TOP_OUT)/route.odb.stamp
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/route.tcl,route)
-$(eval $(call flow_key,$(TOP_OUT)/final.gds,$(TOP_OUT)/route.odb $(LANE_OUT)/final.gds,$(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/relink.tcl $(FLOW_DIR)/scripts/eco.tcl \
+$(eval $(call flow_key,$(TOP_OUT)/final.gds,$(TOP_OUT)/route.odb $(LANE_OUT)/final.gds,$(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/relink.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/route_pass.tcl \
     --optional $(LANE_OUT)/eco.rounds))
 $(TOP_OUT)/final.gds: $(TOP_OUT)/route.odb $(LANE_OUT)/final.gds $(TOP_OUT)/final.gds.stamp
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/finish.tcl,finish)
@@ -236,10 +257,11 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/route.odb $(LANE_OUT)/final.gds $(TOP_OUT)/fina
 .PHONY: top-eco
 top-eco: $(TOP_OUT)/eco.rounds
 
-$(eval $(call flow_round,$(TOP_OUT)/eco.rounds,$(TOP_OUT)/final.gds,$(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/finish.tcl,$(TOP_ECO_SPEF), \
+$(eval $(call flow_round,$(TOP_OUT)/eco.rounds,$(TOP_OUT)/final.gds,$(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/route_pass.tcl $(FLOW_DIR)/scripts/finish.tcl,$(TOP_ECO_SPEF), \
     ECO_SPEF_DIR=$(TOP_ECO_SPEF) FINISH_SOURCE=eco))
 $(TOP_OUT)/eco.rounds: $(TOP_OUT)/final.gds $(TOP_OUT)/eco.rounds.stamp
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/eco.tcl,eco,ECO_SPEF_DIR=$(TOP_ECO_SPEF))
+	$(call flow_route_passes,pusch_combiner,eco)
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/finish.tcl,finish_eco,FINISH_SOURCE=eco)
 	$(call flow_round_done,$@)
 
@@ -252,10 +274,11 @@ TOP_CLOSE_SPEF ?= $(CURDIR)/build/signoff/pusch_combiner_eco/parasitics
 .PHONY: top-close
 top-close: $(TOP_OUT)/close.rounds
 
-$(eval $(call flow_round,$(TOP_OUT)/close.rounds,$(TOP_OUT)/eco.rounds,$(FLOW_DIR)/pusch_combiner/close.tcl $(FLOW_DIR)/scripts/finish.tcl,$(TOP_CLOSE_SPEF), \
+$(eval $(call flow_round,$(TOP_OUT)/close.rounds,$(TOP_OUT)/eco.rounds,$(FLOW_DIR)/pusch_combiner/close.tcl $(FLOW_DIR)/scripts/route_pass.tcl $(FLOW_DIR)/scripts/finish.tcl,$(TOP_CLOSE_SPEF), \
     ECO_SPEF_DIR=$(TOP_CLOSE_SPEF) FINISH_SOURCE=close))
 $(TOP_OUT)/close.rounds: $(TOP_OUT)/eco.rounds $(TOP_OUT)/close.rounds.stamp
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/pusch_combiner/close.tcl,close,ECO_SPEF_DIR=$(TOP_CLOSE_SPEF))
+	$(call flow_route_passes,pusch_combiner,close)
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/finish.tcl,finish_close,FINISH_SOURCE=close)
 	@touch $(TOP_OUT)/eco.rounds
 	$(call flow_round_done,$@)

@@ -237,49 +237,6 @@ dict for {name items} $after {
 global_route -end_incremental -congestion_report_file $out_dir/reports/close_congestion.rpt
 puts "close: $dropped nets rerouted"
 
-# A pin left without an access point (DRT-1231) stops the router: drop
-# that cell's nets too and route again, up to three times.
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    set log $out_dir/reports/close_route_$attempt.log
-    set command [list detailed_route -output_drc $out_dir/reports/close_drc.rpt -verbose 1]
-    if {![catch {tee -file $log $command} message]} break
-    if {![string match *DRT-1231* $message] || $attempt == 3} { error $message }
-    set file [open $log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-    close $file
-    if {![llength $pins]} { error "close: DRT-1231 without a pin named in $log" }
-    foreach {line pin} $pins {
-        set inst [find_named Inst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} { error "close: no cell for the pin $pin" }
-        set pin_term [string range $pin [expr {[string last / $pin] + 1}] end]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $pin_term} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-        puts "close: attempt $attempt, $pin had no access point"
-    }
-}
-
-# Stop on a net left without wires.
-set unrouted {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
-}
-if {[llength $unrouted]} {
-    error "close: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
-}
-set file [open $out_dir/reports/close_drc.rpt]
-puts "close: [regexp -all {violation type} [read $file]] router markers left"
-close $file
-
-estimate_parasitics -global_routing
-report_corner_slack "close: after"
-
 # Rename the gate clones' nets whose flat names hold a slash, so that the
 # next extraction annotates them here too.
 foreach net [$block getNets] {
@@ -288,5 +245,35 @@ foreach net [$block getNets] {
     set plain [string map {/ _ \\ {} [ _ ] _ . _} $name]
     $net rename $plain
     puts "close: net $name renamed $plain"
+}
+
+# Route once in this session. A stop on a pin without an access point
+# (DRT-1231) writes that cell's nets (its clock net only where the pin is
+# the clock) to reports/close_reroute.nets; the passes of route_pass.tcl,
+# each in a session of its own, then route those nets and the nets under
+# any marker left, and stop on a net left without wires.
+file delete -force $out_dir/reports/close_reroute.nets $out_dir/reports/close_drc.rpt
+set log $out_dir/reports/close_route.log
+if {[catch {tee -file $log [list detailed_route -output_drc $out_dir/reports/close_drc.rpt -verbose 1]} message]} {
+    if {![string match *DRT-1231* $message]} { error $message }
+    set file [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {![llength $pins]} { error "close: DRT-1231 without a pin named in $log" }
+    set file [open $out_dir/reports/close_reroute.nets w]
+    foreach {line pin} $pins {
+        set inst [find_named Inst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} { error "close: no cell for the pin $pin" }
+        set pin_term [string range $pin [expr {[string last / $pin] + 1}] end]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $pin_term} continue
+            puts $file [$net getName]
+        }
+        puts "close: $pin had no access point"
+    }
+    close $file
+    puts "close: detailed routing stopped on DRT-1231; routing goes on in a pass of its own"
 }
 save_stage close

@@ -48,6 +48,7 @@ proc net_pins {} {
 # out, and open the incremental global route before any edit: the resizer
 # stopped with RSZ-0074 when the routes were loaded after it.
 remove_fillers
+file delete -force $out_dir/reports/eco_reroute.nets $out_dir/reports/eco_drc.rpt
 set before [net_pins]
 set masters {}
 foreach inst [$block getInsts] {
@@ -136,62 +137,35 @@ dict for {name items} $after {
 global_route -end_incremental -congestion_report_file $out_dir/reports/eco_congestion.rpt
 puts "eco: $changed nets rerouted"
 
-# Detailed routing of a round can stop on a pin left without an access
-# point (DRT-1231), on a net the round did not touch (lane_eco_4). The
-# round then drops the wires of every net on that pin's cell as well and
-# routes again, up to three times (its clock net only where the pin is the
-# clock); any other error, or a fourth stop, ends the stage.
-proc route_round {block out_dir} {
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        set log $out_dir/reports/eco_route_$attempt.log
-        set command [list detailed_route -output_drc $out_dir/reports/eco_drc.rpt -verbose 1]
-        if {![catch {tee -file $log $command} message]} {
-            return
+# Route the rerouted nets once in this session. A stop on a pin without an
+# access point (DRT-1231), seen on nets the round did not touch (lane_eco_4),
+# writes that cell's nets (its clock net only where the pin is the clock) to
+# reports/eco_reroute.nets. The passes of route_pass.tcl, each in a session
+# of its own, then route those nets and the nets under any marker left.
+set nets_file $out_dir/reports/eco_reroute.nets
+set log $out_dir/reports/eco_route.log
+if {[catch {tee -file $log [list detailed_route -output_drc $out_dir/reports/eco_drc.rpt -verbose 1]} message]} {
+    if {![string match *DRT-1231* $message]} { error $message }
+    set file [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {![llength $pins]} { error "eco: DRT-1231 without a pin named in $log" }
+    set file [open $nets_file w]
+    foreach {line pin} $pins {
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+        if {$inst eq "NULL"} { error "eco: no cell $name for the pin $pin" }
+        set pin_term [string range $pin [expr {[string last / $pin] + 1}] end]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $pin_term} continue
+            puts $file [$net getName]
         }
-        if {![string match *DRT-1231* $message]} { error $message }
-        set file [open $log]
-        set text [read $file]
-        close $file
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-        if {![llength $pins]} { error "eco: DRT-1231 without a pin named in $log" }
-        set dropped 0
-        foreach {line pin} $pins {
-            set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
-            if {$inst eq "NULL"} { error "eco: no cell $name for the pin $pin" }
-            set pin_term [string range $pin [expr {[string last / $pin] + 1}] end]
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                # the cell's clock net only where the pin itself is its clock
-                if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $pin_term} continue
-                set wire [$net getWire]
-                if {$wire ne "NULL"} {
-                    odb::dbWire_destroy $wire
-                    incr dropped
-                }
-            }
-            puts "eco: attempt $attempt, $pin had no access point"
-        }
-        puts "eco: attempt $attempt stopped on DRT-1231; wires of $dropped more nets dropped, routing again"
+        puts "eco: $pin had no access point"
     }
-    error "eco: detailed routing stopped on DRT-1231 three times"
+    close $file
+    puts "eco: detailed routing stopped on DRT-1231; routing goes on in a pass of its own"
 }
-route_round $block $out_dir
-
-# Stop on a net left without wires: at the top, 19 of the 40 nets whose
-# wires were dropped got no new route and no router message (top_eco_1).
-set unrouted {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
-}
-if {[llength $unrouted]} {
-    error "eco: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
-}
-estimate_parasitics -global_routing
-report_corner_slack "eco: after"
-
 save_stage eco
