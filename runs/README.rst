@@ -97,6 +97,7 @@ top_mend_1 close          8480894       closing, GDS   +8.9                     
 top_mend_1 signoff        8480894       not ended      met (slack)                  0                                met       0         routing  not read  not read
 lane_mend_3 place         4486bf1       placement      -47.1                        -0.156                           +17.7     not run   none     90,346    not read
 lane_mend_3 route         4486bf1       GDS            -49.7                        -0.884                           -3.2      0         0        not read  not read
+lane_mend_3 ECO 1         e9e065d       ECO, GDS       -29.9 (flow)                 -0.047                           +0.2      0         2,693    not read  not read
 ========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
 
 Records:
@@ -234,4 +235,5 @@ for the flow's stages).
   stream after a flush, first touches in any pass by touch marks, the BIST
   handshake and a ``rst_core_n`` that only ``clk_fe`` samples), the tests
   that show them and the checks run on the RTL, and the partition laid out
-  again from it (``lane_mend_3``).
+  again from it (``lane_mend_3``), with its first ECO round, whose router
+  was left with 2,693 markers after a stop in the same session.

@@ -159,6 +159,38 @@ partition's clock tree reaches its registers about 41 ps later than
 before (248.3 to 377.6 ps at SS over 11,741 registers), which the top's
 clock targets, already missed, will feel.
 
+The partition's ECO round
+-------------------------
+
+The first ECO round (``make signoff JOBS=14 LANE_SIGNOFF_ARGS=--record`` at
+commit e9e065d) repaired on sign-off's extraction of the routed partition,
+which read -49.7 ps of setup at SS and -3.2 ps of hold at FF: 14 leaf
+buffers on 4 clock nets (50 register clock pins over 60 ps at SS before
+them), 20 buffers for slew and capacitance, 287 cells resized (280 of them
+by threshold voltage), 1 clone and 74 hold buffers; 245 nets were
+rerouted. Detailed routing stopped on a pin without an access point
+(DRT-1231) at 70% of its first iteration, when it had counted 2,693
+markers. The round then dropped the wires of that cell's nets and routed
+again in the same openroad session, as it did before, and that route ended
+after 64 iterations with the same 2,693 markers, unchanged from the fifth
+iteration on: 1,238 shorts, 961 end-of-line keep-outs and 239 spacing
+markers, on M2 to M4 mostly, in clusters around x 60 to 120 um, y 120 to
+160 um and x 60 to 180 um, y 0 to 40 um. The round did not count them, so
+make went on to the finishing stage (setup -29.9 ps at SS and hold +0.2 ps
+at FF on the flow's own extraction), the views and the top's floorplan,
+and was stopped there.
+
+The same layout, read in a new openroad session with the wires of 1,063 of
+the marked nets dropped (the names with brackets were missed), came down
+from 12,559 markers to 10 in five iterations and to 0 in 25 min, in a trial
+outside the flow. The ECO and closing rounds now route once in their own
+session and hand a router stop or any marker left to routing passes, each
+in a new session (``flow/scripts/route_pass.tcl``): a pass drops the wires
+of the nets that the stop named and of every net under a marker, routes
+them, and asks for another pass while markers are left; three passes with
+markers left stop make. The round runs again from the routed layout at
+commit 4fbebea.
+
 Noticed and left alone
 ----------------------
 
