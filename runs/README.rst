@@ -98,6 +98,10 @@ top_mend_1 signoff        8480894       not ended      met (slack)              
 lane_mend_3 place         4486bf1       placement      -47.1                        -0.156                           +17.7     not run   none     90,346    not read
 lane_mend_3 route         4486bf1       GDS            -49.7                        -0.884                           -3.2      0         0        not read  not read
 lane_mend_3 ECO 1         e9e065d       ECO, GDS       -29.9 (flow)                 -0.047                           +0.2      0         2,693    not read  not read
+lane_mend_3 ECO           4fbebea       ECO, GDS       -29.9 (flow)                 -0.047                           +0.2      0         0        not read  not read
+lane_mend_3 signoff       4fbebea       sign-off       -29.9                        -0.047                           -1.7      0         0        not read  not read
+top_mend_2 place          4fbebea       placement      -18.2                        not read                         not read  not run   none     49,590    not read
+top_mend_2 cts            4fbebea       clock tree     -59.7                        -9.9                             +11.7     not run   none     60,186    not read
 ========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
 
 Records:
@@ -236,4 +240,7 @@ for the flow's stages).
   handshake and a ``rst_core_n`` that only ``clk_fe`` samples), the tests
   that show them and the checks run on the RTL, and the partition laid out
   again from it (``lane_mend_3``), with its first ECO round, whose router
-  was left with 2,693 markers after a stop in the same session.
+  was left with 2,693 markers after a stop in the same session, the round
+  again with routing passes in sessions of their own, and the partition's
+  whole sign-off of that layout (SIGNOFF FAIL: slack, clocks,
+  electrical).

@@ -129,8 +129,8 @@ Partition layout ``lane_mend_3``
 
 ``make signoff JOBS=14`` laid the partition out from this RTL (its stages
 keyed on commit 4486bf1's RTL) at four threads, beside the mutation runs
-and CI. It had reached its sign-off extraction when work stopped, and the
-ECO round has not run.
+and CI, up to its sign-off extraction; its ECO round and whole sign-off
+follow below.
 
 ==============================  ==================  ==================
 figure                          ``lane_mend_3``     ``lane_mend_1``
@@ -188,8 +188,74 @@ session and hand a router stop or any marker left to routing passes, each
 in a new session (``flow/scripts/route_pass.tcl``): a pass drops the wires
 of the nets that the stop named and of every net under a marker, routes
 them, and asks for another pass while markers are left; three passes with
-markers left stop make. The round runs again from the routed layout at
-commit 4fbebea.
+markers left stop make. The loop's stop after three such passes was exercised only
+with a stand-in for openroad that always asked for another pass.
+
+``make signoff JOBS=14 LANE_SIGNOFF_ARGS=--record`` at commit 4fbebea then
+made the finishing stage again from the routed layout (the same figures as
+before), extracted it and ran the round again. The round's own route
+stopped on DRT-1231 at the same pin, and its first routing pass, in a new
+session, routed the 894 nets left without wires and the 4 nets of that
+cell: 4,578 markers after the first iteration, 354, 209, 7, and 0 after
+33 min. The finishing stage read -29.9 ps of setup at SS and +0.2 ps of hold
+at FF, as the first round had.
+
+The partition's whole sign-off of this layout (``signoff run
+signoff/combiner_lane.toml -j 6 --record``, beside the top's build) gives
+SIGNOFF FAIL, with 25 checks passed (drc, lvs, routing, ir, grid, bench,
+coverage, mutants and gatesim among them) and three failed:
+
+==============  ================================================================
+check           result
+==============  ================================================================
+slack           setup -29.9 ps at SS, on ``u_bist/expected`` to
+                ``u_bist/bist_fail`` (2 of 23,904 endpoints, 46.7 ps in all);
+                hold -1.7 ps at FF from the port ``ctx_data[44]`` to
+                ``load_data[44]``
+clocks          port register spread of ``clk_core`` 95.1 ps at SS, 82.3 ps at
+                TT and 76.8 ps at FF against 47.05 ps (254 of 347 port
+                registers over at SS); ``lane[0]`` is the latest, at 393.2 ps
+                against the mean of 298.2 ps
+electrical      slew of 337.6 ps at SS on 3 pins (``u_derotator/middle_q[123]``
+                scan input) and up to 322.5 ps at FF on 6 pins in
+                ``u_context/u_touch``, against 320 ps
+==============  ================================================================
+
+Its record check wrote this layout's figures to ``runs/signoff.csv``; they
+were not kept, since the layout is not signed off, and the file still holds
+``lane_mend_2``'s figures.
+
+Where the port registers' clock stands (a study outside the flow on this
+layout's final database with sign-off's SS and FF extraction; the port
+registers taken as those with a data input reached from a data input port,
+or whose output reaches an output port, 339 of them against sign-off's
+347). They lie on two trees: 81 input registers behind the pipeline clock
+gate at 267.5 to 290.8 ps, and 258 on the ungated register tree at 328.9 to
+393.2 ps, 55 of those behind the ECO round's leaf buffers (354.6 to
+393.2 ps). The ungated tree starts with a chain of five delay buffers
+(about 110 ps at SS) that the tree builder put there to meet the gated
+trees. Taking the last two or three of them out brings every port register
+within 47 ps of the mean at FF and all but 5 (two out) or all (three out)
+at SS, but costs setup (-37.4 and -58.0 ps at SS) and hold (-25.4 and
+-46.0 ps at SS, -15.8 and -30.1 ps at FF), since the register tree and the
+gated trees trade data on many paths. The mend that the study points to
+is local: clock the port registers of the ungated tree that arrive late
+from a leaf buffer of their own, fed from a higher node of that tree, and
+keep the ECO round's leaf split off them; it has not been built.
+
+
+The top on this partition
+-------------------------
+
+Beside the partition's sign-off, ``make signoff`` went on with the top
+(``top_mend_2``) on the partition's views of that round: -18.2 ps of setup
+after placement (the specification's bound is -47 ps; ``top_mend_1`` read
+-35.7 ps), and after the clock tree ``clk_core`` at 600.3 ps mean at SS
+(569.4 to 672.4 ps over 9,637 registers) against the budget of 595 ps, with
+-59.7 ps of setup at SS (-9.9 ns in all) and +11.7 ps of hold at FF after
+repair. The partition's registers sat at 604.6 ps. Detailed routing was
+under way when work stopped. These figures will change with the
+partition's next round.
 
 Noticed and left alone
 ----------------------

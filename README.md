@@ -51,15 +51,32 @@ partition's bench, coverage and mutants, `make bench-allocs`, the model checks a
 the proofs in `tests/proofs` pass, except the write-clock proof, which stays
 undecided as before.
 
-**Neither level is laid out from this commit's RTL yet.** The touch marks
+**Neither level is signed off on this commit's RTL yet.** The touch marks
 add about 10,000 logic cells to each partition (80,960 against the bar of
 85,500), so both levels are being laid out again by `make signoff`
-(`lane_mend_3`, then `top_mend_2`). When work stopped, the partition was
-routed to GDS with 0 DRC violations (-49.7 ps of setup at SS and -3.2 ps
-of hold at FF in the finishing stage, before its ECO round) and extracted
-for that round; the top was synthesized. The partition's figures are in
-`runs/rtl_mend_2.rst`. `make signoff JOBS=14 LANE_SIGNOFF_ARGS=--record`
-goes on from there, since the partition's layout is new.
+(`lane_mend_3`, then `top_mend_2`). The partition is routed to GDS and
+through its ECO round with 0 DRC (`runs/rtl_mend_2.rst`, commit 4fbebea).
+Its whole sign-off gives **SIGNOFF FAIL** with 25 checks passed and three
+failed:
+
+- `slack`: setup -29.9 ps at SS on the lane BIST's `expected` to
+  `bist_fail` (2 endpoints), and hold -1.7 ps at FF from the port
+  `ctx_data[44]`.
+- `clocks`: the port registers of `clk_core` spread 95.1 ps from their
+  mean at SS (76.8 ps at FF) against 47.05 ps. The input registers behind
+  the pipeline clock gate arrive about 70 ps before the output registers
+  on the ungated register tree, which starts with five delay buffers that
+  the tree builder put there to meet the gated trees. A study on this
+  layout shows that taking those buffers out mends the spread but costs
+  up to 58 ps of setup and 46 ps of hold. A leaf buffer of their own for
+  the late port registers, fed from higher in the tree, has not been
+  built.
+- `electrical`: slew of up to 337.6 ps against 320 ps on 9 pins.
+
+The top was being placed and routed on this partition's views when work
+stopped. Its clock tree put `clk_core` at 600.3 ps mean at SS against
+595 ps, and it read -59.7 ps of setup at SS after the tree. Both figures
+will change once the partition changes.
 
 The figures below are therefore of the previous RTL, that of commit e0333cc,
 unless a row names another run: the partition `lane_mend_2`
@@ -210,12 +227,14 @@ Known weaknesses:
   buffers); the routed partition meets setup in sign-off and no attempt
   was made on the placement figure. The top, which missed it in release
   1.0 (-57.4 ps), now reads -35.7 ps.
-- The top's ECO round stopped twice on DRT-1231 and its third detailed
-  route, in the same session, left 964 router markers that it stopped
-  working on after its fourth iteration; the closing round, in a session of
-  its own, rerouted their nets to 0 markers (`runs/top_mend_1.rst`). The
-  ECO round's retry in its own session was not changed, since the
-  partition's rounds share its script.
+- The ECO and closing rounds route once in their own session and leave a
+  router stop on a pin without an access point (DRT-1231), or any marker,
+  to routing passes, each in a new openroad session
+  (`flow/scripts/route_pass.tcl`); three passes with markers left stop
+  make. A retry in the same session had left 964 markers on the top's
+  round and 2,693 on the partition's (`runs/top_mend_1.rst`,
+  `runs/rtl_mend_2.rst`). Why the router stops on such a pin was not
+  traced.
 - A sign-off run of make that fails writes no key, so a resumed `make
   signoff` repeats the run of the top's ECO layout (32 minutes) whenever
   that layout misses slack, as the release's did. The release ran the
@@ -262,10 +281,7 @@ Known weaknesses:
   design took, read from an RTL trace, so they hold for this RTL's timing.
 - The flow's timer reads the partition's slack as sign-off does to within
   1.6 ps on port paths, and the top's rounds read sign-off's own
-  extraction (`runs/timer_correlation.rst`). The ECO round's own closing
-  lines estimate hold on global routes and read it far worse than the
-  extraction that follows; the build does not judge by them.
-- The ECO stage retries DRT-1231 in the same session (see above).
+  extraction (`runs/timer_correlation.rst`).
 - The finishing stage looks for the partition's GDS beside make's views
   folder only.
 - The tree builder's clock-net repair cloned a clock gate without its
