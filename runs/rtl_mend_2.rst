@@ -239,9 +239,21 @@ within 47 ps of the mean at FF and all but 5 (two out) or all (three out)
 at SS, but costs setup (-37.4 and -58.0 ps at SS) and hold (-25.4 and
 -46.0 ps at SS, -15.8 and -30.1 ps at FF), since the register tree and the
 gated trees trade data on many paths. The mend that the study points to
-is local: clock the port registers of the ungated tree that arrive late
-from a leaf buffer of their own, fed from a higher node of that tree, and
-keep the ECO round's leaf split off them; it has not been built.
+is local. A second study moved the 258 port registers of the ungated tree
+onto 14 new leaf buffers (one for each 30 um square, at the centre of its
+registers), fed from the net below that tree's first buffer
+(``clknet_0_clk_core_regs``), with placement estimates for the new nets:
+every port register then lies within -29.2 to -5.8 ps of the mean at SS and
+-20.0 to +12.6 ps at FF, inside the specification's 30 ps as well, but
+setup falls to -94.1 ps at SS (1.5 ns in all) and hold to -60.6 ps at SS
+and -66.4 ps at FF on the paths between those registers and the rest of
+the tree, which a repair would have to take back. Fed from the tree's
+root net below the delay chain, 16 registers fall more than 47 ps early.
+Neither was built into the flow. The port registers on the ungated tree
+arrive at 328.9 to 372.6 ps, up to 27 ps past the limit of 345.2 ps,
+except those behind the ECO round's leaf buffers (up to 393.2 ps, 48 ps
+past), so a mend that keeps the leaf split off the port registers and
+moves them by less is the one to try first.
 
 
 The top on this partition
