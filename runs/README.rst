@@ -102,6 +102,7 @@ lane_mend_3 ECO           4fbebea       ECO, GDS       -29.9 (flow)             
 lane_mend_3 signoff       4fbebea       sign-off       -29.9                        -0.047                           -1.7      0         0        not read  not read
 top_mend_2 place          4fbebea       placement      -18.2                        not read                         not read  not run   none     49,590    not read
 top_mend_2 cts            4fbebea       clock tree     -59.7                        -9.9                             +11.7     not run   none     60,186    not read
+top_mend_2 route          4fbebea       GDS            +3.1 (flow)                  0.0                              -27.2     0         0        not read  not read
 ========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
 
 Records:
@@ -148,7 +149,11 @@ The pictures are written by ``flow/scripts/picture.tcl``:
 ``combiner_lane_placed.png`` from the placed database of ``lane_place_2``,
 ``pusch_combiner_release_eco.png`` from the release build's top after its
 ECO round and ``pusch_combiner_release.png`` after its closing round
-(``runs/release_1_0.rst``)
+(``runs/release_1_0.rst``), ``pusch_combiner_mend.png`` from ``top_mend_1``
+after its closing round, ``combiner_lane_mend_3.png`` from the final
+database of ``lane_mend_3`` after its ECO round and
+``pusch_combiner_mend_2.png`` from the final database of ``top_mend_2``
+before its rounds
 (``PICTURE_DB=... PICTURE_PNG=... QT_QPA_PLATFORM=offscreen openroad -no_init
 -exit flow/scripts/picture.tcl``, with ``FLOW_LEVEL`` and ``FLOW_OUT`` set as
 for the flow's stages).

@@ -265,9 +265,15 @@ after placement (the specification's bound is -47 ps; ``top_mend_1`` read
 -35.7 ps), and after the clock tree ``clk_core`` at 600.3 ps mean at SS
 (569.4 to 672.4 ps over 9,637 registers) against the budget of 595 ps, with
 -59.7 ps of setup at SS (-9.9 ns in all) and +11.7 ps of hold at FF after
-repair. The partition's registers sat at 604.6 ps. Detailed routing was
-under way when work stopped. These figures will change with the
-partition's next round.
+repair. The partition's registers sat at 604.6 ps. Global routing had no
+overflow (-93.7 ps of setup at SS before repair, -26.2 ps after it), and
+detailed routing took 33 min to 0 markers (730,626 um of wire). The
+finishing stage read +3.1 ps of setup at SS and -27.2 ps of hold at FF on
+the flow's own extraction, with ``clk_core`` at 617.7 ps mean at SS
+(571.6 to 685.7 ps). make stopped there, since the partition's sign-off
+beside it had failed, so the top was not extracted by sign-off and has had
+no ECO or closing round. These figures will change with the partition's
+next round.
 
 Noticed and left alone
 ----------------------

@@ -9,16 +9,20 @@ combined symbols to the equalizer on one 256-bit stream. It is built in ASAP7
 at 1.0625 GHz as four copies of a hardened partition (`combiner_lane`) under a
 top (`pusch_combiner`), with 22 SRAM macros.
 
-![pusch_combiner laid out from the mended RTL, cell density](runs/pusch_combiner_mend.png)
+![pusch_combiner laid out from this commit's RTL, cell density](runs/pusch_combiner_mend_2.png)
 
-The picture is the top laid out from this commit's RTL (`top_mend_1`),
-after its closing round: the four partitions stand in a row along the
-north edge, the FIFO register files at the west edge (three under the
-first bump column), the loop state and allocation memories in the middle
-of the south strip and the merge at the east edge. Release 1.0's top is
-pictured in [runs/pusch_combiner_release.png](runs/pusch_combiner_release.png),
-the routed partition in
-[runs/combiner_lane_routed.png](runs/combiner_lane_routed.png).
+The picture is the top laid out from this commit's RTL (`top_mend_2`,
+commit 4fbebea), routed to GDS on the partition after its ECO round
+and not yet through its own rounds: the four partitions stand in a row
+along the north edge, the FIFO register files at the west edge (three
+under the first bump column), the loop state and allocation memories in
+the middle of the south strip and the merge at the east edge. That
+partition (`lane_mend_3`) is pictured in
+[runs/combiner_lane_mend_3.png](runs/combiner_lane_mend_3.png), the top
+laid out from the previous RTL after its closing round (`top_mend_1`) in
+[runs/pusch_combiner_mend.png](runs/pusch_combiner_mend.png) and release
+1.0's top in
+[runs/pusch_combiner_release.png](runs/pusch_combiner_release.png).
 
 ## Where the design stands
 
@@ -73,10 +77,13 @@ failed:
   built.
 - `electrical`: slew of up to 337.6 ps against 320 ps on 9 pins.
 
-The top was being placed and routed on this partition's views when work
-stopped. Its clock tree put `clk_core` at 600.3 ps mean at SS against
-595 ps, and it read -59.7 ps of setup at SS after the tree. Both figures
-will change once the partition changes.
+The top was laid out on this partition's views up to GDS (`top_mend_2`):
+-18.2 ps of setup after placement, `clk_core` at 600.3 ps mean at SS
+after the tree against 595 ps, and in its finishing stage, before its
+ECO and closing rounds, 0 DRC, +3.1 ps of setup at SS and -27.2 ps of
+hold at FF on the flow's extraction, with `clk_core` at 617.7 ps mean
+(571.6 to 685.7 ps). It was not extracted by sign-off, and it will be
+laid out again once the partition changes.
 
 The figures below are therefore of the previous RTL, that of commit e0333cc,
 unless a row names another run: the partition `lane_mend_2`
