@@ -249,11 +249,16 @@ setup falls to -94.1 ps at SS (1.5 ns in all) and hold to -60.6 ps at SS
 and -66.4 ps at FF on the paths between those registers and the rest of
 the tree, which a repair would have to take back. Fed from the tree's
 root net below the delay chain, 16 registers fall more than 47 ps early.
-Neither was built into the flow. The port registers on the ungated tree
-arrive at 328.9 to 372.6 ps, up to 27 ps past the limit of 345.2 ps,
-except those behind the ECO round's leaf buffers (up to 393.2 ps, 48 ps
-past), so a mend that keeps the leaf split off the port registers and
-moves them by less is the one to try first.
+Fed instead from the nearer of the tree's two second-level buffers, the
+port registers lie within -29.7 to +18.4 ps of the mean at SS and -13.0 to
++12.3 ps at FF, and the cost falls to -67.2 ps of setup at SS (0.38 ns in
+all) and -28.9 ps (SS) and -49.5 ps (FF) of hold.
+None of these was built into the flow. The port registers on the
+ungated tree arrive at 328.9 to 372.6 ps, up to 27 ps past the limit of
+345.2 ps, except those behind the ECO round's leaf buffers (up to
+393.2 ps, 48 ps past), so the second-level feed, with the leaf split kept
+off the port registers and the repair that follows in the same round, is
+the one to try first.
 
 
 The top on this partition

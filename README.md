@@ -72,9 +72,10 @@ failed:
   on the ungated register tree, which starts with five delay buffers that
   the tree builder put there to meet the gated trees. A study on this
   layout shows that taking those buffers out mends the spread but costs
-  up to 58 ps of setup and 46 ps of hold. A leaf buffer of their own for
-  the late port registers, fed from higher in the tree, has not been
-  built.
+  up to 58 ps of setup and 46 ps of hold. Leaf buffers of their own for
+  the late port registers, fed from the tree's second level, bring them
+  within 30 ps of the mean at both corners for 67 ps of setup and 50 ps
+  of hold before repair. This has not been built into the flow.
 - `electrical`: slew of up to 337.6 ps against 320 ps on 9 pins.
 
 The top was laid out on this partition's views up to GDS (`top_mend_2`):
