@@ -40,8 +40,10 @@ early: ci-place top-synth
 ci: model-check signoff-step-selftest bench bench-allocs ci-place early floorplan-check
 
 # Both levels to GDS and through their ECO rounds, which repair on sign-off's
-# own extraction of the routed layout, and the top through its closing
-# round on the extraction of its ECO round (a slack miss in that extraction's
+# own extraction of the routed layout; the partition through its port clock
+# round and its closing round, each on sign-off's extraction of the round
+# before it; the top through its closing round on the extraction of its
+# ECO round (a slack miss in that extraction's
 # run is the closing round's input, so make goes on when the run is usable:
 # scripts/eco_run_usable.py); then the whole sign-off of each,
 # the partition's beside the top's build (signoff-lane), the own checks,
@@ -56,10 +58,15 @@ SIDE_OUT  = build/signoff_side
 SIDE_MAKE = $(MAKE) --no-print-directory signoff-side
 TOP_STEP = $(STEP)
 LANE_KEY = $(LANE_OUT)/final.gds.stamp
-TOP_KEY  = $(LANE_OUT)/eco.rounds $(TOP_OUT)/final.gds.stamp
+LANE_ROUNDS = $(LANE_OUT)/eco.rounds $(LANE_OUT)/port.rounds $(LANE_OUT)/close.rounds
+TOP_KEY  = $(LANE_ROUNDS) $(TOP_OUT)/final.gds.stamp
 signoff: lane-final
 	$(STEP) build/signoff/combiner_lane_route $(LANE_KEY) -- run $(LANE) -j $(JOBS) --only parasitics
 	$(MAKE) lane-eco
+	$(STEP) build/signoff/combiner_lane_eco $(LANE_KEY) $(LANE_OUT)/eco.rounds -- run $(LANE) -j $(JOBS) --only parasitics
+	$(MAKE) lane-port
+	$(STEP) build/signoff/combiner_lane_port $(LANE_KEY) $(LANE_OUT)/eco.rounds $(LANE_OUT)/port.rounds -- run $(LANE) -j $(JOBS) --only parasitics
+	$(MAKE) lane-close
 	$(MAKE) signoff-lane
 	$(STEP) build/signoff/pusch_combiner_route $(TOP_KEY) -- run $(TOP) -j $(JOBS) --only parasitics
 	$(MAKE) top-eco
@@ -79,7 +86,7 @@ TOP_FINAL_MAKE  = $(MAKE) top-final
 signoff-lane:
 	@mkdir -p $(SIDE_OUT); rm -f $(SIDE_OUT)/lane.status; \
 	echo "signoff: the partition's whole sign-off beside the top's build, log $(SIDE_OUT)/lane.log"; \
-	( $(STEP) build/signoff/combiner_lane $(LANE_KEY) $(LANE_OUT)/eco.rounds -- run $(LANE) -j $(LANE_SIDE_JOBS) $(LANE_SIGNOFF_ARGS) \
+	( $(STEP) build/signoff/combiner_lane $(LANE_KEY) $(LANE_ROUNDS) -- run $(LANE) -j $(LANE_SIDE_JOBS) $(LANE_SIGNOFF_ARGS) \
 	    > $(SIDE_OUT)/lane.log 2>&1; echo $$? > $(SIDE_OUT)/lane.status ) & lane=$$!; \
 	status=0; $(TOP_FINAL_MAKE) || status=$$?; \
 	wait $$lane; lane_status=$$(cat $(SIDE_OUT)/lane.status 2>/dev/null || echo missing); \

@@ -95,7 +95,7 @@ endef
 flow-force:
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-check-floorplan
-.PHONY: lane-cts lane-route lane-final lane-eco
+.PHONY: lane-cts lane-route lane-final lane-eco lane-port lane-close
 .PHONY: top-synth top-floorplan top-place top-check-floorplan
 .PHONY: ci-place ci-check-floorplan check-floorplan-selftest
 
@@ -181,6 +181,41 @@ $(LANE_OUT)/eco.rounds: $(LANE_OUT)/final.gds $(LANE_OUT)/eco.rounds.stamp
 	@touch $(LANE_OUT)/views/final.done
 	$(call flow_round_done,$@)
 
+# The port clock round moves the port registers that the ECO round left
+# late onto a clock branch of their own, on sign-off's extraction of the
+# ECO round's layout (flow/combiner_lane/port_clock.tcl), and the closing
+# round repairs setup, hold and slew on sign-off's extraction of the port
+# clock round's layout (flow/combiner_lane/close.tcl). Each rewrites the
+# final layout after the rounds before it, whose histories are then dated
+# after the new layout again, so that make does not repeat them; the
+# closing round writes the views.
+LANE_PORT_SPEF  ?= $(CURDIR)/build/signoff/combiner_lane_eco/parasitics
+LANE_CLOSE_SPEF ?= $(CURDIR)/build/signoff/combiner_lane_port/parasitics
+lane-port: $(LANE_OUT)/port.rounds
+lane-close: $(LANE_OUT)/close.rounds
+
+$(eval $(call flow_round,$(LANE_OUT)/port.rounds,$(LANE_OUT)/eco.rounds,$(FLOW_DIR)/combiner_lane/port_clock.tcl $(FLOW_DIR)/scripts/route_pass.tcl $(FLOW_DIR)/scripts/finish.tcl,$(LANE_PORT_SPEF), \
+    ECO_SPEF_DIR=$(LANE_PORT_SPEF) FINISH_SOURCE=port))
+$(LANE_OUT)/port.rounds: $(LANE_OUT)/eco.rounds $(LANE_OUT)/port.rounds.stamp
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/combiner_lane/port_clock.tcl,port,ECO_SPEF_DIR=$(LANE_PORT_SPEF))
+	$(call flow_route_passes,combiner_lane,port)
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/finish.tcl,finish_port,FINISH_SOURCE=port)
+	@touch $(LANE_OUT)/eco.rounds
+	$(call flow_round_done,$@)
+
+$(eval $(call flow_round,$(LANE_OUT)/close.rounds,$(LANE_OUT)/port.rounds,$(FLOW_DIR)/combiner_lane/close.tcl $(FLOW_DIR)/scripts/route_pass.tcl $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/views.tcl,$(LANE_CLOSE_SPEF), \
+    ECO_SPEF_DIR=$(LANE_CLOSE_SPEF) FINISH_SOURCE=close VIEW_CORNER=SS VIEW_CORNER=TT VIEW_CORNER=FF))
+$(LANE_OUT)/close.rounds: $(LANE_OUT)/port.rounds $(LANE_OUT)/close.rounds.stamp
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/combiner_lane/close.tcl,close,ECO_SPEF_DIR=$(LANE_CLOSE_SPEF))
+	$(call flow_route_passes,combiner_lane,close)
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/finish.tcl,finish_close,FINISH_SOURCE=close)
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/views.tcl,views_slow,VIEW_CORNER=SS)
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/views.tcl,views_typ,VIEW_CORNER=TT)
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/views.tcl,views_fast,VIEW_CORNER=FF)
+	@touch $(LANE_OUT)/views/final.done $(LANE_OUT)/eco.rounds
+	@touch $(LANE_OUT)/port.rounds
+	$(call flow_round_done,$@)
+
 # Write each corner's view in a session of its own.
 $(eval $(call flow_key,$(LANE_OUT)/views/combiner_lane.lef,$(LANE_OUT)/place.odb,$(FLOW_DIR)/scripts/views.tcl,VIEW_CORNER=SS VIEW_CORNER=TT VIEW_CORNER=FF))
 $(LANE_OUT)/views/combiner_lane.lef: $(LANE_OUT)/place.odb $(LANE_OUT)/views/combiner_lane.lef.stamp
@@ -206,7 +241,7 @@ $(TOP_OUT)/synth.v: $(TOP_OUT)/synth.v.stamp
 	$(call flow_synth,pusch_combiner)
 
 $(eval $(call flow_key,$(TOP_OUT)/floorplan.odb,$(TOP_OUT)/synth.v $(LANE_OUT)/views/final.done,$(FLOW_DIR)/scripts/floorplan.tcl \
-    --optional $(LANE_OUT)/eco.rounds))
+    --optional $(LANE_OUT)/eco.rounds --optional $(LANE_OUT)/port.rounds --optional $(LANE_OUT)/close.rounds))
 $(TOP_OUT)/floorplan.odb: $(TOP_OUT)/synth.v $(LANE_OUT)/views/final.done $(TOP_OUT)/floorplan.odb.stamp
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/floorplan.tcl,floorplan)
 $(eval $(call flow_key,$(TOP_OUT)/macros.odb,$(TOP_OUT)/floorplan.odb,$(FLOW_DIR)/pusch_combiner/macros.tcl))
@@ -241,7 +276,7 @@ $(eval $(call flow_key,$(TOP_OUT)/route.odb,$(TOP_OUT)/cts.odb,$(FLOW_DIR)/scrip
 $(TOP_OUT)/route.odb: $(TOP_OUT)/cts.odb $(TOP_OUT)/route.odb.stamp
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/route.tcl,route)
 $(eval $(call flow_key,$(TOP_OUT)/final.gds,$(TOP_OUT)/route.odb $(LANE_OUT)/final.gds,$(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/relink.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/route_pass.tcl \
-    --optional $(LANE_OUT)/eco.rounds))
+    --optional $(LANE_OUT)/eco.rounds --optional $(LANE_OUT)/port.rounds --optional $(LANE_OUT)/close.rounds))
 $(TOP_OUT)/final.gds: $(TOP_OUT)/route.odb $(LANE_OUT)/final.gds $(TOP_OUT)/final.gds.stamp
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/finish.tcl,finish)
 

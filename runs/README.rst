@@ -100,6 +100,12 @@ lane_mend_3 route         4486bf1       GDS            -49.7                    
 lane_mend_3 ECO 1         e9e065d       ECO, GDS       -29.9 (flow)                 -0.047                           +0.2      0         2,693    not read  not read
 lane_mend_3 ECO           4fbebea       ECO, GDS       -29.9 (flow)                 -0.047                           +0.2      0         0        not read  not read
 lane_mend_3 signoff       4fbebea       sign-off       -29.9                        -0.047                           -1.7      0         0        not read  not read
+lane_mend_3 port 1        fda9c49+port  round, GDS     -61.4 (flow)                 -1.226                           -60.3     0         0        not read  not read
+lane_mend_3 port 2        fda9c49+port  round, GDS     -76.3 (flow)                 -1.550                           -86.1     0         0        not read  not read
+lane_mend_3 port 3        fda9c49+port  round, GDS     -29.9 (flow)                 -0.070                           -85.0     0         0        not read  not read
+lane_mend_3 port 4        fda9c49+port  round, GDS     -81.1 (flow)                 -0.168                           -100.7    0         0        not read  not read
+lane_mend_3 port 5        fda9c49+port  round, GDS     -29.9 (flow)                 -0.051                           -33.0     0         0        not read  not read
+lane_mend_3 port 6        fda9c49+port  round, GDS     -29.9 (flow)                 -0.080                           -76.6     0         0        not read  not read
 top_mend_2 place          4fbebea       placement      -18.2                        not read                         not read  not run   none     49,590    not read
 top_mend_2 cts            4fbebea       clock tree     -59.7                        -9.9                             +11.7     not run   none     60,186    not read
 top_mend_2 route          4fbebea       GDS            +3.1 (flow)                  0.0                              -27.2     0         0        not read  not read
@@ -248,4 +254,6 @@ for the flow's stages).
   was left with 2,693 markers after a stop in the same session, the round
   again with routing passes in sessions of their own, and the partition's
   whole sign-off of that layout (SIGNOFF FAIL: slack, clocks,
-  electrical).
+  electrical); studies of the port registers' clock, the port clock
+  round's six tries (``lane_mend_3 port 1`` to ``6``) and the closing round
+  written after it.

@@ -253,13 +253,155 @@ Fed instead from the nearer of the tree's two second-level buffers, the
 port registers lie within -29.7 to +18.4 ps of the mean at SS and -13.0 to
 +12.3 ps at FF, and the cost falls to -67.2 ps of setup at SS (0.38 ns in
 all) and -28.9 ps (SS) and -49.5 ps (FF) of hold.
-None of these was built into the flow. The port registers on the
-ungated tree arrive at 328.9 to 372.6 ps, up to 27 ps past the limit of
-345.2 ps, except those behind the ECO round's leaf buffers (up to
-393.2 ps, 48 ps past), so the second-level feed, with the leaf split kept
-off the port registers and the repair that follows in the same round, is
-the one to try first.
+These studies timed the new loads on the tree's existing second-level
+nets with those nets' old extraction, so they left out the wire that the
+loads add; the first try below shows what that hid. None of them was built
+into the flow as studied.
 
+The partition's port clock round
+--------------------------------
+
+The port registers' mend became a round of its own
+(``flow/combiner_lane/port_clock.tcl``, ``make lane-port``), on sign-off's
+extraction of the ECO round's layout (``build/signoff/combiner_lane_eco``,
+the same layout that the whole sign-off above read). It moves the port
+registers more than 35 ps after the mean at SS onto a clock branch of their
+own and only places and routes that branch; a closing round on sign-off's
+extraction of its layout then repairs. Six tries, each from the ECO
+round's layout (the first four from versions of the round's script that
+this commit replaces, kept here in words only), each routed to 0 markers
+in about 15 min (the figures
+after routing are the finishing stage's, on the flow's extraction, which
+for the fourth try gave the same port register figures as sign-off's
+extraction to 0.1 ps):
+
+=====================================  ==========================  ==========================
+branch                                 expected (SS)               routed, flow's extraction
+=====================================  ==========================  ==========================
+1. 14 leaf buffers on the tree's two   -29.7 to +18.8 ps           clock pins up to 430.1 ps,
+second-level nets (the study above),                               the added loads slowed the
+repaired in the same round                                         nets' old leaves too; setup
+                                                                   -61.4 ps, hold -60.3 ps FF
+2. one new buffer at the tree's root   +3.3 ps mean (new nets      its 20 leaves 60 to 140 ps
+driving 19 new leaves                  estimated by placement)     down its net: 346 to 490 ps
+3. twins of the second-level buffers   -2.7 ps mean, within 22.5   twin leaves 10 to 20 ps late,
+and of each leaf, from the delay       ps (from the tree's own     two wide leaves at 96 and
+chain's last buffer                    extracted delays)           117 ps of slew: up to +85 ps
+4. as 3, leaves per 20 um square,      -25.7 ps, +15 ps for the    -62.5 to +45.1 ps at SS,
+tap chosen 15 ps early                 routes                      -43.6 to +56.0 ps at FF
+                                                                   (103 over)
+5. the tree builder's own tree for     +7.4 ps mean, every port    +63 ps mean at SS (+56 to
+the moved registers, from              register within 35.5 ps     +82 ps on its leaves), +52
+``clkbuf_regs_0_clk_core``                                         ps at FF (252 and 239 over)
+6. as 5, the tap chosen for the        -2.6 ps mean once routed,   -41.5 to +34.0 ps at SS,
+routes' delay seen in 5                every port register within  -26.4 to +27.7 ps at FF,
+                                       35.5 ps                     none over
+=====================================  ==========================  ==========================
+
+The first try built the study's mend into the round with the repair that
+follows it: the round read the port registers at -29.7 to +18.8 ps of the
+mean and repaired setup to +10.2 ps and hold to +8.1 ps (129 hold
+buffers), but the routed layout put its clock pins up to 430.1 ps
+(setup -61.4 ps at SS, hold -60.3 ps at FF in the finishing stage). The
+14 new leaf buffers had raised the second-level net below
+``clkbuf_1_0_0_clk_core_regs`` from 11 loads to 23, and its old leaves'
+inputs came 40 ps later than before. The round had timed those nets on
+their old extraction, and repair on mixed extraction and estimates stops
+(EST-0104), so a round that moves clock pins cannot time what it built.
+The round therefore builds the branch alone, and the closing round
+repairs on sign-off's extraction of it.
+
+The second try fed 19 new leaves from one new buffer at the register
+tree's root (``clkbuf_0_clk_core_regs``), with the new nets estimated from
+their placement for the choice of tap: +3.3 ps from the mean expected, but
+the routed net of that buffer, with 20 loads along the south edge, took 60
+to 140 ps to reach them. The placement estimate of a clock net uses M5's
+resistance (19 ohm/um) and shows none of that.
+
+The third and fourth tries copy the tree's own lower levels instead,
+whose routed delay sign-off's extraction gives: a twin beside each
+second-level buffer that feeds a moved register, and twin leaves on that
+twin's net, where the tree's old leaves were. Each moved register is
+expected at its old leaf's arrival less the tap's advance on the trunk
+(4.1 ps for the root, 30.0 for ``clkbuf_regs_0_clk_core``, 53.6, 76.6 and
+99.5 ps for the last three buffers of the delay chain), plus its own wire.
+From the chain's last buffer the third try expected -2.7 ps on average and
+every moved register within 22.5 ps; routed, the twin leaves came 10 to
+20 ps later than that, and two leaves whose registers were spread over the
+whole group of an old leaf (26 and 29 registers) reached 116.6 and
+96.5 ps of slew and +85 ps. The fourth try gives each twin leaf one 20 um
+square of registers and chooses the tap that puts the expected mean
+15 ps before the mean (``delaybuf_24_clk_core``, -25.7 ps expected): 255
+registers on 28 twin leaves below 2 twins. Routed, the twin of
+``clkbuf_1_0_0_clk_core_regs`` drove 26 leaves along the whole south edge:
+those at its far east end (x 115 to 182 um, about 150 registers) came at
++24 to +45 ps at SS and +35 to +56 ps at FF, those near it at -28 to
+-3 ps, and two single registers, ``lane[0]`` beside the twin and
+``bist_done`` alone on the other twin, at -50 and -62 ps. The branch
+itself spread over 107 ps, more than the window of 94 ps, and its
+registers read about 11 ps later against the mean at FF than at SS.
+
+The fifth try lets the tree builder build the branch: the moved
+registers go onto one new net, driven by a buffer beside a tap on the
+trunk, and ``clock_tree_synthesis -clk_nets`` builds that net's tree alone
+with the options of the partition's own tree (without dummy loads, whose
+placement crashed the tree builder on the routed layout). On the tree's
+own branches to the same registers the placement's estimate was 0.5 ps
+short of sign-off's extraction (117.4 against 117.9 ps below
+``clkbuf_0_clk_core_regs``), so the round reads the estimate of the new
+tree as it stands, and takes the tap that puts the moved registers'
+expected mean 10 ps before the mean at SS. Two runs of it were stopped
+before routing to change that rule: by the mean alone it took
+``delaybuf_24_clk_core``, which the estimate put one register 57 ps early;
+it now takes the tap that keeps every port register, moved or not, nearest
+the mean at both corners, and of taps within 1 ps of that, the one with
+the moved registers' mean nearest the mean. The tree builder made 13
+buffers (two levels, 11 leaves of up to 30 registers) and took
+``clkbuf_regs_0_clk_core``, with every port register expected within
+35.5 ps of the mean at SS and FF and the moved ones +7.4 ps on average.
+Routed, the moved registers came at +63 ps on average at SS (+56 to +82 ps
+on the leaves, one register hung from the second level at +18 ps) and
++52 ps at FF: the new tree, routed through the finished layout, is 56 ps
+slower than its estimate, where the tree's own branches, routed first,
+matched theirs. The branch's own spread, 26 ps at SS on its leaves, is
+what the window needs; its delay is not. Why the routed tree is that much
+slower (longer routes or lower layers than the estimate's M5) was not
+traced.
+
+The sixth try keeps the fifth's tree and expects the moved registers 55.6 ps
+later than their estimate at SS, and 44.6 ps at FF (the 11 ps by which
+they read earlier against the mean at FF than at SS in the fifth), before
+choosing the tap. It took ``delaybuf_23_clk_core``, the chain's third
+buffer (69.5 ps before ``clkbuf_regs_0_clk_core`` at SS), with the moved
+registers expected -2.6 ps from the mean on average and every port
+register within 35.5 ps. Routed (``lane_mend_3 port 6``), every port
+register lies within -41.5 to +34.0 ps of the mean at SS (mean
+297.1 ps) and -26.4 to +27.7 ps at FF (mean 186.2 ps), none over 47.05 ps,
+on the flow's extraction. The tree's leaves came at -3.1 to +22.5 ps at SS;
+the earliest register is ``u_bist/bist_done``, which the tree builder hung
+alone from the branch's second level (-41.5 ps, 5.5 ps inside the
+window), and the latest are ``bist_fail`` and two others that stay on the
+old tree between 30 and 35 ps late (+34.0 ps). Setup reads -29.9 ps at SS
+(80.3 ps in all, the BIST path as before) and hold -62.3 ps at SS and
+-76.6 ps at FF, for the closing round. Sign-off has not read this layout
+beyond its extraction (``build/signoff/combiner_lane_port``, for the
+closing round).
+
+The partition's closing round
+-----------------------------
+
+The closing round (``flow/combiner_lane/close.tcl``, ``make lane-close``)
+reads sign-off's extraction of the port clock round's layout
+(``build/signoff/combiner_lane_port``), removes every hold buffer between a
+data input port and its first register (up to ten a path, which the late
+port registers had needed, and which cost the input paths their setup at
+SS once the registers arrive at the mean: ``lane[0]`` and ``load_valid``
+read -91 ps with them in a study), then repairs slew, setup to 10 ps and
+hold with 8 ps of margin, reroutes and writes the views. ``make signoff``
+runs the partition's rounds in that order, with sign-off's extraction
+between them, and then its whole sign-off. The closing round has not run
+yet; its input, sign-off's extraction of the sixth try's layout, is
+written.
 
 The top on this partition
 -------------------------
@@ -291,3 +433,10 @@ Noticed and left alone
   see such a pulse, and those beats count as flushed.
 - A joint reset released one pin at a time now runs one flush round, where
   it ran two.
+- Clock nets added to the routed partition came 40 to 140 ps slower once
+  routed than the placement's estimate of them, in every form tried,
+  while the estimate of the tree's own nets held to 0.5 ps. Whether the
+  router took them on lower layers or on detours was not read.
+- ``flow/scripts/route_pass.tcl`` names the ECO and closing rounds as its
+  users; the port clock round uses it as well. The comment was left, since
+  editing the script would key every finished layout again.

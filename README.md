@@ -70,13 +70,24 @@ failed:
   mean at SS (76.8 ps at FF) against 47.05 ps. The input registers behind
   the pipeline clock gate arrive about 70 ps before the output registers
   on the ungated register tree, which starts with five delay buffers that
-  the tree builder put there to meet the gated trees. A study on this
-  layout shows that taking those buffers out mends the spread but costs
-  up to 58 ps of setup and 46 ps of hold. Leaf buffers of their own for
-  the late port registers, fed from the tree's second level, bring them
-  within 30 ps of the mean at both corners for 67 ps of setup and 50 ps
-  of hold before repair. This has not been built into the flow.
+  the tree builder put there to meet the gated trees.
 - `electrical`: slew of up to 337.6 ps against 320 ps on 9 pins.
+
+To mend the spread, `make signoff` now takes the partition through a port
+clock round after its ECO round (`flow/combiner_lane/port_clock.tcl`). The
+round moves the 255 port registers more than 35 ps late onto a clock
+branch of their own, which the tree builder builds, tapped on the trunk
+above the tree's second level. A closing round then repairs on sign-off's
+extraction of that layout (`flow/combiner_lane/close.tcl`). Six tries of
+the port clock round were run (`runs/rtl_mend_2.rst`). In each, the routed
+branch came out 40 to 140 ps slower than the placement's estimate. In the
+fifth, the tree builder's branch spread only 26 ps over its leaves, but
+came 56 ps late. The sixth, which allows for that delay in its choice of
+tap, puts every port register within -41.5 to +34.0 ps of the mean at SS
+and -26.4 to +27.7 ps at FF on the flow's extraction (`lane_mend_3 port 6`,
+at the commit that carries this README). Its setup (-29.9 ps at SS) and
+hold (-62.3 ps at SS, -76.6 ps at FF) are for the closing round. The
+closing round and a new whole sign-off of the partition have not run.
 
 The top was laid out on this partition's views up to GDS (`top_mend_2`):
 -18.2 ps of setup after placement, `clk_core` at 600.3 ps mean at SS
