@@ -105,7 +105,7 @@ lane_mend_3 port 2        fda9c49+port  round, GDS     -76.3 (flow)             
 lane_mend_3 port 3        fda9c49+port  round, GDS     -29.9 (flow)                 -0.070                           -85.0     0         0        not read  not read
 lane_mend_3 port 4        fda9c49+port  round, GDS     -81.1 (flow)                 -0.168                           -100.7    0         0        not read  not read
 lane_mend_3 port 5        fda9c49+port  round, GDS     -29.9 (flow)                 -0.051                           -33.0     0         0        not read  not read
-lane_mend_3 port 6        fda9c49+port  round, GDS     -29.9 (flow)                 -0.080                           -76.6     0         0        not read  not read
+lane_mend_3 port 6        0aaed44       round, GDS     -29.9 (flow)                 -0.080                           -76.6     0         0        not read  not read
 top_mend_2 place          4fbebea       placement      -18.2                        not read                         not read  not run   none     49,590    not read
 top_mend_2 cts            4fbebea       clock tree     -59.7                        -9.9                             +11.7     not run   none     60,186    not read
 top_mend_2 route          4fbebea       GDS            +3.1 (flow)                  0.0                              -27.2     0         0        not read  not read
@@ -159,7 +159,8 @@ ECO round and ``pusch_combiner_release.png`` after its closing round
 after its closing round, ``combiner_lane_mend_3.png`` from the final
 database of ``lane_mend_3`` after its ECO round and
 ``pusch_combiner_mend_2.png`` from the final database of ``top_mend_2``
-before its rounds
+before its rounds, ``combiner_lane_port.png`` from the final database of
+``lane_mend_3`` after its port clock round (``lane_mend_3 port 6``)
 (``PICTURE_DB=... PICTURE_PNG=... QT_QPA_PLATFORM=offscreen openroad -no_init
 -exit flow/scripts/picture.tcl``, with ``FLOW_LEVEL`` and ``FLOW_OUT`` set as
 for the flow's stages).

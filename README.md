@@ -85,7 +85,8 @@ fifth, the tree builder's branch spread only 26 ps over its leaves, but
 came 56 ps late. The sixth, which allows for that delay in its choice of
 tap, puts every port register within -41.5 to +34.0 ps of the mean at SS
 and -26.4 to +27.7 ps at FF on the flow's extraction (`lane_mend_3 port 6`,
-at the commit that carries this README). Its setup (-29.9 ps at SS) and
+at commit 0aaed44; pictured in
+[runs/combiner_lane_port.png](runs/combiner_lane_port.png)). Its setup (-29.9 ps at SS) and
 hold (-62.3 ps at SS, -76.6 ps at FF) are for the closing round. The
 closing round and a new whole sign-off of the partition have not run.
 
