@@ -399,9 +399,15 @@ SS once the registers arrive at the mean: ``lane[0]`` and ``load_valid``
 read -91 ps with them in a study), then repairs slew, setup to 10 ps and
 hold with 8 ps of margin, reroutes and writes the views. ``make signoff``
 runs the partition's rounds in that order, with sign-off's extraction
-between them, and then its whole sign-off. The closing round has not run
-yet; its input, sign-off's extraction of the sixth try's layout, is
-written.
+between them, and then its whole sign-off. Its first run (``make lane-close`` at
+commit a1c2205, on sign-off's extraction of the sixth try's layout, which
+read the same port register figures as the flow's) found 941 hold buffers
+on the input ports' paths and stopped in ``remove_buffers`` with GRT-0703
+(no routing segment reaches a pin position): the incremental global
+router, opened before the removal, still held the removed buffers' routes.
+The round wrote nothing, so the sixth try's layout stands. Removing the
+buffers before the incremental route opens, or dropping those nets' wires
+first, is the next thing to try; neither has run.
 
 The top on this partition
 -------------------------

@@ -87,8 +87,10 @@ tap, puts every port register within -41.5 to +34.0 ps of the mean at SS
 and -26.4 to +27.7 ps at FF on the flow's extraction (`lane_mend_3 port 6`,
 at commit 0aaed44; pictured in
 [runs/combiner_lane_port.png](runs/combiner_lane_port.png)). Its setup (-29.9 ps at SS) and
-hold (-62.3 ps at SS, -76.6 ps at FF) are for the closing round. The
-closing round and a new whole sign-off of the partition have not run.
+hold (-62.3 ps at SS, -76.6 ps at FF) are for the closing round, whose
+first run stopped at its first step, the removal of 941 hold buffers from
+the input ports' paths (GRT-0703 in the incremental global router). A new
+whole sign-off of the partition has not run.
 
 The top was laid out on this partition's views up to GDS (`top_mend_2`):
 -18.2 ps of setup after placement, `clk_core` at 600.3 ps mean at SS
