@@ -29,7 +29,7 @@ Decisions
 - A state word zeroed by BIST counts as written.
 - A core reset ends sleep and drops pending sleep, wake and BIST events.
 - A flush event gives each lane's beats delivered before it; the model takes what the block can take from them, then drops the rest as the FIFO flush does.
-- After a flush the lanes wait until each has a data beat at its head, taking configuration beats meanwhile. If every head is a slot start, every lane resumes there. Otherwise all four lanes resume at the first slot start that no lane had delivered before the flush, each lane discarding its data beats up to there.
+- After a flush the lanes wait until each has a data beat at its head, taking configuration beats meanwhile. If every head is a slot start, every lane resumes there. Otherwise all four lanes resume at the first slot start that no lane had delivered before the flush, each lane discarding its data beats up to there. Each lane's slot starts are counted from the last slot start that the four lanes took or dropped together, since a fresh stream can leave the lanes' counts apart.
 - A front-end reset or BIST that flushes an open packet drops it with cfg_malformed.
 - Beats left over when one lane runs out are kept for the next call of run().
 - There are 256 allocation entries, as the 8-bit entry field and the 256-word memories give.
@@ -151,6 +151,7 @@ class Combiner:
         self.passes = []
         self._carry = [[], [], [], []]
         self._slot_starts = [0, 0, 0, 0]
+        self._common = [0, 0, 0, 0]
         self._reset_core()
 
 
@@ -284,8 +285,8 @@ class Combiner:
         """Resume at the heads when all are slot starts, else where no lane had been."""
         self._examine = False
         if not all(head[1] & SLOT_START for head in heads):
-            target = max(self._slot_starts)
-            self._skip = [target - count for count in self._slot_starts]
+            lags = [count - common for count, common in zip(self._slot_starts, self._common)]
+            self._skip = [max(lags) - lag for lag in lags]
 
     def _take_configuration(self, queues):
         busy = True
@@ -348,6 +349,7 @@ class Combiner:
 
         samples = [self._pop_data(queues, lane, taken)[0] for lane in range(4)]
         if slot_start:
+            self._common = list(self._slot_starts)
             self._start_slot()
             self._symbol = 0
             self._subcarrier = 0
@@ -386,10 +388,11 @@ class Combiner:
             self._mode = RESYNC
             self._realign()
             return
-        for lane in range(4):
-            beat = self._pop_data(queues, lane, taken)
-            if lane == 0 and beat[1] & SLOT_START:
-                self._count_slot()
+        beats = [self._pop_data(queues, lane, taken) for lane in range(4)]
+        if all(beat[1] & SLOT_START for beat in beats):
+            self._common = list(self._slot_starts)
+        if beats[0][1] & SLOT_START:
+            self._count_slot()
 
     def _enter_sleep(self):
         self._sleep_after = None

@@ -96,6 +96,43 @@ survivors of the previous RTL too) and the walk's whole-bank flag, which an
 accepted ``ALLOC`` never sets: ``(15 - D) * W`` would have to be exactly
 1024, and 12, 13 and 14 do not divide it.
 
+The lanes' common slot start
+----------------------------
+
+The distributor counts each lane's slot starts from the last slot start
+that the four lanes took or dropped together (``common_start`` in
+``top_distributor.sv``), as the specification's section "Slots, symbols and
+bundles" states. The count differs from one kept since the last reset of
+both pins only after a fresh stream has resumed lanes whose counts were
+apart. With the line that forms ``common_start`` removed, every run of the
+bench still passed, since no run flushed the lanes while the source went on
+after such a stream.
+
+The ``realign`` run now ends with that sequence. Lanes 0 to 2 stop 2 to 7
+beats past a slot start that lane 3 has not reached, and a lone ``rst_fe_n``
+and a fresh stream follow, so the lanes resume with counts one apart. After
+nine slots in step, a lone ``rst_fe_n`` comes with lane 3 short of a slot
+start and lanes 0 to 2 past it while the source goes on. Every lane must
+resume at the next slot start, where a ``SLOTNUM`` numbers the slots of
+entry 60's bundle, and the run checks that entry 60 gives its beats of every
+symbol. The model counts the slot starts from the common slot start in the
+same way. Regenerating every case changes only ``realign``.
+
+===============================================  ================================================
+run                                              result
+===============================================  ================================================
+``realign`` on the RTL                           pass, 1,737 of 1,737 egress beats, 0 mismatches
+``realign`` with the ``common_start`` line       fail: 39 mismatches, as many as entry 60's
+removed                                          beats (the ten shown are all of entry 60), then
+                                                 the watchdog, lanes 0 to 2 each 101 beats short
+                                                 of the end, since lane 3 resumed a slot late
+===============================================  ================================================
+
+Both runs used the bench's Verilator build with seed 1 at 0.941 ns, the
+second with a copy of ``top_distributor.sv`` from which the line was cut.
+The mutant is not in sign-off's draw, so the ``mutants`` check does not
+show it.
+
 The touch marks
 ---------------
 

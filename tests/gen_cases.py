@@ -1603,8 +1603,27 @@ def realign_random(case, rng, kind, actions):
     case.checks.append(expect_fresh(start, case.here(), (20,)))
 
 
+def realign_went_on(case, rng):
+    """A fresh stream after lanes 0 to 2 passed a slot start that lane 3 had
+    not, so that the lanes resume with slot start counts one apart, then a
+    lone rst_fe_n with lane 3 short of a slot start and lanes 0 to 2 past it
+    while the source goes on. The lanes take the fresh stream's slot starts
+    together, so the resume slot counts from there: every lane resumes at
+    the next slot start, where a SLOTNUM sets the numbers of entry 60."""
+    realign_skewed(case, rng, "fe_reset", [(ACT_FE_RESET, AFTER, 0, rng.randint(1, 40))])
+    start = case.here()
+    base = len(case.slot_index)
+    at = {1: {(7, 0): [pkt_slotnum(100),
+                       bundle(60, 0, 1, 4, 102, PATTERNS[1], 0, random_state(rng))]}}
+    for offset in range(9):
+        case.slot(12, at=at.get(offset))
+    case.flush("fe_reset", skewed_stops(case, base, 3, (2, 4, 3, 0)),
+               (ACT_FE_RESET, AFTER, 0, rng.randint(1, 40)))
+    case.checks.append(expect_fresh(start, case.here(), (60,)))
+
+
 def case_realign():
-    """Resets while lane 0 lags lanes 1 to 3 by its packets, also across a slot start, both resets together, and lone resets of lanes skewed across a slot start before a fresh stream."""
+    """Resets while lane 0 lags lanes 1 to 3 by its packets, also across a slot start, both resets together, lone resets of lanes skewed across a slot start before a fresh stream, and a lone rst_fe_n while the sources go on after such a stream."""
     case = Case("realign", 1010)
     rng = case.rng
     at = {}
@@ -1678,10 +1697,11 @@ def case_realign():
             actions = [(ACT_CORE_RESET, AFTER, 0, width), (ACT_WAIT_ACK, AFTER, 0, 2000),
                        (ACT_WAKE, AFTER, 0, 1000)]
         realign_random(case, rng, kind, actions)
+    realign_went_on(case, random.Random(1012))
     case.slot(12, symbols=1)
 
     case.checks.append(expect_clean)
-    case.checks.append(expect_outputs(0, 2, 4, 10, 12, 14, 20, 21, 22, 30, 31, 32, 50, 51, 52, 53))
+    case.checks.append(expect_outputs(0, 2, 4, 10, 12, 14, 20, 21, 22, 30, 31, 32, 50, 51, 52, 53, 60))
     return case
 
 
