@@ -11,10 +11,12 @@ FLOW_DIR      := $(CURDIR)/flow
 FLOW_OUT      := $(CURDIR)/build/flow
 NUM_CORES     ?= 4
 # Threads of each level's stages, pinned, since the placer and the router
-# give the same result again only at the same count: the partition was
-# signed off on four, the top routes on eight.
+# give the same result again only at the same count: the partition's stages
+# run on four and its routing stage on eight, the top's on eight.
 CORES_combiner_lane  ?= $(NUM_CORES)
 CORES_pusch_combiner ?= 8
+ROUTE_CORES_combiner_lane  ?= 8
+ROUTE_CORES_pusch_combiner ?= $(CORES_pusch_combiner)
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_RTL       = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -31,12 +33,13 @@ define flow_synth
 	    $(FLOW_OUT)/$(1)/synth.v combiner_lane
 endef
 
-# Run one of the project's stages in openroad, with its log.
+# Run one of the project's stages in openroad, with its log, on the level's
+# threads or on those that a fifth argument names.
 define flow_stage
 	@mkdir -p $(FLOW_OUT)/$(1)/logs
 	@echo "flow: $(1) $(3)"
-	@FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_OUT)/$(1) NUM_CORES=$(CORES_$(1)) $(4) \
-	    openroad -no_init -exit -threads $(CORES_$(1)) $(2) > $(FLOW_OUT)/$(1)/logs/$(3).log 2>&1 \
+	@FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_OUT)/$(1) NUM_CORES=$(or $(5),$(CORES_$(1))) $(4) \
+	    openroad -no_init -exit -threads $(or $(5),$(CORES_$(1))) $(2) > $(FLOW_OUT)/$(1)/logs/$(3).log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/$(1)/logs/$(3).log; echo "flow: $(1) $(3) failed"; exit 1; }
 	@grep -E '^(stage|floorplan|macros|pins|scan|global|global_ci|place|views|selftest|cts|route|finish|eco|close|relink|grid):|^\[ERROR' $(FLOW_OUT)/$(1)/logs/$(3).log || true
 endef
@@ -143,7 +146,7 @@ $(LANE_OUT)/cts.odb: $(LANE_OUT)/place.odb $(LANE_OUT)/cts.odb.stamp
 	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/cts.tcl,cts)
 $(eval $(call flow_key,$(LANE_OUT)/route.odb,$(LANE_OUT)/cts.odb,$(FLOW_DIR)/scripts/route.tcl))
 $(LANE_OUT)/route.odb: $(LANE_OUT)/cts.odb $(LANE_OUT)/route.odb.stamp
-	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/route.tcl,route)
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/route.tcl,route,,$(ROUTE_CORES_combiner_lane))
 # The finishing stage is keyed on its ECO round's scripts as well, because a
 # round rewrites the final layout and can be redone only from a new one.
 $(eval $(call flow_key,$(LANE_OUT)/final.gds,$(LANE_OUT)/route.odb,$(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/route_pass.tcl $(FLOW_DIR)/scripts/views.tcl))
@@ -274,7 +277,7 @@ $(TOP_OUT)/cts.odb: $(TOP_OUT)/place.odb $(TOP_OUT)/cts.odb.stamp
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/pusch_combiner/cts.tcl,cts)
 $(eval $(call flow_key,$(TOP_OUT)/route.odb,$(TOP_OUT)/cts.odb,$(FLOW_DIR)/scripts/route.tcl))
 $(TOP_OUT)/route.odb: $(TOP_OUT)/cts.odb $(TOP_OUT)/route.odb.stamp
-	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/route.tcl,route)
+	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/route.tcl,route,,$(ROUTE_CORES_pusch_combiner))
 $(eval $(call flow_key,$(TOP_OUT)/final.gds,$(TOP_OUT)/route.odb $(LANE_OUT)/final.gds,$(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/relink.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/route_pass.tcl \
     --optional $(LANE_OUT)/eco.rounds --optional $(LANE_OUT)/port.rounds --optional $(LANE_OUT)/close.rounds))
 $(TOP_OUT)/final.gds: $(TOP_OUT)/route.odb $(LANE_OUT)/final.gds $(TOP_OUT)/final.gds.stamp

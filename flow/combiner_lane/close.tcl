@@ -35,7 +35,6 @@ set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
 
 # input hold buffers
 # The hold repairs of earlier rounds put up to ten buffers on each path
@@ -73,10 +72,29 @@ while {[llength $front]} {
     set front $next
 }
 puts "close: [dict size $hold_buffers] hold buffers on the input ports' paths"
+# They are removed before the incremental global route opens: removed
+# inside it, the router stopped with GRT-0703, since it still held the
+# buffers' routes (lane_mend_3). The nets that the removal joined are then
+# routed again in a window of their own, because the resizer builds its
+# buffer trees from the global routes and stopped with RSZ-0074 on a
+# joined net whose route reached only one of its pins (both seen on a
+# small routed block with 39 hold buffers, where this order routed to 0
+# markers).
 if {[dict size $hold_buffers]} {
     remove_buffers {*}[dict keys $hold_buffers]
 }
+global_route -start_incremental
+set joined 0
+dict for {name items} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr joined
+}
+global_route -end_incremental
+puts "close: $joined nets joined by the removal, routed again globally"
 report_corner_slack "close: without them"
+global_route -start_incremental
 
 # repair
 # As in the ECO round: slew with a margin under Liberty's 320 ps, setup to

@@ -68,7 +68,15 @@ dict for {pin corners} $pins {
     if {$arrival - $mean <= $port_late_ps} continue
     lappend late [list $inst $arrival]
 }
-if {![llength $late]} { error "port: no port register more than $port_late_ps ps late" }
+# With none that late, the layout goes on unchanged: the routing pass finds
+# an empty marker report and nothing to route.
+if {![llength $late]} {
+    global_route -end_incremental
+    puts "port: no port register more than $port_late_ps ps after the mean, the layout stands"
+    close [open $out_dir/reports/port_drc.rpt w]
+    save_stage port
+    exit 0
+}
 puts "port: [llength $late] port registers more than $port_late_ps ps after the mean"
 
 # the branch

@@ -248,6 +248,123 @@ if {$gained > 0 && [llength $chains]} {
 }
 puts "cts: $removed delay buffers taken off"
 estimate_parasitics -placement
+
+# register tree alignment
+# The tree builder pads the ungated register tree with a chain of delay
+# buffers on the clock pin's net to meet the gated trees. With the chain
+# trimmed only by the large gates' gain above, those registers, most of the
+# port registers among them, came 55 ps after the mean of all registers at
+# SS and set the partition's latest arrival (377.3 ps against a mean of
+# 295.6 ps, lane_mend_3), which the top's insertion delay and skew carry.
+# Buffers come off that chain until its registers' mean lies nearest the
+# mean of all. The banks hang from the same tree and keep their clock,
+# against which their write paths were placed: each bank's buffer gets as
+# many delay buffers ahead of it as the chain lost.
+set register_chain {}
+foreach iterm [$clock_net getITerms] {
+    if {[string match delaybuf_* [[$iterm getInst] getName]]} { set inst [$iterm getInst] }
+}
+while {[info exists inst] && [string match delaybuf_* [$inst getName]]} {
+    lappend register_chain $inst
+    set next ""
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { lappend next [$iterm getInst] }
+    }
+    if {[llength $next] != 1} break
+    set inst [lindex $next 0]
+}
+unset -nocomplain inst
+set aligned 0
+if {[llength $register_chain]} {
+    # the registers below the chain, through buffers only
+    set below {}
+    set front [list [[[lindex $register_chain end] findITerm Y] getNet]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                set master [$load getMaster]
+                if {[$master isSequential] && ![$master isBlock]} {
+                    dict set below [$load getName] 1
+                } elseif {[string match BUF* [$master getName]]} {
+                    lappend next [[$load findITerm Y] getNet]
+                }
+            }
+        }
+        set front $next
+    }
+    lassign [::clock_arrival::measure clk_core] name pins means
+    set sum 0.0
+    set count 0
+    dict for {pin corners} $pins {
+        if {![dict exists $below [[sta::sta_to_db_inst [$pin instance]] getName]]} continue
+        set sum [expr {$sum + [dict get $corners slow]}]
+        incr count
+    }
+    # A buffer taken off takes one buffer's delay behind the chain's head,
+    # whose own delay carries the slew of the clock pin's net.
+    set head [lindex $register_chain 0]
+    set tail [lindex $register_chain end]
+    if {[llength $register_chain] > 1} {
+        set step [expr {([pin_arrival [$tail findITerm Y]] - [pin_arrival [$head findITerm Y]]) \
+            / ([llength $register_chain] - 1)}]
+    } else {
+        set step [expr {[pin_arrival [$head findITerm Y]] - [pin_arrival [$head findITerm A]]}]
+    }
+    if {$count} {
+        set late [sta::time_sta_ui [expr {$sum / $count - [dict get $means slow]}]]
+        set aligned [expr {max(0, min([llength $register_chain], int(round($late / $step))))}]
+        puts [format "cts: %d registers below the register chain of %d, %.1f ps after the mean at SS, %.1f ps a buffer, %d buffers off" \
+            $count [llength $register_chain] $late $step $aligned]
+    }
+}
+if {$aligned} {
+    set banks {}
+    foreach inst [$block getInsts] {
+        if {![string match bank_clock_buffer_* [$inst getName]]} continue
+        set bank_pin ""
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { set bank_pin $iterm }
+        }
+        lappend banks $inst $bank_pin [pin_arrival $bank_pin]
+    }
+    foreach inst [lrange $register_chain 0 [expr {$aligned - 1}]] {
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    set delay_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_$tree_vt]
+    foreach {inst bank_pin before} $banks {
+        set input [$inst findITerm A]
+        set parent [$input getNet]
+        lassign [$inst getLocation] x y
+        for {set index 0} {$index < $aligned} {incr index} {
+            set delay [odb::dbInst_create $block $delay_master [$inst getName]_delay_$index]
+            set net [odb::dbNet_create $block [$inst getName]_delay_net_$index]
+            $net setSigType CLOCK
+            [$delay findITerm A] connect $parent
+            [$delay findITerm Y] connect $net
+            $delay setLocation $x $y
+            $delay setPlacementStatus PLACED
+            set parent $net
+        }
+        $input disconnect
+        $input connect $parent
+        estimate_parasitics -placement
+        puts [format "cts: %s clock at %.1f ps, %.1f ps before the alignment" \
+            [[$bank_pin getInst] getName] [pin_arrival $bank_pin] $before]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
 report_insertion "cts: tree" clk_core
 report_clock_skew -setup -digits 1
 report_corner_slack "cts: tree"
