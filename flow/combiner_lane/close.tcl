@@ -101,6 +101,105 @@ global_route -start_incremental
 # 10 ps, and hold with a margin of 8 ps for flat timing at the top.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 10 -max_iterations 300 -verbose
+
+# useful skew
+# A register that the setup repair leaves short takes its clock later
+# through one buffer on its clock pin, where the paths that it launches
+# keep 10 ps of setup and a port register's clock stays within 40 ps of
+# the mean at both corners (sign-off's bar is 47.05 ps). The BIST result
+# register, behind the 512-bit compare of the banks' read data, was such
+# an endpoint in every layout of this RTL (lane_mend_3: -29.9 ps at SS;
+# lane_mend_4 at the tree stage: -17.0 ps, where a BUFx2 of RVT on its
+# clock pin gave 30.8 ps). The fastest buffer that meets the need is
+# taken, else the slowest that fits.
+proc clock_arrival_ps {pin corner} {
+    sta::worst_slack_cmd max
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [sta::time_sta_ui [dict get $found clk_core $corner]]
+}
+proc skew_endpoints {registers} {
+    set block [ord::get_db_block]
+    set delays {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+    set skewed 0
+    # The path ends go stale once the netlist changes: take the registers
+    # and their slack first.
+    set shorts {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -slack_max 0 -scenes slow] {
+        set inst [sta::sta_to_db_inst [[$path_end pin] instance]]
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [$inst findITerm CLK] eq "NULL"} continue
+        lappend shorts [list $inst [sta::time_sta_ui [$path_end slack]]]
+    }
+    foreach item $shorts {
+        lassign $item inst slack
+        set name [$inst getName]
+        set clock_pin [get_pins $name/CLK]
+        set leaf [[$inst findITerm CLK] getNet]
+        lassign [::clock_arrival::measure clk_core] clock pins means
+        set window {}
+        foreach corner {slow fast} {
+            if {[dict exists $registers $name]} {
+                dict set window $corner [expr {[sta::time_sta_ui [dict get $means $corner]] + 40.0 - [clock_arrival_ps $clock_pin $corner]}]
+            } else {
+                dict set window $corner 1e6
+            }
+        }
+        set outputs {1e6}
+        foreach pin [get_pins $name/Q*] {
+            set output_slack [get_property $pin slack_max]
+            if {[string is double -strict $output_slack] && abs($output_slack) < 1e6} {
+                lappend outputs $output_slack
+            }
+        }
+        set room [expr {min([tcl::mathfunc::min {*}$outputs] - 10.0, [dict get $window slow], [dict get $window fast])}]
+        if {$room < 5.0} {
+            puts [format "close: %s short by %.1f ps, no room for a later clock (%.1f ps)" $name [expr {-$slack}] $room]
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set before [clock_arrival_ps $clock_pin slow]
+        set before_fast [clock_arrival_ps $clock_pin fast]
+        insert_buffer -buffer_cell [lindex $delays 0] -net [get_nets [$leaf getName]] -load_pins $clock_pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name skew_$skewed -net_name skew_net_$skewed
+        # insert_buffer appends numbers to the names it is given
+        set skew_net [[$inst findITerm CLK] getNet]
+        set cell ""
+        foreach iterm [$skew_net getITerms] {
+            if {[$iterm isOutputSignal]} { set cell [$iterm getInst] }
+        }
+        if {$skew_net eq $leaf || $cell eq ""} { error "close: insert_buffer put no buffer on $name/CLK" }
+        $skew_net setSigType CLOCK
+        set chosen ""
+        foreach delay_master $delays {
+            $cell swapMaster [[ord::get_db] findMaster $delay_master]
+            set added [expr {[clock_arrival_ps $clock_pin slow] - $before}]
+            set added_fast [expr {[clock_arrival_ps $clock_pin fast] - $before_fast}]
+            if {$added > $room || $added_fast > [dict get $window fast]} break
+            set chosen [list $delay_master $added $added_fast]
+            if {$added >= -$slack + 5.0} break
+        }
+        if {$chosen eq ""} {
+            set clock_iterm [$inst findITerm CLK]
+            $clock_iterm disconnect
+            $clock_iterm connect $leaf
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $skew_net
+            puts [format "close: %s short by %.1f ps, no buffer fits its room of %.1f ps" $name [expr {-$slack}] $room]
+            continue
+        }
+        $cell swapMaster [[ord::get_db] findMaster [lindex $chosen 0]]
+        puts [format "close: %s short by %.1f ps, clocked %.1f ps later at SS (%.1f ps at FF) through %s" \
+            $name [expr {-$slack}] [lindex $chosen 1] [lindex $chosen 2] [lindex $chosen 0]]
+        incr skewed
+    }
+    return $skewed
+}
+set skewed [skew_endpoints $registers]
+puts "close: $skewed registers clocked later"
+if {$skewed} {
+    repair_timing -setup -setup_margin 10 -repair_tns 10 -max_iterations 300 -verbose
+}
 if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 10 -verbose} message]} {
     puts "close: hold repair stopped: $message"
 }
