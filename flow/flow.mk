@@ -12,7 +12,8 @@ FLOW_OUT      := $(CURDIR)/build/flow
 NUM_CORES     ?= 4
 # Threads of each level's stages, pinned, since the placer and the router
 # give the same result again only at the same count: the partition's stages
-# run on four and its routing stage on eight, the top's on eight.
+# run on four, and its routing stage and rounds, which route, on eight; the
+# top's on eight.
 CORES_combiner_lane  ?= $(NUM_CORES)
 CORES_pusch_combiner ?= 8
 ROUTE_CORES_combiner_lane  ?= 8
@@ -53,8 +54,8 @@ define flow_route_passes
 	@for pass in $$(seq 1 $(ROUTE_PASSES)); do \
 	    echo "flow: $(1) $(2)_route pass $$pass"; \
 	    log=$(FLOW_OUT)/$(1)/logs/$(2)_route_$$pass.log; \
-	    FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_OUT)/$(1) NUM_CORES=$(CORES_$(1)) ROUTE_STAGE=$(2) ROUTE_PASS=$$pass \
-	        openroad -no_init -exit -threads $(CORES_$(1)) $(FLOW_DIR)/scripts/route_pass.tcl > $$log 2>&1 \
+	    FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_OUT)/$(1) NUM_CORES=$(ROUTE_CORES_$(1)) ROUTE_STAGE=$(2) ROUTE_PASS=$$pass \
+	        openroad -no_init -exit -threads $(ROUTE_CORES_$(1)) $(FLOW_DIR)/scripts/route_pass.tcl > $$log 2>&1 \
 	        || { tail -20 $$log; echo "flow: $(1) $(2)_route pass $$pass failed"; exit 1; }; \
 	    grep -E '^(stage|$(2)_route):|^\[ERROR' $$log; \
 	    if grep -q '^$(2)_route: clean' $$log; then exit 0; fi; \
@@ -175,7 +176,7 @@ lane-eco: $(LANE_OUT)/eco.rounds
 $(eval $(call flow_round,$(LANE_OUT)/eco.rounds,$(LANE_OUT)/final.gds,$(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/route_pass.tcl $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/views.tcl,$(LANE_ECO_SPEF), \
     ECO_SPEF_DIR=$(LANE_ECO_SPEF) ECO_SETUP_MARGIN=$(LANE_ECO_MARGIN) FINISH_SOURCE=eco VIEW_CORNER=SS VIEW_CORNER=TT VIEW_CORNER=FF))
 $(LANE_OUT)/eco.rounds: $(LANE_OUT)/final.gds $(LANE_OUT)/eco.rounds.stamp
-	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/eco.tcl,eco,ECO_SPEF_DIR=$(LANE_ECO_SPEF) ECO_SETUP_MARGIN=$(LANE_ECO_MARGIN))
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/eco.tcl,eco,ECO_SPEF_DIR=$(LANE_ECO_SPEF) ECO_SETUP_MARGIN=$(LANE_ECO_MARGIN),$(ROUTE_CORES_combiner_lane))
 	$(call flow_route_passes,combiner_lane,eco)
 	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/finish.tcl,finish_eco,FINISH_SOURCE=eco)
 	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/views.tcl,views_slow,VIEW_CORNER=SS)
@@ -200,7 +201,7 @@ lane-close: $(LANE_OUT)/close.rounds
 $(eval $(call flow_round,$(LANE_OUT)/port.rounds,$(LANE_OUT)/eco.rounds,$(FLOW_DIR)/combiner_lane/port_clock.tcl $(FLOW_DIR)/scripts/route_pass.tcl $(FLOW_DIR)/scripts/finish.tcl,$(LANE_PORT_SPEF), \
     ECO_SPEF_DIR=$(LANE_PORT_SPEF) FINISH_SOURCE=port))
 $(LANE_OUT)/port.rounds: $(LANE_OUT)/eco.rounds $(LANE_OUT)/port.rounds.stamp
-	$(call flow_stage,combiner_lane,$(FLOW_DIR)/combiner_lane/port_clock.tcl,port,ECO_SPEF_DIR=$(LANE_PORT_SPEF))
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/combiner_lane/port_clock.tcl,port,ECO_SPEF_DIR=$(LANE_PORT_SPEF),$(ROUTE_CORES_combiner_lane))
 	$(call flow_route_passes,combiner_lane,port)
 	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/finish.tcl,finish_port,FINISH_SOURCE=port)
 	@touch $(LANE_OUT)/eco.rounds
@@ -209,7 +210,7 @@ $(LANE_OUT)/port.rounds: $(LANE_OUT)/eco.rounds $(LANE_OUT)/port.rounds.stamp
 $(eval $(call flow_round,$(LANE_OUT)/close.rounds,$(LANE_OUT)/port.rounds,$(FLOW_DIR)/combiner_lane/close.tcl $(FLOW_DIR)/scripts/route_pass.tcl $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/views.tcl,$(LANE_CLOSE_SPEF), \
     ECO_SPEF_DIR=$(LANE_CLOSE_SPEF) FINISH_SOURCE=close VIEW_CORNER=SS VIEW_CORNER=TT VIEW_CORNER=FF))
 $(LANE_OUT)/close.rounds: $(LANE_OUT)/port.rounds $(LANE_OUT)/close.rounds.stamp
-	$(call flow_stage,combiner_lane,$(FLOW_DIR)/combiner_lane/close.tcl,close,ECO_SPEF_DIR=$(LANE_CLOSE_SPEF))
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/combiner_lane/close.tcl,close,ECO_SPEF_DIR=$(LANE_CLOSE_SPEF),$(ROUTE_CORES_combiner_lane))
 	$(call flow_route_passes,combiner_lane,close)
 	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/finish.tcl,finish_close,FINISH_SOURCE=close)
 	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/views.tcl,views_slow,VIEW_CORNER=SS)
