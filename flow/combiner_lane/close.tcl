@@ -41,8 +41,13 @@ foreach inst [$block getInsts] {
 # from a data input port to its register, whose clock then came 30 to
 # 95 ps after the mean (lane_mend_3); on the registers' own branch those
 # buffers cost setup at the slow corner. Every hold buffer between a data
-# input port and the first register is removed, and the hold repair below
-# puts back what the new clock needs.
+# input port and the first register whose worst path has less than 10 ps
+# of setup at SS is removed, and the hold repair below puts back what the
+# registers' clock needs. Where the tree puts the port registers at the
+# mean (lane_mend_4), the input paths' hold buffers serve the input
+# budgets and stay.
+set hold_setup_ps 10.0
+set hold_kept 0
 set front {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT"} continue
@@ -62,7 +67,12 @@ while {[llength $front]} {
             set master [$inst getMaster]
             if {[$master isBlock] || [$master isSequential]} continue
             if {[string match hold* [$inst getName]] && [string match BUF* [$master getName]]} {
-                dict set hold_buffers [$inst getName] 1
+                set buffer_slack [get_property [get_pins [$inst getName]/Y] slack_max]
+                if {[string is double -strict $buffer_slack] && $buffer_slack < $hold_setup_ps} {
+                    dict set hold_buffers [$inst getName] 1
+                } elseif {![dict exists $hold_buffers [$inst getName]]} {
+                    incr hold_kept
+                }
             }
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
@@ -71,7 +81,7 @@ while {[llength $front]} {
     }
     set front $next
 }
-puts "close: [dict size $hold_buffers] hold buffers on the input ports' paths"
+puts "close: [dict size $hold_buffers] hold buffers on the input ports' paths under $hold_setup_ps ps of setup, $hold_kept kept"
 # They are removed before the incremental global route opens: removed
 # inside it, the router stopped with GRT-0703, since it still held the
 # buffers' routes (lane_mend_3). The nets that the removal joined are then
