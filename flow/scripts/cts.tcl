@@ -249,36 +249,22 @@ if {$gained > 0 && [llength $chains]} {
 puts "cts: $removed delay buffers taken off"
 estimate_parasitics -placement
 
-# register tree alignment
-# The tree builder pads the ungated register tree with a chain of delay
-# buffers on the clock pin's net to meet the gated trees. With the chain
-# trimmed only by the large gates' gain above, those registers, most of the
-# port registers among them, came 55 ps after the mean of all registers at
-# SS and set the partition's latest arrival (377.3 ps against a mean of
-# 295.6 ps, lane_mend_3), which the top's insertion delay and skew carry.
-# Buffers come off that chain until its registers' mean lies nearest the
-# mean of all. The banks hang from the same tree and keep their clock,
-# against which their write paths were placed: each bank's buffer gets as
-# many delay buffers ahead of it as the chain lost.
-set register_chain {}
-foreach iterm [$clock_net getITerms] {
-    if {[string match delaybuf_* [[$iterm getInst] getName]]} { set inst [$iterm getInst] }
-}
-while {[info exists inst] && [string match delaybuf_* [$inst getName]]} {
-    lappend register_chain $inst
-    set next ""
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {![$iterm isOutputSignal]} { lappend next [$iterm getInst] }
-    }
-    if {[llength $next] != 1} break
-    set inst [lindex $next 0]
-}
-unset -nocomplain inst
-set aligned 0
-if {[llength $register_chain]} {
-    # the registers below the chain, through buffers only
+# chain alignment
+# The tree builder pads branches with chains of delay buffers to meet the
+# large gate's tree as it hung before the move above, and trimming each
+# chain by the move's gain alone left the padded branches late: the
+# ungated registers, most of the port registers among them, 55 ps after
+# the mean at SS, and the small gates' registers behind chains of up to
+# three buffers at 330 to 354 ps against the large gate's 270 ps, which set
+# the partition's latest arrival and with it the top's insertion delay and
+# skew (lane_mend_3, lane_mend_4). Buffers come off the head of each chain
+# until the mean of the registers below it lies nearest the mean of the
+# registers below no chain. The banks keep their clock, against which
+# their write paths were placed: a bank's buffer below a chain gets as many
+# delay buffers ahead of it as that chain lost.
+proc registers_below {net} {
     set below {}
-    set front [list [[[lindex $register_chain end] findITerm Y] getNet]]
+    set front [list $net]
     while {[llength $front]} {
         set next {}
         foreach net $front {
@@ -286,51 +272,119 @@ if {[llength $register_chain]} {
                 if {[$iterm isOutputSignal]} continue
                 set load [$iterm getInst]
                 set master [$load getMaster]
-                if {[$master isSequential] && ![$master isBlock]} {
+                if {[regexp {^(BUF|ICG)} [$master getName]]} {
+                    foreach output [$load getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                    }
+                } elseif {[$master isSequential] && ![$master isBlock]} {
                     dict set below [$load getName] 1
-                } elseif {[string match BUF* [$master getName]]} {
-                    lappend next [[$load findITerm Y] getNet]
                 }
             }
         }
         set front $next
     }
-    lassign [::clock_arrival::measure clk_core] name pins means
+    return $below
+}
+proc chain_of {head} {
+    set chain {}
+    set inst $head
+    while {[string match delaybuf_* [$inst getName]]} {
+        lappend chain $inst
+        set next ""
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$iterm isOutputSignal] && [string match delaybuf_* [[$iterm getInst] getName]]} { set next [$iterm getInst] }
+        }
+        if {$next eq ""} break
+        set inst $next
+    }
+    return $chain
+}
+set chain_heads {}
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set head 1
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match delaybuf_* [[$iterm getInst] getName]]} { set head 0 }
+    }
+    if {$head} { lappend chain_heads $inst }
+}
+lassign [::clock_arrival::measure clk_core] name pins means
+set arrivals {}
+dict for {pin corners} $pins {
+    dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] [dict get $corners slow]
+}
+set padded {}
+set chain_plans {}
+foreach head $chain_heads {
+    set chain [chain_of $head]
+    set below [registers_below [[$head findITerm Y] getNet]]
+    foreach name [dict keys $below] { dict set padded $name 1 }
+    lappend chain_plans [list $head $chain $below]
+}
+set sum 0.0
+set count 0
+dict for {name arrival} $arrivals {
+    if {[dict exists $padded $name]} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+}
+set target [expr {$count ? $sum / $count : [dict get $means slow]}]
+puts [format "cts: %d delay buffer chains, %d registers below none at %.1f ps mean at SS" \
+    [llength $chain_heads] $count [sta::time_sta_ui $target]]
+set banks {}
+foreach inst [$block getInsts] {
+    if {![string match bank_clock_buffer_* [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { lappend banks $inst $iterm [pin_arrival $iterm] }
+    }
+}
+set bank_delays {}
+set aligned 0
+foreach plan $chain_plans {
+    lassign $plan head chain below
     set sum 0.0
     set count 0
-    dict for {pin corners} $pins {
-        if {![dict exists $below [[sta::sta_to_db_inst [$pin instance]] getName]]} continue
-        set sum [expr {$sum + [dict get $corners slow]}]
+    dict for {name unused} $below {
+        if {![dict exists $arrivals $name]} continue
+        set sum [expr {$sum + [dict get $arrivals $name]}]
         incr count
     }
+    if {!$count} {
+        puts "cts: chain [$head getName] of [llength $chain], no register below it"
+        continue
+    }
     # A buffer taken off takes one buffer's delay behind the chain's head,
-    # whose own delay carries the slew of the clock pin's net.
-    set head [lindex $register_chain 0]
-    set tail [lindex $register_chain end]
-    if {[llength $register_chain] > 1} {
-        set step [expr {([pin_arrival [$tail findITerm Y]] - [pin_arrival [$head findITerm Y]]) \
-            / ([llength $register_chain] - 1)}]
+    # whose own delay carries the slew of the net it hangs from.
+    set tail [lindex $chain end]
+    if {[llength $chain] > 1} {
+        set step [expr {([pin_arrival [$tail findITerm Y]] - [pin_arrival [$head findITerm Y]]) / ([llength $chain] - 1)}]
     } else {
         set step [expr {[pin_arrival [$head findITerm Y]] - [pin_arrival [$head findITerm A]]}]
     }
-    if {$count} {
-        set late [sta::time_sta_ui [expr {$sum / $count - [dict get $means slow]}]]
-        set aligned [expr {max(0, min([llength $register_chain], int(round($late / $step))))}]
-        puts [format "cts: %d registers below the register chain of %d, %.1f ps after the mean at SS, %.1f ps a buffer, %d buffers off" \
-            $count [llength $register_chain] $late $step $aligned]
-    }
-}
-if {$aligned} {
-    set banks {}
-    foreach inst [$block getInsts] {
-        if {![string match bank_clock_buffer_* [$inst getName]]} continue
-        set bank_pin ""
-        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-            if {[[[$iterm getInst] getMaster] isBlock]} { set bank_pin $iterm }
+    set late [sta::time_sta_ui [expr {$sum / $count - $target}]]
+    set off [expr {max(0, min([llength $chain], int(round($late / $step))))}]
+    puts [format "cts: chain %s of %d, %d registers %.1f ps after, %.1f ps a buffer, %d off" \
+        [$head getName] [llength $chain] $count $late $step $off]
+    if {!$off} continue
+    # banks hanging below this chain
+    set bank_nets {}
+    set front [list [[$head findITerm Y] getNet]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            dict set bank_nets [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                if {[string match BUF* [[$load getMaster] getName]]} { lappend next [[$load findITerm Y] getNet] }
+            }
         }
-        lappend banks $inst $bank_pin [pin_arrival $bank_pin]
+        set front $next
     }
-    foreach inst [lrange $register_chain 0 [expr {$aligned - 1}]] {
+    foreach {bank bank_pin before} $banks {
+        if {[dict exists $bank_nets [[[$bank findITerm A] getNet] getName]]} { dict incr bank_delays [$bank getName] $off }
+    }
+    foreach inst [lrange $chain 0 [expr {$off - 1}]] {
         set input [[$inst findITerm A] getNet]
         set output [[$inst findITerm Y] getNet]
         foreach iterm [$output getITerms] {
@@ -340,13 +394,17 @@ if {$aligned} {
         }
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $output
+        incr aligned
     }
+}
+if {$aligned} {
     set delay_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_$tree_vt]
     foreach {inst bank_pin before} $banks {
+        if {![dict exists $bank_delays [$inst getName]]} continue
         set input [$inst findITerm A]
         set parent [$input getNet]
         lassign [$inst getLocation] x y
-        for {set index 0} {$index < $aligned} {incr index} {
+        for {set index 0} {$index < [dict get $bank_delays [$inst getName]]} {incr index} {
             set delay [odb::dbInst_create $block $delay_master [$inst getName]_delay_$index]
             set net [odb::dbNet_create $block [$inst getName]_delay_net_$index]
             $net setSigType CLOCK
@@ -358,13 +416,16 @@ if {$aligned} {
         }
         $input disconnect
         $input connect $parent
-        estimate_parasitics -placement
+    }
+    estimate_parasitics -placement
+    foreach {inst bank_pin before} $banks {
         puts [format "cts: %s clock at %.1f ps, %.1f ps before the alignment" \
             [[$bank_pin getInst] getName] [pin_arrival $bank_pin] $before]
     }
     detailed_placement
     estimate_parasitics -placement
 }
+puts "cts: $aligned delay buffers taken off in the alignment"
 report_insertion "cts: tree" clk_core
 report_clock_skew -setup -digits 1
 report_corner_slack "cts: tree"
