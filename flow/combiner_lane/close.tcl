@@ -106,35 +106,65 @@ puts "close: $joined nets joined by the removal, routed again globally"
 report_corner_slack "close: without them"
 global_route -start_incremental
 
+# bank clock delay buffers
+# The tree stage gives each bank as many delay buffers as the chains above
+# it lost (flow/scripts/cts.tcl), of the tree's BUFx24, stacked in the
+# core's top rows beside the bank's clock pin. On lane_mend_5's routed
+# layout sign-off read a static drop of 0.62% on VDD and 0.82% on VSS
+# (limit 0.4%) at those stacks of four. Each becomes a BUFx4 of the same
+# Vt in place, which on that layout's extraction put the banks' clock 8.6
+# to 9.9 ps earlier at SS and 13.8 to 15.2 ps earlier at FF; the repairs
+# below time that. The cells keep their places, so their nets are routed
+# again below.
+set bank_delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_[string range [lindex $tree_vt_list 0] 0 end-2]]
+set bank_delay_nets {}
+foreach inst [$block getInsts] {
+    if {![string match bank_clock_buffer_*_delay_* [$inst getName]]} continue
+    if {[[$inst getMaster] getName] eq [$bank_delay_master getName]} continue
+    $inst swapMaster $bank_delay_master
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set bank_delay_nets [$net getName] 1 }
+    }
+}
+puts "close: [dict size $bank_delay_nets] nets of the banks' clock delay buffers, now [$bank_delay_master getName]"
+report_corner_slack "close: with them"
+
 # repair
 # As in the ECO round: slew with a margin under Liberty's 320 ps, setup to
 # 10 ps, and hold with a margin of 8 ps for flat timing at the top.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 10 -max_iterations 300 -verbose
 
 # useful skew
-# A register that the setup repair leaves short takes its clock later
-# through one buffer on its clock pin, where the paths that it launches
-# keep 10 ps of setup and a port register's clock stays within 40 ps of
-# the mean at both corners (sign-off's bar is 47.05 ps). The BIST result
-# register, behind the 512-bit compare of the banks' read data, was such
-# an endpoint in every layout of this RTL (lane_mend_3: -29.9 ps at SS;
-# lane_mend_4 at the tree stage: -17.0 ps, where a BUFx2 of RVT on its
-# clock pin gave 30.8 ps). The fastest buffer that meets the need is
-# taken, else the slowest that fits.
+# A register under the setup margin of 10 ps takes its clock later through
+# one buffer on its clock pin, where the paths that it launches keep 10 ps
+# of setup and a port register's clock stays within 40 ps of the mean at
+# both corners (sign-off's bar is 47.05 ps). The BIST result register,
+# behind the 512-bit compare of the banks' read data, was such an endpoint
+# in every layout of this RTL (lane_mend_3: -29.9 ps at SS; lane_mend_4 at
+# the tree stage: -17.0 ps, where a BUFx2 of RVT on its clock pin gave
+# 30.8 ps). The fastest buffer that brings the endpoint 5 ps over the
+# margin is taken, else the slowest that fits. This comes ahead of the
+# setup repair: in lane_mend_4's closing round the repair alone brought
+# that endpoint from -15.6 ps to +10.0 ps on the rerouted nets' global
+# routes, and sign-off read -25.7 ps on the routed round, while a buffer
+# on the clock pin leaves the data path's wires as they are.
 proc clock_arrival_ps {pin corner} {
     sta::worst_slack_cmd max
     set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     return [sta::time_sta_ui [dict get $found clk_core $corner]]
 }
-proc skew_endpoints {registers} {
+proc skew_endpoints {registers margin} {
     set block [ord::get_db_block]
-    set delays {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+    # On lane_mend_5's routed layout a BUFx2 of RVT gave 22.5 to 25.1 ps at
+    # SS; the hold buffers of one stage go further.
+    set delays {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+        HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
     set skewed 0
     # The path ends go stale once the netlist changes: take the registers
     # and their slack first.
     set shorts {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -slack_max 0 -scenes slow] {
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -slack_max $margin -scenes slow] {
         set inst [sta::sta_to_db_inst [[$path_end pin] instance]]
         set master [$inst getMaster]
         if {![$master isSequential] || [$master isBlock] || [$inst findITerm CLK] eq "NULL"} continue
@@ -187,7 +217,7 @@ proc skew_endpoints {registers} {
             set added_fast [expr {[clock_arrival_ps $clock_pin fast] - $before_fast}]
             if {$added > $room || $added_fast > [dict get $window fast]} break
             set chosen [list $delay_master $added $added_fast]
-            if {$added >= -$slack + 5.0} break
+            if {$added >= $margin - $slack + 5.0} break
         }
         if {$chosen eq ""} {
             set clock_iterm [$inst findITerm CLK]
@@ -205,11 +235,10 @@ proc skew_endpoints {registers} {
     }
     return $skewed
 }
-set skewed [skew_endpoints $registers]
+set skewed [skew_endpoints $registers 10.0]
 puts "close: $skewed registers clocked later"
-if {$skewed} {
-    repair_timing -setup -setup_margin 10 -repair_tns 10 -max_iterations 300 -verbose
-}
+report_corner_slack "close: skewed"
+repair_timing -setup -setup_margin 10 -repair_tns 10 -max_iterations 300 -verbose
 if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 10 -verbose} message]} {
     puts "close: hold repair stopped: $message"
 }
@@ -235,7 +264,7 @@ check_placement -verbose
 set after [net_pins]
 set dropped 0
 dict for {name items} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq $items && ![dict exists $bank_delay_nets $name]} continue
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr dropped
