@@ -109,6 +109,13 @@ lane_mend_3 port 6        0aaed44       round, GDS     -29.9 (flow)             
 top_mend_2 place          4fbebea       placement      -18.2                        not read                         not read  not run   none     49,590    not read
 top_mend_2 cts            4fbebea       clock tree     -59.7                        -9.9                             +11.7     not run   none     60,186    not read
 top_mend_2 route          4fbebea       GDS            +3.1 (flow)                  0.0                              -27.2     0         0        not read  not read
+lane_mend_4 route         98de842       GDS            -45.2 (flow)                 -0.73                            -26.3     0         0        not read  not read
+lane_mend_4 close         5a98140       closing, GDS   -25.7 (flow)                 -0.026                           +8.0      0         0        not read  not read
+lane_mend_4 signoff       e8ac3d5       sign-off       -25.7                        -0.026                           +8.0      0         0        not read  15,209
+lane_mend_5 route         e8ac3d5       GDS            -61.1                        -0.72                            -20.4     0         0        not read  not read
+lane_mend_5 ECO           e8ac3d5       ECO, GDS       -60.5 (flow)                 -0.061                           -0.1      0         0        not read  not read
+lane_mend_5 close 1       ab51f93       closing, GDS   -26.5 (flow)                 -0.027                           +8.0      0         0        not read  not read
+lane_mend_5 close 2       see commit    closing, GDS   +1.7 (flow)                  0.0                              +5.1      0         0        not read  not read
 ========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
 
 Records:
@@ -258,3 +265,12 @@ for the flow's stages).
   electrical); studies of the port registers' clock, the port clock
   round's six tries (``lane_mend_3 port 1`` to ``6``) and the closing round
   written after it.
+* ``mend_build.rst``: the build of this RTL from synthesis after the loss
+  of ``lane_mend_3``'s folder: why the partition's tree had to change (the
+  tree builder's delay buffer chains), the chain alignment of the tree
+  stage (``lane_mend_4``, the ungated chain alone, through its rounds and
+  a whole sign-off without record: SIGNOFF FAIL on slack, clocks,
+  electrical, ir and record; ``lane_mend_5``, every chain), a study of the
+  top on ``lane_mend_4``'s views, and ``lane_mend_5``'s rounds: the banks'
+  clock delay buffers made smaller for the static drop, and the BIST
+  result register clocked later ahead of the closing round's repair.

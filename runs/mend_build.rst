@@ -223,6 +223,29 @@ extraction)                     (mean 280.4 ps); setup -60.5 ps at SS (one
 port clock round (sign-off's    port registers -34.4 to +29.2 ps from the
 extraction of the ECO round)    mean at SS, -22.7 to +38.1 ps at FF; none
                                 more than 35 ps late, the layout stands
+closing round, first run        the sixteen bank delay buffers to BUFx4
+(commit ab51f93, sign-off's     (setup -60.5 to -52.7 ps); one hold buffer
+extraction of the port clock    (HB1xp67 of RVT) on ``u_bist/bist_fail``'s
+round)                          clock pin, 26.1 ps later at SS and 11.3 ps
+                                at FF (-31.7 ps); repair to +10.1 ps at SS,
+                                hold +13.1 ps (SS), +8.0 ps (FF); 100 nets
+                                rerouted, routing pass clean
+after it (flow's extraction)    setup -26.5 ps at SS (bank 0 to
+                                ``u_bist/bist_fail``, one endpoint), hold
+                                +8.0 ps at FF; the hold buffer read 29.1 ps
+closing round, second run       the layout of the port clock round's
+(this record's closing round,   finishing stage made again from its
+from the port clock round's     database; the same swap; two hold buffers
+layout)                         in a row on ``u_bist/bist_fail``'s clock
+                                pin, 50.5 ps later at SS and 23.1 ps at FF
+                                (-9.3 ps, other endpoints); repair to
+                                +10.1 ps at SS, hold +13.1 ps (SS),
+                                +8.0 ps (FF); 101 nets rerouted in 11 min,
+                                routing pass clean
+after it (flow's extraction)    ``clk_core`` 246.0 to 341.6 ps at SS
+                                (mean 280.4 ps), 151.3 to 230.6 ps at FF
+                                (mean 175.9 ps); setup +1.7 ps at SS, hold
+                                +5.1 ps at FF
 ==============================  =========================================
 
 The static drop lies on the stacks of four BUFx24 that the chain
@@ -246,4 +269,8 @@ and +10.0 ps (``lane_mend_4``'s closing round), where the routed rounds
 read -60.5 ps and -25.7 ps. The closing round now first clocks a register
 under its 10 ps margin later through one buffer on its clock pin (up to a
 hold buffer of one stage), within the window of a port register, and then
-repairs.
+repairs. Once routed, the first run's single hold buffer left the
+endpoint at -26.5 ps, where the repair had read +10.1 ps; the closing
+round now puts up to three buffers in a row on the clock pin while the
+endpoint stays short and the window allows, and the second run, with two,
+routed to +1.7 ps.

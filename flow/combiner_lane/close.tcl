@@ -137,18 +137,21 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # useful skew
 # A register under the setup margin of 10 ps takes its clock later through
-# one buffer on its clock pin, where the paths that it launches keep 10 ps
-# of setup and a port register's clock stays within 40 ps of the mean at
-# both corners (sign-off's bar is 47.05 ps). The BIST result register,
-# behind the 512-bit compare of the banks' read data, was such an endpoint
-# in every layout of this RTL (lane_mend_3: -29.9 ps at SS; lane_mend_4 at
-# the tree stage: -17.0 ps, where a BUFx2 of RVT on its clock pin gave
-# 30.8 ps). The fastest buffer that brings the endpoint 5 ps over the
-# margin is taken, else the slowest that fits. This comes ahead of the
-# setup repair: in lane_mend_4's closing round the repair alone brought
-# that endpoint from -15.6 ps to +10.0 ps on the rerouted nets' global
-# routes, and sign-off read -25.7 ps on the routed round, while a buffer
-# on the clock pin leaves the data path's wires as they are.
+# up to three buffers in a row on its clock pin, where the paths that it
+# launches keep 10 ps of setup and a port register's clock stays within
+# 40 ps of the mean at both corners (sign-off's bar is 47.05 ps). The BIST
+# result register, behind the 512-bit compare of the banks' read data, was
+# such an endpoint in every layout of this RTL (lane_mend_3: -29.9 ps at
+# SS; lane_mend_4 at the tree stage: -17.0 ps). Each buffer is the fastest
+# that brings the endpoint 5 ps over the margin, else the slowest that
+# fits, and the next one follows while the endpoint stays short. This
+# comes ahead of the setup repair, which times the nets it changes on
+# their global routes: in lane_mend_4's closing round the repair alone
+# brought that endpoint from -15.6 ps to +10.0 ps and the routed round
+# read -25.7 ps; in lane_mend_5's, one hold buffer on its clock pin
+# (26.1 ps at SS) and the repair read +10.1 ps and the routed round
+# -26.5 ps. A buffer on the clock pin leaves the data path's wires as
+# they are, and its delay held within 3 ps once routed.
 proc clock_arrival_ps {pin corner} {
     sta::worst_slack_cmd max
     set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -161,6 +164,9 @@ proc skew_endpoints {registers margin} {
     set delays {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
         HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
     set skewed 0
+    set buffers 0
+    # Up to three buffers in a row on one clock pin.
+    set skew_stages 3
     # The path ends go stale once the netlist changes: take the registers
     # and their slack first.
     set shorts {}
@@ -199,38 +205,51 @@ proc skew_endpoints {registers margin} {
         lassign [$inst getLocation] x y
         set before [clock_arrival_ps $clock_pin slow]
         set before_fast [clock_arrival_ps $clock_pin fast]
-        insert_buffer -buffer_cell [lindex $delays 0] -net [get_nets [$leaf getName]] -load_pins $clock_pin \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name skew_$skewed -net_name skew_net_$skewed
-        # insert_buffer appends numbers to the names it is given
-        set skew_net [[$inst findITerm CLK] getNet]
-        set cell ""
-        foreach iterm [$skew_net getITerms] {
-            if {[$iterm isOutputSignal]} { set cell [$iterm getInst] }
+        set need [expr {$margin - $slack + 5.0}]
+        set stages {}
+        set added 0.0
+        set added_fast 0.0
+        while {$added < $need && [llength $stages] < $skew_stages} {
+            set feed [[$inst findITerm CLK] getNet]
+            insert_buffer -buffer_cell [lindex $delays 0] -net [get_nets [$feed getName]] -load_pins $clock_pin \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name skew_$buffers -net_name skew_net_$buffers
+            # insert_buffer appends numbers to the names it is given
+            set skew_net [[$inst findITerm CLK] getNet]
+            set cell ""
+            foreach iterm [$skew_net getITerms] {
+                if {[$iterm isOutputSignal]} { set cell [$iterm getInst] }
+            }
+            if {$skew_net eq $feed || $cell eq ""} { error "close: insert_buffer put no buffer on $name/CLK" }
+            $skew_net setSigType CLOCK
+            set chosen ""
+            foreach delay_master $delays {
+                $cell swapMaster [[ord::get_db] findMaster $delay_master]
+                set total [expr {[clock_arrival_ps $clock_pin slow] - $before}]
+                set total_fast [expr {[clock_arrival_ps $clock_pin fast] - $before_fast}]
+                if {$total > $room || $total_fast > [dict get $window fast]} break
+                set chosen [list $delay_master $total $total_fast]
+                if {$total >= $need} break
+            }
+            if {$chosen eq ""} {
+                set clock_iterm [$inst findITerm CLK]
+                $clock_iterm disconnect
+                $clock_iterm connect $feed
+                odb::dbInst_destroy $cell
+                odb::dbNet_destroy $skew_net
+                break
+            }
+            $cell swapMaster [[ord::get_db] findMaster [lindex $chosen 0]]
+            lassign $chosen master added added_fast
+            lappend stages $master
+            incr buffers
         }
-        if {$skew_net eq $leaf || $cell eq ""} { error "close: insert_buffer put no buffer on $name/CLK" }
-        $skew_net setSigType CLOCK
-        set chosen ""
-        foreach delay_master $delays {
-            $cell swapMaster [[ord::get_db] findMaster $delay_master]
-            set added [expr {[clock_arrival_ps $clock_pin slow] - $before}]
-            set added_fast [expr {[clock_arrival_ps $clock_pin fast] - $before_fast}]
-            if {$added > $room || $added_fast > [dict get $window fast]} break
-            set chosen [list $delay_master $added $added_fast]
-            if {$added >= $margin - $slack + 5.0} break
-        }
-        if {$chosen eq ""} {
-            set clock_iterm [$inst findITerm CLK]
-            $clock_iterm disconnect
-            $clock_iterm connect $leaf
-            odb::dbInst_destroy $cell
-            odb::dbNet_destroy $skew_net
+        if {![llength $stages]} {
             puts [format "close: %s short by %.1f ps, no buffer fits its room of %.1f ps" $name [expr {-$slack}] $room]
             continue
         }
-        $cell swapMaster [[ord::get_db] findMaster [lindex $chosen 0]]
         puts [format "close: %s short by %.1f ps, clocked %.1f ps later at SS (%.1f ps at FF) through %s" \
-            $name [expr {-$slack}] [lindex $chosen 1] [lindex $chosen 2] [lindex $chosen 0]]
+            $name [expr {-$slack}] $added $added_fast [join $stages ", "]]
         incr skewed
     }
     return $skewed
