@@ -115,7 +115,7 @@ lane_mend_4 signoff       e8ac3d5       sign-off       -25.7                    
 lane_mend_5 route         e8ac3d5       GDS            -61.1                        -0.72                            -20.4     0         0        not read  not read
 lane_mend_5 ECO           e8ac3d5       ECO, GDS       -60.5 (flow)                 -0.061                           -0.1      0         0        not read  not read
 lane_mend_5 close 1       ab51f93       closing, GDS   -26.5 (flow)                 -0.027                           +8.0      0         0        not read  not read
-lane_mend_5 close 2       see commit    closing, GDS   +1.7 (flow)                  0.0                              +5.1      0         0        not read  not read
+lane_mend_5 close 2       6ef8e4f       closing, GDS   +1.7 (flow)                  0.0                              +5.1      0         0        not read  not read
 ========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
 
 Records:

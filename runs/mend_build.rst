@@ -234,9 +234,9 @@ after it (flow's extraction)    setup -26.5 ps at SS (bank 0 to
                                 ``u_bist/bist_fail``, one endpoint), hold
                                 +8.0 ps at FF; the hold buffer read 29.1 ps
 closing round, second run       the layout of the port clock round's
-(this record's closing round,   finishing stage made again from its
-from the port clock round's     database; the same swap; two hold buffers
-layout)                         in a row on ``u_bist/bist_fail``'s clock
+(commit 6ef8e4f, from the       finishing stage made again from its
+port clock round's layout)      database; the same swap; two hold buffers
+                                in a row on ``u_bist/bist_fail``'s clock
                                 pin, 50.5 ps later at SS and 23.1 ps at FF
                                 (-9.3 ps, other endpoints); repair to
                                 +10.1 ps at SS, hold +13.1 ps (SS),
