@@ -41,8 +41,8 @@ ci: model-check signoff-step-selftest bench bench-allocs ci-place early floorpla
 
 # Both levels to GDS and through their ECO rounds, which repair on sign-off's
 # own extraction of the routed layout; the partition through its port clock
-# round and its closing round, each on sign-off's extraction of the round
-# before it; the top through its closing round on the extraction of its
+# round, its closing round and its electrical round, each on sign-off's
+# extraction of the round before it; the top through its closing round on the extraction of its
 # ECO round (a slack miss in that extraction's
 # run is the closing round's input, so make goes on when the run is usable:
 # scripts/eco_run_usable.py); then the whole sign-off of each,
@@ -58,7 +58,7 @@ SIDE_OUT  = build/signoff_side
 SIDE_MAKE = $(MAKE) --no-print-directory signoff-side
 TOP_STEP = $(STEP)
 LANE_KEY = $(LANE_OUT)/final.gds.stamp
-LANE_ROUNDS = $(LANE_OUT)/eco.rounds $(LANE_OUT)/port.rounds $(LANE_OUT)/close.rounds
+LANE_ROUNDS = $(LANE_OUT)/eco.rounds $(LANE_OUT)/port.rounds $(LANE_OUT)/close.rounds $(LANE_OUT)/mend.rounds
 TOP_KEY  = $(LANE_ROUNDS) $(TOP_OUT)/final.gds.stamp
 signoff: lane-final
 	$(STEP) build/signoff/combiner_lane_route $(LANE_KEY) -- run $(LANE) -j $(JOBS) --only parasitics
@@ -67,6 +67,8 @@ signoff: lane-final
 	$(MAKE) lane-port
 	$(STEP) build/signoff/combiner_lane_port $(LANE_KEY) $(LANE_OUT)/eco.rounds $(LANE_OUT)/port.rounds -- run $(LANE) -j $(JOBS) --only parasitics
 	$(MAKE) lane-close
+	$(STEP) build/signoff/combiner_lane_close $(LANE_KEY) $(LANE_OUT)/eco.rounds $(LANE_OUT)/port.rounds $(LANE_OUT)/close.rounds -- run $(LANE) -j $(JOBS) --only parasitics
+	$(MAKE) lane-mend
 	$(MAKE) signoff-lane
 	$(STEP) build/signoff/pusch_combiner_route $(TOP_KEY) -- run $(TOP) -j $(JOBS) --only parasitics
 	$(MAKE) top-eco

@@ -42,7 +42,7 @@ define flow_stage
 	@FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_OUT)/$(1) NUM_CORES=$(or $(5),$(CORES_$(1))) $(4) \
 	    openroad -no_init -exit -threads $(or $(5),$(CORES_$(1))) $(2) > $(FLOW_OUT)/$(1)/logs/$(3).log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/$(1)/logs/$(3).log; echo "flow: $(1) $(3) failed"; exit 1; }
-	@grep -E '^(stage|floorplan|macros|pins|scan|global|global_ci|place|views|selftest|cts|route|finish|eco|close|relink|grid):|^\[ERROR' $(FLOW_OUT)/$(1)/logs/$(3).log || true
+	@grep -E '^(stage|floorplan|macros|pins|scan|global|global_ci|place|views|selftest|cts|route|finish|eco|close|mend|relink|grid):|^\[ERROR' $(FLOW_OUT)/$(1)/logs/$(3).log || true
 endef
 
 # Route an ECO or closing round's layout in passes, each in an openroad
@@ -99,7 +99,7 @@ endef
 flow-force:
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-check-floorplan
-.PHONY: lane-cts lane-route lane-final lane-eco lane-port lane-close
+.PHONY: lane-cts lane-route lane-final lane-eco lane-port lane-close lane-mend
 .PHONY: top-synth top-floorplan top-place top-check-floorplan
 .PHONY: ci-place ci-check-floorplan check-floorplan-selftest
 
@@ -220,6 +220,28 @@ $(LANE_OUT)/close.rounds: $(LANE_OUT)/port.rounds $(LANE_OUT)/close.rounds.stamp
 	@touch $(LANE_OUT)/port.rounds
 	$(call flow_round_done,$@)
 
+# The electrical round repairs slew, capacitance and hold on sign-off's
+# extraction of the closing round's layout (flow/combiner_lane/mend.tcl),
+# since the nets that the rounds before it rerouted were repaired on their
+# global routes; it writes the views, and dates the histories of the
+# rounds before it after the new layout, as the closing round does.
+LANE_MEND_SPEF  ?= $(CURDIR)/build/signoff/combiner_lane_close/parasitics
+lane-mend: $(LANE_OUT)/mend.rounds
+
+$(eval $(call flow_round,$(LANE_OUT)/mend.rounds,$(LANE_OUT)/close.rounds,$(FLOW_DIR)/combiner_lane/mend.tcl $(FLOW_DIR)/scripts/route_pass.tcl $(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/views.tcl,$(LANE_MEND_SPEF), \
+    ECO_SPEF_DIR=$(LANE_MEND_SPEF) FINISH_SOURCE=mend VIEW_CORNER=SS VIEW_CORNER=TT VIEW_CORNER=FF))
+$(LANE_OUT)/mend.rounds: $(LANE_OUT)/close.rounds $(LANE_OUT)/mend.rounds.stamp
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/combiner_lane/mend.tcl,mend,ECO_SPEF_DIR=$(LANE_MEND_SPEF),$(ROUTE_CORES_combiner_lane))
+	$(call flow_route_passes,combiner_lane,mend)
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/finish.tcl,finish_mend,FINISH_SOURCE=mend)
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/views.tcl,views_slow,VIEW_CORNER=SS)
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/views.tcl,views_typ,VIEW_CORNER=TT)
+	$(call flow_stage,combiner_lane,$(FLOW_DIR)/scripts/views.tcl,views_fast,VIEW_CORNER=FF)
+	@touch $(LANE_OUT)/views/final.done $(LANE_OUT)/eco.rounds
+	@touch $(LANE_OUT)/port.rounds
+	@touch $(LANE_OUT)/close.rounds
+	$(call flow_round_done,$@)
+
 # Write each corner's view in a session of its own.
 $(eval $(call flow_key,$(LANE_OUT)/views/combiner_lane.lef,$(LANE_OUT)/place.odb,$(FLOW_DIR)/scripts/views.tcl,VIEW_CORNER=SS VIEW_CORNER=TT VIEW_CORNER=FF))
 $(LANE_OUT)/views/combiner_lane.lef: $(LANE_OUT)/place.odb $(LANE_OUT)/views/combiner_lane.lef.stamp
@@ -245,7 +267,8 @@ $(TOP_OUT)/synth.v: $(TOP_OUT)/synth.v.stamp
 	$(call flow_synth,pusch_combiner)
 
 $(eval $(call flow_key,$(TOP_OUT)/floorplan.odb,$(TOP_OUT)/synth.v $(LANE_OUT)/views/final.done,$(FLOW_DIR)/scripts/floorplan.tcl \
-    --optional $(LANE_OUT)/eco.rounds --optional $(LANE_OUT)/port.rounds --optional $(LANE_OUT)/close.rounds))
+    --optional $(LANE_OUT)/eco.rounds --optional $(LANE_OUT)/port.rounds --optional $(LANE_OUT)/close.rounds \
+    --optional $(LANE_OUT)/mend.rounds))
 $(TOP_OUT)/floorplan.odb: $(TOP_OUT)/synth.v $(LANE_OUT)/views/final.done $(TOP_OUT)/floorplan.odb.stamp
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/floorplan.tcl,floorplan)
 $(eval $(call flow_key,$(TOP_OUT)/macros.odb,$(TOP_OUT)/floorplan.odb,$(FLOW_DIR)/pusch_combiner/macros.tcl))
@@ -280,7 +303,8 @@ $(eval $(call flow_key,$(TOP_OUT)/route.odb,$(TOP_OUT)/cts.odb,$(FLOW_DIR)/scrip
 $(TOP_OUT)/route.odb: $(TOP_OUT)/cts.odb $(TOP_OUT)/route.odb.stamp
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/route.tcl,route,,$(ROUTE_CORES_pusch_combiner))
 $(eval $(call flow_key,$(TOP_OUT)/final.gds,$(TOP_OUT)/route.odb $(LANE_OUT)/final.gds,$(FLOW_DIR)/scripts/finish.tcl $(FLOW_DIR)/scripts/relink.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/route_pass.tcl \
-    --optional $(LANE_OUT)/eco.rounds --optional $(LANE_OUT)/port.rounds --optional $(LANE_OUT)/close.rounds))
+    --optional $(LANE_OUT)/eco.rounds --optional $(LANE_OUT)/port.rounds --optional $(LANE_OUT)/close.rounds \
+    --optional $(LANE_OUT)/mend.rounds))
 $(TOP_OUT)/final.gds: $(TOP_OUT)/route.odb $(LANE_OUT)/final.gds $(TOP_OUT)/final.gds.stamp
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/finish.tcl,finish)
 
