@@ -274,3 +274,46 @@ endpoint at -26.5 ps, where the repair had read +10.1 ps; the closing
 round now puts up to three buffers in a row on the clock pin while the
 endpoint stays short and the window allows, and the second run, with two,
 routed to +1.7 ps.
+
+Sign-off of the closing round's layout, and the electrical round
+----------------------------------------------------------------
+
+The partition's whole sign-off with ``--record`` (``make signoff-lane
+JOBS=8 LANE_SIGNOFF_ARGS=--record``, commit 6ef8e4f's scripts, 36 min on
+six jobs beside the top's build) gave SIGNOFF FAIL with 27 checks passed
+and one failed, ``electrical``: 29 pins over Liberty's 320 ps of slew at
+SS (up to 340.7 ps, on ``u_derotator/g_output[3].u_first_tree``), 6 at TT
+and 7 at FF, and ``u_bist/_1189_/Y`` (an AOI21x1) at 23.38 fF against
+23.04 fF. The other figures of that run: setup +1.7 ps at SS, hold
++5.1 ps at FF (the flow's finishing stage read the same); ``clk_core`` at
+280.4 ps mean at SS, skew 95.6 ps, every port register within 34.4 ps of
+the mean at SS and 38.1 ps at FF (bar 47.05 ps), clock pin slew 53.8 ps at
+TT (bar 60 ps); static drop 0.26% on VDD and 0.30% on VSS at
+``clkbuf_leaf_16_clk_core_regs`` (bar 0.4%); 54.5 mW. Its figures were
+not kept in ``runs/signoff.csv``, since the run failed.
+
+The flow's timer, on sign-off's extraction of that layout, read the same
+29 pins; ``repair_design`` found 32 slew and one capacitance violation on
+them and changed nothing (EST-0027: it timed its repairs on wire load
+models). The electrical round (``flow/combiner_lane/mend.tcl``, commit
+c53b10b), on sign-off's extraction of the closing round's layout, puts a
+BUFx6f of LVT on each of the 11 nets: beside the driver, taking all loads,
+for a logic cell or register driver (8 nets), and at the centre of the
+loads over the limit for a strong buffer (3 nets, 5 to 8 of 21 to 33
+loads); hold repair to 8 ps put one hold buffer on the one endpoint
+under it and brought FF from +5.1 to +8.0 ps (SS +13.6 ps). The flow's timer then read no pin over a limit; 24
+nets were rerouted.
+
+The top on the closing round's views
+------------------------------------
+
+``make signoff-lane`` runs the top's build beside the partition's
+sign-off. On the closing round's views (commit 6ef8e4f) it reached its
+tree: -20.4 ps of setup at SS after detailed placement (ideal clocks),
+-75.2 ps after global placement; ``clk_core`` 569.4 to 667.8 ps at SS
+(mean 592.9 ps) on global routes before repair, 556.7 to 653.8 ps (mean
+583.0 ps) after it, the partitions' registers at 586.2 ps; setup
+-18.9 ps at SS (-1.27 ns), hold +12.2 ps (SS) and +7.7 ps (FF), 60,102
+cells. It was stopped at the start of its routing stage, since the
+electrical round changes the partition's views, on which the top is
+built again.
