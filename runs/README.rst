@@ -116,6 +116,9 @@ lane_mend_5 route         e8ac3d5       GDS            -61.1                    
 lane_mend_5 ECO           e8ac3d5       ECO, GDS       -60.5 (flow)                 -0.061                           -0.1      0         0        not read  not read
 lane_mend_5 close 1       ab51f93       closing, GDS   -26.5 (flow)                 -0.027                           +8.0      0         0        not read  not read
 lane_mend_5 close 2       6ef8e4f       closing, GDS   +1.7 (flow)                  0.0                              +5.1      0         0        not read  not read
+lane_mend_5 signoff 1     6ef8e4f       sign-off       +1.7                         0.0                              +5.1      0         0        94,570    15,305
+lane_mend_5 mend          c53b10b       elec. round    +5.1 (flow)                  0.0                              +8.0      0         0        not read  not read
+lane_mend_5 signoff 2     6a4472e       sign-off       +5.1                         0.0                              +8.0      0         0        94,570    15,307
 ========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
 
 Records:
@@ -167,7 +170,9 @@ after its closing round, ``combiner_lane_mend_3.png`` from the final
 database of ``lane_mend_3`` after its ECO round and
 ``pusch_combiner_mend_2.png`` from the final database of ``top_mend_2``
 before its rounds, ``combiner_lane_port.png`` from the final database of
-``lane_mend_3`` after its port clock round (``lane_mend_3 port 6``)
+``lane_mend_3`` after its port clock round (``lane_mend_3 port 6``),
+``combiner_lane_mend_5.png`` from the final database of ``lane_mend_5``
+after its electrical round
 (``PICTURE_DB=... PICTURE_PNG=... QT_QPA_PLATFORM=offscreen openroad -no_init
 -exit flow/scripts/picture.tcl``, with ``FLOW_LEVEL`` and ``FLOW_OUT`` set as
 for the flow's stages).
@@ -272,5 +277,8 @@ for the flow's stages).
   a whole sign-off without record: SIGNOFF FAIL on slack, clocks,
   electrical, ir and record; ``lane_mend_5``, every chain), a study of the
   top on ``lane_mend_4``'s views, and ``lane_mend_5``'s rounds: the banks'
-  clock delay buffers made smaller for the static drop, and the BIST
-  result register clocked later ahead of the closing round's repair.
+  clock delay buffers made smaller for the static drop, the BIST result
+  register clocked later ahead of the closing round's repair, the
+  electrical round, and the partition's whole sign-off of its final
+  layout (``lane_mend_5 signoff 2``, SIGNOFF PASS); the top's placement and
+  tree on the closing round's views.

@@ -317,3 +317,25 @@ tree: -20.4 ps of setup at SS after detailed placement (ideal clocks),
 cells. It was stopped at the start of its routing stage, since the
 electrical round changes the partition's views, on which the top is
 built again.
+
+The partition's sign-off
+------------------------
+
+The whole sign-off of the electrical round's layout, with ``--record``
+(``make signoff-lane JOBS=8 LANE_SIGNOFF_ARGS=--record LANE_SIDE_JOBS=8
+TOP_FINAL_MAKE=true`` at commit 6a4472e, whose flow scripts are those of
+c53b10b; 25 min on eight jobs, with CI and the top's build beside it),
+gave SIGNOFF PASS with 28 checks (``record`` not applicable under
+``--record``; frozen, antenna, rebuilt, levels and faults not applicable).
+Its figures, now in ``runs/signoff.csv``: setup +5.1 ps at SS, hold
++8.0 ps at FF (+13.5 ps at SS); ``clk_core`` at 280.0 ps mean at SS
+(210.6 ps at TT, 175.7 ps at FF), skew 95.7 ps, every port register within
+34.5 ps of the mean at SS and 38.1 ps at FF (bar 47.05 ps), clock pin slew
+53.8 ps at TT (bar 60 ps); static drop 0.26% on VDD and 0.30% on VSS at
+``clkbuf_leaf_16_clk_core_regs`` (bar 0.4%); 54.5 mW; 15,307 um2 of
+cells, 823,973 um of wire; electrical 13 of 13, slack 36 of 36, bench 15
+of 15, mutants with the four survivors listed before.
+
+The top's build was started again on the electrical round's views beside
+that run (``make top-final``); it had reached its routing stage when the
+work of this record stopped, and its figures are not given here.

@@ -9,16 +9,15 @@ combined symbols to the equalizer on one 256-bit stream. It is built in ASAP7
 at 1.0625 GHz as four copies of a hardened partition (`combiner_lane`) under a
 top (`pusch_combiner`), with 22 SRAM macros.
 
-![pusch_combiner laid out from this commit's RTL, cell density](runs/pusch_combiner_mend_2.png)
+![combiner_lane laid out from this commit's RTL, cell density](runs/combiner_lane_mend_5.png)
 
-The picture is the top laid out from this commit's RTL (`top_mend_2`,
-commit 4fbebea), routed to GDS on the partition after its ECO round
-and not yet through its own rounds: the four partitions stand in a row
-along the north edge, the FIFO register files at the west edge (three
-under the first bump column), the loop state and allocation memories in
-the middle of the south strip and the merge at the east edge. That
-partition (`lane_mend_3`) is pictured in
-[runs/combiner_lane_mend_3.png](runs/combiner_lane_mend_3.png), the top
+The picture is the partition laid out from this commit's RTL
+(`lane_mend_5`, its final layout after the electrical round, commit
+c53b10b; `runs/mend_build.rst`): the four banks stand along the north
+edge, two at each side, with the lane's logic below them. The top has not
+been laid out from this RTL through its rounds. `top_mend_2`, routed from
+it to GDS at commit 4fbebea before its rounds, is pictured in
+[runs/pusch_combiner_mend_2.png](runs/pusch_combiner_mend_2.png), the top
 laid out from the previous RTL after its closing round (`top_mend_1`) in
 [runs/pusch_combiner_mend.png](runs/pusch_combiner_mend.png) and release
 1.0's top in
@@ -55,61 +54,65 @@ partition's bench, coverage and mutants, `make bench-allocs`, the model checks a
 the proofs in `tests/proofs` pass, except the write-clock proof, which stays
 undecided as before.
 
-**Neither level is signed off on this commit's RTL yet.** The touch marks
-add about 10,000 logic cells to each partition (80,960 against the bar of
-85,500), so both levels are being laid out again by `make signoff`
-(`lane_mend_3`, then `top_mend_2`). The partition is routed to GDS and
-through its ECO round with 0 DRC (`runs/rtl_mend_2.rst`, commit 4fbebea).
-Its whole sign-off gives **SIGNOFF FAIL** with 25 checks passed and three
-failed:
+**The partition is laid out from this commit's RTL; the top is not.** The
+touch marks add about 10,000 logic cells to each partition (80,960 against
+the bar of 85,500), so both levels are laid out again by `make signoff`,
+from synthesis, in one build folder: `lane_mend_5` for the partition, then
+the top on its views. `runs/mend_build.rst` records that build stage by
+stage, and why the partition's tree and rounds changed on the way.
 
-- `slack`: setup -29.9 ps at SS on the lane BIST's `expected` to
-  `bist_fail` (2 endpoints), and hold -1.7 ps at FF from the port
-  `ctx_data[44]`.
-- `clocks`: the port registers of `clk_core` spread 95.1 ps from their
-  mean at SS (76.8 ps at FF) against 47.05 ps. The input registers behind
-  the pipeline clock gate arrive about 70 ps before the output registers
-  on the ungated register tree, which starts with five delay buffers that
-  the tree builder put there to meet the gated trees.
-- `electrical`: slew of up to 337.6 ps against 320 ps on 9 pins.
+- **The partition's tree.** The tree builder pads branches with chains of
+  delay buffers, which left the ungated registers up to 377 ps and made
+  the top's latest sink follow (`top_mend_2`: up to 685.7 ps at SS). The
+  tree stage now takes buffers off the head of every chain until the
+  registers below it meet the mean of the registers below no chain, and
+  gives each bank as many delay buffers (`flow/scripts/cts.tcl`, commit
+  e8ac3d5): 252.4 to 311.0 ps at SS at the tree stage, mean 275.9 ps,
+  against 252.1 to 377.3 ps and 295.6 ps.
+- **The partition's rounds.** ECO round (commit e8ac3d5); port clock round,
+  which found no port register more than 35 ps late and left the layout
+  as it stood; closing round (commit 6ef8e4f), which makes the banks'
+  delay buffers BUFx4 in place (sign-off read a static drop of 0.62% on
+  `VDD` at those buffers as BUFx24, against 0.4%) and clocks the BIST
+  result register 50.5 ps later through two buffers on its clock pin
+  ahead of its setup repair; electrical round (commit c53b10b), which
+  buffers the nets that sign-off still found over the slew or capacitance
+  limit after the closing round.
+- **The partition's sign-off.** The whole sign-off of the electrical
+  round's layout (`make signoff-lane LANE_SIGNOFF_ARGS=--record` at
+  commit 6a4472e, whose flow scripts are those of c53b10b) gives **SIGNOFF PASS** with 28 checks, and wrote its figures to
+  `runs/signoff.csv`: setup +5.1 ps at SS, hold +8.0 ps at FF; `clk_core`
+  at 280.0 ps mean at SS (245.6 to 341.3 ps in the flow's finishing
+  stage), every port register within 34.5 ps of the mean at SS and
+  38.1 ps at FF (bar 47.05 ps), clock pin slew 53.8 ps at TT; static
+  drop 0.26% on `VDD` and 0.30% on `VSS`; 54.5 mW. The whole sign-off
+  of the closing round's layout before it had failed on `electrical`
+  alone (29 pins up to 340.7 ps of slew at SS).
+- **The top.** The build's top was placed and its tree built on the
+  closing round's views (-20.4 ps of setup at placement; `clk_core`
+  556.7 to 653.8 ps at SS, mean 583.0 ps, after the tree's repair, on
+  global routes), and was stopped when the electrical round changed the
+  partition. That tree's latest register is 14.1 ps later than
+  `top_mend_1`'s at the same stage (639.7 ps), whose finishing stage then
+  read 657.5 ps, the figure of the pending row `clock_targets`; the top
+  must not come out later than that. At this commit the top has not been
+  laid out again on the electrical round's views; `make signoff` builds
+  it next.
+  The last layouts of the top that were finished are of older RTL:
+  `top_mend_1` (commit 8480894, the RTL of e0333cc, through its ECO and
+  closing rounds; its whole sign-off had not ended), which holds the
+  mends of D1 to D7 and still has D8, D9, D10 and D11; and release 1.0's
+  top (commit 7fdd825), which holds none of the mends. `top_mend_2`, routed
+  to GDS from this RTL at commit 4fbebea without its rounds and never
+  signed off, was lost with its build folder.
 
-To mend the spread, `make signoff` now takes the partition through a port
-clock round after its ECO round (`flow/combiner_lane/port_clock.tcl`). The
-round moves the 255 port registers more than 35 ps late onto a clock
-branch of their own, which the tree builder builds, tapped on the trunk
-above the tree's second level. A closing round then repairs on sign-off's
-extraction of that layout (`flow/combiner_lane/close.tcl`). Six tries of
-the port clock round were run (`runs/rtl_mend_2.rst`). In each, the routed
-branch came out 40 to 140 ps slower than the placement's estimate. In the
-fifth, the tree builder's branch spread only 26 ps over its leaves, but
-came 56 ps late. The sixth, which allows for that delay in its choice of
-tap, puts every port register within -41.5 to +34.0 ps of the mean at SS
-and -26.4 to +27.7 ps at FF on the flow's extraction (`lane_mend_3 port 6`,
-at commit 0aaed44; pictured in
-[runs/combiner_lane_port.png](runs/combiner_lane_port.png)). Its setup (-29.9 ps at SS) and
-hold (-62.3 ps at SS, -76.6 ps at FF) are for the closing round, whose
-first run stopped at its first step, the removal of 941 hold buffers from
-the input ports' paths (GRT-0703 in the incremental global router). A new
-whole sign-off of the partition has not run.
+The top's figures are of the previous RTL, that of commit e0333cc:
+`top_mend_1` (`runs/top_mend_1.rst`), built by `make signoff JOBS=14` on
+2026-12-26 from commit 8480894 on the partition `lane_mend_2`
+(`runs/rtl_mend_1.rst`), which that build signed off on that RTL (SIGNOFF
+PASS, 29 checks, setup +3.3 ps at SS, hold +4.3 ps at FF). The top's whole
+sign-off of that build had not ended when its work stopped.
 
-The top was laid out on this partition's views up to GDS (`top_mend_2`):
--18.2 ps of setup after placement, `clk_core` at 600.3 ps mean at SS
-after the tree against 595 ps, and in its finishing stage, before its
-ECO and closing rounds, 0 DRC, +3.1 ps of setup at SS and -27.2 ps of
-hold at FF on the flow's extraction, with `clk_core` at 617.7 ps mean
-(571.6 to 685.7 ps). It was not extracted by sign-off, and it will be
-laid out again once the partition changes.
-
-The figures below are therefore of the previous RTL, that of commit e0333cc,
-unless a row names another run: the partition `lane_mend_2`
-(`runs/rtl_mend_1.rst`) and the top `top_mend_1` (`runs/top_mend_1.rst`),
-built by `make signoff JOBS=14` on 2026-12-26 from commit 8480894. The
-top's whole sign-off of that build had not ended when its work stopped.
-
-- `combiner_lane` was signed off on the RTL of e0333cc: its whole
-  sign-off, run beside the top's, gives SIGNOFF PASS with 29 checks
-  (setup +3.3 ps at SS, hold +4.3 ps at FF; the record check passes 17 of
-  17 against `lane_mend_2`'s recorded figures).
 - `pusch_combiner` was **not signed off** on that RTL: its whole sign-off
   (`--record`) had not ended when that build's work stopped. Of its checks, 22 had passed: lock,
   size, design, equiv, structure, bench (16 of 16), coverage, gatesim,
@@ -124,12 +127,12 @@ top's whole sign-off of that build had not ended when its work stopped.
   `runs/signoff.csv` therefore still holds release 1.0's `top_close_2`
   figures for the top.
 - The project's own flat check passes setup and hold in every mode at SS
-  and FF on the final netlists of both levels (func setup +2.5 ps at SS,
+  and FF on that build's final netlists of both levels (func setup +2.5 ps at SS,
   hold +3.8 ps at FF) and misses the specification's clock targets:
   `clk_core` reaches its registers at 554.9 to 657.5 ps at SS against
   595 ps, with 102.6 ps of skew at SS and 112.0 ps at FF against 100 ps.
   The clamps and the physical check pass.
-- The gate-level runs pass on the final netlists (scan shift of both
+- The gate-level runs pass on that build's final netlists (scan shift of both
   levels, both resets, power-aware sleep, BIST). Of the exit criteria,
   isolation had passed when work stopped and the other parts had not
   run; the hand-off views were not built from this layout.
@@ -151,8 +154,10 @@ layouts are not of this commit's RTL.
 
 ## Targets and results
 
-Figures of the build of the previous RTL, that of commit e0333cc
-(`lane_mend_2` and `top_mend_1`, `runs/rtl_mend_1.rst` and
+The partition's rows are of this commit's RTL laid out as `lane_mend_5`
+(`runs/mend_build.rst`, the build described above), where a row names it.
+The other rows are of the build of the previous RTL, that of commit
+e0333cc (`lane_mend_2` and `top_mend_1`, `runs/rtl_mend_1.rst` and
 `runs/top_mend_1.rst`, every stage current at commit 8480894), unless a row
 names this commit's RTL (`runs/rtl_mend_2.rst`) or another run; runs are described in
 [runs/](runs/README.rst). Release 1.0's figures are in
@@ -164,26 +169,26 @@ names this commit's RTL (`runs/rtl_mend_2.rst`) or another run; runs are describ
 | bench | every run passes | this RTL: 16 of 16 items (top, 12 runs), 15 of 15 (partition) | sign-off `bench` of each level, `runs/rtl_mend_2.rst` |
 | mutants | 26 of 30, and 14 of 20 in control logic | this RTL: top 29 of 30 with one more proved equivalent (18 of 20 in control logic); partition 27 of 30 (19 of 20 in control logic) | sign-off `mutants`, `runs/rtl_mend_2.rst` |
 | coverage | 90% of lines and branches | this RTL: top and partition pass (3 of 3 items each); previous RTL: partition 99.7% lines, 99.5% branches | sign-off `coverage`, `runs/rtl_mend_2.rst` |
-| `clk_core` setup at placement | no worse than -47 ps | top -35.7 ps; partition -57.8 ps, **missed** (ideal clocks; the routed partition meets setup) | placement stages (`lane_mend_1`'s placement, which `lane_mend_2` keeps) |
-| hold at placement | not negative | partition +17.5 ps, top +19.5 ps, ideal clocks | placement stages |
+| `clk_core` setup at placement | no worse than -47 ps | this RTL: partition -47.1 ps, **missed** by 0.1 ps (`lane_mend_5`, ideal clocks; the routed partition meets setup); top -20.4 ps on `lane_mend_5`'s closing round views (this build, stopped at its tree). Previous RTL: top -35.7 ps, partition -57.8 ps | placement stages (`runs/mend_build.rst`; `lane_mend_1`'s placement, which `lane_mend_2` keeps) |
+| hold at placement | not negative | this RTL: partition +17.7 ps (`lane_mend_3`'s placement; `lane_mend_5`'s, from the same scripts, repeats its -47.1 ps of setup); previous RTL: top +19.5 ps; ideal clocks | placement stages |
 | cells a partition | limit's planned 57,000, bar 85,500 | this RTL: 94,570 after synthesis, 80,960 logic cells (the size check's figure); previous RTL: 83,109 and 70,981 | sign-off `size`, `runs/rtl_mend_2.rst` |
 | cells in the top | limit's planned 33,000, bar 49,500 | 46,816 after synthesis, within the bar (the size check passes; its figure was not read before the stop) logic cells (the size check's figure) | top sign-off |
 | `ALLOCS` | 8, accepted 6 to 10 | 8, both levels from the package `cmb_sizes`; the top built at 10 passes its case (`make bench-allocs`) | `runs/rtl_mend_1.rst` |
 | partition utilization | 53% at the start | 56% after placement (the flow's figure), 54.0% of the area free of macros and halos in the routed partition | partition placement, `make check-physical` |
-| SLVT share | at most 25% | partition 0.7%, top 1.5% (finishing stages, fill included); 1.2% and 4.8% (over both levels 1.7%) without fill | finishing stages, `make check-physical` |
+| SLVT share | at most 25% | this RTL: partition 1.9% (`lane_mend_5`'s finishing stage, fill included); previous RTL: top 1.5% (finishing stage, fill included), 4.8% without fill | finishing stages, `make check-physical` |
 | die | about 3 to 1; 32,300 and 235,200 um2 | top 840 x 280 um (235,200 um2, aspect 3.00), partition 32,300 um2 | `make check-physical`, sign-off `goals` |
 | channels | at most 12 um | 10.02 um between partitions | `make check-physical` |
-| partition to GDS | routed, no DRC marker | sign-off's routing check: 0 rule violations, 0 opens, 0 shorts; DRC and LVS pass | partition sign-off |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (the record check passes 17 of 17 on the figures that `lane_mend_2`'s run wrote) | partition sign-off in this build |
-| partition setup, hold (routed) | not negative | +3.3 ps (SS), +4.3 ps (FF) | partition sign-off |
-| partition clock | 230 ps of tree | 257.4 ps mean at SS (232.5 to 293.7 ps) in the flow's finishing stage; port registers within 33.1 ps of their mean (SS, sign-off's bar 47.05 ps); clock-pin slew 50.0 ps (TT) | partition finishing stage and sign-off |
+| partition to GDS | routed, no DRC marker | this RTL (`lane_mend_5`): sign-off's routing check passes (0 rule violations, 0 opens, 0 shorts); DRC and LVS pass | partition sign-off |
+| partition sign-off | SIGNOFF PASS | this RTL (`lane_mend_5`, commit c53b10b): SIGNOFF PASS, 28 checks, `--record` (its figures are now those of `runs/signoff.csv`) | partition sign-off in this build |
+| partition setup, hold (routed) | not negative | this RTL: +5.1 ps (SS), +8.0 ps (FF) | partition sign-off |
+| partition clock | 230 ps of tree | this RTL: 280.0 ps mean at SS in sign-off (245.6 to 341.3 ps in the flow's finishing stage), over the plan's 230 ps; port registers within 34.5 ps (SS) and 38.1 ps (FF) of their mean (sign-off's bar 47.05 ps); clock-pin slew 53.8 ps (TT) | partition finishing stage and sign-off |
 | insertion delay, skew (whole chip, flat) | 595 ps, 100 ps, port registers 30 ps | `clk_core` 554.9 to 657.5 ps (SS, mean 583.6 ps), **missed**; skew 102.6 ps (SS) and 112.0 ps (FF), **missed**; port registers within 9.7 ps (SS) and 19.2 ps (FF) of their mean, `clk_fe`'s within 7.9 ps, met. Sign-off's own clock check had not reported at the stop | flat check, top sign-off |
 | flat timing across the hierarchy (own check) | not negative | func setup +2.5 ps (SS), hold +16.1 ps (SS) and +3.8 ps (FF); func_cmb_off setup +8.9 ps (SS), hold +3.8 ps (FF); scan_shift hold +16.1 ps and +3.8 ps; the check fails on the clock targets alone | flat check |
 | top to GDS | routed, no DRC marker | 0 router markers in the flow's router after the closing round; sign-off's DRC and LVS pass; sign-off's routing check had found markers in one window at the stop (see above) | top sign-off |
 | top sign-off | SIGNOFF PASS | **not signed off**: the whole sign-off had not ended at the stop; 22 checks had passed, `routing` had found markers, 7 checks had not reported | top sign-off |
 | top setup, hold (routed) | not negative | met in every mode and corner (sign-off's `slack`, 54 of 54 items); the flow's finishing stage reads +8.9 ps setup (SS), +3.8 ps hold (FF) | top sign-off |
-| static IR drop | 0.4% in a partition, 2.0% in the top | partition 0.30% `VDD`, 0.28% `VSS`; top not read on this layout (release 1.0: `VDD` 2.25%, **missed**, `VSS` 1.95%, `VDD_CMB` 1.28%); all estimates on the memories' assumed powers | both sign-offs |
-| power | | 50.4 mW a partition, not read on this layout (release 1.0: 264.7 mW) the top with four partitions, in the workload (macros from their views: estimates) | both sign-offs |
+| static IR drop | 0.4% in a partition, 2.0% in the top | this RTL: partition 0.26% `VDD`, 0.30% `VSS`; top not read on a layout of this RTL (release 1.0: `VDD` 2.25%, **missed**, `VSS` 1.95%, `VDD_CMB` 1.28%); all estimates on the memories' assumed powers | both sign-offs |
+| power | | this RTL: 54.5 mW a partition; the top not read on a layout of this RTL (release 1.0: 264.7 mW with four partitions), in the workload (macros from their views: estimates) | both sign-offs |
 | constraints | clean `sdc`, `constrained`, `exceptions` | pass at the partition; the top's had not reported at the stop (its early check passes in CI) | both sign-offs |
 | clock crossings | every crossing listed, with its structure | pass at both levels (top 13 of 13 items) | both sign-offs |
 | clamps against the UPF | every partition output through one clamp, enabled by the net the UPF names | pass on the final netlists (`make checks`); the exit criteria's part had not run at the stop | `make exit-criteria` |
@@ -273,10 +278,18 @@ Known weaknesses:
   gate clone from sign-off's reports, since the flow's timer reads that
   clone's clock net without parasitics (STA-1650, a flat name with a
   slash).
-- `runs/signoff.csv` holds the figures of `lane_mend_2` (written by its
+- `runs/signoff.csv` holds the figures of `lane_mend_5` (written by its
   whole sign-off with `--record`) and, for the top, still those of
   release 1.0's `top_close_2`; the top's run with `--record` on
-  `top_mend_1` had not ended at the stop.
+  `top_mend_1` had not ended at its stop, and the top of this RTL is not
+  laid out yet.
+- The flow's repairs on the global routes of the nets that a round
+  changes read 35 to 50 ps better than the routed round on the BIST
+  result register's path (`lane_mend_4` and `lane_mend_5`); only the
+  buffers on that register's clock pin held once routed. The path itself,
+  a 512-bit compare of read data from banks at both sides of the core,
+  keeps +6.1 ps of setup at SS; the worst path, +5.1 ps, is the banks'
+  write data from `u_accumulator/add_even_select[1]`.
 - The design review of the FIFO files' move (findings F1 to F6 in
   `doc/design_review.rst`) foresaw that sign-off would read more drop than
   the own solver: it read 1.32 times as much, and where the remaining drop
