@@ -337,5 +337,13 @@ cells, 823,973 um of wire; electrical 13 of 13, slack 36 of 36, bench 15
 of 15, mutants with the four survivors listed before.
 
 The top's build was started again on the electrical round's views beside
-that run (``make top-final``); it had reached its routing stage when the
-work of this record stopped, and its figures are not given here.
+that run (``make top-final``, eight threads as before). Global placement
+read -115.7 ps of setup (-75.2 ps on the closing round's views) and
+detailed placement -116.0 ps (-20.4 ps), with ideal clocks, though the
+views differ only by the electrical round's eleven buffers inside the
+partition; the cause was not traced. Its tree: ``clk_core`` 566.7 to
+653.1 ps at SS (mean 584.6 ps) after repair, on global routes, the
+partitions' registers at 585.1 ps; setup -33.0 ps at SS (-3.47 ns), hold
++12.8 ps (SS) and +9.6 ps (FF). Global route: no overflow, setup
+-143.8 ps at SS before repair. Its routing stage had not ended when the
+work of this record stopped.
