@@ -345,5 +345,6 @@ partition; the cause was not traced. Its tree: ``clk_core`` 566.7 to
 653.1 ps at SS (mean 584.6 ps) after repair, on global routes, the
 partitions' registers at 585.1 ps; setup -33.0 ps at SS (-3.47 ns), hold
 +12.8 ps (SS) and +9.6 ps (FF). Global route: no overflow, setup
--143.8 ps at SS before repair. Its routing stage had not ended when the
-work of this record stopped.
+-143.8 ps at SS before repair and 0.0 ps after it (no endpoint short),
+hold +12.1 ps (SS) and +11.4 ps (FF). Its detailed routing had not ended
+when the work of this record stopped.
