@@ -346,5 +346,9 @@ partition; the cause was not traced. Its tree: ``clk_core`` 566.7 to
 partitions' registers at 585.1 ps; setup -33.0 ps at SS (-3.47 ns), hold
 +12.8 ps (SS) and +9.6 ps (FF). Global route: no overflow, setup
 -143.8 ps at SS before repair and 0.0 ps after it (no endpoint short),
-hold +12.1 ps (SS) and +11.4 ps (FF). Its detailed routing had not ended
-when the work of this record stopped.
+hold +12.1 ps (SS) and +11.4 ps (FF). Detailed route: 28 min on eight
+threads, 0 DRC violations. Finishing stage (the flow's extraction):
+``clk_core`` 576.5 to 666.6 ps at SS (mean 600.0 ps), 368.9 to 457.5 ps at
+FF; setup +5.5 ps at SS, hold -21.7 ps at FF, before the top's ECO and
+closing rounds, which have not run. The latest register is 9.1 ps later
+than the 657.5 ps of the pending row ``clock_targets``.

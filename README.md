@@ -98,8 +98,12 @@ stage, and why the partition's tree and rounds changed on the way.
   must not come out later than that. On the electrical round's views the
   top's build read -116.0 ps of setup after detailed placement (against
   -20.4 ps on the closing round's views, a difference not traced) and
-  566.7 to 653.1 ps at SS after its tree; it was in its routing stage at
-  this commit, and has not been laid out to GDS or signed off.
+  566.7 to 653.1 ps at SS after its tree; routed to GDS with 0 DRC
+  violations, its finishing stage reads `clk_core` at 576.5 to 666.6 ps
+  at SS (mean 600.0 ps), 9.1 ps later than the 657.5 ps of the pending
+  row `clock_targets`, setup +5.5 ps at SS and hold -21.7 ps at FF. Its
+  ECO and closing rounds, its sign-off, the own checks, the gate-level
+  runs, the exit criteria and the hand-off views have not run on it.
   The last layouts of the top that were finished are of older RTL:
   `top_mend_1` (commit 8480894, the RTL of e0333cc, through its ECO and
   closing rounds; its whole sign-off had not ended), which holds the
@@ -171,7 +175,7 @@ names this commit's RTL (`runs/rtl_mend_2.rst`) or another run; runs are describ
 | bench | every run passes | this RTL: 16 of 16 items (top, 12 runs), 15 of 15 (partition) | sign-off `bench` of each level, `runs/rtl_mend_2.rst` |
 | mutants | 26 of 30, and 14 of 20 in control logic | this RTL: top 29 of 30 with one more proved equivalent (18 of 20 in control logic); partition 27 of 30 (19 of 20 in control logic) | sign-off `mutants`, `runs/rtl_mend_2.rst` |
 | coverage | 90% of lines and branches | this RTL: top and partition pass (3 of 3 items each); previous RTL: partition 99.7% lines, 99.5% branches | sign-off `coverage`, `runs/rtl_mend_2.rst` |
-| `clk_core` setup at placement | no worse than -47 ps | this RTL: partition -47.1 ps, **missed** by 0.1 ps (`lane_mend_5`, ideal clocks; the routed partition meets setup); top -20.4 ps on `lane_mend_5`'s closing round views and -116.0 ps, **missed**, on its final views (this build's top, not yet routed). Previous RTL: top -35.7 ps, partition -57.8 ps | placement stages (`runs/mend_build.rst`; `lane_mend_1`'s placement, which `lane_mend_2` keeps) |
+| `clk_core` setup at placement | no worse than -47 ps | this RTL: partition -47.1 ps, **missed** by 0.1 ps (`lane_mend_5`, ideal clocks; the routed partition meets setup); top -20.4 ps on `lane_mend_5`'s closing round views and -116.0 ps, **missed**, on its final views (this build's top, routed to GDS, rounds not run). Previous RTL: top -35.7 ps, partition -57.8 ps | placement stages (`runs/mend_build.rst`; `lane_mend_1`'s placement, which `lane_mend_2` keeps) |
 | hold at placement | not negative | this RTL: partition +17.7 ps (`lane_mend_3`'s placement; `lane_mend_5`'s, from the same scripts, repeats its -47.1 ps of setup); previous RTL: top +19.5 ps; ideal clocks | placement stages |
 | cells a partition | limit's planned 57,000, bar 85,500 | this RTL: 94,570 after synthesis, 80,960 logic cells (the size check's figure); previous RTL: 83,109 and 70,981 | sign-off `size`, `runs/rtl_mend_2.rst` |
 | cells in the top | limit's planned 33,000, bar 49,500 | 46,816 after synthesis, within the bar (the size check passes; its figure was not read before the stop) logic cells (the size check's figure) | top sign-off |
