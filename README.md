@@ -54,7 +54,7 @@ partition's bench, coverage and mutants, `make bench-allocs`, the model checks a
 the proofs in `tests/proofs` pass, except the write-clock proof, which stays
 undecided as before.
 
-**The partition is laid out from this commit's RTL; the top is not.** The
+**The partition is laid out from this commit's RTL and signed off; the top is routed on its views but not through its rounds, and not signed off.** The
 touch marks add about 10,000 logic cells to each partition (80,960 against
 the bar of 85,500), so both levels are laid out again by `make signoff`,
 from synthesis, in one build folder: `lane_mend_5` for the partition, then
