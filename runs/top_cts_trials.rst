@@ -192,3 +192,43 @@ differing clocks (run ``topx_rtl``) and the failed workload of its partial
 sign-off run showed. The stage now connects each cloned gate to its
 original's clock net and stops on any clock gate with an open pin, as the
 routing and ECO stages do after their repairs.
+
+The links' gate skew on the mended RTL's partition
+--------------------------------------------------
+
+The top of this RTL's build, routed on ``lane_mend_5``'s final views,
+read ``clk_core`` up to 666.6 ps at SS in its finishing stage, 9.1 ps
+later than the miss that the pending row ``clock_targets`` lists. Two
+trials of the top's tree stage (``flow/pusch_combiner/cts.tcl``, eight
+threads) on the partition's tree-stage views of the next build (``views``
+with ``VIEW_SOURCE=cts``: mean register arrival 236.3 ps at SS on the
+placement's estimate, 44 ps under the routed partition's, so every figure
+sits earlier than on the final views), from one top placement (-78.7 ps
+of setup after global placement, -21.9 ps after detailed placement),
+differ only in ``link_gate_skew_ps``:
+
+==============================================  ==============  ==============
+figure (after the stage's repair)               ``top_cts_m``   ``top_cts_n``
+==============================================  ==============  ==============
+``link_gate_skew_ps``                           60.0            40.0
+``clk_core`` at SS                              606.2 to 693.8  605.6 to 672.8
+``clk_core`` mean at SS                         626.1 ps        624.4 ps
+``clk_core`` at FF                              381.9 to 451.4  381.7 to 438.4
+partitions' registers at SS                     616.8 ps        616.9 ps
+setup at SS, hold at FF                         -29.8, +11.6    -29.1, +11.6
+worst link gate enable, setup at SS             +69.2 ps        +43.3 ps
+==============================================  ==============  ==============
+
+The probe of ``top_cts_m`` (``flow/scripts/probe_tree.tcl``) puts the
+links' registers at 606 to 694 ps and every other group of the top's
+registers at 612 to 637 ps: the latest sink is a link register
+(``g_link[0].u_link/lane_in_data[2]``), behind its tap's delay chain, its
+stage gate (651 ps) and two levels of the gate's tree. Every tap stands
+later than its target at SS and earlier at FF (the taps' chains scale
+between the corners as cells do, the partitions' path less), so lowering
+the links' target moves their registers at both corners. The worst enable
+of a link's stage gate is ``g_link[3].u_link/u_second_gate``, on a path
+from the core reset synchronizer through its fan-out buffers; the paths
+from and to the links' registers keep over 110 ps of setup at SS, and
+hold into the partitions' inputs stays at +11.7 ps at FF. The build takes
+``link_gate_skew_ps`` = 40.0.

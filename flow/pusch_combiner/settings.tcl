@@ -49,8 +49,13 @@ set power_layers {M8 M9}
 set trunk_step_um 150.0
 
 # how much later the links' stage gates are balanced than the partitions'
-# registers (useful skew for the distributor's enables)
-set link_gate_skew_ps 60.0
+# registers (useful skew for the distributor's enables). At 60 ps the
+# links' registers were the top's latest clk_core sinks, 77 ps after the
+# partitions' registers at SS; at 40 ps the latest came 21.0 ps earlier at
+# SS and 13.0 ps at FF, and the worst enable kept 43.3 ps of setup (trials
+# top_cts_m and top_cts_n on the partition's tree-stage views,
+# runs/top_cts_trials.rst).
+set link_gate_skew_ps 40.0
 
 # scan: chain indices by clock, and whether scan_out is held low outside test mode
 set scan_chains {clk_core {16 17} clk_fe {18}}
