@@ -286,9 +286,11 @@ $(TOP_OUT)/scan.odb: $(TOP_OUT)/pdn.odb $(TOP_OUT)/scan.odb.stamp
 $(eval $(call flow_key,$(TOP_OUT)/global.odb,$(TOP_OUT)/scan.odb,$(FLOW_DIR)/scripts/global.tcl))
 $(TOP_OUT)/global.odb: $(TOP_OUT)/scan.odb $(TOP_OUT)/global.odb.stamp
 	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/global.tcl,global)
-$(eval $(call flow_key,$(TOP_OUT)/place.odb,$(TOP_OUT)/global.odb,$(FLOW_DIR)/scripts/place.tcl))
+# The top's placement repairs setup after the common stage
+# (flow/pusch_combiner/place.tcl).
+$(eval $(call flow_key,$(TOP_OUT)/place.odb,$(TOP_OUT)/global.odb,$(FLOW_DIR)/pusch_combiner/place.tcl))
 $(TOP_OUT)/place.odb: $(TOP_OUT)/global.odb $(TOP_OUT)/place.odb.stamp
-	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/scripts/place.tcl,place)
+	$(call flow_stage,pusch_combiner,$(FLOW_DIR)/pusch_combiner/place.tcl,place)
 
 # clock trees with the partition trunk, routing and the final layout
 .PHONY: top-cts top-route top-final

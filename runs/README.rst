@@ -119,6 +119,10 @@ lane_mend_5 close 2       6ef8e4f       closing, GDS   +1.7 (flow)              
 lane_mend_5 signoff 1     6ef8e4f       sign-off       +1.7                         0.0                              +5.1      0         0        94,570    15,305
 lane_mend_5 mend          c53b10b       elec. round    +5.1 (flow)                  0.0                              +8.0      0         0        not read  not read
 lane_mend_5 signoff 2     6a4472e       sign-off       +5.1                         0.0                              +8.0      0         0        94,570    15,307
+top_cts_m, top_cts_n      566a5a1+skew  clock tree     -29.8, -29.1                 tree only                        +11.6     not run   none     61,404    not read
+lane_mend_6 route         566a5a1       GDS            -61.1                        -0.72                            -20.4     0         0        not read  not read
+top_route_12              e37af6a       clock tree     -85.8 (placement)            not read                         +11.7     not run   none     59,773    not read
+top_route_12 repaired     c920b1f       placement      +1.6                         0.0                              +20.1     not run   none     49,553    not read
 ========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========
 
 Records:
@@ -282,3 +286,8 @@ for the flow's stages).
   electrical round, and the partition's whole sign-off of its final
   layout (``lane_mend_5 signoff 2``, SIGNOFF PASS); the top's placement and
   tree on the closing round's views.
+* ``clean_build.rst``: the build of this RTL from an empty build folder
+  (``lane_mend_6``, stage by stage as far as it went), the top's setup at
+  placement on three sets of the partition's views and the cause of its
+  spread, the setup repair that the top's placement stage now makes, and
+  the top's tree on the routed partition's views (``top_route_12``).
