@@ -54,7 +54,7 @@ partition's bench, coverage and mutants, `make bench-allocs`, the model checks a
 the proofs in `tests/proofs` pass, except the write-clock proof, which stays
 undecided as before.
 
-**The partition is laid out from this commit's RTL and signed off; the top is routed on its views but not through its rounds, and not signed off.** The
+**The partition was laid out from this commit's RTL and signed off (`lane_mend_5`); the top was routed on its views but not through its rounds, and not signed off. That build folder was lost, and both levels are being laid out again from an empty folder by `make signoff` (`lane_mend_6`, `runs/clean_build.rst`): at the last commit that records it, the partition had reached its ECO round and the top had not started; the top's placement and tree changed on the way (below).** The
 touch marks add about 10,000 logic cells to each partition (80,960 against
 the bar of 85,500), so both levels are laid out again by `make signoff`,
 from synthesis, in one build folder: `lane_mend_5` for the partition, then
@@ -104,6 +104,31 @@ stage, and why the partition's tree and rounds changed on the way.
   row `clock_targets`, setup +5.5 ps at SS and hold -21.7 ps at FF. Its
   ECO and closing rounds, its sign-off, the own checks, the gate-level
   runs, the exit criteria and the hand-off views have not run on it.
+  That build folder was lost with the layouts of `lane_mend_5` and of
+  its top.
+- **The top's setup at placement.** The worst paths at placement are
+  the top's own: the sequencer's slot hold into the distributor's slot
+  count, on long wires under the slew limit, which the common placement
+  stage, repairing slew, capacitance and fan-out alone, leaves as global
+  placement draws them. Timing-driven placement weights nets by slacks
+  that the partition's views take part in, so a small change in the views
+  moves the figure: on this build's partition views the top read
+  -21.9 ps after detailed placement on the tree stage's views and
+  -85.8 ps on the routed partition's (trial `top_route_12`). The top's
+  placement stage now repairs setup after the common stage
+  (`flow/pusch_combiner/place.tcl`, commit fe086c4): +1.6 ps on that
+  placement, with three cells resized and one buffer. `lane_mend_5`'s
+  -116.0 ps was not traced to its path, whose report was lost with its
+  folder.
+- **The top's latest `clk_core` register.** The latest registers are the
+  links', whose stage gates are balanced `link_gate_skew_ps` after the
+  partitions' registers. At 40 ps in place of 60 the latest came 21.0 ps
+  earlier at SS in a trial of the tree stage, and the worst link gate
+  enable kept +43.3 ps (`top_cts_m` and `top_cts_n`,
+  `runs/top_cts_trials.rst`; commit e37af6a). On the routed partition's
+  views of this build the top's tree stage read 563.9 to 630.4 ps at SS
+  (`top_route_12`), where `lane_mend_5`'s top read 566.7 to 653.1 ps at
+  that stage and 666.6 ps once routed.
   The last layouts of the top that were finished are of older RTL:
   `top_mend_1` (commit 8480894, the RTL of e0333cc, through its ECO and
   closing rounds; its whole sign-off had not ended), which holds the
@@ -175,7 +200,7 @@ names this commit's RTL (`runs/rtl_mend_2.rst`) or another run; runs are describ
 | bench | every run passes | this RTL: 16 of 16 items (top, 12 runs), 15 of 15 (partition) | sign-off `bench` of each level, `runs/rtl_mend_2.rst` |
 | mutants | 26 of 30, and 14 of 20 in control logic | this RTL: top 29 of 30 with one more proved equivalent (18 of 20 in control logic); partition 27 of 30 (19 of 20 in control logic) | sign-off `mutants`, `runs/rtl_mend_2.rst` |
 | coverage | 90% of lines and branches | this RTL: top and partition pass (3 of 3 items each); previous RTL: partition 99.7% lines, 99.5% branches | sign-off `coverage`, `runs/rtl_mend_2.rst` |
-| `clk_core` setup at placement | no worse than -47 ps | this RTL: partition -47.1 ps, **missed** by 0.1 ps (`lane_mend_5`, ideal clocks; the routed partition meets setup); top -20.4 ps on `lane_mend_5`'s closing round views and -116.0 ps, **missed**, on its final views (this build's top, routed to GDS, rounds not run). Previous RTL: top -35.7 ps, partition -57.8 ps | placement stages (`runs/mend_build.rst`; `lane_mend_1`'s placement, which `lane_mend_2` keeps) |
+| `clk_core` setup at placement | no worse than -47 ps | this RTL: partition -47.1 ps, **missed** by 0.1 ps (`lane_mend_5` and `lane_mend_6`, ideal clocks; the routed partition meets setup); top -20.4 ps on `lane_mend_5`'s closing round views and -116.0 ps, **missed**, on its final views (that build's top, routed to GDS, rounds not run); trial `top_route_12` on `lane_mend_6`'s routed views: -85.8 ps before the placement stage's setup repair and +1.6 ps after it (`runs/clean_build.rst`). Previous RTL: top -35.7 ps, partition -57.8 ps | placement stages (`runs/mend_build.rst`; `lane_mend_1`'s placement, which `lane_mend_2` keeps) |
 | hold at placement | not negative | this RTL: partition +17.7 ps (`lane_mend_3`'s placement; `lane_mend_5`'s, from the same scripts, repeats its -47.1 ps of setup); previous RTL: top +19.5 ps; ideal clocks | placement stages |
 | cells a partition | limit's planned 57,000, bar 85,500 | this RTL: 94,570 after synthesis, 80,960 logic cells (the size check's figure); previous RTL: 83,109 and 70,981 | sign-off `size`, `runs/rtl_mend_2.rst` |
 | cells in the top | limit's planned 33,000, bar 49,500 | 46,816 after synthesis, within the bar (the size check passes; its figure was not read before the stop) logic cells (the size check's figure) | top sign-off |
@@ -254,12 +279,13 @@ Known weaknesses:
   which the RTL's output matched the model's (199 taken for 198 fired, 99
   for 99), not on a trace.
 
-- The partition's setup at placement (-57.8 ps with ideal clocks) misses
-  the specification's -47 ps, on bits of `u_report/rpt_data` behind the
-  fan-out of `report_select[4]` (219 loads through a chain of four
-  buffers); the routed partition meets setup in sign-off and no attempt
-  was made on the placement figure. The top, which missed it in release
-  1.0 (-57.4 ps), now reads -35.7 ps.
+- The partition's setup at placement (-47.1 ps with ideal clocks in
+  `lane_mend_3`, `lane_mend_5` and `lane_mend_6`) misses the
+  specification's -47 ps by 0.1 ps, on the bank read-modify-write path
+  from `u_accumulator/add_odd_select[4]` to bank 3's write data; the
+  routed partition meets setup in sign-off and no attempt was made on the
+  placement figure. The partition's placement stage is the common one,
+  which repairs no setup; the top's now repairs it (see above).
 - The ECO and closing rounds route once in their own session and leave a
   router stop on a pin without an access point (DRT-1231), or any marker,
   to routing passes, each in a new openroad session
