@@ -39,10 +39,14 @@ views                           mean register arrival 205.2 ps (SS),
 
 Every figure equals ``lane_mend_5``'s at the same stage
 (``runs/mend_build.rst``), as the stages are pinned to their thread
-counts. The ECO round then began on sign-off's extraction of the routed
-layout (``build/signoff/combiner_lane_route``); its detailed route stopped
-on DRT-1231, as ``lane_mend_5``'s had, and went on in a routing pass of
-its own.
+counts. The ECO round, on sign-off's extraction of the routed layout
+(``build/signoff/combiner_lane_route``, commit 566a5a1's scripts), put 17
+leaf buffers on 5 clock nets and rerouted 1,719 nets; its detailed route
+stopped on DRT-1231, as ``lane_mend_5``'s had, and its routing pass, in a
+session of its own, routed clean in 37 min. Its finishing stage reads
+``clk_core`` at 246.0 to 341.6 ps at SS (mean 280.4 ps), setup -60.5 ps
+at SS and hold -0.1 ps at FF, as ``lane_mend_5``'s ECO round did. The
+sign-off extraction of that layout and the port clock round came next.
 
 The top's setup at placement
 ----------------------------
@@ -94,6 +98,10 @@ The top's tree on the routed partition's views
 ``clk_core`` 563.9 to 630.4 ps at SS (mean 581.3 ps) and 358.4 to
 409.0 ps at FF after the stage's repair, the partitions' registers at
 584.5 ps (SS); setup +0.2 ps at SS, hold +12.6 ps (SS) and +11.7 ps (FF);
-59,773 cells. The top of ``lane_mend_5``'s final views, with the links at
+59,773 cells. The same stage on the repaired placement
+(``top_route_12 repaired``) read the same clock figures, setup +0.7 ps at
+SS and hold +12.1 ps (SS) and +11.7 ps (FF), 59,782 cells; its routing
+stage was stopped to leave the cores to the partition's rounds and CI.
+The top of ``lane_mend_5``'s final views, with the links at
 60 ps, read 566.7 to 653.1 ps at the same stage, and its finishing stage
 666.6 ps.
