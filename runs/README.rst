@@ -122,6 +122,7 @@ lane_mend_5 signoff 2     6a4472e       sign-off       +5.1                     
 top_cts_m, top_cts_n      566a5a1+skew  clock tree     -29.8, -29.1                 tree only                        +11.6     not run   none     61,404    not read
 lane_mend_6 route         566a5a1       GDS            -61.1                        -0.72                            -20.4     0         0        not read  not read
 lane_mend_6 ECO           566a5a1       ECO, GDS       -60.5 (flow)                 -0.061                           -0.1      0         0        not read  not read
+lane_mend_6 port          566a5a1       round, GDS     -60.5 (flow)                 -0.061                           -0.1      0         0        not read  not read
 top_route_12              e37af6a       clock tree     -85.8 (placement)            not read                         +11.7     not run   none     59,773    not read
 top_route_12 repaired     fe086c4       placement      +1.6                         0.0                              +20.1     not run   none     49,553    not read
 ========================  ============  =============  ===========================  ===============================  ========  ========  =======  ========  ==========

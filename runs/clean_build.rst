@@ -46,7 +46,13 @@ stopped on DRT-1231, as ``lane_mend_5``'s had, and its routing pass, in a
 session of its own, routed clean in 37 min. Its finishing stage reads
 ``clk_core`` at 246.0 to 341.6 ps at SS (mean 280.4 ps), setup -60.5 ps
 at SS and hold -0.1 ps at FF, as ``lane_mend_5``'s ECO round did. The
-sign-off extraction of that layout and the port clock round came next.
+port clock round, on sign-off's extraction of the ECO round's layout,
+found the 339 port registers from -34.4 to +29.2 ps of their mean at SS
+and from -22.7 to +38.1 ps at FF, none more than 35 ps after it, and left
+the layout as it stood, as with ``lane_mend_5``. The build was stopped
+after the sign-off extraction of that layout, at the start of the closing
+round, before it had changed the final layout; a ``make signoff`` in the
+same folder resumes there.
 
 The top's setup at placement
 ----------------------------

@@ -54,7 +54,7 @@ partition's bench, coverage and mutants, `make bench-allocs`, the model checks a
 the proofs in `tests/proofs` pass, except the write-clock proof, which stays
 undecided as before.
 
-**The partition was laid out from this commit's RTL and signed off (`lane_mend_5`); the top was routed on its views but not through its rounds, and not signed off. That build folder was lost, and both levels are being laid out again from an empty folder by `make signoff` (`lane_mend_6`, `runs/clean_build.rst`): at the last commit that records it, the partition had been routed and had finished its ECO round, with every figure equal to `lane_mend_5`'s at the same stages, and the top had not started; the top's placement and tree changed on the way (below).** The
+**The partition was laid out from this commit's RTL and signed off (`lane_mend_5`); the top was routed on its views but not through its rounds, and not signed off. That build folder was lost, and both levels are being laid out again from an empty folder by `make signoff` (`lane_mend_6`, `runs/clean_build.rst`): at the last commit that records it, the partition had been routed and had finished its ECO and port clock rounds, with every figure equal to `lane_mend_5`'s at the same stages, and the top had not started; the top's placement and tree changed on the way (below).** The
 touch marks add about 10,000 logic cells to each partition (80,960 against
 the bar of 85,500), so both levels are laid out again by `make signoff`,
 from synthesis, in one build folder: `lane_mend_5` for the partition, then
